@@ -189,7 +189,7 @@ Writing 1 to ``CLEAR.resume`` clears the failure run and the pause, and play res
 Reference scan
 --------------
 
-``REF_INTERVAL`` counts clk_dac cycles while a site plays.
+``REF_INTERVAL`` counts clk_dac cycles while a site plays, scans and underruns included, starting from 0 at each site's first cycle.
 A scan is due when the count reaches ``REF_INTERVAL`` (the count then restarts from 0) and ``CTRL.REF_EN`` is 1.
 A due scan is inserted at the next dwell boundary whose next dwell has ``ref_ok`` set.
 It is deferred, and stays due, while the correlator or the fit still works on the previous scan, and while the host owns the template or has asked for it.
@@ -203,6 +203,8 @@ A scan has these phases, all blanked except the raster:
    Even rows run from column 0 to 39 and odd rows from 39 to 0, with x = ``REF_X`` + (c - 20) * ``REF_PITCH`` at column c.
    The sum is taken modulo 65,536 before the warp.
 3. Tail: ``REF_TAIL`` cycles with ``dac_blank`` 1 at the last raster position, so that the last samples can arrive.
+
+``dac_strobe`` is 0 in the settle and tail cycles.
 
 The site then resumes with the dwell held back, with its strobe.
 The detector front end must return one ``det_valid`` sample for each raster dwell, in the same order, within the dwell and ``REF_TAIL``.
@@ -236,8 +238,9 @@ Let the peak be at (dyp, dxp) with value C.
 * If dyp or dxp is 0 or 8, the fit fails (``border``) and the predictor position is moved by the whole lag alone:
   px += dxp - 4 and py += dyp - 4 pixels, with the rate unchanged.
 * Otherwise, per axis with the neighbours L and R of the peak on that axis (for x: S[dyp][dxp-1] and S[dyp][dxp+1]),
-  the curvature K = 2C - L - R must be above 0, or the fit fails (``flat``) and nothing is updated.
-  The subpixel shift is u = trunc(128 * (R - L) / K), in 1/256 pixel, with the division truncated toward zero.
+  the subpixel shift is u = trunc(128 * (R - L) / K) with the curvature K = 2C - L - R, in 1/256 pixel, with the division truncated toward zero.
+  K is never below 1, because L comes before the peak in the search order and so is smaller than C, and R is at most C.
+  A flat surface therefore fits as a border peak at lag (0, 0), so a blank detector image moves the predictor unless ``FIT_THRESHOLD`` stops it.
   The error is e = 256 * (lag - 4) + u, in 1/256 pixel, and the fit succeeds.
 
 A successful fit updates the predictor per axis::
@@ -248,6 +251,9 @@ A successful fit updates the predictor per axis::
 in the predictor's 16.32 format, where ``<<`` and ``>>>`` act on 48-bit signed values.
 A pixel here is one DAC code times ``REF_PITCH``; the update is in DAC codes, so e is first multiplied by ``REF_PITCH``.
 ``FIT_RESULT.fail_run`` counts failed fits in a row, saturating at 15, and a successful fit clears it.
+Only one failure flag is set, in the order low_peak, border, sample_bad.
+After a low_peak or border fit ``FIT_PEAK`` and ``FIT_LAG`` hold that fit's peak and ``FIT_SUB`` is 0.
+After a sample_bad scan ``FIT_PEAK``, ``FIT_LAG`` and ``FIT_SUB`` are 0.
 
 The correction time is counted from the last reference sample to the first DAC output cycle that uses the updated position.
 With 16 lanes it is under 80 us, and the requirement is at most 110 us.
@@ -457,7 +463,7 @@ The configuration registers are shadows: a write changes nothing in the player u
      - ``FIT_RESULT``
      - ro
      - 0
-     - [0] ok, [1] border, [2] low_peak, [3] flat, [4] sample_bad, [11:8] fail_run
+     - [0] ok, [1] border, [2] low_peak, [3] reserved (0), [4] sample_bad, [11:8] fail_run
    * - 0x46
      - ``SURFACE_CYCLES``
      - ro
