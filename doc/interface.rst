@@ -167,7 +167,8 @@ Link limit
 ~~~~~~~~~~
 
 The link delivers at most one dwell per clk_pat cycle (16 ns), while the player can use one per clk_dac cycle (12.5 ns).
-A site therefore plays without gaps only while its mean dwell count, taken over any stretch of 512 dwells, is at least 1.28 cycles (16 / 12.5).
+A bank is refilled only while the other bank plays.
+A site therefore plays without gaps only while each bank that is followed by a full one plays for at least 512 link cycles, which is a mean dwell count over its 512 dwells of at least 1.28 cycles (16 / 12.5).
 The limit is rounded up to 1.3 cycles in the tool's data preparation.
 
 Underrun

@@ -1,0 +1,66 @@
+Design review
+=============
+
+The plan of Missouri-DPR was reviewed against the requirements before design work.
+Concrete cases were worked through it step by step, and only faults shown with a failing case were kept.
+The plan was then fixed, and the specification (Missouri-DPR) contains the fixes.
+The table gives each finding, its fix and what covers it.
+A test named below is a run of the testbench (``+test=NAME``), and a cover marked planned is not in place yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With bank ``clk1`` 1.0 ns early, read data goes unknown up to 0.2 ns before the mean flop arrival, while the count register may clock 0.3 ns after it (about -0.3 ns of hold). Static timing shows about +6 ns, because the macro Liberty has only the falling-edge arc.
+     - serious
+     - Early macro offsets limited to 0.5 ns (schedule starts at -0.4 ns), a 1 ns rising-edge hold on read data added to the run-time Liberty copies, and the flags that steer the next read taken from registered state.
+     - Hold report of all ``dout0`` and ``dout1`` endpoints at ss and ff on the routed database (``scripts/check_r1_hold.tcl``, planned until a routed database exists).
+   * - R2
+     - After an odd number of bank hand-overs, ``rst_pat_n`` alone clears the request at once. If it reaches clk_dac a cycle before the reset state, the sequencer plays a half-written bank. The same race under ``rst_reg_n`` copies reset-value coefficients into the warp, and a short ``rst_dac_n`` can apply a half-written shadow.
+     - serious
+     - Both ends of each handshake reset by the AND of the two domains' resets, asserted asynchronously and released by each domain's synchronizer. Minimum reset lengths taken from the slowest clock that must see the reset.
+     - reset_alone, reset_min, reset_sweep, and the crossing check of the sign-off.
+   * - R3
+     - The host loads a template (1,024 writes at 20 MHz) while a site runs and a scan falls due. The correlator reads rows being rewritten, the surface mixes two templates, and both ports meet on one address.
+     - serious
+     - Template ownership handshake. Writes are taken only while the host owns the macro, refused otherwise with a status bit, and a correlation waits while the host owns it.
+     - template
+   * - R4
+     - A site of count-1 dwells plays a bank in 6.4 us while the link refills one in 8.2 us. From dwell 1,025 on, the next dwell is missing when the previous one ends, and the beam stays on at the last position.
+     - serious
+     - The link limit (mean count of at least 1.3 cycles) is stated, and an underrun blanks, holds the position, counts the event and resumes with the next dwell.
+     - underrun
+   * - R5
+     - With ``REF_DWELL`` of 1 the front end can return at most 1,000 samples, so capture never finishes. One lost or extra sample shifts all later ones, which splits the mark by 2 px in serpentine order.
+     - serious
+     - An end toggle after the last raster dwell and the tail, capture done with a sample count, no correlation unless the count is 1,600, and ``REF_DWELL`` of at least 2.
+     - samples
+   * - R6
+     - A rate error of 1 px/s moves the offset 4 px in 4 s between sites. The next peak lands on the border of the lag range, the fit gives no update, and each later scan fails the same way.
+     - serious
+     - A border peak moves the position by the whole-pixel lag, and after ``fail_limit`` failed fits in a row the site pauses blanked with ``reg_irq``.
+     - fits
+   * - R7
+     - A 50-cycle blank dwell that starts at phase 10 of a free-running 256-cycle step adds no drift, and one that starts at phase 220 adds 256 times the rate, so the drift runs 10% slow or 40% fast.
+     - moderate
+     - The predictor advances every cycle while a site plays, steps by 256 only between sites, and a site starts at phase 0.
+     - Model self-test (drift predictor), and warp (drift between sites).
+   * - R8
+     - Read as written, ``(a11 x + a12 y) >> 14 + px`` shifts by 14 + px. With the identity matrix, x = 1000 and px = 2 it gives 250 instead of 1002.
+     - moderate
+     - The formula is ``((a11 * x + a12 * y) >>> 14) + round(px)`` with signed Q2.14 coefficients and saturation to 0 .. 65,535.
+     - Model self-test (warp), and warp.
+   * - R9
+     - A 1,575 um core leaves about 200 um between the bank block and the south row. Holding the sequencer channel, the lower banks' write wiring, the correlator and the refill there gives 63 to 69% density at placement, while the east column sits near 29%.
+     - moderate
+     - Only the window row buffer and the refill stay in the band. Lanes, adder tree and fold go to the east column beside the template and surface macros, and regions are sized from the first synthesis below 55% local density.
+     - Density map and congestion report of the first placement (planned).
+
+An estimate that put idle power at 19% of a sustained workload was not shown as a fault, because the workload was not then defined.
+The workload is now defined in the plan, and the idle ratio is estimated on the first placed netlist (planned).
