@@ -486,7 +486,9 @@ The template macro has two owners in turn.
 The correlator owns it from the start of a reference scan until its last template read.
 The host asks for it by setting ``CTRL.TEMPLATE_HOST``, and owns it once ``STATUS.template_host`` reads 1; the grant waits for the correlator to finish.
 While ``CTRL.TEMPLATE_HOST`` is 1 no scan starts.
-A ``TMPL_DATA`` access while the host does not own the template is acknowledged but refused: a write changes nothing, a read returns 0, ``TMPL_ADDR`` still advances, and ``STATUS.template_refused`` is set.
+A ``TMPL_DATA`` access made after ``CTRL.TEMPLATE_HOST`` is set waits until the player has answered the request.
+It is acknowledged but refused when ``CTRL.TEMPLATE_HOST`` is 0 or the player has answered that the correlator still holds the template: a write changes nothing, a read returns 0, ``TMPL_ADDR`` still advances, and ``STATUS.template_refused`` is set.
+A reset of clk_dac alone does not take the template from the host; the grant is given again once the player leaves reset.
 The host gives the template back by clearing ``CTRL.TEMPLATE_HOST``.
 
 Resets
