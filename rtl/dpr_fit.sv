@@ -66,9 +66,11 @@ module dpr_fit (
   logic       gated_clk;
 
   // Gate the datapath clock
+  // The gate stays open in reset, so that registers behind it take their reset
+  // values at a clock edge even when the reset never shows a falling edge.
   dpr_clock_gate u_gate (
     .clk         (clk),
-    .enable      (busy),
+    .enable      (busy || !rst_n),
     .test_enable (scan_mode),
     .gclk        (gated_clk)
   );

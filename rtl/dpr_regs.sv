@@ -322,9 +322,11 @@ module dpr_regs #(
   end
 
   // Gate the shadow registers
+  // The gate stays open in reset, so that registers behind it take their reset
+  // values at a clock edge even when the reset never shows a falling edge.
   dpr_clock_gate u_reg_gate (
     .clk         (clk_reg),
-    .enable      (host_write),
+    .enable      (host_write || !reg_rst_n),
     .test_enable (scan_mode),
     .gclk        (gclk_reg)
   );
@@ -550,9 +552,11 @@ module dpr_regs #(
   assign clear_write = player_event & held_we & (held_addr == ADDR_CLEAR);
 
   // Copy the shadows on apply
+  // The gate stays open in reset, so that registers behind it take their reset
+  // values at a clock edge even when the reset never shows a falling edge.
   dpr_clock_gate u_config_gate (
     .clk         (clk_dac),
-    .enable      (apply_config),
+    .enable      (apply_config || !dac_rst_n),
     .test_enable (scan_mode),
     .gclk        (config_clock)
   );
@@ -605,9 +609,11 @@ module dpr_regs #(
   end
 
   // Snapshot the live predictor state
+  // The gate stays open in reset, so that registers behind it take their reset
+  // values at a clock edge even when the reset never shows a falling edge.
   dpr_clock_gate u_snapshot_gate (
     .clk         (clk_dac),
-    .enable      (take_snapshot),
+    .enable      (take_snapshot || !dac_rst_n),
     .test_enable (scan_mode),
     .gclk        (snapshot_clock)
   );
@@ -654,9 +660,11 @@ module dpr_regs #(
     endcase
   end
 
+  // The gate stays open in reset, so that registers behind it take their reset
+  // values at a clock edge even when the reset never shows a falling edge.
   dpr_clock_gate u_read_gate (
     .clk         (clk_dac),
-    .enable      (player_event),
+    .enable      (player_event || !host_dac_rst_n),
     .test_enable (scan_mode),
     .gclk        (read_clock)
   );
