@@ -499,11 +499,24 @@ module dpr_regs #(
     end
   end
 
+  // Register the pause level before it crosses
+  // paused is decoded from the sequencer's state and can glitch, so it must
+  // leave clk_dac from a flop.
+  logic paused_level;
+
+  always_ff @(posedge clk_dac or negedge host_dac_rst_n) begin
+    if (!host_dac_rst_n) begin
+      paused_level <= 1'b0;
+    end else begin
+      paused_level <= paused;
+    end
+  end
+
   // Raise the interrupt
   dpr_sync u_paused_sync (
     .clk   (clk_reg),
     .rst_n (host_reg_rst_n),
-    .d     (paused),
+    .d     (paused_level),
     .q     (paused_seen)
   );
 
