@@ -565,11 +565,25 @@ module dpr_regs #(
   assign clear_write = player_event & held_we & (held_addr == ADDR_CLEAR);
 
   // Copy the shadows on apply
+  // The copy waits one cycle so that it lands in the same cycle as pred_load.
+  // The new matrix and the new drift offset then reach the warp's stages on
+  // the same output sample. The shadows stay held until the host sees reg_ack,
+  // which is at least a clk_reg cycle after player_ack.
+  logic apply_config_delayed;
+
+  always_ff @(posedge clk_dac or negedge dac_rst_n) begin
+    if (!dac_rst_n) begin
+      apply_config_delayed <= 1'b0;
+    end else begin
+      apply_config_delayed <= apply_config;
+    end
+  end
+
   // The gate stays open in reset, so that registers behind it take their reset
   // values at a clock edge even when the reset never shows a falling edge.
   dpr_clock_gate u_config_gate (
     .clk         (clk_dac),
-    .enable      (apply_config || !dac_rst_n),
+    .enable      (apply_config_delayed || !dac_rst_n),
     .test_enable (scan_mode),
     .gclk        (config_clock)
   );
