@@ -569,10 +569,12 @@ module dpr_regs #(
   // The new matrix and the new drift offset then reach the warp's stages on
   // the same output sample. The shadows stay held until the host sees reg_ack,
   // which is at least a clk_reg cycle after player_ack.
+  // A host reset between the event and the copy cancels the copy, because it
+  // also clears the shadows; it therefore takes the handshake's reset.
   logic apply_config_delayed;
 
-  always_ff @(posedge clk_dac or negedge dac_rst_n) begin
-    if (!dac_rst_n) begin
+  always_ff @(posedge clk_dac or negedge host_dac_rst_n) begin
+    if (!host_dac_rst_n) begin
       apply_config_delayed <= 1'b0;
     end else begin
       apply_config_delayed <= apply_config;
@@ -625,8 +627,8 @@ module dpr_regs #(
   end
 
   // Send the player pulses
-  always_ff @(posedge clk_dac or negedge dac_rst_n) begin
-    if (!dac_rst_n) begin
+  always_ff @(posedge clk_dac or negedge host_dac_rst_n) begin
+    if (!host_dac_rst_n) begin
       pred_load <= 1'b0;
       resume <= 1'b0;
     end else begin
