@@ -1,0 +1,29 @@
+# Functional mode
+
+set dpr_constraints [file dirname [file normalize [info script]]]
+
+# Clocks at their functional periods
+array set dpr_period {clk_dac 12.5 clk_adc 20.0 clk_pat 16.0 clk_reg 50.0}
+foreach clock [array names dpr_period] {
+  set dpr_setup_uncertainty($clock) [expr {0.03 * $dpr_period($clock)}]
+}
+source [file join $dpr_constraints clocks.sdc]
+source [file join $dpr_constraints environment.sdc]
+
+# Hold both scan controls at 0, as the beam controller ties them in functional
+# operation. Scan shift is timed in its own mode.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# Edge budgets
+array set dpr_budget {east 5.6 south 10.0 west 6.4 north 17.5}
+source [file join $dpr_constraints ports.sdc]
+
+# Scan ends at a fifth of their clock's period
+foreach clock [array names dpr_period] {
+  set dpr_scan_budget($clock) [expr {0.2 * $dpr_period($clock)}]
+}
+source [file join $dpr_constraints scan.sdc]
+
+source [file join $dpr_constraints resets.sdc]
+source [file join $dpr_constraints crossings.sdc]
