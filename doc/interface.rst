@@ -190,8 +190,8 @@ Writing 1 to ``CLEAR.resume`` clears the failure run and the pause, and play res
 Reference scan
 --------------
 
-``REF_INTERVAL`` counts clk_dac cycles while a site plays, scans and underruns included, starting from 0 at each site's first cycle.
-A scan is due when the count reaches ``REF_INTERVAL`` (the count then restarts from 0) and ``CTRL.REF_EN`` is 1.
+A counter counts clk_dac cycles while a site plays, scans and underruns included, and carries over from one site to the next.
+A scan is due when the count reaches or passes ``REF_INTERVAL`` (the count then restarts) and ``CTRL.REF_EN`` is 1, so a lower interval applied during play takes effect at once.
 A due scan is inserted at the next dwell boundary whose next dwell has ``ref_ok`` set.
 It is deferred, and stays due, while the correlator or the fit still works on the previous scan, and while the host owns the template or has asked for it.
 A site that ends drops a due scan.

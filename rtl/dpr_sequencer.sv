@@ -336,7 +336,9 @@ module dpr_sequencer (
   end
 
   // Count play cycles between scans
-  assign interval_hit = (ref_tick == cfg_ref_interval);
+  // A compare by magnitude, so that an interval lowered below the running
+  // count takes effect at once instead of after the count wraps.
+  assign interval_hit = (ref_tick >= cfg_ref_interval);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
