@@ -1,6 +1,6 @@
 // Dwell-point rasterizer
 module dpr #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        clk_dac,
   input  logic        clk_adc,

@@ -39,6 +39,7 @@ module dpr_capture (
   logic       done_last;
   logic       gclk;
   logic       gate_enable;
+  logic       sample_clock;
   logic       sample_valid;
   logic [7:0] sample;
   logic       store;
@@ -109,18 +110,29 @@ module dpr_capture (
   end
 
   // Gate the sample and position registers
-  // The gate opens in the arm cycle as well, so that the sample register holds
+  // The gates open in the arm cycle as well, so that the sample register holds
   // the sample of the first edge after the arm is seen.
   assign gate_enable = capturing | arm_event;
 
+  // The gate stays open in reset, so that registers behind it take their reset
+  // values at a clock edge even when the reset never shows a falling edge.
   dpr_clock_gate u_gate (
     .clk         (clk_adc),
-    .enable      (gate_enable),
+    .enable      (gate_enable || !cap_adc_rst_n),
     .test_enable (scan_mode),
     .gclk        (gclk)
   );
 
-  always_ff @(posedge gclk) begin
+  // Take the sample only with det_valid
+  // The raw det_valid is sampled by the gate at the edge sample_valid takes it.
+  dpr_clock_gate u_sample_gate (
+    .clk         (clk_adc),
+    .enable      ((det_valid && gate_enable) || !adc_rst_n),
+    .test_enable (scan_mode),
+    .gclk        (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
     sample <= det_sample;
   end
 

@@ -94,13 +94,28 @@ module dpr_correlator #(
   logic running;
   logic done_q;
   logic gated_clk;
+  logic control_clk;
 
   // Gate the datapath clock
+  // The gate stays open in reset, so that registers behind it take their reset
+  // values at a clock edge even when the reset never shows a falling edge.
   dpr_clock_gate u_gate (
     .clk         (clk),
-    .enable      (running),
+    .enable      (running || !rst_n),
     .test_enable (scan_mode),
     .gclk        (gated_clk)
+  );
+
+  // Gate the sequencing registers
+  // They also take the start edge, and they settle before running falls, so
+  // they hold still between surfaces. The gate stays open in reset, so that
+  // registers behind it take their reset values at a clock edge even when the
+  // reset never shows a falling edge.
+  dpr_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (running || start || !rst_n),
+    .test_enable (scan_mode),
+    .gclk        (control_clk)
   );
 
   assign begin_surface = start && !busy;
@@ -166,7 +181,7 @@ module dpr_correlator #(
   assign window_a_issue = running && window_a_row < 5'd20
                           && {window_a_row, 1'b0} < 6'(released + 6'd9);
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge control_clk or negedge rst_n)
     if (!rst_n) begin
       window_a_row <= '0;
       window_a_column <= '0;
@@ -202,7 +217,7 @@ module dpr_correlator #(
   assign window_b_issue = running && window_b_row < 5'd20
                           && {window_b_row, 1'b1} < 6'(released + 6'd9);
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge control_clk or negedge rst_n)
     if (!rst_n) begin
       window_b_row <= '0;
       window_b_column <= '0;
@@ -237,7 +252,7 @@ module dpr_correlator #(
   // Issue template row
   assign template_issue = running && !template_address[10] && {1'b0, template_address[9:5]} <= released;
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge control_clk or negedge rst_n)
     if (!rst_n) begin
       template_address <= '0;
       tmpl_en <= 1'b0;
@@ -255,7 +270,7 @@ module dpr_correlator #(
     end
 
   // Track reads to their row writes
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge control_clk or negedge rst_n)
     if (!rst_n) begin
       window_a_arrival <= 1'b0;
       window_a_arrival_slot <= '0;
@@ -293,7 +308,7 @@ module dpr_correlator #(
     end
 
   // Count complete rows
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge control_clk or negedge rst_n)
     if (!rst_n) begin
       window_a_rows_done <= '0;
       window_b_rows_done <= '0;
@@ -385,7 +400,7 @@ module dpr_correlator #(
                       && (next_lag_y != 4'd0 || template_rows_done > next_row_index);
   assign begin_step = !advance && step_ready;
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge control_clk or negedge rst_n)
     if (!rst_n) begin
       next_row_index <= '0;
       next_lag_y <= '0;
@@ -488,7 +503,7 @@ module dpr_correlator #(
   logic       tag_first_row [1:4];
   logic       tag_last [1:4];
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge control_clk or negedge rst_n)
     if (!rst_n) begin
       for (int stage = 1; stage <= 4; stage++) begin
         tag_valid[stage] <= 1'b0;
@@ -657,7 +672,7 @@ module dpr_correlator #(
   logic [25:0] fold_data;
   logic [25:0] fold_sum;
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge control_clk or negedge rst_n)
     if (!rst_n) begin
       surf_ren <= 1'b0;
       surf_raddr <= '0;
@@ -684,27 +699,32 @@ module dpr_correlator #(
   assign surf_waddr = fold_address;
   assign surf_wdata = {6'd0, fold_sum};
 
-  // Run control and cycle count
-  logic [15:0] cycle_count;
-
+  // Run control
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       running <= 1'b0;
       done_q <= 1'b0;
-      cycle_count <= '0;
-      surface_cycles <= '0;
     end else begin
       done_q <= fold_write && fold_last;
-      if (begin_surface) begin
+      if (begin_surface)
         running <= 1'b1;
-        cycle_count <= 16'd1;
-      end else if (running) begin
-        cycle_count <= cycle_count + 16'd1;
-        if (fold_write && fold_last) begin
-          running <= 1'b0;
-          surface_cycles <= cycle_count;
-        end
-      end
+      else if (running && fold_write && fold_last)
+        running <= 1'b0;
+    end
+
+  // Count the surface cycles
+  logic [15:0] cycle_count;
+
+  always_ff @(posedge control_clk or negedge rst_n)
+    if (!rst_n) begin
+      cycle_count <= '0;
+      surface_cycles <= '0;
+    end else if (begin_surface) begin
+      cycle_count <= 16'd1;
+    end else if (running) begin
+      cycle_count <= cycle_count + 16'd1;
+      if (fold_write && fold_last)
+        surface_cycles <= cycle_count;
     end
 
 endmodule

@@ -64,6 +64,8 @@ module dpr_fit (
   logic [2:0] count;
   logic [3:0] fail_run;
   logic       gated_clk;
+  logic       control_clk;
+  logic       control_enable;
 
   // Gate the datapath clock
   // The gate stays open in reset, so that registers behind it take their reset
@@ -73,6 +75,18 @@ module dpr_fit (
     .enable      (busy || !rst_n),
     .test_enable (scan_mode),
     .gclk        (gated_clk)
+  );
+
+  // Gate the sequencing registers, which also change on start, count_bad and resume
+  assign control_enable = busy || start || count_bad || resume;
+
+  // The gate stays open in reset, so that registers behind it take their reset
+  // values at a clock edge even when the reset never shows a falling edge.
+  dpr_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable || !rst_n),
+    .test_enable (scan_mode),
+    .gclk        (control_clk)
   );
 
   assign busy = state != IDLE;
@@ -132,22 +146,24 @@ module dpr_fit (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n)
+  // The first flags reset to their idle value, because the gate holds them
+  // until the first start.
+  always_ff @(posedge control_clk or negedge rst_n)
     if (!rst_n) begin
       surf_ren <= 1'b0;
       surf_raddr <= '0;
       read_kind <= READ_SCAN;
-      read_first <= 1'b0;
+      read_first <= 1'b1;
       read_last <= 1'b0;
       read_lag <= '0;
       arrival_valid <= 1'b0;
       arrival_kind <= READ_SCAN;
-      arrival_first <= 1'b0;
+      arrival_first <= 1'b1;
       arrival_last <= 1'b0;
       arrival_lag <= '0;
       ready_valid <= 1'b0;
       ready_kind <= READ_SCAN;
-      ready_first <= 1'b0;
+      ready_first <= 1'b1;
       ready_last <= 1'b0;
       ready_lag <= '0;
     end else begin
@@ -205,7 +221,7 @@ module dpr_fit (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge control_clk or negedge rst_n)
     if (!rst_n)
       candidate_pending <= 1'b0;
     else
@@ -353,7 +369,7 @@ module dpr_fit (
   assign below_threshold = {6'd0, peak} < cfg_threshold;
   assign on_border = peak_lag_x == 4'd0 || peak_lag_x == 4'd8 || peak_lag_y == 4'd0 || peak_lag_y == 4'd8;
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge control_clk or negedge rst_n)
     if (!rst_n) begin
       state <= IDLE;
       outcome <= '0;
@@ -477,11 +493,16 @@ module dpr_fit (
     if (!rst_n) begin
       done <= 1'b0;
       upd_valid <= 1'b0;
-      fail_run <= '0;
-      res_fail_run <= '0;
     end else begin
       done <= state == FINISH;
       upd_valid <= state == FINISH && (outcome == FLAG_OK || outcome == FLAG_BORDER);
+    end
+
+  always_ff @(posedge control_clk or negedge rst_n)
+    if (!rst_n) begin
+      fail_run <= '0;
+      res_fail_run <= '0;
+    end else begin
       if (fit_failed) begin
         fail_run <= fail_count;
         res_fail_run <= fail_count;

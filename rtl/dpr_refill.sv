@@ -24,8 +24,9 @@ module dpr_refill (
 
   localparam int LAST_BIT = 49;
 
-  logic        gclk;
-  logic        gate_enable;
+  logic        port_gclk;
+  logic        word_gclk;
+  logic        word_enable;
   logic        port_valid;
   logic        port_last;
   logic [63:0] port_data;
@@ -53,16 +54,6 @@ module dpr_refill (
   logic [1:0]  drain_toggle;
   logic [1:0]  fill_seen;
 
-  // Gate the word registers
-  assign gate_enable = pat_tready | word_valid;
-
-  dpr_clock_gate u_gate (
-    .clk         (clk_pat),
-    .enable      (gate_enable),
-    .test_enable (scan_mode),
-    .gclk        (gclk)
-  );
-
   // Register the port
   always_ff @(posedge clk_pat or negedge pat_rst_n) begin
     if (!pat_rst_n) begin
@@ -72,7 +63,17 @@ module dpr_refill (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  // Take the data only with tvalid
+  // The link may drive anything while tvalid is low, so the data register is
+  // gated by the raw tvalid, which the gate samples at the edge port_valid does.
+  dpr_clock_gate u_port_gate (
+    .clk         (clk_pat),
+    .enable      (pat_tvalid || !pat_rst_n),
+    .test_enable (scan_mode),
+    .gclk        (port_gclk)
+  );
+
+  always_ff @(posedge port_gclk) begin
     port_data <= pat_tdata;
     port_last <= pat_tlast;
   end
@@ -106,6 +107,18 @@ module dpr_refill (
   assign bank_free = ~(fill_toggle ^ drain_seen);
   assign sink_ready = bank_free[fill_bank];
 
+  // Gate the skid slot and the fill pointer
+  assign word_enable = word_valid || skid_valid;
+
+  // The gate stays open in reset, so that registers behind it take their reset
+  // values at a clock edge even when the reset never shows a falling edge.
+  dpr_clock_gate u_word_gate (
+    .clk         (clk_pat),
+    .enable      (word_enable || !link_pat_rst_n),
+    .test_enable (scan_mode),
+    .gclk        (word_gclk)
+  );
+
   // Write the head word
   assign write = head_valid & sink_ready;
   assign bank_done = head_last | head_data[LAST_BIT] | (fill_addr == 9'd511);
@@ -129,7 +142,7 @@ module dpr_refill (
     end
   end
 
-  always_ff @(posedge clk_pat or negedge link_pat_rst_n) begin
+  always_ff @(posedge word_gclk or negedge link_pat_rst_n) begin
     if (!link_pat_rst_n) begin
       fill_bank <= 1'b0;
       fill_addr <= 9'd0;
@@ -157,7 +170,7 @@ module dpr_refill (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge word_gclk) begin
     if (load_skid) begin
       skid_data <= port_data;
       skid_last <= port_last;

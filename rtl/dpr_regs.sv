@@ -145,6 +145,9 @@ module dpr_regs #(
   logic               player_address;
   logic [31:0]        host_rdata;
   logic               gclk_reg;
+  logic               port_clock;
+  logic               access_clock;
+  logic               access_enable;
   logic [3:0]         ctrl;
   logic [9:0]         template_address;
   logic signed [17:0] shadow_a11;
@@ -185,6 +188,8 @@ module dpr_regs #(
   logic [31:0]        player_rdata;
   logic [31:0]        player_read_value;
   logic               config_clock;
+  logic               event_clock;
+  logic               event_enable;
   logic               snapshot_clock;
   logic               read_clock;
   logic               apply_config;
@@ -216,11 +221,29 @@ module dpr_regs #(
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       req_q <= 1'b0;
+    end else begin
+      req_q <= reg_req;
+    end
+  end
+
+  // Take the access only with the request
+  // The gate samples the raw reg_req at the edge req_q does, so the access
+  // registers hold the values of every cycle in which req_q is high.
+  // The gate stays open in reset, so that registers behind it take their reset
+  // values at a clock edge even when the reset never shows a falling edge.
+  dpr_clock_gate u_port_gate (
+    .clk         (clk_reg),
+    .enable      (reg_req || !reg_rst_n),
+    .test_enable (scan_mode),
+    .gclk        (port_clock)
+  );
+
+  always_ff @(posedge port_clock or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
       we_q <= 1'b0;
       addr_q <= 8'd0;
       wdata_q <= 32'd0;
     end else begin
-      req_q <= reg_req;
       we_q <= reg_we;
       addr_q <= reg_addr;
       wdata_q <= reg_wdata;
@@ -244,8 +267,21 @@ module dpr_regs #(
     end
   end
 
+  // Gate the access registers
+  // They change only while a request is seen or an access runs.
+  assign access_enable = req_q || (state != STATE_IDLE);
+
+  // The gate stays open in reset, so that registers behind it take their reset
+  // values at a clock edge even when the reset never shows a falling edge.
+  dpr_clock_gate u_access_gate (
+    .clk         (clk_reg),
+    .enable      (access_enable || !reg_rst_n || !host_reg_rst_n),
+    .test_enable (scan_mode),
+    .gclk        (access_clock)
+  );
+
   // Sequence the access
-  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+  always_ff @(posedge access_clock or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       state <= STATE_IDLE;
       reg_ack <= 1'b0;
@@ -305,7 +341,7 @@ module dpr_regs #(
   end
 
   // Write the control registers
-  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+  always_ff @(posedge access_clock or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       ctrl <= 4'd0;
       template_address <= 10'd0;
@@ -420,7 +456,7 @@ module dpr_regs #(
   // Issue player accesses
   // The issue state is cleared by either domain's reset while the access
   // itself stays pending, so an access cut by a player reset is sent again.
-  always_ff @(posedge clk_reg or negedge host_reg_rst_n) begin
+  always_ff @(posedge access_clock or negedge host_reg_rst_n) begin
     if (!host_reg_rst_n) begin
       player_issued <= 1'b0;
       player_toggle <= 1'b0;
@@ -489,7 +525,7 @@ module dpr_regs #(
   assign tmpl_wdata = wdata_q[7:0];
 
   // Keep the refused flag
-  always_ff @(posedge clk_reg or negedge host_reg_rst_n) begin
+  always_ff @(posedge access_clock or negedge host_reg_rst_n) begin
     if (!host_reg_rst_n) begin
       template_refused <= 1'b0;
     end else if (template_refuse) begin
@@ -706,16 +742,35 @@ module dpr_regs #(
     end
   end
 
-  // Keep the sticky status
-  // A new event in the cycle of a clear wins, so the bit stays set.
+  // Gate the status and event counters
   always_ff @(posedge clk_dac or negedge dac_rst_n) begin
     if (!dac_rst_n) begin
       fit_done_delayed <= 1'b0;
+    end else begin
+      fit_done_delayed <= fit_done;
+    end
+  end
+
+  assign event_enable = underrun_event || count_bad || site_done || scan_done || corr_done || fit_done
+                        || fit_done_delayed || player_event;
+
+  // The gate stays open in reset, so that registers behind it take their reset
+  // values at a clock edge even when the reset never shows a falling edge.
+  dpr_clock_gate u_event_gate (
+    .clk         (clk_dac),
+    .enable      (event_enable || !dac_rst_n),
+    .test_enable (scan_mode),
+    .gclk        (event_clock)
+  );
+
+  // Keep the sticky status
+  // A new event in the cycle of a clear wins, so the bit stays set.
+  always_ff @(posedge event_clock or negedge dac_rst_n) begin
+    if (!dac_rst_n) begin
       sticky_underrun <= 1'b0;
       sticky_sample_bad <= 1'b0;
       sticky_fit_failed <= 1'b0;
     end else begin
-      fit_done_delayed <= fit_done;
       if (underrun_event) begin
         sticky_underrun <= 1'b1;
       end else if (clear_write && held_wdata[STATUS_UNDERRUN]) begin
@@ -735,7 +790,7 @@ module dpr_regs #(
   end
 
   // Count player events
-  always_ff @(posedge clk_dac or negedge dac_rst_n) begin
+  always_ff @(posedge event_clock or negedge dac_rst_n) begin
     if (!dac_rst_n) begin
       underruns <= 16'd0;
       sites_ended <= 8'd0;

@@ -149,7 +149,7 @@ module dpr_sequencer (
   // values at a clock edge even when the reset never shows a falling edge.
   dpr_clock_gate u_gate (
     .clk         (clk),
-    .enable      (datapath_enable || !rst_n),
+    .enable      (datapath_enable || !rst_n || !link_rst_n),
     .test_enable (scan_mode),
     .gclk        (gclk)
   );
@@ -256,7 +256,7 @@ module dpr_sequencer (
   assign bank0_addr = read_ptr_next[8:0];
   assign bank1_addr = read_ptr_next[8:0];
 
-  always_ff @(posedge clk or negedge link_rst_n) begin
+  always_ff @(posedge gclk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       read_ptr <= 10'd0;
       read_valid <= 1'b0;
@@ -270,12 +270,19 @@ module dpr_sequencer (
   assign release_now[0] = loaded && (dwell_last || dwell_bank_end) && !dwell_bank;
   assign release_now[1] = loaded && (dwell_last || dwell_bank_end) && dwell_bank;
 
-  always_ff @(posedge clk or negedge link_rst_n) begin
+  always_ff @(posedge gclk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       bank_release <= 2'b00;
-      bank_done <= 2'b00;
     end else begin
       bank_release <= release_now;
+    end
+  end
+
+  // Hold a released bank until the refill takes it back
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      bank_done <= 2'b00;
+    end else begin
       bank_done <= release_now | (bank_done & bank_ready);
     end
   end
@@ -311,7 +318,7 @@ module dpr_sequencer (
   end
 
   // Track the first cycle of each dwell
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       dwell_first <= 1'b0;
       loaded <= 1'b0;
@@ -348,7 +355,7 @@ module dpr_sequencer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       scan_due <= 1'b0;
     end else begin
@@ -498,7 +505,7 @@ module dpr_sequencer (
   assign scan_busy = cap_wait || done_seen || corr_start || count_bad;
 
   // Event pulses
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       underrun_event <= 1'b0;
       site_done <= 1'b0;
