@@ -84,7 +84,7 @@ images:
 # Continuous integration
 ci:
 	@status=0; \
-	signoff run signoff/dpr.toml --only lock,design,bench || status=1; \
+	signoff run signoff/dpr.toml --only lock,design,bench,mutants || status=1; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	$(MAKE) --no-print-directory early PLACED=$(RESULTS)/3_3_place_gp.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb || status=1; \

@@ -108,6 +108,10 @@ The rest of the 37,000 placed cells are wrappers, synchronizers, the clock tree 
 The sizing parameter is ``LANES`` (12, 16, 18 or 24, each a divisor of 288).
 It is set after the first synthesis to the value that comes nearest the planned size, and ``ID`` reports it.
 
+The first synthesis gave 52,786 cells at 16 lanes and 50,468 at 12, against the planned 37,000, so ``LANES`` is 12.
+The estimates above were low for the correlator, whose nine window rows alone are 2,880 flops, and for the warp and the predictor, whose multipliers and 48-bit adders are built as carry-save trees for the slow corner.
+By area in a hierarchical synthesis at 16 lanes the correlator takes 224,000 um2, the warp 68,000, the predictor 42,000, the register file 40,000, the fit 30,000, the sequencer 15,000, the refill 6,000 and the capture 2,700.
+
 Clocks, resets and modes
 ------------------------
 
@@ -477,10 +481,14 @@ The core is rounded to whole sites (0.46 um) and rows (2.72 um), and the die add
      - 0.45 mm2
      - 3.10 mm2
      - 1,970 x 1,575
-   * - first synthesis
-     - pending
-     - pending
-     - pending
+   * - first synthesis, 16 lanes
+     - 0.404 mm2
+     - 2.99 mm2
+     - 1,936 x 1,548
+   * - synthesis at 12 lanes (built)
+     - 0.396 mm2
+     - 2.98 mm2
+     - 1,931 x 1,545
 
 The outline is fixed from the first synthesis and does not change after it.
 The figures below are worked at the planning estimate and are reworked from the first synthesis.
@@ -519,6 +527,11 @@ This leaves an east column 514 um wide beside the 10 um halo.
 The sequencer, about 37,000 um2 of cells at 12.2 um2 a cell, fills its 1,406 x 55 um channel to 47%.
 The middle band, 1,406 x 120 um, holds the nine-row window buffer (2,880 scan flops, about 76,000 um2) and the refill, about 50% in all.
 That is close to the 55% limit on local density, so nothing else goes into the band.
+
+As built at the measured outline the row of three 455 um macros and the surface did not fit across the south edge, so the template macro sits in the east column beside the lower banks, mirrored so that its read port faces the correlator below and its host port faces the register file above.
+The placed density is higher than planned: 339 of 453 bins of 50 um lie above 55%, with the band, the west edge beside the ``pat_*`` pins and the south-east correlator region between 60% and 78%.
+The macros block met1 to met3, so the nets that cross the macro rows have met4 alone, and a global route of the placed design overflows.
+The floorplan is therefore open: see the runs record of the placement.
 
 .. list-table::
    :header-rows: 1
