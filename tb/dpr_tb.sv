@@ -1864,7 +1864,8 @@ module dpr_tb;
     load_template(16);
 
     // Place the predictor so that the update moves both rounded offsets by one code
-    c = base_config(f.pitch, 32'd1500, f.threshold, 0, 0, 40);
+    // A beta shift of 20 gives the fit a rate update that LIVE_RATE shows.
+    c = base_config(f.pitch, 32'd1500, f.threshold, 0, 0, 20);
     write_config(c);
     step_x = (longint'($signed(f.err_x)) <<< 24);
     step_y = (longint'($signed(f.err_y)) <<< 24);

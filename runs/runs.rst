@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one flow run of the block, at the slow corner (ss, 1.60 V, 100 C, 5% derates, 3% setup uncertainty) for setup and the fast corner (ff, 1.95 V, -40 C) for hold.
+Placed figures use ideal clocks and placement parasitics.
+WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one that binds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 14 10 12 10 8 18
+
+   * - run
+     - commit
+     - stage
+     - clk_dac WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - std-cell area, utilization
+   * - place-16
+     - d579413
+     - detailed placement
+     - +0.499
+     - 0
+     - +0.052
+     - 36,238 (probe)
+     - not run
+     - 403,647 um2 synthesized, 58.5% placed
+   * - place-12
+     - 84c0c29
+     - detailed placement
+     - +0.639
+     - 0
+     - +0.090
+     - not run
+     - not run
+     - 396,000 um2 synthesized, 58.2% placed
+
+The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.
+No run has reached clock tree synthesis or routing, so DRC, antenna, IR and routed timing have not been measured.
+The records of the deciding runs are in ``place-16.rst`` and ``place-12.rst``.
