@@ -39,7 +39,8 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=underrun", "+test=warp", "+test=template", "+test=samples",
                  "+test=fits", "+test=reset_alone +seed=1", "+test=reset_min +seed=2", "+test=reset_min +seed=4",
-                 "+test=reset_sweep +seed=3"]
+                 "+test=reset_sweep +seed=3",
+                 "+test=rules", "+test=counts"]
   },
   "spec": "doc/plan.rst",
   "model": "model/dpr_model.py",

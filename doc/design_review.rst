@@ -20,11 +20,11 @@ A test named below is a run of the testbench (``+test=NAME``), and a cover marke
      - With bank ``clk1`` 1.0 ns early, read data goes unknown up to 0.2 ns before the mean flop arrival, while the count register may clock 0.3 ns after it (about -0.3 ns of hold). Static timing shows about +6 ns, because the macro Liberty has only the falling-edge arc.
      - serious
      - Early macro offsets limited to 0.5 ns (schedule starts at -0.4 ns), a 1 ns rising-edge hold on read data added to the run-time Liberty copies, and the flags that steer the next read taken from registered state.
-     - Hold report of all ``dout0`` and ``dout1`` endpoints at ss and ff on the routed database (``scripts/check_r1_hold.tcl``, planned until a routed database exists).
+     - Hold report of all ``dout0`` and ``dout1`` endpoints at ss and ff on the routed database (``scripts/clock_report.tcl`` on the routed database).
    * - R2
      - After an odd number of bank hand-overs, ``rst_pat_n`` alone clears the request at once. If it reaches clk_dac a cycle before the reset state, the sequencer plays a half-written bank. The same race under ``rst_reg_n`` copies reset-value coefficients into the warp, and a short ``rst_dac_n`` can apply a half-written shadow.
      - serious
-     - Both ends of each handshake reset by the AND of the two domains' resets, asserted asynchronously and released by each domain's synchronizer. Minimum reset lengths taken from the slowest clock that must see the reset.
+     - Both ends of each handshake are reset by either domain's reset, the foreign one through a synchronizer in the receiving clock (R15). Minimum reset lengths taken from the slowest clock that must see the reset.
      - reset_alone, reset_min, reset_sweep, and the crossing check of the sign-off.
    * - R3
      - The host loads a template (1,024 writes at 20 MHz) while a site runs and a scan falls due. The correlator reads rows being rewritten, the surface mixes two templates, and both ports meet on one address.
@@ -59,8 +59,51 @@ A test named below is a run of the testbench (``+test=NAME``), and a cover marke
    * - R9
      - A 1,575 um core leaves about 200 um between the bank block and the south row. Holding the sequencer channel, the lower banks' write wiring, the correlator and the refill there gives 63 to 69% density at placement, while the east column sits near 29%.
      - moderate
-     - Only the window row buffer and the refill stay in the band. Lanes, adder tree and fold go to the east column beside the template and surface macros, and regions are sized from the first synthesis below 55% local density.
-     - Density map and congestion report of the first placement (planned).
+     - Only the window row buffer and the refill stay in the band. Lanes, adder tree and fold go to the east column beside the template and surface macros, and regions are sized from the first synthesis below 55% local density. The first placement still overflowed at global routing, because logic between the macro rows had to reach across them, so the macros now stand on the edges around one central region.
+     - Density maps and global routes of the placements (runs records place-12 and floorplan-ring).
+
+A second review of the plan, again by reading, found six more cases.
+They are numbered on from the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R10
+     - The fit measures the shift in window pixels, while the predictor position is in DAC codes. With ``REF_PITCH`` 16 and a mark 64 codes off (lag +4), a border update by the lag alone moves the position by 4 codes, so the next scan peaks on the border again and the site continues about 60 codes off. A general warp matrix also changes the size and direction of a pixel at the DAC.
+     - serious
+     - The error is multiplied by ``REF_PITCH`` and then by the active warp matrix before the predictor, for fine and border updates alike. Units and sign are stated in Interface (Fit).
+     - rules (fine fit at pitch 16 through a non-identity matrix, border fit), model self-test
+   * - R11
+     - A fit that ends after the site's last dwell presents its update while the predictor's clock is open only once in 256 cycles, so the update is lost and the next site starts with the old drift.
+     - serious
+     - The predictor's gate opens for a fit update whatever the phase, and the update is held until it is taken. Stated in Interface (Drift predictor).
+     - rules (border fit ending after the last dwell, update between sites)
+   * - R12
+     - After a scan the beam jumps back from the mark, up to 20,000 codes, and the next site dwell starts unblanked at once. A short dwell is exposed while the deflection still moves.
+     - serious
+     - A return settle of ``REF_SETTLE`` blanked cycles at the held-back dwell's position before the site resumes.
+     - rules (return settle of 7 and of 0), model self-test
+   * - R13
+     - The correlator owned the template only from the start of a surface, so the host could take it after the last reference sample. Loading 1,024 bytes at 20 MHz then delays the correction past 110 us, and a new template would be matched against the old image.
+     - serious
+     - The scan owns the template from its first cycle until the correlator's last template read, or until it ends without a correlation. A request meanwhile is granted afterwards, and the template accesses in between are refused.
+     - rules (template asked for during the raster)
+   * - R14
+     - ``rst_pat_n`` alone restarts the banks while the sequencer plays bank 0, so refill overtakes the player and the rest of the site plays from new data, unblanked.
+     - serious
+     - ``rst_pat_n`` ends the playing site after the dwell or scan under way, blanked, with ``STATUS.site_aborted``. A capture reset fails the scan without a hang.
+     - rules (``rst_pat_n`` during a raster, in an underrun and in a pause), reset_alone
+   * - R15
+     - A foreign reset cleared the far side of a handshake asynchronously, inside the setup and hold window of running flops that are not in reset, which can leave the state machine inconsistent. Zero-delay simulation and static timing do not show it.
+     - serious
+     - A foreign reset is synchronized into each receiving clock and clears the far side on its edge, so recovery and removal are timed. Handshake toggles pass three stages, one more than the foreign reset, so that the clear always comes first.
+     - Static timing of the crossing resets (recovery and removal) at sign-off, the crossing check, reset_min and reset_sweep
 
 An estimate that put idle power at 19% of a sustained workload was not shown as a fault, because the workload was not then defined.
 The workload is now defined in the plan, and the idle ratio is estimated on the first placed netlist (planned).

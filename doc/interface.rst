@@ -83,9 +83,10 @@ Ports
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - tester
-     - scan chain ends; ``scan_out`` is 0 until the chains are stitched
+     - scan chain ends; ``scan_out[i]`` is the end of chain i
 
 Every input passes through one register before any logic, and every output comes from a register.
+This holds for clock-gate enables too: no gate enable is taken from an input port.
 Outputs take these values while their domain is in reset: ``dac_x`` and ``dac_y`` 0, ``dac_blank`` 1, ``dac_strobe`` 0, ``pat_tready`` 0, ``reg_ack`` 0, ``reg_rdata`` 0, ``reg_irq`` 0.
 
 Dwell stream
@@ -124,7 +125,8 @@ A site arrives on the pattern link as 64-bit words, one dwell a word.
 A word is transferred on a rising edge of ``clk_pat`` where ``pat_tvalid`` and ``pat_tready`` are both 1.
 Every transferred word is played exactly once, in order, unless a reset intervenes.
 The dwell that carries ``pat_tlast``, or has its ``last`` bit set, ends the site, and ``pat_tlast`` sets ``last``.
-``pat_tready`` may fall at any time and rises again once a bank is free.
+``pat_tready`` rises only after ``pat_tvalid`` has been 1 at a rising edge and a bank is free, so the first word of a burst is transferred at the second edge after ``pat_tvalid`` rises at the earliest.
+It may fall at any time, and it falls one cycle after ``pat_tvalid`` is seen at 0, so a gap of one cycle in the link costs one more.
 
 Words fill two banks of 512 dwells each, bank 0 first, then alternately.
 A bank is handed to the player when it holds 512 dwells or when a dwell that ends the site has been written.
@@ -179,6 +181,7 @@ During an underrun ``dac_blank`` is 1, ``dac_strobe`` is 0 and ``dac_x`` and ``d
 ``UNDERRUNS`` counts one for each underrun, and ``STATUS.underrun`` is set.
 Play resumes with the next dwell in the first possible cycle after its bank is handed over, with its own blank bit and a strobe.
 No dwell is lost or repeated.
+A ``rst_pat_n`` during an underrun ends the site instead (see Resets).
 
 Pause
 ~~~~~
@@ -204,12 +207,16 @@ A scan has these phases, all blanked except the raster:
    Even rows run from column 0 to 39 and odd rows from 39 to 0, with x = ``REF_X`` + (c - 20) * ``REF_PITCH`` at column c.
    The sum is taken modulo 65,536 before the warp.
 3. Tail: ``REF_TAIL`` cycles with ``dac_blank`` 1 at the last raster position, so that the last samples can arrive.
+4. Return settle: ``REF_SETTLE`` cycles with ``dac_blank`` 1 at the warped position of the dwell held back, none when ``REF_SETTLE`` is 0.
+   The deflection needs the same settling after the jump back from the mark as after the jump to it.
 
-``dac_strobe`` is 0 in the settle and tail cycles.
+``dac_strobe`` is 0 in the settle, tail and return settle cycles.
+``STATUS.scan_active`` is 1 from the first settle cycle to the last return settle cycle.
 
-The site then resumes with the dwell held back, with its strobe.
+The site then resumes with the dwell held back, with its full count, its own blank bit and a strobe.
 The detector front end must return one ``det_valid`` sample for each raster dwell, in the same order, within the dwell and ``REF_TAIL``.
 The block stores samples that arrive from the start of the settle phase to the end of the tail, as below.
+Samples in the return settle are ignored.
 
 Capture and correlation
 -----------------------
@@ -236,21 +243,36 @@ The fit takes the largest S; among equal values the first in the order dy, then 
 Let the peak be at (dyp, dxp) with value C.
 
 * If C is below ``FIT_THRESHOLD``, the fit fails (``low_peak``) and nothing is updated.
-* If dyp or dxp is 0 or 8, the fit fails (``border``) and the predictor position is moved by the whole lag alone:
-  px += dxp - 4 and py += dyp - 4 pixels, with the rate unchanged.
+* If dyp or dxp is 0 or 8, the fit fails (``border``) with the error e = 256 * (lag - 4) per axis, and the predictor position is moved by the whole lag alone, with the rate unchanged.
 * Otherwise, per axis with the neighbours L and R of the peak on that axis (for x: S[dyp][dxp-1] and S[dyp][dxp+1]),
   the subpixel shift is u = trunc(128 * (R - L) / K) with the curvature K = 2C - L - R, in 1/256 pixel, with the division truncated toward zero.
   K is never below 1, because L comes before the peak in the search order and so is smaller than C, and R is at most C.
   A flat surface therefore fits as a border peak at lag (0, 0), so a blank detector image moves the predictor unless ``FIT_THRESHOLD`` stops it.
   The error is e = 256 * (lag - 4) + u, in 1/256 pixel, and the fit succeeds.
 
+The error e of each axis is in window pixels (1/256 pixel).
+One window pixel is ``REF_PITCH`` codes before the warp, and the reference raster goes through the warp matrix before the drift offset is added.
+For fine and border fits alike the error is therefore turned into output codes in two steps::
+
+    d   = REF_PITCH * e                          (pre-warp codes, 1/256 code)
+    c_x = (a11 * d_x + a12 * d_y) >>> 14         (output codes, 1/256 code)
+    c_y = (a21 * d_x + a22 * d_y) >>> 14
+
+with the active warp matrix, exact products and an arithmetic shift, so it rounds toward minus infinity.
+With the identity matrix c equals d.
+The matrix is the one active 73 clk_dac cycles before the fit's results change, when the conversion starts.
+An ``APPLY`` that lands later is used from the next fit.
+
 A successful fit updates the predictor per axis::
 
-    position += (e << 24) >>> alpha_shift
-    rate     += (e << 24) >>> beta_shift
+    position += (c << 24) >>> alpha_shift
+    rate     += (c << 24) >>> beta_shift
+
+and a border fit moves the position alone::
+
+    position += c << 24
 
 in the predictor's 16.32 format, where ``<<`` and ``>>>`` act on 48-bit signed values.
-A pixel here is one DAC code times ``REF_PITCH``; the update is in DAC codes, so e is first multiplied by ``REF_PITCH``.
 ``FIT_RESULT.fail_run`` counts failed fits in a row, saturating at 15, and a successful fit clears it.
 Only one failure flag is set, in the order low_peak, border, sample_bad.
 After a low_peak or border fit ``FIT_PEAK`` and ``FIT_LAG`` hold that fit's peak and ``FIT_SUB`` is 0.
@@ -268,6 +290,9 @@ The position advances by the rate in every cycle while a site plays, and in ever
 In all other cycles it advances by 256 times the rate in the cycle where the phase is 255.
 Over every 256-cycle period the drift is therefore exactly 256 times the rate.
 The drift offset used by the warp is the position rounded to the nearest code: (position + 2^31) >>> 32.
+
+A fit update is applied whether a site plays or not and whatever the phase.
+The position and rate hold the update from the fourth clk_dac cycle after the fit's results change, the fifth if that cycle is a 256-step advance at phase 255, and the drift offset follows one cycle later.
 
 Writing ``APPLY.load_predictor`` sets both positions and rates to the values in ``PRED_*``.
 
@@ -324,12 +349,12 @@ The configuration registers are shadows: a write changes nothing in the player u
      - ro
      - 0
      - [0] site_active, [1] scan_active, [2] corr_busy (correlation or fit), [3] template_host (granted), [4] paused;
-       sticky: [8] underrun, [9] sample_bad, [10] fit_failed, [11] template_refused
+       sticky: [8] underrun, [9] sample_bad, [10] fit_failed, [11] template_refused, [12] site_aborted
    * - 0x04
      - ``CLEAR``
      - wo
      - 
-     - write 1 to clear: [8] underrun, [9] sample_bad, [10] fit_failed, [11] template_refused; [0] resume
+     - write 1 to clear: [8] underrun, [9] sample_bad, [10] fit_failed, [11] template_refused, [12] site_aborted; [0] resume
    * - 0x08
      - ``TMPL_ADDR``
      - rw
@@ -474,7 +499,7 @@ The configuration registers are shadows: a write changes nothing in the player u
      - ``COUNTS``
      - ro
      - 0
-     - [7:0] sites ended, [15:8] scans ended, [23:16] correlations ended, [31:24] fits ended; each wraps
+     - [7:0] sites ended (sites ended by ``rst_pat_n`` included), [15:8] scans ended, [23:16] correlations ended, [31:24] fits ended; each wraps
 
 Player registers are 0x03, 0x04 and 0x30 to 0x47, and ``APPLY``, which completes only after the player has copied the values.
 The results in 0x41 to 0x45 change when a fit ends (0x41 when a scan ends) and hold until the next.
@@ -483,8 +508,9 @@ Template ownership
 ------------------
 
 The template macro has two owners in turn.
-The correlator owns it from the start of a reference scan until its last template read.
-The host asks for it by setting ``CTRL.TEMPLATE_HOST``, and owns it once ``STATUS.template_host`` reads 1; the grant waits for the correlator to finish.
+The correlator owns it from the first cycle of a reference scan (its settle phase) until its last template read, or until the scan ends without a correlation (bad sample count, capture reset).
+The host asks for it by setting ``CTRL.TEMPLATE_HOST``, and owns it once ``STATUS.template_host`` reads 1.
+A request made while the correlator owns the template is granted only afterwards, and the correlation uses the template as it was when the scan started.
 While ``CTRL.TEMPLATE_HOST`` is 1 no scan starts.
 A ``TMPL_DATA`` access made after ``CTRL.TEMPLATE_HOST`` is set waits until the player has answered the request.
 It is acknowledged but refused when ``CTRL.TEMPLATE_HOST`` is 0 or the player has answered that the correlator still holds the template: a write changes nothing, a read returns 0, ``TMPL_ADDR`` still advances, and ``STATUS.template_refused`` is set.
@@ -494,8 +520,9 @@ The host gives the template back by clearing ``CTRL.TEMPLATE_HOST``.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in each domain it reaches.
-The logic on both sides of each crossing is reset by either of its two domains' resets.
+Each reset port clears its own domain at once and is released through a two-stage synchronizer in that domain.
+The logic on both sides of each crossing is also reset by the other domain's reset, but only through that side's clock.
+There the foreign reset port is synchronized, and it asserts and releases two to four edges of that clock after the port changes.
 
 .. list-table::
    :header-rows: 1
@@ -507,24 +534,32 @@ The logic on both sides of each crossing is reset by either of its two domains' 
    * - ``rst_dac_n``
      - The site stops at once and the DAC outputs take their reset values.
        Player registers, active configuration, predictor, correlator and fit return to reset values.
-       The refill, capture and the player side of the register port are reset too, so the pattern link restarts with bank 0 and the host must write ``APPLY`` again.
+       The refill, the capture and the player side of the register port follow on their own clocks within four of their cycles, so the pattern link restarts with bank 0 and the host must write ``APPLY`` again.
+       ``pat_tready`` can therefore stay 1 for up to four clk_pat cycles after ``rst_dac_n`` falls, and words transferred then are discarded.
        Host registers keep their values.
      - 200 ns (four clk_reg cycles)
    * - ``rst_pat_n``
-     - The refill and both banks' hand-over state are reset, and ``pat_tready`` is 0.
-       A site that plays finishes its current dwell, then underruns until new dwells arrive, which are written from bank 0 and played as the rest of the site.
+     - The refill and both banks' hand-over state are reset, ``pat_tready`` is 0, and dwells already in the banks are discarded.
+       A site that plays finishes the dwell under way, or the scan under way through its tail and return settle, and then ends: ``dac_blank`` 1, ``dac_strobe`` 0, ``dac_x`` and ``dac_y`` hold.
+       During an underrun or a pause the site ends at once.
+       The site counts in ``COUNTS`` (sites ended) and sets ``STATUS.site_aborted``, and a due scan is dropped with it.
+       The next site starts from bank 0, address 0, with words sent after the reset ends, at drift phase 0 while ``RUN`` is 1.
+       While no site plays the reset ends nothing and sets no flag.
      - 64 ns (four clk_pat cycles)
    * - ``rst_adc_n``
      - The capture is reset and ``det_valid`` is ignored.
-       A scan under way gives no correlation and no fit result; the next scan is not deferred by it.
+       A scan under way gives no correlation and no fit result, also when the reset comes between the end of the tail and the capture's answer.
+       The player never waits for the capture, and the next scan is not deferred by it.
      - 80 ns (four clk_adc cycles)
    * - ``rst_reg_n``
      - Host registers, ``CTRL`` included, return to reset values, the host loses the template, and an access under way is dropped without ``reg_ack``.
+       The configuration shadows and ``PRED_*`` are cleared at the third clk_reg edge after ``rst_reg_n`` falls, so an ``APPLY`` under way either lands whole or not at all.
        A site that plays goes on to its end, and the active configuration is kept.
      - 200 ns (four clk_reg cycles)
 
 Each minimum is four cycles of the slowest clock among the reset's own domain and the domains it shares a crossing with, with all those clocks running.
-It covers the two-stage synchronizers and the port registers, which are cleared by the clock.
+The receiving side samples the foreign reset at least once in that time and applies it within four of its cycles, before the reset's own domain is released, so both sides of every crossing are in reset together.
+A toggle that the reset clears on its own side takes four edges of the receiving clock to act there, one more than the synchronized reset, so it never looks like a handshake event.
 No port accepts a transfer while the logic behind it is in reset.
 An access in the first cycle after a reset ends is served normally.
 
@@ -539,17 +574,27 @@ Where requests meet
      - outcome
    * - template write and a correlation
      - never both: the ownership hand-over orders them, and a refused write sets ``template_refused``
+   * - a due scan and a host template request in one clk_dac cycle
+     - the scan wins if it starts in that cycle, and the request is granted after the correlator's last template read, or after the scan ends without a correlation (bad sample count, capture reset); otherwise the request wins and the scan waits
    * - a due scan and a busy correlator, fit or host-owned template
      - the scan waits
+   * - a fit update and no site playing, at any drift phase
+     - the update is applied as while a site plays (see Drift predictor)
+   * - ``APPLY`` of a new matrix while a fit runs
+     - the fit's error is converted with the matrix active 73 cycles before its results change
    * - ``APPLY`` while a site plays
      - taken in one cycle; later output cycles use the new values
-   * - ``APPLY.load_predictor`` and a fit update in the same cycle
-     - the loaded values win
+   * - ``APPLY.load_predictor`` and a fit update
+     - the loaded values win over an update whose results changed up to three cycles before the load, and a later update adds to the loaded values
    * - ``CLEAR`` and a new event of the same bit in the same cycle
      - the bit stays set
    * - a dwell end and a due scan
      - the scan goes first if the next dwell has ``ref_ok``
    * - a dwell end, a pause and an underrun
      - the pause wins; ``UNDERRUNS`` does not count
+   * - ``rst_pat_n`` and a dwell end, an underrun or a pause
+     - the site ends; no dwell loads, no underrun counts and no pause starts
+   * - ``rst_pat_n`` and a scan under way or due
+     - the scan under way runs through its tail and return settle before the site ends; a due scan is dropped
    * - reading ``LIVE_*`` and a fit update
      - the order is free; the snapshot shows the whole of one state

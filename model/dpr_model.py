@@ -374,6 +374,11 @@ class ScanConfig:
     def dwell_cycles(self):
         return max(self.dwell, 2)
 
+    @property
+    def cycles(self):
+        """Scan length in the player: settle, raster, tail and return settle."""
+        return 2 * self.settle + SCAN_SAMPLES * self.dwell_cycles + self.tail
+
 
 def raster_pixel(index):
     row = index // WINDOW_SIZE
@@ -393,8 +398,12 @@ def raster_positions(ref_x, ref_y, pitch):
     return positions
 
 
-def scan_cycles(config, matrix, position_x, position_y):
-    """DAC cycles of one reference scan: settle, raster and tail."""
+def scan_cycles(config, matrix, position_x, position_y, held_back=None):
+    """DAC cycles of one reference scan: settle, raster, tail and return settle.
+
+    held_back is the (x, y) of the dwell that the scan was inserted before;
+    without it the return settle is left out.
+    """
     offset_x = drift_offset(position_x)
     offset_y = drift_offset(position_y)
     warped = [warp(x, y, matrix, offset_x, offset_y)
@@ -412,6 +421,11 @@ def scan_cycles(config, matrix, position_x, position_y):
     # tail at the last raster position
     last_x, last_y = warped[-1]
     cycles += [DacCycle(last_x, last_y, 1, 0)] * config.tail
+
+    # settle again at the held-back dwell
+    if held_back is not None:
+        back_x, back_y = warp(*held_back, matrix, offset_x, offset_y)
+        cycles += [DacCycle(back_x, back_y, 1, 0)] * config.settle
     return cycles
 
 
@@ -568,6 +582,30 @@ def fit_surface(surface, threshold=0, pitch=1):
     return result
 
 
+def shift_to_codes(error_x, error_y, matrix):
+    """Turn pre-warp errors d (1/256 code) into output codes c through the warp matrix."""
+    a11, a12, a21, a22 = matrix
+    return (a11 * error_x + a12 * error_y) >> 14, (a21 * error_x + a22 * error_y) >> 14
+
+
+def shift_add(coefficient_x, coefficient_y, error_x, error_y):
+    """(a * dx + b * dy) >> 14 the way the fit forms one axis, bit by bit.
+
+    For each coefficient bit, dx is added for a bit of a, then dy for a bit of b,
+    and the sum is shifted right by one. Bit 17 has negative weight. Returns the
+    24-bit result.
+    """
+    total = 0
+    low = 0
+    for bit in range(18):
+        weight = -1 if bit == 17 else 1
+        total += weight * ((coefficient_x >> bit) & 1) * error_x
+        total += weight * ((coefficient_y >> bit) & 1) * error_y
+        low = (low >> 1) | (total & 1) << 3
+        total >>= 1
+    return to_signed(total << 4 | low, 24)
+
+
 def fit_scan(samples, template, threshold=0, pitch=1):
     """Capture, correlate and fit one scan; return (capture, surface or None, result)."""
     captured = capture(samples)
@@ -587,9 +625,15 @@ class FitHistory:
     fits_ended: int = 0
     fit_failed: int = 0
     sample_bad: int = 0
+    site_aborted: int = 0
 
     def end_site(self):
         self.sites_ended = (self.sites_ended + 1) & 0xFF
+
+    def abort_site(self):
+        """A site ended by rst_pat_n counts as ended and sets STATUS.site_aborted."""
+        self.end_site()
+        self.site_aborted = 1
 
     def record(self, result):
         self.scans_ended = (self.scans_ended + 1) & 0xFF
@@ -673,16 +717,31 @@ class Predictor:
         if self.phase == 0:
             self.trailing = False
 
-    def update(self, result, alpha_shift, beta_shift):
-        """Apply a fit outcome: fine update on success, coarse on a border peak."""
+    def update(self, result, alpha_shift, beta_shift, matrix=IDENTITY):
+        """Apply a fit outcome: fine update on success, coarse on a border peak.
+
+        matrix is the warp matrix active when the fit ends.
+        """
+        codes_x, codes_y = shift_to_codes(result.error_x, result.error_y, matrix)
         if result.ok:
-            self.position_x = wrap48(self.position_x + (wrap48(result.error_x << 24) >> alpha_shift))
-            self.position_y = wrap48(self.position_y + (wrap48(result.error_y << 24) >> alpha_shift))
-            self.rate_x = wrap48(self.rate_x + (wrap48(result.error_x << 24) >> beta_shift))
-            self.rate_y = wrap48(self.rate_y + (wrap48(result.error_y << 24) >> beta_shift))
+            self.position_x = wrap48(self.position_x + (wrap48(codes_x << 24) >> alpha_shift))
+            self.position_y = wrap48(self.position_y + (wrap48(codes_y << 24) >> alpha_shift))
+            self.rate_x = wrap48(self.rate_x + (wrap48(codes_x << 24) >> beta_shift))
+            self.rate_y = wrap48(self.rate_y + (wrap48(codes_y << 24) >> beta_shift))
         elif result.border:
-            self.position_x = wrap48(self.position_x + (result.error_x << 24))
-            self.position_y = wrap48(self.position_y + (result.error_y << 24))
+            self.position_x = wrap48(self.position_x + wrap48(codes_x << 24))
+            self.position_y = wrap48(self.position_y + wrap48(codes_y << 24))
+
+
+# Pattern link reset
+
+def cut_site(words, dwell_under_way):
+    """Dwells of a site that rst_pat_n cuts while dwell_under_way plays.
+
+    The dwell under way finishes and the site ends, and the words after it are
+    discarded. For a cut during an underrun, pass the last dwell played.
+    """
+    return [unpack_dwell(word) for word in words[:dwell_under_way + 1]]
 
 
 def activity_schedule(periods):

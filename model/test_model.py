@@ -124,6 +124,20 @@ def test_raster():
     equal(cycles[-1], model.DacCycle(0x8000 - 40 + 3, 0x8000 + 38, 1, 0), "tail at the last position")
     equal(sum(cycle.strobe for cycle in cycles), 1600, "one strobe per raster dwell")
 
+    # return settle at the held-back dwell
+    cycles = model.scan_cycles(config, model.IDENTITY, 3 * model.ONE_CODE, 0, held_back=(0x1234, 0x4321))
+    equal(len(cycles), config.cycles, "scan length with the return settle")
+    equal(len(cycles), 5 + 1600 * 2 + 7 + 5, "return settle of REF_SETTLE cycles")
+    equal(cycles[-6], model.DacCycle(0x8000 - 40 + 3, 0x8000 + 38, 1, 0), "tail ends at the last position")
+    equal(cycles[-5:], [model.DacCycle(0x1234 + 3, 0x4321, 1, 0)] * 5, "return settle blanked at the held-back dwell")
+    half = model.coefficient(0x02000)
+    cycles = model.scan_cycles(config, (half, 0, 0, half), 0, 0, held_back=(101, 7))
+    equal(cycles[-1], model.DacCycle(50, 3, 1, 0), "return settle position is warped")
+    quiet = model.ScanConfig(settle=0, tail=3)
+    cycles = model.scan_cycles(quiet, model.IDENTITY, 0, 0, held_back=(9, 9))
+    equal((len(cycles), quiet.cycles, cycles[-1].x), (1600 * 2 + 3, 1600 * 2 + 3, 0x8000 - 20),
+          "no return settle when REF_SETTLE is 0")
+
 
 # Capture
 
@@ -262,6 +276,37 @@ def test_mark_shift():
     equal((triple.error_x, triple.error_y), (3 * single.error_x, 3 * single.error_y), "pitch 3 error")
 
 
+# Shift to DAC codes
+
+def test_shift_codes():
+    section("shift to DAC codes")
+    equal(model.shift_to_codes(-2048, 777, model.IDENTITY), (-2048, 777), "identity keeps d")
+    matrix = (model.coefficient(0x04400), model.coefficient(0x3F800), model.coefficient(0x00C00), model.Q14_ONE)
+    equal(model.shift_to_codes(300, -200, matrix), (343, -144), "worked example")
+    half = model.coefficient(0x02000)
+    equal(model.shift_to_codes(-3, 3, (half, 0, 0, half)), (-2, 1), "arithmetic shift floors")
+
+    # the fit's shift-add against the products, at the corners and at random
+    largest = 1152 * 255
+    corners = [0, 1, -1, 0x1FFFF, -0x20000, 0x04000, 0x3FFF]
+    errors = [0, 1, -1, largest, -largest, 255, -256 * 1024]
+    mismatches = 0
+    for a in corners:
+        for b in corners:
+            for dx in errors:
+                for dy in errors:
+                    mismatches += model.shift_add(a, b, dx, dy) != ((a * dx + b * dy) >> 14)
+    generator = random.Random(9)
+    for _ in range(20000):
+        a = generator.randint(-0x20000, 0x1FFFF)
+        b = generator.randint(-0x20000, 0x1FFFF)
+        dx = generator.randint(-largest, largest)
+        dy = generator.randint(-largest, largest)
+        mismatches += model.shift_add(a, b, dx, dy) != ((a * dx + b * dy) >> 14)
+    equal(mismatches, 0, "shift-add equals (a dx + b dy) >>> 14 in 24 bits")
+    check(abs((-0x20000 * -largest * 2) >> 14) < 1 << 23, "largest result fits 24 bits")
+
+
 # Predictor
 
 def test_predictor():
@@ -284,6 +329,17 @@ def test_predictor():
     predictor.update(model.FitResult(border=1, lag_x=8, lag_y=0, error_x=1024 * 3, error_y=-1024 * 3), 5, 5)
     equal(predictor.offsets, (12, -12), "coarse move at pitch 3")
     equal((predictor.rate_x, predictor.rate_y), (7, 0), "coarse move keeps the rate")
+
+    # updates go through the warp matrix
+    rotate = (0, model.coefficient(0x3C000), model.Q14_ONE, 0)
+    predictor = model.Predictor()
+    predictor.update(model.FitResult(border=1, error_x=1024, error_y=0), 0, 0, rotate)
+    equal(predictor.offsets, (0, 4), "border move turned by the matrix")
+    predictor = model.Predictor()
+    matrix = (model.coefficient(0x04400), model.coefficient(0x3F800), model.coefficient(0x00C00), model.Q14_ONE)
+    predictor.update(model.FitResult(ok=1, error_x=300, error_y=-200), 4, 8, matrix)
+    equal((predictor.position_x, predictor.position_y), (343 << 20, -144 << 20), "fine update in output codes")
+    equal((predictor.rate_x, predictor.rate_y), (343 << 16, -144 << 16), "rate update in output codes")
 
     # failed fits change nothing
     predictor = model.Predictor(position_x=5, rate_y=9)
@@ -323,6 +379,13 @@ def test_predictor():
     history.fail_run = 3
     history.resume()
     check(not history.pause_request, "resume clears the pause")
+
+    # a site cut by rst_pat_n
+    words = [model.dwell_word(index, index, 2) for index in range(10)]
+    equal([dwell.x for dwell in model.cut_site(words, 3)], [0, 1, 2, 3], "cut site ends after the dwell under way")
+    history = model.FitHistory()
+    history.abort_site()
+    equal((history.counts_word & 0xFF, history.site_aborted), (1, 1), "cut site counts and sets site_aborted")
 
 
 def test_drift():
@@ -486,6 +549,7 @@ def main():
     test_correlation()
     test_fit()
     test_mark_shift()
+    test_shift_codes()
     test_predictor()
     test_drift()
     test_underrun()

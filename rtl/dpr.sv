@@ -44,9 +44,18 @@ module dpr #(
   logic cap_dac_rst_n;
   logic host_reg_rst_n;
   logic host_dac_rst_n;
-  logic link_rst_in_n;
-  logic cap_rst_in_n;
-  logic host_rst_in_n;
+  logic pat_reset_dac_n;
+  logic adc_reset_dac_n;
+  logic reg_reset_dac_n;
+  logic dac_reset_pat_n;
+  logic dac_reset_adc_n;
+  logic dac_reset_reg_n;
+  logic link_dac_reset_q;
+  logic cap_dac_reset_q;
+  logic host_dac_reset_q;
+  logic link_pat_reset_q;
+  logic cap_adc_reset_q;
+  logic host_reg_reset_q;
 
   // Banks
   logic        fill0_en;
@@ -149,6 +158,7 @@ module dpr #(
   logic        paused;
   logic        underrun_event;
   logic        site_done;
+  logic        site_aborted;
   logic        scan_done;
   logic [10:0] sample_count;
 
@@ -185,12 +195,7 @@ module dpr #(
   // Scan chains are stitched by the flow
   assign scan_out = 8'd0;
 
-  // Combine resets shared by two domains
-  assign link_rst_in_n = rst_pat_n & rst_dac_n;
-  assign cap_rst_in_n = rst_adc_n & rst_dac_n;
-  assign host_rst_in_n = rst_reg_n & rst_dac_n;
-
-  // Synchronize the resets
+  // Synchronize each reset in its own domain
   dpr_reset_sync u_dac_reset_sync (
     .clk       (clk_dac),
     .rst_in_n  (rst_dac_n),
@@ -219,47 +224,98 @@ module dpr #(
     .rst_out_n (reg_rst_n)
   );
 
-  dpr_reset_sync u_link_pat_reset_sync (
-    .clk       (clk_pat),
-    .rst_in_n  (link_rst_in_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (link_pat_rst_n)
+  // Bring the foreign resets into the crossings' far sides
+  // A reset from another domain is sampled as data in the receiving clock, so
+  // it asserts and releases on that clock's edge and recovery and removal are
+  // timed. Only a domain's own reset port clears its flops at once. The three
+  // edges from the port to the crossing reset are fewer than the four a cleared
+  // toggle needs through a three-stage dpr_sync and its first user.
+  dpr_sync u_pat_reset_dac_sync (
+    .clk   (clk_dac),
+    .rst_n (dac_rst_n),
+    .d     (rst_pat_n),
+    .q     (pat_reset_dac_n)
   );
 
-  dpr_reset_sync u_link_dac_reset_sync (
-    .clk       (clk_dac),
-    .rst_in_n  (link_rst_in_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (link_dac_rst_n)
+  dpr_sync u_adc_reset_dac_sync (
+    .clk   (clk_dac),
+    .rst_n (dac_rst_n),
+    .d     (rst_adc_n),
+    .q     (adc_reset_dac_n)
   );
 
-  dpr_reset_sync u_cap_adc_reset_sync (
-    .clk       (clk_adc),
-    .rst_in_n  (cap_rst_in_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (cap_adc_rst_n)
+  dpr_sync u_reg_reset_dac_sync (
+    .clk   (clk_dac),
+    .rst_n (dac_rst_n),
+    .d     (rst_reg_n),
+    .q     (reg_reset_dac_n)
   );
 
-  dpr_reset_sync u_cap_dac_reset_sync (
-    .clk       (clk_dac),
-    .rst_in_n  (cap_rst_in_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (cap_dac_rst_n)
+  dpr_sync u_dac_reset_pat_sync (
+    .clk   (clk_pat),
+    .rst_n (pat_rst_n),
+    .d     (rst_dac_n),
+    .q     (dac_reset_pat_n)
   );
 
-  dpr_reset_sync u_host_reg_reset_sync (
-    .clk       (clk_reg),
-    .rst_in_n  (host_rst_in_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (host_reg_rst_n)
+  dpr_sync u_dac_reset_adc_sync (
+    .clk   (clk_adc),
+    .rst_n (adc_rst_n),
+    .d     (rst_dac_n),
+    .q     (dac_reset_adc_n)
   );
 
-  dpr_reset_sync u_host_dac_reset_sync (
-    .clk       (clk_dac),
-    .rst_in_n  (host_rst_in_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (host_dac_rst_n)
+  dpr_sync u_dac_reset_reg_sync (
+    .clk   (clk_reg),
+    .rst_n (reg_rst_n),
+    .d     (rst_dac_n),
+    .q     (dac_reset_reg_n)
   );
+
+  // Combine the own and foreign resets in a register per side
+  always_ff @(posedge clk_dac or negedge dac_rst_n) begin
+    if (!dac_rst_n) begin
+      link_dac_reset_q <= 1'b0;
+      cap_dac_reset_q <= 1'b0;
+      host_dac_reset_q <= 1'b0;
+    end else begin
+      link_dac_reset_q <= pat_reset_dac_n;
+      cap_dac_reset_q <= adc_reset_dac_n;
+      host_dac_reset_q <= reg_reset_dac_n;
+    end
+  end
+
+  always_ff @(posedge clk_pat or negedge pat_rst_n) begin
+    if (!pat_rst_n) begin
+      link_pat_reset_q <= 1'b0;
+    end else begin
+      link_pat_reset_q <= dac_reset_pat_n;
+    end
+  end
+
+  always_ff @(posedge clk_adc or negedge adc_rst_n) begin
+    if (!adc_rst_n) begin
+      cap_adc_reset_q <= 1'b0;
+    end else begin
+      cap_adc_reset_q <= dac_reset_adc_n;
+    end
+  end
+
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      host_reg_reset_q <= 1'b0;
+    end else begin
+      host_reg_reset_q <= dac_reset_reg_n;
+    end
+  end
+
+  // Bypass in scan mode so the tester controls the crossing resets directly
+  assign link_dac_rst_n = scan_mode ? dac_rst_n : link_dac_reset_q;
+  assign cap_dac_rst_n = scan_mode ? dac_rst_n : cap_dac_reset_q;
+  assign host_dac_rst_n = scan_mode ? dac_rst_n : host_dac_reset_q;
+  assign link_pat_rst_n = scan_mode ? pat_rst_n : link_pat_reset_q;
+  assign cap_adc_rst_n = scan_mode ? adc_rst_n : cap_adc_reset_q;
+  assign host_reg_rst_n = scan_mode ? reg_rst_n : host_reg_reset_q;
 
   // Refill
   dpr_refill u_refill (
@@ -384,6 +440,7 @@ module dpr #(
     .paused           (paused),
     .underrun_event   (underrun_event),
     .site_done        (site_done),
+    .site_aborted     (site_aborted),
     .scan_done        (scan_done),
     .sample_count     (sample_count)
   );
@@ -560,6 +617,10 @@ module dpr #(
     .surf_rdata     (surf_rdata),
     .cfg_threshold  (cfg_fit_threshold),
     .cfg_pitch      (cfg_ref_pitch),
+    .cfg_a11        (cfg_a11),
+    .cfg_a12        (cfg_a12),
+    .cfg_a21        (cfg_a21),
+    .cfg_a22        (cfg_a22),
     .cfg_fail_limit (cfg_fail_limit),
     .resume         (resume),
     .pause_req      (pause_req),
@@ -635,6 +696,7 @@ module dpr #(
     .underrun_event    (underrun_event),
     .count_bad         (count_bad),
     .site_done         (site_done),
+    .site_aborted      (site_aborted),
     .scan_done         (scan_done),
     .corr_done         (correlator_done),
     .fit_done          (fit_done),

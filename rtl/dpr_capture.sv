@@ -39,7 +39,6 @@ module dpr_capture (
   logic       done_last;
   logic       gclk;
   logic       gate_enable;
-  logic       sample_clock;
   logic       sample_valid;
   logic [7:0] sample;
   logic       store;
@@ -59,14 +58,18 @@ module dpr_capture (
     end
   end
 
-  dpr_sync u_arm_sync (
+  dpr_sync #(
+    .STAGES (3)
+  ) u_arm_sync (
     .clk   (clk_adc),
     .rst_n (cap_adc_rst_n),
     .d     (arm_toggle),
     .q     (arm_seen)
   );
 
-  dpr_sync u_end_sync (
+  dpr_sync #(
+    .STAGES (3)
+  ) u_end_sync (
     .clk   (clk_adc),
     .rst_n (cap_adc_rst_n),
     .d     (end_toggle),
@@ -123,16 +126,10 @@ module dpr_capture (
     .gclk        (gclk)
   );
 
-  // Take the sample only with det_valid
-  // The raw det_valid is sampled by the gate at the edge sample_valid takes it.
-  dpr_clock_gate u_sample_gate (
-    .clk         (clk_adc),
-    .enable      ((det_valid && gate_enable) || !adc_rst_n),
-    .test_enable (scan_mode),
-    .gclk        (sample_clock)
-  );
-
-  always_ff @(posedge sample_clock) begin
+  // Register the sample on the window gate
+  // The sample register takes every edge of the capture window, and store
+  // picks the samples that came with det_valid, so no port drives a gate enable.
+  always_ff @(posedge gclk) begin
     sample <= det_sample;
   end
 
@@ -187,7 +184,9 @@ module dpr_capture (
   end
 
   // Return done to clk_dac
-  dpr_sync u_done_sync (
+  dpr_sync #(
+    .STAGES (3)
+  ) u_done_sync (
     .clk   (clk_dac),
     .rst_n (cap_dac_rst_n),
     .d     (done_toggle),

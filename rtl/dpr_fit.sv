@@ -15,6 +15,10 @@ module dpr_fit (
 
   input  logic [31:0]        cfg_threshold,
   input  logic [7:0]         cfg_pitch,
+  input  logic signed [17:0] cfg_a11,
+  input  logic signed [17:0] cfg_a12,
+  input  logic signed [17:0] cfg_a21,
+  input  logic signed [17:0] cfg_a22,
   input  logic [3:0]         cfg_fail_limit,
   input  logic               resume,
   output logic               pause_req,
@@ -43,6 +47,7 @@ module dpr_fit (
     DIVIDE,
     OFFSET,
     SCALE,
+    WARP,
     FINISH
   } state_t;
 
@@ -243,7 +248,6 @@ module dpr_fit (
   // K = 2C - L - R is the sum of the differences and 128 (R - L) / K has
   // magnitude 128 |dl - dr| / (dl + dr), which is at most 128.
   logic [26:0] curvature;
-  logic [25:0] magnitude;
   logic        negative;
   logic [26:0] left_minus_right;
   logic [25:0] right_minus_left;
@@ -255,7 +259,6 @@ module dpr_fit (
     if (state == PREPARE) begin
       curvature <= 27'(difference_left) + 27'(difference_right);
       negative <= left_minus_right[26];
-      magnitude <= left_minus_right[26] ? right_minus_left : left_minus_right[25:0];
     end
 
   // Restoring division
@@ -320,15 +323,89 @@ module dpr_fit (
       product_high <= scale_source * $signed({1'b0, cfg_pitch[7:4]});
     end
 
-  always_ff @(posedge gated_clk or negedge rst_n)
-    if (!rst_n) begin
-      upd_err_x <= '0;
-      upd_err_y <= '0;
-    end else if (state == SCALE && count == 3'd1) begin
-      upd_err_x <= 24'(scaled);
-    end else if (state == SCALE && count == 3'd2) begin
-      upd_err_y <= 24'(scaled);
+  // Convert to DAC codes through the warp matrix
+  // Shift-add over the coefficient bits with one adder, x first, then y: for
+  // each bit the x error is added for a11 (a21), then the y error for a12
+  // (a22), and the sum shifts right by one. Bit 17 has negative weight, so its
+  // steps subtract. After 36 steps the sum holds (a11 dx + a12 dy) >>> 18 and
+  // the last four bits shifted out. The matrix is copied as the step starts,
+  // so an APPLY during it cannot mix two matrices. The coefficient bit of each
+  // step is picked one cycle ahead, so the 72-way select stays off the adder path.
+  logic [19:0] scaled_x;
+  logic [19:0] scaled_y;
+  logic        warp_axis;
+  logic        warp_odd;
+  logic [4:0]  warp_bit;
+  logic        warp_last;
+  logic        next_axis;
+  logic        next_odd;
+  logic [4:0]  next_bit;
+  logic        sign_step;
+  logic [17:0] matrix [4];
+  logic        take;
+  logic [21:0] term;
+  logic [21:0] addend;
+  logic [21:0] total;
+  logic [21:0] sum;
+  logic [3:0]  sum_low;
+  logic [23:0] result_x;
+
+  assign sign_step = warp_bit == 5'd17;
+  assign warp_last = sign_step && warp_odd;
+  assign next_odd = !warp_odd;
+  assign next_bit = !warp_odd ? warp_bit : (warp_last ? 5'd0 : warp_bit + 5'd1);
+  assign next_axis = warp_axis ^ warp_last;
+  assign term = warp_odd ? 22'($signed(scaled_y)) : 22'($signed(scaled_x));
+  assign addend = take ? (sign_step ? ~term : term) : '0;
+  assign total = sum + addend + {21'd0, take & sign_step};
+
+  always_ff @(posedge gated_clk)
+    if (state == SCALE && count == 3'd1)
+      scaled_x <= scaled;
+    else if (state == SCALE && count == 3'd2)
+      scaled_y <= scaled;
+
+  always_ff @(posedge gated_clk)
+    if (state == SCALE) begin
+      matrix[0] <= cfg_a11;
+      matrix[1] <= cfg_a12;
+      matrix[2] <= cfg_a21;
+      matrix[3] <= cfg_a22;
     end
+
+  always_ff @(posedge gated_clk)
+    if (state == SCALE) begin
+      warp_axis <= 1'b0;
+      warp_odd <= 1'b0;
+      warp_bit <= '0;
+      take <= cfg_a11[0];
+      sum <= '0;
+    end else if (state == WARP) begin
+      warp_axis <= next_axis;
+      warp_odd <= next_odd;
+      warp_bit <= next_bit;
+      take <= matrix[{next_axis, next_odd}][next_bit];
+      if (!warp_odd)
+        sum <= total;
+      else if (warp_last && !warp_axis)
+        sum <= '0;
+      else
+        sum <= {total[21], total[21:1]};
+    end
+
+  always_ff @(posedge gated_clk)
+    if (state == WARP && warp_odd)
+      sum_low <= {total[0], sum_low[3:1]};
+
+  // Keep the x result while y is formed
+  always_ff @(posedge gated_clk)
+    if (state == WARP && warp_last && !warp_axis)
+      result_x <= {total[20:0], sum_low[3:1]};
+
+  // The results hold until the next fit's conversion, and the predictor reads
+  // them only with upd_valid
+  assign upd_err_x = result_x;
+  assign upd_err_y = {sum[19:0], sum_low};
 
   // Latch the results
   always_ff @(posedge gated_clk or negedge rst_n)
@@ -466,6 +543,11 @@ module dpr_fit (
         SCALE: begin
           count <= count + 3'd1;
           if (count == 3'd2)
+            state <= WARP;
+        end
+
+        WARP: begin
+          if (warp_last && warp_axis)
             state <= FINISH;
         end
 

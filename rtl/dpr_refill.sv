@@ -63,12 +63,13 @@ module dpr_refill (
     end
   end
 
-  // Take the data only with tvalid
-  // The link may drive anything while tvalid is low, so the data register is
-  // gated by the raw tvalid, which the gate samples at the edge port_valid does.
+  // Take the data only while tready is high
+  // A word can be transferred only at an edge where tready is high, so tready
+  // opens the data gate and no port drives a gate enable. tready waits for the
+  // registered tvalid, so the gate stays shut while the link idles.
   dpr_clock_gate u_port_gate (
     .clk         (clk_pat),
-    .enable      (pat_tvalid || !pat_rst_n),
+    .enable      (pat_tready || !pat_rst_n),
     .test_enable (scan_mode),
     .gclk        (port_gclk)
   );
@@ -96,7 +97,9 @@ module dpr_refill (
 
   // Find the banks owned by the refill
   for (genvar b = 0; b < 2; b++) begin : g_drain_sync
-    dpr_sync u_drain_sync (
+    dpr_sync #(
+      .STAGES (3)
+    ) u_drain_sync (
       .clk   (clk_pat),
       .rst_n (link_pat_rst_n),
       .d     (drain_toggle[b]),
@@ -177,7 +180,7 @@ module dpr_refill (
     end
   end
 
-  // Raise tready only if the skid slot and the next bank are free
+  // Raise tready only if the link offers words and the skid slot and the next bank are free
   // One more word can arrive at the edge where tready falls, so tready is held
   // high only when the next cycle can still write a word straight to the bank.
   assign sink_ready_next = (fill_toggle_next[fill_bank_next] == drain_seen[fill_bank_next]);
@@ -186,7 +189,7 @@ module dpr_refill (
     if (!link_pat_rst_n) begin
       pat_tready <= 1'b0;
     end else begin
-      pat_tready <= ~skid_valid_next & sink_ready_next;
+      pat_tready <= port_valid & ~skid_valid_next & sink_ready_next;
     end
   end
 
@@ -200,7 +203,9 @@ module dpr_refill (
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_fill_sync
-    dpr_sync u_fill_sync (
+    dpr_sync #(
+      .STAGES (3)
+    ) u_fill_sync (
       .clk   (clk_dac),
       .rst_n (link_dac_rst_n),
       .d     (fill_toggle[b]),

@@ -54,6 +54,7 @@ module dpr_regs #(
   input  logic               underrun_event,
   input  logic               count_bad,
   input  logic               site_done,
+  input  logic               site_aborted,
   input  logic               scan_done,
   input  logic               corr_done,
   input  logic               fit_done,
@@ -125,6 +126,7 @@ module dpr_regs #(
   localparam int STATUS_SAMPLE_BAD = 9;
   localparam int STATUS_FIT_FAILED = 10;
   localparam int STATUS_TEMPLATE_REFUSED = 11;
+  localparam int STATUS_SITE_ABORTED = 12;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -136,6 +138,7 @@ module dpr_regs #(
 
   // Host side, clk_reg
   logic               req_q;
+  logic               request_seen;
   logic               we_q;
   logic [7:0]         addr_q;
   logic [31:0]        wdata_q;
@@ -145,6 +148,8 @@ module dpr_regs #(
   logic               player_address;
   logic [31:0]        host_rdata;
   logic               gclk_reg;
+  logic               shadow_reset_seen_n;
+  logic               shadow_rst_n;
   logic               port_clock;
   logic               access_clock;
   logic               access_enable;
@@ -209,6 +214,7 @@ module dpr_regs #(
   logic               sticky_underrun;
   logic               sticky_sample_bad;
   logic               sticky_fit_failed;
+  logic               sticky_site_aborted;
   logic               fit_done_delayed;
   logic [15:0]        underruns;
   logic [7:0]         sites_ended;
@@ -218,22 +224,24 @@ module dpr_regs #(
   logic [31:0]        status_value;
 
   // Register the host port
+  // The access registers open one cycle after req_q, so that no port drives a
+  // gate enable, and request_seen marks the cycles in which they hold the
+  // access. The host holds the access until reg_ack, so nothing is lost.
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       req_q <= 1'b0;
+      request_seen <= 1'b0;
     end else begin
       req_q <= reg_req;
+      request_seen <= req_q;
     end
   end
 
-  // Take the access only with the request
-  // The gate samples the raw reg_req at the edge req_q does, so the access
-  // registers hold the values of every cycle in which req_q is high.
   // The gate stays open in reset, so that registers behind it take their reset
   // values at a clock edge even when the reset never shows a falling edge.
   dpr_clock_gate u_port_gate (
     .clk         (clk_reg),
-    .enable      (reg_req || !reg_rst_n),
+    .enable      (req_q || !reg_rst_n),
     .test_enable (scan_mode),
     .gclk        (port_clock)
   );
@@ -251,7 +259,7 @@ module dpr_regs #(
   end
 
   // Decode the access
-  assign access_start = (state == STATE_IDLE) & req_q;
+  assign access_start = (state == STATE_IDLE) & request_seen;
   assign host_write = access_start & we_q;
 
   always_comb begin
@@ -269,7 +277,7 @@ module dpr_regs #(
 
   // Gate the access registers
   // They change only while a request is seen or an access runs.
-  assign access_enable = req_q || (state != STATE_IDLE);
+  assign access_enable = request_seen || (state != STATE_IDLE);
 
   // The gate stays open in reset, so that registers behind it take their reset
   // values at a clock edge even when the reset never shows a falling edge.
@@ -289,7 +297,7 @@ module dpr_regs #(
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (req_q) begin
+          if (request_seen) begin
             if (addr_q == ADDR_TMPL_DATA) begin
               state <= STATE_TEMPLATE;
             end else if (player_address) begin
@@ -326,7 +334,7 @@ module dpr_regs #(
           reg_rdata <= {24'd0, tmpl_rdata};
         end
         STATE_ACK: begin
-          if (!req_q) begin
+          if (!request_seen) begin
             state <= STATE_IDLE;
             reg_ack <= 1'b0;
             reg_rdata <= 32'd0;
@@ -357,6 +365,23 @@ module dpr_regs #(
     end
   end
 
+  // Delay the shadow reset
+  // The player side sees a host reset only through its own synchronizer and
+  // may copy the shadows for up to six clk_dac cycles after rst_reg_n falls.
+  // The shadows are therefore cleared at the third clk_reg edge, at least
+  // 100 ns later, so that an APPLY cut by the reset lands whole or not at all.
+  // The OR keeps the release in step with reg_rst_n.
+  dpr_sync #(
+    .STAGES (3)
+  ) u_shadow_reset_sync (
+    .clk   (clk_reg),
+    .rst_n (1'b1),
+    .d     (reg_rst_n),
+    .q     (shadow_reset_seen_n)
+  );
+
+  assign shadow_rst_n = reg_rst_n | (shadow_reset_seen_n & ~scan_mode);
+
   // Gate the shadow registers
   // The gate stays open in reset, so that registers behind it take their reset
   // values at a clock edge even when the reset never shows a falling edge.
@@ -368,8 +393,8 @@ module dpr_regs #(
   );
 
   // Write the configuration shadows
-  always_ff @(posedge gclk_reg or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
+  always_ff @(posedge gclk_reg or negedge shadow_rst_n) begin
+    if (!shadow_rst_n) begin
       shadow_a11 <= 18'sh04000;
       shadow_a12 <= 18'sh00000;
       shadow_a21 <= 18'sh00000;
@@ -460,23 +485,30 @@ module dpr_regs #(
     if (!host_reg_rst_n) begin
       player_issued <= 1'b0;
       player_toggle <= 1'b0;
-      held_addr <= 8'd0;
-      held_we <= 1'b0;
-      held_wdata <= 32'd0;
     end else if (state == STATE_PLAYER) begin
       if (!player_issued) begin
         player_issued <= 1'b1;
         player_toggle <= ~player_toggle;
-        held_addr <= addr_q;
-        held_we <= we_q;
-        held_wdata <= wdata_q;
       end else if (player_complete) begin
         player_issued <= 1'b0;
       end
     end
   end
 
-  dpr_sync u_player_done_sync (
+  // Hold the access for the player
+  // No reset, because the player side may still decode it for a few cycles
+  // after a host reset, and it is rewritten before every use.
+  always_ff @(posedge access_clock) begin
+    if (state == STATE_PLAYER && !player_issued) begin
+      held_addr <= addr_q;
+      held_we <= we_q;
+      held_wdata <= wdata_q;
+    end
+  end
+
+  dpr_sync #(
+    .STAGES (3)
+  ) u_player_done_sync (
     .clk   (clk_reg),
     .rst_n (host_reg_rst_n),
     .d     (player_ack),
@@ -498,14 +530,18 @@ module dpr_regs #(
     end
   end
 
-  dpr_sync u_template_grant_sync (
+  dpr_sync #(
+    .STAGES (3)
+  ) u_template_grant_sync (
     .clk   (clk_reg),
     .rst_n (host_reg_rst_n),
     .d     (template_grant),
     .q     (template_grant_seen)
   );
 
-  dpr_sync u_template_answer_sync (
+  dpr_sync #(
+    .STAGES (3)
+  ) u_template_answer_sync (
     .clk   (clk_reg),
     .rst_n (host_reg_rst_n),
     .d     (template_answer),
@@ -580,7 +616,9 @@ module dpr_regs #(
   );
 
   // Take player accesses
-  dpr_sync u_player_request_sync (
+  dpr_sync #(
+    .STAGES (3)
+  ) u_player_request_sync (
     .clk   (clk_dac),
     .rst_n (host_dac_rst_n),
     .d     (player_toggle),
@@ -698,7 +736,7 @@ module dpr_regs #(
   end
 
   // Read the player registers
-  assign status_value = {20'd0, 1'b0, sticky_fit_failed, sticky_sample_bad, sticky_underrun,
+  assign status_value = {19'd0, sticky_site_aborted, 1'b0, sticky_fit_failed, sticky_sample_bad, sticky_underrun,
                          3'd0, paused, template_grant, corr_busy, scan_active, site_active};
 
   always_comb begin
@@ -725,21 +763,18 @@ module dpr_regs #(
     endcase
   end
 
-  // The gate stays open in reset, so that registers behind it take their reset
-  // values at a clock edge even when the reset never shows a falling edge.
+  // Answer player accesses
+  // No reset, because the host side learns of a player reset only a few
+  // clk_reg cycles later and may take the answer until then.
   dpr_clock_gate u_read_gate (
     .clk         (clk_dac),
-    .enable      (player_event || !host_dac_rst_n),
+    .enable      (player_event),
     .test_enable (scan_mode),
     .gclk        (read_clock)
   );
 
-  always_ff @(posedge read_clock or negedge host_dac_rst_n) begin
-    if (!host_dac_rst_n) begin
-      player_rdata <= 32'd0;
-    end else begin
-      player_rdata <= held_we ? 32'd0 : player_read_value;
-    end
+  always_ff @(posedge read_clock) begin
+    player_rdata <= held_we ? 32'd0 : player_read_value;
   end
 
   // Gate the status and event counters
@@ -751,7 +786,7 @@ module dpr_regs #(
     end
   end
 
-  assign event_enable = underrun_event || count_bad || site_done || scan_done || corr_done || fit_done
+  assign event_enable = underrun_event || count_bad || site_done || site_aborted || scan_done || corr_done || fit_done
                         || fit_done_delayed || player_event;
 
   // The gate stays open in reset, so that registers behind it take their reset
@@ -770,6 +805,7 @@ module dpr_regs #(
       sticky_underrun <= 1'b0;
       sticky_sample_bad <= 1'b0;
       sticky_fit_failed <= 1'b0;
+      sticky_site_aborted <= 1'b0;
     end else begin
       if (underrun_event) begin
         sticky_underrun <= 1'b1;
@@ -785,6 +821,11 @@ module dpr_regs #(
         sticky_fit_failed <= 1'b1;
       end else if (clear_write && held_wdata[STATUS_FIT_FAILED]) begin
         sticky_fit_failed <= 1'b0;
+      end
+      if (site_aborted) begin
+        sticky_site_aborted <= 1'b1;
+      end else if (clear_write && held_wdata[STATUS_SITE_ABORTED]) begin
+        sticky_site_aborted <= 1'b0;
       end
     end
   end
@@ -819,7 +860,9 @@ module dpr_regs #(
   // Grant the template
   // The grant needs the request and an idle correlator for two cycles, so that
   // a scan started in the cycle the request arrives is always seen first.
-  dpr_sync u_template_request_sync (
+  dpr_sync #(
+    .STAGES (3)
+  ) u_template_request_sync (
     .clk   (clk_dac),
     .rst_n (host_dac_rst_n),
     .d     (template_request),

@@ -51,6 +51,7 @@ module dpr_sequencer (
 
   output logic        underrun_event,
   output logic        site_done,
+  output logic        site_aborted,
   output logic        scan_done,
   output logic [10:0] sample_count
 );
@@ -66,7 +67,8 @@ module dpr_sequencer (
   typedef enum logic [1:0] {
     SETTLE,
     RASTER,
-    TAIL
+    TAIL,
+    RETURN
   } scan_phase_t;
 
   localparam logic [10:0] FULL_SCAN = 11'd1600;
@@ -105,6 +107,10 @@ module dpr_sequencer (
   logic        count_near;
   logic        dwell_end;
   logic        site_end;
+  logic        site_abort;
+  logic        aborting;
+  logic        abort_end;
+  logic        site_stop;
   logic        boundary;
   logic        pause_hit;
   logic        resume_block;
@@ -119,6 +125,7 @@ module dpr_sequencer (
   logic        scan_cycle;
   logic        scan_step_end;
   logic        raster_end;
+  logic        tail_end;
   logic        scan_end;
   logic [15:0] scan_count;
   logic [5:0]  scan_column;
@@ -163,7 +170,7 @@ module dpr_sequencer (
 
   // Insert a due scan before a ref_ok dwell
   assign scan_defer = corr_busy || tmpl_host || scan_busy;
-  assign scan_go = (state == PLAY) && dwell_first && dwell_ref_ok && scan_due && cfg_ref_en && !scan_defer;
+  assign scan_go = (state == PLAY) && dwell_first && dwell_ref_ok && scan_due && cfg_ref_en && !scan_defer && !aborting;
 
   // Dwell boundary decisions
   assign play_cycle = (state == PLAY) && !scan_go;
@@ -171,17 +178,34 @@ module dpr_sequencer (
   assign count_near = (dwell_count <= 16'd2);
   assign dwell_end = play_cycle && count_last;
   assign site_end = dwell_end && dwell_last;
-  assign boundary = (dwell_end && !dwell_last) || (state == WAIT);
+  assign boundary = ((dwell_end && !dwell_last) || (state == WAIT)) && !aborting;
   assign pause_hit = pause_req && !resume_block;
   assign load = boundary && !pause_hit && read_valid;
   assign enter_pause = boundary && pause_hit;
-  assign underrun = dwell_end && !dwell_last && !pause_hit && !read_valid;
+  assign underrun = dwell_end && !dwell_last && !pause_hit && !read_valid && !aborting;
+
+  // End the site after a pattern link reset
+  // The dwell or scan under way finishes first, and an underrun or a pause ends
+  // at once. The link reset has cleared the read pointer to bank 0, address 0,
+  // and no dwell loads after it, so the next site starts there.
+  assign aborting = site_abort || !link_rst_n;
+  assign abort_end = aborting && (dwell_end || (state == WAIT) || (state == PAUSE) || ((state == SCAN) && scan_end));
+  assign site_stop = site_end || abort_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      site_abort <= 1'b0;
+    end else begin
+      site_abort <= (state != IDLE) && !site_stop && aborting;
+    end
+  end
 
   // Scan progress
   assign scan_cycle = scan_go || (state == SCAN);
   assign scan_step_end = (scan_count <= 16'd1);
   assign raster_end = (scan_phase == RASTER) && (scan_column == 6'd39) && (scan_row == 6'd39);
-  assign scan_end = scan_cycle && scan_step_end && ((scan_phase == TAIL) || (raster_end && (cfg_ref_tail == 16'd0)));
+  assign tail_end = scan_cycle && scan_step_end && ((scan_phase == TAIL) || (raster_end && (cfg_ref_tail == 16'd0)));
+  assign scan_end = settle_on ? (scan_cycle && scan_step_end && (scan_phase == RETURN)) : tail_end;
 
   // Next state
   always_comb begin
@@ -193,7 +217,9 @@ module dpr_sequencer (
         end
       end
       WAIT: begin
-        if (enter_pause) begin
+        if (aborting) begin
+          state_next = IDLE;
+        end else if (enter_pause) begin
           state_next = PAUSE;
         end else if (load) begin
           state_next = PLAY;
@@ -202,7 +228,7 @@ module dpr_sequencer (
       PLAY: begin
         if (scan_go) begin
           state_next = SCAN;
-        end else if (site_end) begin
+        end else if (site_stop) begin
           state_next = IDLE;
         end else if (enter_pause) begin
           state_next = PAUSE;
@@ -211,12 +237,16 @@ module dpr_sequencer (
         end
       end
       PAUSE: begin
-        if (resume) begin
+        if (aborting) begin
+          state_next = IDLE;
+        end else if (resume) begin
           state_next = WAIT;
         end
       end
       SCAN: begin
-        if (scan_end) begin
+        if (abort_end) begin
+          state_next = IDLE;
+        end else if (scan_end) begin
           state_next = PLAY;
         end
       end
@@ -238,7 +268,7 @@ module dpr_sequencer (
   // so no read data may reach an address or enable. The next address is read_ptr, or
   // read_ptr plus one when a dwell loads at this edge, since that dwell may last one
   // cycle. Reads are speculative: read_valid marks data for read_ptr, the rest is dropped.
-  assign read_ptr_next = load ? read_ptr + 10'd1 : ((site_end && (read_ptr[8:0] != 9'd0)) ? {~read_ptr[9], 9'd0} : read_ptr);
+  assign read_ptr_next = load ? read_ptr + 10'd1 : ((site_stop && (read_ptr[8:0] != 9'd0)) ? {~read_ptr[9], 9'd0} : read_ptr);
 
   // Read when the next dwell may be needed at the following edge
   always_comb begin
@@ -359,7 +389,7 @@ module dpr_sequencer (
     if (!rst_n) begin
       scan_due <= 1'b0;
     end else begin
-      scan_due <= cfg_ref_en && !site_end && ((site_active && interval_hit) || (scan_due && !scan_go));
+      scan_due <= cfg_ref_en && !site_stop && ((site_active && interval_hit) || (scan_due && !scan_go));
     end
   end
 
@@ -383,6 +413,11 @@ module dpr_sequencer (
     end else if (scan_cycle && !scan_end) begin
       if (!scan_step_end) begin
         scan_count <= scan_count - 16'd1;
+        scan_strobe <= 1'b0;
+      end else if (tail_end) begin
+        scan_phase <= RETURN;
+        scan_count <= cfg_ref_settle;
+        scan_blank <= 1'b1;
         scan_strobe <= 1'b0;
       end else if (scan_phase == SETTLE) begin
         scan_phase <= RASTER;
@@ -462,6 +497,9 @@ module dpr_sequencer (
     if (play_cycle) begin
       out_x <= dwell_x;
       out_y <= dwell_y;
+    end else if (scan_cycle && (scan_phase == RETURN)) begin
+      out_x <= dwell_x;
+      out_y <= dwell_y;
     end else if (scan_cycle) begin
       out_x <= scan_x;
       out_y <= scan_y;
@@ -509,13 +547,15 @@ module dpr_sequencer (
     if (!rst_n) begin
       underrun_event <= 1'b0;
       site_done <= 1'b0;
+      site_aborted <= 1'b0;
       cap_arm <= 1'b0;
       cap_end <= 1'b0;
     end else begin
       underrun_event <= underrun;
-      site_done <= site_end;
+      site_done <= site_stop;
+      site_aborted <= abort_end;
       cap_arm <= scan_go;
-      cap_end <= scan_end;
+      cap_end <= tail_end;
     end
   end
 

@@ -44,15 +44,21 @@ reason = "The SRAM Liberty limits address slew to 0.04 ns, which no sky130hd cel
 scheme = "reset"
 from = ["rst_dac_n", "rst_adc_n", "rst_pat_n", "rst_reg_n"]
 modes = ["func"]
-reason = "Asynchronous resets, asserted at once and released through the two-stage dpr_reset_sync of each domain they reach"
+reason = "Asynchronous resets. Each clears its own domain at once and is released through that domain's two-stage dpr_reset_sync; another domain samples it only through a dpr_sync and a register, so it clears the far side of a crossing on that side's clock edge"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_capture.arm_toggle", "u_capture.end_toggle", "u_capture.done_toggle",
         "u_refill.fill_toggle", "u_refill.drain_toggle",
-        "u_regs.player_toggle", "u_regs.player_ack", "u_regs.ctrl",
+        "u_regs.player_toggle", "u_regs.player_ack",
         "u_regs.template_request", "u_regs.template_grant", "u_regs.template_answer"]
-reason = "Handshake toggles and the run and reference-enable levels, each through a two-flop dpr_sync in the receiving domain"
+stages = 3
+reason = "Handshake toggles, each through a three-stage dpr_sync in the receiving domain, one stage more than the foreign reset's path, so that a reset of the sending side always clears the receiving side first"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl"]
+reason = "The run and reference-enable levels, each through a two-flop dpr_sync into clk_dac"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -76,3 +82,19 @@ reason = "The flow swaps in scan flops after the floorplan and stitches them int
 # Power, fed at the block edge by the points of signoff/dpr.power.toml
 [power]
 workload = "test=workload"
+
+# Coverage
+[[coverage.exclude]]
+module = "dpr_fit"
+text = ["default: begin"]
+reason = "The fit state register is loaded only with enumerated codes, so no input reaches the default arm of its case"
+
+[[coverage.exclude]]
+module = "dpr_regs"
+text = ["default: begin"]
+reason = "The register port state register is loaded only with enumerated codes, so no input reaches the default arm of its case"
+
+[[coverage.exclude]]
+module = "dpr_sequencer"
+text = ["default: begin"]
+reason = "The player state register is loaded only with enumerated codes, so no input reaches the default arm of its case"

@@ -58,6 +58,7 @@ module dpr_tb;
   localparam int ST_SAMPLE_BAD = 9;
   localparam int ST_FIT_FAILED = 10;
   localparam int ST_TEMPLATE_REFUSED = 11;
+  localparam int ST_SITE_ABORTED = 12;
 
   localparam logic [4:0] FIT_OK = 5'b00001;
   localparam logic [4:0] FIT_BORDER = 5'b00010;
@@ -511,25 +512,65 @@ module dpr_tb;
     return 48'((code <<< 32) + 64'sh8000_0000 - step / 2 + 64'sh1357);
   endfunction
 
-  // Predictor state after a fit
+  // Warp a pre-warp error d (1/256 code) into output codes with the active matrix
+  function automatic longint warp_error(logic [17:0] a, logic [17:0] b, longint dx, longint dy);
+    return (longint'($signed(a)) * dx + longint'($signed(b)) * dy) >>> 14;
+  endfunction
+
+  // Shift in DAC codes (1/256 code) that a fit gives, after the pitch and the warp matrix
+  function automatic void fit_shift(view_t v, fit_t f, output longint cx, output longint cy);
+    longint dx;
+    longint dy;
+    if (f.flags == FIT_BORDER) begin
+      dx = 256 * longint'(int'(f.dxp) - 4) * longint'(f.pitch);
+      dy = 256 * longint'(int'(f.dyp) - 4) * longint'(f.pitch);
+    end else begin
+      dx = longint'($signed(f.err_x));
+      dy = longint'($signed(f.err_y));
+    end
+    cx = warp_error(v.cfg.a11, v.cfg.a12, dx, dy);
+    cy = warp_error(v.cfg.a21, v.cfg.a22, dx, dy);
+  endfunction
+
+  // Predictor state after a fit, with the matrix active when the fit ends
   function automatic view_t view_after_fit(view_t v, fit_t f);
-    longint step;
+    longint cx;
+    longint cy;
     int alpha;
     int beta;
     alpha = int'(v.cfg.fit_ctrl[13:8]);
     beta = int'(v.cfg.fit_ctrl[21:16]);
+    fit_shift(v, f, cx, cy);
     if (f.flags == FIT_OK) begin
-      step = longint'($signed(f.err_x)) <<< 24;
-      v.pos_x = 48'(sext48(v.pos_x) + (step >>> alpha));
-      v.rate_x = 48'(sext48(v.rate_x) + (step >>> beta));
-      step = longint'($signed(f.err_y)) <<< 24;
-      v.pos_y = 48'(sext48(v.pos_y) + (step >>> alpha));
-      v.rate_y = 48'(sext48(v.rate_y) + (step >>> beta));
+      v.pos_x = 48'(sext48(v.pos_x) + ((cx <<< 24) >>> alpha));
+      v.rate_x = 48'(sext48(v.rate_x) + ((cx <<< 24) >>> beta));
+      v.pos_y = 48'(sext48(v.pos_y) + ((cy <<< 24) >>> alpha));
+      v.rate_y = 48'(sext48(v.rate_y) + ((cy <<< 24) >>> beta));
     end else if (f.flags == FIT_BORDER) begin
-      v.pos_x = 48'(sext48(v.pos_x) + (longint'(int'(f.dxp) - 4) * longint'(f.pitch) <<< 32));
-      v.pos_y = 48'(sext48(v.pos_y) + (longint'(int'(f.dyp) - 4) * longint'(f.pitch) <<< 32));
+      v.pos_x = 48'(sext48(v.pos_x) + (cx <<< 24));
+      v.pos_y = 48'(sext48(v.pos_y) + (cy <<< 24));
     end
     return v;
+  endfunction
+
+  // The same case fitted at another pitch: the lag and subpixel shift depend on the samples alone
+  function automatic fit_t at_pitch(fit_t f, logic [7:0] pitch);
+    fit_t g;
+    int ex;
+    int ey;
+    g = f;
+    g.pitch = pitch;
+    ex = 256 * (int'(f.dxp) - 4) + int'($signed(f.ux));
+    ey = 256 * (int'(f.dyp) - 4) + int'($signed(f.uy));
+    if (f.flags == FIT_BORDER) begin
+      ex = 256 * (int'(f.dxp) - 4);
+      ey = 256 * (int'(f.dyp) - 4);
+    end
+    if (f.flags == FIT_OK || f.flags == FIT_BORDER) begin
+      g.err_x = 32'(ex * int'(pitch));
+      g.err_y = 32'(ey * int'(pitch));
+    end
+    return g;
   endfunction
 
   // Host register model
@@ -600,7 +641,7 @@ module dpr_tb;
   endfunction
 
   // DAC monitor state
-  typedef enum int {M_IDLE, M_DWELL, M_GAP, M_SETTLE, M_RASTER, M_TAIL, M_POST} monitor_state_t;
+  typedef enum int {M_IDLE, M_DWELL, M_GAP, M_SETTLE, M_RASTER, M_TAIL, M_RETURN} monitor_state_t;
 
   typedef struct packed {
     logic [63:0] file;
@@ -620,6 +661,8 @@ module dpr_tb;
   int          raster_index = 0;
   int          settle_count = 0;
   int          tail_count = 0;
+  int          return_count = 0;
+  int          return_settle_last = -1;
   config_t     scan_config;
   int          site_phase = -1;
   longint      idle_since = 0;
@@ -633,7 +676,7 @@ module dpr_tb;
   longint      pat_cut_cycle = -1000;
   real         dac_reset_time = -1.0;
   real         template_host_since = -1.0;
-  bit          pat_cut_in_scan = 1'b0;
+  bit          abort_pending = 1'b0;
   int          dac_resets = 0;
   int          reg_resets = 0;
   int          gaps_at_dac_reset = 0;
@@ -647,6 +690,7 @@ module dpr_tb;
   int  scans_ended = 0;
   int  old_dwells_played = 0;
   int  old_dwells_dropped = 0;
+  int  sites_aborted = 0;
   real scan_end_time = 0.0;
   real first_strobe_time = -1.0;
   real site_end_time = 0.0;
@@ -657,15 +701,17 @@ module dpr_tb;
   real sample_delay = 45.0;
   int  sample_drop = -1;
   int  sample_extra = -1;
+  int  sample_doubled = 0;
   int  samples_sent = 0;
   real last_sample_time = 0.0;
+  bit  stray_samples = 1'b0;
 
   function automatic void push_sample(int k);
     if (k == sample_drop)
       return;
     sample_q.push_back(k);
     sample_due_q.push_back($realtime - dac_period / 2.0 + sample_delay);
-    if (k == sample_extra) begin
+    if (k == sample_extra || k < sample_doubled) begin
       sample_q.push_back(k);
       sample_due_q.push_back($realtime - dac_period / 2.0 + sample_delay);
     end
@@ -690,6 +736,16 @@ module dpr_tb;
     switch_time = $realtime - dac_period / 2.0;
     file_checks = 1'b0;
     return 1;
+  endfunction
+
+  // Whether the active view or a newly applied one gives this position, without taking the view on
+  function automatic bit position_possible(bit raster, int k, logic [63:0] word, logic [15:0] ox, logic [15:0] oy);
+    if (!view_unknown && expected_xy(current_view, raster, k, word) == {oy, ox})
+      return 1;
+    foreach (pending_q[i])
+      if (expected_xy(pending_q[i], raster, k, word) == {oy, ox})
+        return 1;
+    return 0;
   endfunction
 
   // Report a position mismatch; name a mix of the matrix of one state and the drift offset of another if it fits
@@ -747,11 +803,13 @@ module dpr_tb;
     return monitor_state == M_SETTLE || monitor_state == M_RASTER || monitor_state == M_TAIL;
   endfunction
 
+  // The player learns of rst_pat_n through a synchronizer, so a dwell that starts at the outputs this many
+  // cycles after the reset fell can still be the dwell under way
+  localparam int PAT_CUT_WINDOW = 16;
+
   // Drop dwells lost by rst_pat_n once the player can no longer have started them
-  function automatic void drop_old_dwells(bit after_scan);
-    if (after_scan && pat_cut_in_scan && expected_q.size() > 0 && expected_q[0].old)
-      return;
-    while (expected_q.size() > 0 && expected_q[0].old && dac_cycle > pat_cut_cycle + 10) begin
+  function automatic void drop_old_dwells();
+    while (expected_q.size() > 0 && expected_q[0].old && dac_cycle > pat_cut_cycle + PAT_CUT_WINDOW) begin
       void'(expected_q.pop_front());
       old_dwells_dropped++;
     end
@@ -760,8 +818,7 @@ module dpr_tb;
   function automatic void start_dwell(bit from_idle, logic [15:0] ox, logic [15:0] oy, logic ob);
     dwell_t d;
     int phase;
-    drop_old_dwells(monitor_state == M_POST);
-    pat_cut_in_scan = 1'b0;
+    drop_old_dwells();
     if (expected_q.size() == 0) begin
       fail("[Dwell stream] dac_strobe 1 with no transferred dwell left to play");
       monitor_state = M_IDLE;
@@ -772,6 +829,8 @@ module dpr_tb;
     d = expected_q.pop_front();
     if (d.old)
       old_dwells_played++;
+    else if (from_idle)
+      abort_pending = 1'b0;
     if (from_idle) begin
       sites_started++;
       phase = int'(dac_cycle % 256);
@@ -817,7 +876,7 @@ module dpr_tb;
   endfunction
 
   function automatic void start_scan();
-    drop_old_dwells(0);
+    drop_old_dwells();
     scans_started++;
     scan_config = current_view.cfg;
     if (!scans_allowed)
@@ -827,6 +886,7 @@ module dpr_tb;
     if (template_host_since >= 0.0 && $realtime > template_host_since + 20.0 * dac_period)
       fail("[Template ownership] a scan started while CTRL.TEMPLATE_HOST is 1");
     settle_count = 1;
+    return_settle_last = -1;
     monitor_state = M_SETTLE;
   endfunction
 
@@ -835,8 +895,13 @@ module dpr_tb;
     scan_end_time = $realtime - dac_period / 2.0;
   endfunction
 
-  function automatic void end_site();
+  function automatic void end_site(bit aborted);
     sites_ended++;
+    if (aborted) begin
+      sites_aborted++;
+      drop_old_dwells();
+    end
+    abort_pending = 1'b0;
     site_end_time = $realtime - dac_period / 2.0;
     monitor_state = M_IDLE;
     idle_since = dac_cycle;
@@ -848,7 +913,8 @@ module dpr_tb;
     if (ox === held_x && oy === held_y) begin
       if (!in_gap) begin
         in_gap = 1'b1;
-        gaps_seen++;
+        if (!abort_pending)
+          gaps_seen++;
       end
     end else if (position_ok(1, 0, 64'h0, ox, oy)) begin
       start_scan();
@@ -885,6 +951,7 @@ module dpr_tb;
         fail($sformatf("[Ports] in rst_dac_n: x %h y %h blank %b strobe %b, expected 0 0 1 0", ox, oy, ob, os));
       held_x = 16'h0;
       held_y = 16'h0;
+      abort_pending = 1'b0;
       monitor_state = M_IDLE;
       idle_since = dac_cycle;
       in_gap = 1'b0;
@@ -919,17 +986,27 @@ module dpr_tb;
             end
           end else begin
             if (current_dwell.word[49])
-              end_site();
+              end_site(0);
             else
               monitor_state = M_GAP;
             again = 1'b1;
           end
         end
         M_GAP: begin
-          if (os)
+          if (abort_pending && dac_cycle > pat_cut_cycle + PAT_CUT_WINDOW) begin
+            end_site(1);
+            again = 1'b1;
+          end else if (os && ob === 1'b0 && expected_q.size() > 0 && expected_q[0].word[50] &&
+                       !position_possible(0, 0, expected_q[0].word, ox, oy) && position_ok(1, 0, 64'h0, ox, oy)) begin
+            // With REF_SETTLE 0 the scan opens with its first raster dwell
+            start_scan();
+            settle_count = 0;
+            again = 1'b1;
+          end else if (os) begin
             start_dwell(0, ox, oy, ob);
-          else
+          end else begin
             gap_cycle(ox, oy, ob);
+          end
         end
         M_SETTLE: begin
           if (os) begin
@@ -977,7 +1054,8 @@ module dpr_tb;
             if (os) begin
               fail($sformatf("[Reference scan] tail lasted %0d cycles, REF_TAIL is %0d", tail_count, scan_config.tail));
               end_scan();
-              monitor_state = M_POST;
+              return_count = 0;
+              monitor_state = M_RETURN;
               again = 1'b1;
             end else begin
               if (ob !== 1'b1)
@@ -989,24 +1067,50 @@ module dpr_tb;
                 end_scan();
             end
           end else begin
-            monitor_state = M_POST;
+            return_count = 0;
+            monitor_state = M_RETURN;
             again = 1'b1;
           end
         end
-        M_POST: begin
-          if (os) begin
-            start_dwell(0, ox, oy, ob);
-          end else if (ob === 1'b1 && (ox !== held_x || oy !== held_y) && position_ok(1, 0, 64'h0, ox, oy)) begin
-            // The held-back dwell still has ref_ok, so a scan that fell due meanwhile may follow at once
+        M_RETURN: begin
+          if (expected_q.size() == 0) begin
+            fail("[Reference scan] the scan ended with no held-back dwell to return to");
+            monitor_state = M_GAP;
+          end else if (return_count == 0 && !os && ob === 1'b1 &&
+                       expected_xy(latest_view(), 0, 0, expected_q[0].word) != {oy, ox} &&
+                       (ox !== held_x || oy !== held_y) && position_ok(1, 0, 64'h0, ox, oy)) begin
+            // A scan that fell due meanwhile may follow at once, because the held-back dwell still has ref_ok
             start_scan();
             held_x = ox;
             held_y = oy;
+          end else if (return_count < int'(scan_config.settle)) begin
+            if (os) begin
+              fail($sformatf("[Reference scan] return settle lasted %0d cycles, REF_SETTLE is %0d", return_count,
+                             scan_config.settle));
+              return_settle_last = return_count;
+              start_dwell(0, ox, oy, ob);
+            end else begin
+              if (ob !== 1'b1)
+                fail("[Reference scan] return settle cycle with dac_blank 0");
+              if (!position_ok(0, 0, expected_q[0].word, ox, oy))
+                position_fail("return settle at the held-back dwell", 0, 0, expected_q[0].word, ox, oy,
+                              "Reference scan");
+              held_x = ox;
+              held_y = oy;
+              return_count++;
+            end
           end else begin
-            if (!pat_cut_in_scan)
-              fail($sformatf("[Reference scan] tail longer than REF_TAIL (%0d cycles)", scan_config.tail));
-            in_gap = 1'b0;
-            monitor_state = M_GAP;
-            again = 1'b1;
+            return_settle_last = return_count;
+            if (os) begin
+              start_dwell(0, ox, oy, ob);
+            end else begin
+              if (!abort_pending)
+                fail($sformatf("[Reference scan] no dac_strobe for the held-back dwell after %0d return settle cycles",
+                               return_count));
+              in_gap = 1'b1;
+              monitor_state = M_GAP;
+              again = 1'b1;
+            end
           end
         end
         default: monitor_state = M_IDLE;
@@ -1024,7 +1128,7 @@ module dpr_tb;
     dac_reset_time = $realtime;
     dac_resets++;
     gaps_at_dac_reset = gaps_seen;
-    pat_cut_in_scan = 1'b0;
+    abort_pending = 1'b0;
     expected_q.delete();
     pending_q.delete();
     current_view = reset_view();
@@ -1032,10 +1136,10 @@ module dpr_tb;
     site_phase = -1;
   end
 
-  // A scan under way when rst_pat_n falls may keep its held-back dwell or lose it, so both are accepted
+  // rst_pat_n alone ends a playing site after the dwell or scan under way, and discards the banked dwells
   always @(negedge rst_pat_n) begin
     pat_cut_cycle = dac_cycle;
-    pat_cut_in_scan = in_scan();
+    abort_pending = rst_dac_n;
     foreach (expected_q[i])
       expected_q[i].old = 1'b1;
   end
@@ -1049,6 +1153,9 @@ module dpr_tb;
       void'(sample_due_q.pop_front());
       samples_sent++;
       last_sample_time = $realtime + ADC_PERIOD / 2.0;
+    end else if (stray_samples) begin
+      det_valid = 1'b1;
+      det_sample = random32() & 8'hFF;
     end else begin
       det_valid = 1'b0;
       det_sample = random32() & 8'hFF;
@@ -1146,15 +1253,21 @@ module dpr_tb;
     end
   end
 
-  // No transfer while the logic behind the link is in reset
+  // No transfer while the logic behind the link is in reset; rst_dac_n reaches the refill within four clk_pat cycles
+  real pat_foreign_time = -1.0;
+
   always @(negedge clk_pat) begin
-    if (monitor_on && (!rst_pat_n || !rst_dac_n) && $realtime > pat_reset_time + PAT_PERIOD / 2.0 + 1.0 &&
-        pat_tready !== 1'b0)
+    if (monitor_on && pat_tready !== 1'b0 &&
+        ((!rst_pat_n && $realtime > pat_reset_time + PAT_PERIOD / 2.0 + 1.0) ||
+         (!rst_dac_n && $realtime > pat_foreign_time + 4.5 * PAT_PERIOD + 1.0)))
       fail("[Resets] pat_tready 1 while rst_pat_n or rst_dac_n holds the refill in reset");
   end
 
-  always @(negedge rst_pat_n or negedge rst_dac_n)
+  always @(negedge rst_pat_n)
     pat_reset_time = $realtime;
+
+  always @(negedge rst_dac_n)
+    pat_foreign_time = $realtime;
 
   // Register port host
   bit  reg_abort = 1'b0;
@@ -2417,6 +2530,423 @@ module dpr_tb;
     note("run fits: ... ok");
   endtask
 
+
+  // Poll FIT_RESULT through a correlation: it keeps the previous result until COUNTS shows the fit ended
+  task automatic watch_fit(input logic [31:0] old_result, input logic [31:0] new_result, input int correlations,
+                           input string name);
+    logic [31:0] result;
+    logic [31:0] counts;
+    logic [31:0] counts_before;
+    int reads;
+    reg_read(A_COUNTS, counts_before);
+    reads = 0;
+    forever begin
+      reg_read(A_FIT_RESULT, result);
+      reg_read(A_COUNTS, counts);
+      reads++;
+      if (result != old_result && result != new_result)
+        fail($sformatf("[Fit] case %s: FIT_RESULT 0x%08h during the fit, 0x%08h before or 0x%08h after expected", name,
+                       result, old_result, new_result));
+      else if (result != old_result && counts[31:24] == counts_before[31:24])
+        fail($sformatf("[Registers] case %s: FIT_RESULT changed to 0x%08h before COUNTS showed the fit ended", name,
+                       result));
+      if (int'(counts[23:16]) == (correlations & 255) && counts[31:24] != counts_before[31:24])
+        break;
+      if (reads > 600) begin
+        fail($sformatf("[Capture and correlation] case %s: COUNTS 0x%08h, %0d correlations expected", name, counts,
+                       correlations));
+        break;
+      end
+    end
+    poll_reg(A_STATUS, 32'h1 << ST_CORR_BUSY, 32'h0, 200, "end of the fit", result);
+  endtask
+
+  // Read the live predictor as a state with the given configuration
+  task automatic live_view(input config_t c, output view_t v);
+    v.cfg = c;
+    read_live(v.pos_x, v.pos_y, v.rate_x, v.rate_y);
+  endtask
+
+  // Compare the change of the live predictor over a fit with the shift the bench computes
+  function automatic void check_shift(view_t prior, view_t seen, fit_t f, string name);
+    longint cx;
+    longint cy;
+    view_t expected;
+    fit_shift(prior, f, cx, cy);
+    expected = view_after_fit(prior, f);
+    note($sformatf("case %s at pitch %0d: shift (%0d, %0d)/256 codes, position moved by (%0d, %0d)/2^32", name, f.pitch,
+                   cx, cy, sext48(seen.pos_x) - sext48(prior.pos_x), sext48(seen.pos_y) - sext48(prior.pos_y)));
+    if (!live_matches(expected, seen.pos_x, seen.pos_y, seen.rate_x, seen.rate_y, 400000))
+      fail($sformatf("[Fit] case %s: LIVE x %012h y %012h rate %012h %012h, expected x %012h y %012h rate %012h %012h",
+                     name, seen.pos_x, seen.pos_y, seen.rate_x, seen.rate_y, expected.pos_x, expected.pos_y,
+                     expected.rate_x, expected.rate_y));
+  endfunction
+
+  // rules: fit shift through pitch and warp, an update between sites, the return settle, a template request
+  // during the raster and rst_pat_n during a scan
+  task automatic test_rules();
+    fit_t fine;
+    fit_t border;
+    fit_t center;
+    fit_t loaded;
+    config_t c;
+    view_t prior;
+    view_t seen;
+    logic [31:0] data;
+    logic [31:0] counts;
+    int refused;
+    int aborted_before;
+    bit busy_seen;
+    note("run rules: bring-up");
+    bring_up();
+    case_ok = load_template_file();
+    if (case_ok)
+      fit_case_task("pitch3", fine, case_ok);
+    if (case_ok)
+      fit_case_task("border", border, case_ok);
+    if (case_ok)
+      fit_case_task("center", center, case_ok);
+    if (!case_ok)
+      return;
+    load_template(0);
+
+    // Pitch 16 and a sheared, scaled matrix; both shifts of the fine case stay positive, so the rate keeps 0
+    c = base_config(8'd16, 32'd600, 32'h0, 0, 0, 63);
+    c.a11 = 18'h04400;
+    c.a12 = 18'h3F800;
+    c.a21 = 18'h02400;
+    c.a22 = 18'h03C00;
+    c.settle = 16'd7;
+    c.tail = 16'd12;
+    write_config(c);
+    write_predictor(48'h0000_4000_0000, 48'hFFFF_C000_0000, 48'h0, 48'h0);
+    apply(1, 1);
+    set_ctrl(CTRL_RUN);
+    feed_count_min = 2;
+    feed_count_max = 6;
+    feed_blank_percent = 10;
+    feed_ref_ok_percent = 100;
+    feed_on = 1'b1;
+    wait_dwells(100);
+
+    // Fine fit: the position moves by A * (pitch * e) in one step
+    note("run rules: fine fit at pitch 16 through the warp matrix, return settle of 7");
+    fine = at_pitch(fine, 8'd16);
+    fit_case_task("pitch3", loaded, case_ok);
+    live_view(c, prior);
+    run_scan(-1, -1, 20000);
+    wait_clk_dac(12);
+    if (return_settle_last != 7)
+      fail($sformatf("[Reference scan] %0d return settle cycles after the tail, REF_SETTLE is 7", return_settle_last));
+    expect_update(view_after_fit(latest_view(), fine));
+    watch_fit(32'h0, {27'h0, FIT_OK}, 1, "pitch3 at pitch 16");
+    check_fit(fine, 0, "pitch3 at pitch 16");
+    live_view(c, seen);
+    check_shift(prior, seen, fine, "pitch3");
+    note("run rules: fine fit ... ok");
+
+    // Border fit that ends after the site: the predictor moves between sites and the next site uses it
+    note("run rules: border fit ending after the last dwell, no settle");
+    finish_feed(100000, "site of the fine fit");
+    if (pending_q.size() != 0)
+      fail("[Fit] the fine fit's update never reached the outputs");
+    expect_live(current_view, current_view, 0, "Fit");
+    wait_clk_dac(40);
+    c.settle = 16'd0;
+    write_config(c);
+    apply(1, 0);
+    border = at_pitch(border, 8'd16);
+    fit_case_task("border", loaded, case_ok);
+    foreach (scan_data[i])
+      scan_data[i] = scan_file[i];
+    live_view(c, prior);
+    scans_allowed = 1'b1;
+    set_ctrl(CTRL_RUN | CTRL_REF_EN);
+    for (int i = 0; i < 400; i++)
+      queue_word(make_word(16'(16'h1800 + i * 16'h00C1), 16'h2400, 3, 0, 0, 0), 0);
+    queue_word(make_word(16'h3456, 16'h5678, 3, 0, 1, 1), 1);
+    wait_scans_started(scans_started + 1, 20000, "scan before the last dwell");
+    set_ctrl(CTRL_RUN);
+    wait_scans_ended(scans_ended + 1, 20000);
+    wait_clk_dac(4);
+    if (return_settle_last != 0)
+      fail($sformatf("[Reference scan] %0d return settle cycles with REF_SETTLE 0", return_settle_last));
+    wait_sites_ended(2, 2000, "site with the scan before its last dwell");
+    reg_read(A_COUNTS, counts);
+    if (counts[31:24] != 8'd1)
+      fail("[Verification] the border fit ended before the site, so the update between sites was not tried");
+    watch_fit({27'h0, FIT_OK}, {20'h0, 4'h1, 3'h0, FIT_BORDER}, 2, "border at pitch 16");
+    check_fit(border, 1, "border at pitch 16");
+    live_view(c, seen);
+    check_shift(prior, seen, border, "border");
+    reg_expect_masked(A_STATUS, 32'h1 << ST_SITE_ACTIVE, 32'h0, "Fit");
+
+    // Only the updated state is offered to the next site
+    current_view = view_after_fit(prior, border);
+    pending_q.delete();
+    view_unknown = 1'b0;
+    for (int i = 0; i < 8; i++)
+      queue_word(make_word(16'(16'h4000 + i * 16'h0777), 16'h6100, 5, 0, i == 7, 0), 0);
+    wait_sites_ended(3, 20000, "site after the border fit");
+    note("run rules: border fit between sites ... ok");
+
+    // Template asked for during the raster: refused until the correlator is done, fit from the old template
+    note("run rules: template asked for during the raster");
+    fit_case_task("center", center, case_ok);
+    center = at_pitch(center, 8'd16);
+    foreach (scan_data[i])
+      scan_data[i] = scan_file[i];
+    feed_on = 1'b1;
+    set_ctrl(CTRL_RUN | CTRL_REF_EN);
+    wait_scans_started(scans_started + 1, 20000, "scan for the template request");
+    set_ctrl(CTRL_RUN);
+    while (!(monitor_state == M_RASTER && raster_index >= 400))
+      @(negedge clk_dac);
+    expect_update(view_after_fit(latest_view(), center));
+    reg_write(A_CLEAR, 32'h1 << ST_TEMPLATE_REFUSED);
+    set_ctrl(CTRL_RUN | CTRL_TEMPLATE_HOST);
+    reg_write(A_TMPL_ADDR, 32'd300);
+    refused = 0;
+    busy_seen = 1'b0;
+    forever begin
+      reg_read(A_STATUS, data);
+      busy_seen |= data[ST_CORR_BUSY];
+      if (data[ST_TEMPLATE_HOST])
+        break;
+      reg_write(A_TMPL_DATA, 32'h00);
+      reg_read(A_STATUS, data);
+      if (data[ST_TEMPLATE_HOST])
+        break;
+      if (!data[ST_TEMPLATE_REFUSED])
+        fail("[Template ownership] a TMPL_DATA write before the grant was not refused");
+      refused++;
+      reg_write(A_CLEAR, 32'h1 << ST_TEMPLATE_REFUSED);
+      if (refused > 3000) begin
+        fail("[Template ownership] the grant never came");
+        break;
+      end
+    end
+    if (scans_ended < 3)
+      fail("[Template ownership] the template was granted before the scan's tail ended");
+    template_owned = 1'b1;
+    for (int i = 0; i < 1024; i += 29) begin
+      reg_write(A_TMPL_ADDR, 32'(i));
+      reg_write(A_TMPL_DATA, {24'h0, ~template_file[i]});
+    end
+    if (!busy_seen)
+      fail("[Registers] STATUS.corr_busy never read 1 while the host waited for the grant");
+    wait_fit_done(3, 400);
+    check_fit(center, 0, "center at pitch 16");
+    for (int i = 0; i < 1024; i += 29) begin
+      reg_write(A_TMPL_ADDR, 32'(i));
+      reg_write(A_TMPL_DATA, {24'h0, template_file[i]});
+    end
+    reg_write(A_TMPL_ADDR, 32'd300);
+    reg_expect(A_TMPL_DATA, {24'h0, template_file[300]}, "Template ownership");
+    give_template();
+    note($sformatf("run rules: %0d refused writes before the grant, fit from the old template ... ok", refused));
+
+    // rst_pat_n alone during a raster: the scan runs through its tail and return settle, then the site ends
+    note("run rules: rst_pat_n alone during a raster");
+    finish_feed(100000, "site of the template request");
+    if (pending_q.size() != 0)
+      fail("[Fit] the update of the template request's scan never reached the outputs");
+    expect_live(current_view, current_view, 0, "Fit");
+    wait_clk_dac(40);
+    c.settle = 16'd5;
+    write_config(c);
+    apply(1, 0);
+    feed_on = 1'b1;
+    wait_dwells(50);
+    aborted_before = sites_aborted;
+    set_ctrl(CTRL_RUN | CTRL_REF_EN);
+    wait_scans_started(scans_started + 1, 20000, "scan before rst_pat_n");
+    set_ctrl(CTRL_RUN);
+    expect_update(view_after_fit(latest_view(), center));
+    while (!(monitor_state == M_RASTER && raster_index >= 800))
+      @(negedge clk_dac);
+    pulse_resets(0, 0, 1, 0, 0.0, 0.0, RST_PAT_MIN, 0.0, 0);
+    wait_scans_ended(4, 20000);
+    wait_clk_dac(PAT_CUT_WINDOW + 8);
+    if (return_settle_last != 5)
+      fail($sformatf("[Resets] %0d return settle cycles after a scan cut by rst_pat_n, REF_SETTLE is 5",
+                     return_settle_last));
+    if (sites_aborted != aborted_before + 1)
+      fail("[Resets] the site did not end after the scan under way when rst_pat_n fell alone");
+    reg_expect_masked(A_STATUS, 32'h1 << ST_SITE_ABORTED, 32'h1 << ST_SITE_ABORTED, "Resets");
+    wait_fit_done(4, 400);
+    check_fit(center, 0, "center after rst_pat_n");
+    finish_feed(100000, "site after rst_pat_n");
+    if (pending_q.size() != 0)
+      fail("[Fit] an update never reached the outputs");
+    reg_expect_masked(A_COUNTS, 32'hFFFF_FF00, 32'h0404_0400, "Registers");
+    reg_write(A_CLEAR, 32'h1 << ST_SITE_ABORTED);
+    reg_expect_masked(A_STATUS, 32'h1 << ST_SITE_ABORTED, 32'h0, "Registers");
+    note("run rules: rst_pat_n during a raster ... ok");
+
+    // rst_pat_n alone in an underrun: the site ends at once and the words left in a bank are discarded
+    note("run rules: rst_pat_n alone in an underrun");
+    feed_ref_ok_percent = 0;
+    feed_on = 1'b1;
+    wait_dwells(600);
+    feed_on = 1'b0;
+    wait_underrun(20000);
+    aborted_before = sites_aborted;
+    pulse_resets(0, 0, 1, 0, 0.0, 0.0, RST_PAT_MIN, 0.0, 0);
+    wait_clk_dac(PAT_CUT_WINDOW + 4);
+    if (sites_aborted != aborted_before + 1)
+      fail("[Resets] the site did not end when rst_pat_n fell alone in an underrun");
+    reg_expect_masked(A_STATUS, (32'h1 << ST_SITE_ABORTED) | (32'h1 << ST_SITE_ACTIVE), 32'h1 << ST_SITE_ABORTED,
+                      "Resets");
+    reg_write(A_CLEAR, 32'h1 << ST_SITE_ABORTED);
+    note($sformatf("run rules: rst_pat_n in an underrun, %0d banked dwells discarded ... ok", old_dwells_dropped));
+
+    // rst_pat_n alone in a pause: a low peak reaches fail_limit 1 while the player underruns, then the site ends
+    note("run rules: rst_pat_n alone in a pause entered during an underrun");
+    wait_clk_dac(40);
+    c.threshold = 32'hFFFF_FFFF;
+    c.fit_ctrl[3:0] = 4'd1;
+    write_config(c);
+    apply(1, 0);
+    feed_ref_ok_percent = 100;
+    feed_on = 1'b1;
+    wait_dwells(50);
+    run_scan(-1, -1, 20000);
+    feed_on = 1'b0;
+    wait_underrun(20000);
+    reg_expect_masked(A_STATUS, (32'h1 << ST_CORR_BUSY) | (32'h1 << ST_PAUSED), 32'h1 << ST_CORR_BUSY, "Pause");
+    wait_fit_done(5, 400);
+    poll_reg(A_STATUS, 32'h1 << ST_PAUSED, 32'h1 << ST_PAUSED, 100, "STATUS.paused", data);
+    wait_clk_dac(40);
+    aborted_before = sites_aborted;
+    pulse_resets(0, 0, 1, 0, 0.0, 0.0, RST_PAT_MIN, 0.0, 0);
+    wait_clk_dac(PAT_CUT_WINDOW + 4);
+    if (sites_aborted != aborted_before + 1)
+      fail("[Resets] the site did not end when rst_pat_n fell alone in a pause");
+    reg_expect_masked(A_STATUS, (32'h1 << ST_SITE_ABORTED) | (32'h1 << ST_SITE_ACTIVE), 32'h1 << ST_SITE_ABORTED,
+                      "Resets");
+    reg_write(A_CLEAR, (32'h1 << ST_SITE_ABORTED) | 32'h1);
+    c.threshold = 32'h0;
+    c.fit_ctrl[3:0] = 4'd0;
+    write_config(c);
+    apply(1, 0);
+    feed_on = 1'b1;
+    finish_feed(100000, "site after the pause");
+    reg_expect_masked(A_STATUS, (32'h1 << ST_PAUSED) | (32'h1 << ST_SITE_ABORTED), 32'h0, "Resets");
+    reg_expect_masked(A_COUNTS, 32'hFFFF_FF00, 32'h0505_0500, "Registers");
+    note("run rules: rst_pat_n in a pause ... ok");
+  endtask
+
+  // Wait until the outputs show an underrun that has lasted a while
+  task automatic wait_underrun(input int max_cycles);
+    int cycles;
+    int held;
+    cycles = 0;
+    held = 0;
+    while (held < 40 && cycles < max_cycles) begin
+      @(negedge clk_dac);
+      cycles++;
+      held = (monitor_state == M_GAP && in_gap) ? held + 1 : 0;
+    end
+    if (held < 40)
+      fail($sformatf("[Verification] no underrun within %0d cycles after the link stopped", max_cycles));
+  endtask
+
+  // counts: 33 correlations of every outcome, with FIT_RESULT held until each fit ends and fail_run saturating
+  task automatic test_counts();
+    fit_t cases [0:6];
+    string names [0:6];
+    int plan [0:33];
+    fit_t f;
+    config_t c;
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] expected;
+    int fail_run;
+    int correlations;
+    int pick;
+    names = '{"center", "border", "offset", "border_y", "flat", "low", "pitch3"};
+    // Case index per scan, 7 for 2,060 samples; fails from scan 3 to scan 18 run past 15
+    plan = '{0, 1, 2, 3, 4, 5, 7, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 1, 6, 5, 0, 3, 0, 5, 2, 4, 6, 5, 1, 0, 2, 0};
+    note("run counts: bring-up");
+    watchdog_ns = 8.0e6;
+    bring_up();
+    if (!load_template_file())
+      return;
+    for (int i = 0; i < 7; i++) begin
+      fit_case_task(names[i], f, case_ok);
+      if (!case_ok)
+        return;
+      cases[i] = at_pitch(f, 8'd1);
+    end
+    load_template(0);
+    c = base_config(8'd1, 32'd200, 32'h0, 0, 4, 63);
+    c.settle = 16'd4;
+    c.tail = 16'd200;
+    write_config(c);
+    write_predictor(48'h0001_0000_0000, 48'hFFFF_0000_0000, 48'h0, 48'h0);
+    apply(1, 1);
+    set_ctrl(CTRL_RUN);
+    feed_count_min = 2;
+    feed_count_max = 6;
+    feed_blank_percent = 10;
+    feed_ref_ok_percent = 100;
+    feed_on = 1'b1;
+    wait_dwells(50);
+    fail_run = 0;
+    correlations = 0;
+    previous = 32'h0;
+    foreach (plan[n]) begin
+      pick = plan[n];
+      f = cases[(pick == 7) ? 0 : pick];
+      fit_case_task(names[(pick == 7) ? 0 : pick], f, case_ok);
+      f = cases[(pick == 7) ? 0 : pick];
+      if (host_reg[A_FIT_THRESHOLD] != f.threshold) begin
+        reg_write(A_FIT_THRESHOLD, f.threshold);
+        apply(1, 0);
+      end
+      sample_doubled = (pick == 7) ? 460 : 0;
+      run_scan(-1, -1, 20000);
+      sample_doubled = 0;
+      if (pick == 7) begin
+        fail_run = (fail_run == 15) ? 15 : fail_run + 1;
+        poll_reg(A_STATUS, 32'h1 << ST_SAMPLE_BAD, 32'h1 << ST_SAMPLE_BAD, 200, "STATUS.sample_bad", data);
+        wait_clk_reg(20);
+        reg_expect(A_SAMPLE_COUNT, 32'd2047, "Capture and correlation");
+        expected = {20'h0, 4'(fail_run), 3'h0, FIT_SAMPLE_BAD};
+        reg_expect(A_FIT_RESULT, expected, "Fit");
+        reg_expect(A_FIT_PEAK, 32'h0, "Fit");
+        reg_expect(A_FIT_LAG, 32'h0, "Fit");
+        reg_expect(A_FIT_SUB, 32'h0, "Fit");
+        reg_write(A_CLEAR, 32'h1 << ST_SAMPLE_BAD);
+        note($sformatf("run counts: scan %0d, 2,060 samples, SAMPLE_COUNT saturated, fail_run %0d", n, fail_run));
+      end else begin
+        correlations++;
+        fail_run = (f.flags == FIT_OK) ? 0 : ((fail_run == 15) ? 15 : fail_run + 1);
+        expected = {20'h0, 4'(fail_run), 3'h0, f.flags};
+        expect_update(view_after_fit(latest_view(), f));
+        watch_fit(previous, expected, correlations, names[pick]);
+        check_fit(f, fail_run, names[pick]);
+        if (f.flags != FIT_OK)
+          reg_expect(A_FIT_SUB, 32'h0, "Fit");
+        note($sformatf("run counts: scan %0d, case %s, %0d correlations, flags %05b, fail_run %0d", n, names[pick],
+                       correlations, f.flags, fail_run));
+      end
+      previous = expected;
+    end
+    reg_read(A_COUNTS, data);
+    check32("COUNTS correlations ended", {24'h0, data[23:16]}, 32'(correlations), "Registers");
+    check32("COUNTS scans ended", {24'h0, data[15:8]}, 32'd34, "Registers");
+    if (data[31:24] != 8'(correlations) && data[31:24] != 8'(correlations + 1))
+      fail($sformatf("[Registers] COUNTS fits ended %0d after %0d correlations and one bad sample count", data[31:24],
+                     correlations));
+    finish_feed(200000, "counts site");
+    if (pending_q.size() != 0)
+      fail("[Fit] an update never reached the outputs");
+    check_underruns("Link limit");
+    note($sformatf("run counts: %0d correlations ... ok", correlations));
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Resets
 
@@ -2479,7 +3009,15 @@ module dpr_tb;
     logic [31:0] counts;
     bit acked;
     int gaps_before;
+    int started;
     int raster_at_reset;
+    int aborted_before;
+    int started_before;
+    int played_before;
+    logic [31:0] fits_before;
+    logic [47:0] live [0:3];
+    logic [47:0] live_after [0:3];
+    config_t c_other;
     note("run reset_alone: bring-up");
     bring_up();
     case_ok = load_template_file();
@@ -2527,18 +3065,40 @@ module dpr_tb;
     restore_host(c, p, CTRL_RUN);
     note("run reset_alone: rst_reg_n alone ... ok");
 
-    // rst_pat_n alone: the current dwell ends, one underrun, new words continue the site
+    // rst_reg_n alone again, with a write in the first clk_reg cycle after it
+    note("run reset_alone: rst_reg_n alone, write in the first cycle after it");
+    align_to_reg(RST_REG_MIN);
+    pulse_resets(0, 0, 0, 1, 0.0, 0.0, 0.0, RST_REG_MIN, 0);
+    reg_access(1'b1, A_TMPL_ADDR, 32'h155, data, acked, 1'b1);
+    if (!acked)
+      fail("[Resets] a write in the first cycle after rst_reg_n was not acknowledged");
+    reg_expect(A_TMPL_ADDR, 32'h155, "Resets");
+    restore_host(c, p, CTRL_RUN);
+    note("run reset_alone: rst_reg_n alone, first-cycle write ... ok");
+
+    // rst_pat_n alone: the site ends after the dwell under way, the next one starts from new words
+    // The link keeps pat_tvalid high across the reset, so a word is offered in the first cycle after it.
     note("run reset_alone: rst_pat_n alone");
-    gaps_before = gaps_seen;
+    reg_read(A_COUNTS, counts);
+    aborted_before = sites_aborted;
+    started_before = sites_started;
     pulse_resets(0, 0, 1, 0, 0.0, 0.0, 3.0 * RST_PAT_MIN, 0.0, 0);
-    reg_access(1'b0, A_STATUS, 32'h0, data, acked, 1'b1);
-    if (!data[ST_SITE_ACTIVE])
-      fail("[Resets] STATUS.site_active 0 after rst_pat_n alone");
+    if (pat_tvalid !== 1'b1)
+      fail("[Verification] the link offered no word across rst_pat_n");
+    wait_clk_dac(PAT_CUT_WINDOW + 2);
+    if (sites_aborted != aborted_before + 1)
+      fail("[Resets] the site did not end after the dwell under way when rst_pat_n fell alone");
+    reg_expect_masked(A_STATUS, 32'h1 << ST_SITE_ABORTED, 32'h1 << ST_SITE_ABORTED, "Resets");
+    reg_expect_masked(A_COUNTS, 32'hFF, 32'((counts[7:0] + 1) & 8'hFF), "Resets");
+    reg_write(A_CLEAR, 32'h1 << ST_SITE_ABORTED);
+    reg_expect_masked(A_STATUS, 32'h1 << ST_SITE_ABORTED, 32'h0, "Registers");
     wait_dwells(600);
-    if (gaps_seen != gaps_before + 1)
-      fail($sformatf("[Resets] %0d gaps after rst_pat_n alone, one underrun expected", gaps_seen - gaps_before));
+    if (sites_started != started_before + 1)
+      fail($sformatf("[Resets] %0d sites started after rst_pat_n alone, one new site expected",
+                     sites_started - started_before));
     check_underruns("Resets");
-    note($sformatf("run reset_alone: rst_pat_n alone, %0d transferred dwells lost ... ok", old_dwells_dropped));
+    note($sformatf("run reset_alone: rst_pat_n alone, %0d banked dwells discarded, new site ... ok",
+                   old_dwells_dropped));
 
     // rst_adc_n alone during a raster: no correlation, the next scan not deferred
     note("run reset_alone: rst_adc_n alone during a scan");
@@ -2551,7 +3111,10 @@ module dpr_tb;
     while (!(monitor_state == M_RASTER && raster_index >= 600))
       @(negedge clk_dac);
     raster_at_reset = raster_index;
+    stray_samples = 1'b1;
     pulse_resets(0, 1, 0, 0, 0.0, 3.0 * RST_ADC_MIN, 0.0, 0.0, 0);
+    repeat (3) @(negedge clk_adc);
+    stray_samples = 1'b0;
     reg_access(1'b0, A_SAMPLE_COUNT, 32'h0, data, acked, 1'b1);
     check32("SAMPLE_COUNT read in the first cycle after rst_adc_n", data, 32'h0, "Resets");
     wait_scans_ended(1, 20000);
@@ -2568,6 +3131,38 @@ module dpr_tb;
     if (pending_q.size() != 0)
       fail("[Fit] the update never reached the outputs");
     note("run reset_alone: next scan not deferred, fit ok ... ok");
+
+    // rst_adc_n alone between the end of the raster and capture done, at two offsets
+    for (int offset = -5; offset <= 3; offset += 8) begin
+      note($sformatf("run reset_alone: rst_adc_n alone %0d cycles from the end of the tail", offset));
+      reg_read(A_COUNTS, counts);
+      started = scans_started;
+      scans_allowed = 1'b1;
+      set_ctrl(CTRL_RUN | CTRL_REF_EN);
+      wait_scans_started(started + 1, 20000, "scan before rst_adc_n at its end");
+      set_ctrl(CTRL_RUN);
+      while (scans_ended < started + 1 &&
+             !(monitor_state == M_TAIL && tail_count >= int'(scan_config.tail) + offset))
+        @(negedge clk_dac);
+      if (offset > 0)
+        wait_clk_dac(offset);
+      pulse_resets(0, 1, 0, 0, 0.0, RST_ADC_MIN, 0.0, 0.0, 0);
+      wait_scans_ended(started + 1, 20000);
+      wait_dwells(100);
+      wait_clk_dac(8000);
+      reg_expect_masked(A_COUNTS, 32'hFFFF_0000, counts & 32'hFFFF_0000, "Resets");
+      reg_read(A_FIT_RESULT, data);
+      check32("FIT_RESULT after rst_adc_n at the end of a scan", data, {20'h0, 4'h0, 3'h0, FIT_OK}, "Resets");
+      reg_expect_masked(A_STATUS, 32'h1 << ST_CORR_BUSY, 32'h0, "Resets");
+    end
+    expect_update(view_after_fit(latest_view(), f));
+    run_scan(-1, -1, 3000);
+    wait_fit_done(2, 400);
+    check_fit(f, 0, "center");
+    wait_dwells(100);
+    if (pending_q.size() != 0)
+      fail("[Fit] the update never reached the outputs");
+    note("run reset_alone: rst_adc_n at the end of a scan, no correlation, next scan ok ... ok");
 
     // rst_dac_n alone: the player side restarts, APPLY in the first cycle after
     note("run reset_alone: rst_dac_n alone");
@@ -2591,6 +3186,55 @@ module dpr_tb;
     reg_expect_masked(A_COUNTS, 32'hFF, 32'h1, "Resets");
     check_underruns("Resets");
     note("run reset_alone: rst_dac_n alone ... ok");
+
+    // Foreign resets alone hand over no bank, move no template grant and apply nothing
+    note("run reset_alone: resets alone with a part-filled bank, unapplied shadows and the template held");
+    played_before = dwells_played;
+    for (int i = 0; i < 100; i++)
+      queue_word(make_word(16'(16'h2000 + i * 16'h0101), 16'h6000, 3, 0, 0, 0), 0);
+    while (source_q.size() > 0 || source_busy)
+      @(negedge clk_pat);
+    take_template();
+    c_other = c;
+    c_other.a11 = 18'h04400;
+    c_other.a12 = 18'h3FE00;
+    write_warp(c_other);
+    write_predictor(48'h0011_0000_0000, 48'hFFEE_0000_0000, 48'h0, 48'h0);
+    read_live(live[0], live[1], live[2], live[3]);
+    for (int which = 0; which < 3; which++) begin
+      if (which == 0)
+        pulse_resets(0, 1, 0, 0, 0.0, RST_ADC_MIN, 0.0, 0.0, 0);
+      else if (which == 1)
+        pulse_resets(0, 0, 1, 0, 0.0, 0.0, RST_PAT_MIN, 0.0, 0);
+      else
+        pulse_resets(0, 0, 0, 1, 0.0, 0.0, 0.0, RST_REG_MIN, 0);
+      wait_clk_dac(400);
+      if (dwells_played != played_before)
+        fail($sformatf("[Resets] %s alone handed a part-filled bank to the player",
+                       choose(which == 0, "rst_adc_n", choose(which == 1, "rst_pat_n", "rst_reg_n"))));
+      read_live(live_after[0], live_after[1], live_after[2], live_after[3]);
+      if (live_after != live)
+        fail($sformatf("[Resets] the live predictor changed after %s alone",
+                       choose(which == 0, "rst_adc_n", choose(which == 1, "rst_pat_n", "rst_reg_n"))));
+      if (which < 2) begin
+        reg_expect_masked(A_STATUS, (32'h1 << ST_TEMPLATE_HOST) | (32'h1 << ST_TEMPLATE_REFUSED),
+                          32'h1 << ST_TEMPLATE_HOST, "Template ownership");
+        reg_write(A_TMPL_ADDR, 32'(700 + which));
+        reg_write(A_TMPL_DATA, {24'h0, template_file[700 + which]});
+        reg_write(A_TMPL_ADDR, 32'(700 + which));
+        reg_expect(A_TMPL_DATA, {24'h0, template_file[700 + which]}, "Template ownership");
+        reg_expect_masked(A_STATUS, 32'h1 << ST_TEMPLATE_REFUSED, 32'h0, "Template ownership");
+      end else begin
+        reg_expect_masked(A_STATUS, 32'h1 << ST_TEMPLATE_HOST, 32'h0, "Resets");
+      end
+    end
+    restore_host(c, p, CTRL_RUN);
+    for (int i = 0; i < 5; i++)
+      queue_word(make_word(16'(16'h5000 + i * 16'h0321), 16'h3000, 4, 0, i == 4, 0), 0);
+    wait_drained(20000, "site after the resets alone");
+    reg_expect_masked(A_STATUS, 32'h1 << ST_SITE_ABORTED, 32'h0, "Resets");
+    note($sformatf("run reset_alone: no bank, grant or APPLY moved; %0d banked dwells discarded ... ok",
+                   old_dwells_dropped));
   endtask
 
   // Random register traffic until the time is up or a reset thread stops it
@@ -2944,6 +3588,8 @@ module dpr_tb;
       "reset_alone": test_reset_alone();
       "reset_min": test_reset_min();
       "reset_sweep": test_reset_sweep();
+      "rules": test_rules();
+      "counts": test_counts();
       default: fail($sformatf("[Verification] unknown test %s", test_name));
     endcase
     wait_clk_reg(4);
