@@ -43,7 +43,7 @@ set inset [ord::microns_to_dbu 12]
 set pulled 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(clk_|rst_)} [$bterm getName]] } {
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(clk_|rst_|scan_)} [$bterm getName]] } {
     continue
   }
   set pin [[lindex [$bterm getBPins] 0] getBBox]

@@ -1,0 +1,6 @@
+# After global placement
+
+# Pull the port registers to their pins, then stitch the chains by the
+# resulting locations
+source $::env(DPR_FLOW_DIR)/place.tcl
+source $::env(DPR_FLOW_DIR)/scan_chains.tcl
