@@ -1,0 +1,62 @@
+# Clock tree preparation
+
+source [file join [file dirname [file normalize [info script]]] schedule.tcl]
+
+# Pad tie cells
+# conb_1 beside some cells (o21ai_0, and3_1) breaks npc.2.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Size up the root clock gates
+# The tree builder does not size them. At sdlclkp_1 each gate drove its
+# subtree's first buffer in 0.42 ns at ss, and the latency balancer then
+# delayed the free branches further.
+foreach gate [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__sdlclkp_1" *] {
+  replace_cell $gate sky130_fd_sc_hd__sdlclkp_4
+}
+
+# Find the clock port nets
+set block [ord::get_db_block]
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets [[$block findBTerm [get_full_name $source]] getNet]
+  }
+}
+
+# Collect the scheduled pins
+set scheduled {}
+foreach entry $::dpr_schedule {
+  lassign $entry group clock query
+  set pins [get_pins -quiet $query]
+  if {![llength $pins]} {
+    error "cts: schedule group $group matches no pin ($query)"
+  }
+  foreach pin $pins {
+    lappend scheduled [get_full_name $pin]
+  }
+}
+
+# Check that every macro clock pin is scheduled
+# A macro pin left on the port net would be balanced by the tree builder as a
+# sink of its own macro tree, which clocked SRAMs far ahead of the flops.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] in $clock_nets} {
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {$name ni $scheduled} {
+        error "cts: macro clock pin $name is in no schedule group"
+      }
+    }
+  }
+}
+
+# Detach the scheduled pins from the tree
+# The post-tree hook hangs each one from the tree net that gives its offset.
+foreach name $scheduled {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  puts "cts: detaching $name from [[$iterm getNet] getName]"
+  $iterm disconnect
+}

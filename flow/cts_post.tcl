@@ -1,0 +1,268 @@
+# Skew schedule and timing repair
+
+set flow_dir [file dirname [file normalize [info script]]]
+source [expr {[info exists ::env(DPR_SCHEDULE)] ? $::env(DPR_SCHEDULE) : "$flow_dir/schedule.tcl"}]
+
+# Time the built tree
+# The flow has unset SDC_FILE by now, so the constraints come from DPR_SDC.
+set ::clock_tree_built 1
+set ::schedule_corner [sta::cmd_scene]
+set ::schedule_buffer sky130_fd_sc_hd__clkbuf_8
+
+# Buffer each clock port at its pin
+# The SDC drives every input with buf_2. Left alone it drives the wire to the
+# tree's root buffers, which cost 1.4 ns of insertion and 1.9 ns of slew at ss.
+set block [ord::get_db_block]
+foreach clock [all_clocks] {
+  set port [get_full_name [lindex [get_property $clock sources] 0]]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -net [get_nets $port] -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
+    -buffer_name clkbuf_input_$port -net_name ${port}_buffered
+}
+
+# Propagate the clocks before estimating
+# Clock nets were left without wire parasitics while the clocks were ideal,
+# and an estimate taken before set_propagated_clock keeps them that way.
+source $::env(DPR_SDC)
+estimate_parasitics -placement
+sta::find_timing
+
+# Return the mid arrival of a clock's rising edge at a pin, at the slow corner
+proc schedule_arrival {pin clock} {
+  set edge [[sta::find_clock $clock] time rise]
+  set arrivals {}
+  foreach side {min max} {
+    set found {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock} [$path tag] -> corner name]
+          && $corner eq $::schedule_corner && $name eq $clock} {
+        lappend found [sta::time_sta_ui [expr {[$path arrival] - $edge}]]
+      }
+    }
+    $paths finish
+    if {![llength $found]} {
+      error "cts_post: no $clock edge reaches [get_full_name $pin]"
+    }
+    lappend arrivals [tcl::mathfunc::$side {*}$found]
+  }
+  return [expr {([lindex $arrivals 0] + [lindex $arrivals 1]) / 2}]
+}
+
+# Return the ungated tree nets of a clock as {net driver_pin arrival}
+# Nets behind a clock gate are left out, because a macro must not stop with the
+# unit that owns the gate.
+proc schedule_tree_nets {clock} {
+  set block [ord::get_db_block]
+  set found {}
+  set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
+      lappend found [list [$output getNet] $pin [schedule_arrival $pin $clock]]
+      lappend queue [$output getNet]
+    }
+  }
+  return $found
+}
+
+# Return the centre of a pin in DBU
+proc schedule_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Pick the tree net that gives a pin the wanted arrival through a hang buffer
+# The buffer's delay is modelled as a base plus a part per micron of the wire
+# from the net's driver to the pin.
+proc schedule_pick {nets wanted location model} {
+  lassign $location x y
+  lassign $model base per_micron
+  set best {}
+  foreach candidate $nets {
+    lassign $candidate net pin arrival
+    lassign [schedule_location [sta::sta_to_db_pin $pin]] px py
+    set distance [ord::dbu_to_microns [expr {abs($px - $x) + abs($py - $y)}]]
+    set score [expr {abs($arrival + $base + $per_micron * $distance - $wanted) + 1e-5 * $distance}]
+    if {![llength $best] || $score < [lindex $best 0]} {
+      set best [list $score $candidate]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Find the mean arrival of each scheduled clock's unscheduled flops
+set scheduled {}
+foreach entry $::dpr_schedule {
+  lassign $entry group clock query
+  foreach pin [get_pins $query] {
+    lappend scheduled [get_full_name $pin]
+  }
+}
+foreach entry $::dpr_schedule {
+  set clock [lindex $entry 1]
+  if {[info exists mean($clock)]} {
+    continue
+  }
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+    if {[string match *dlclkp* [get_name [get_lib_cells -of_objects [$pin instance]]]]
+        || [get_full_name $pin] in $scheduled} {
+      continue
+    }
+    lappend arrivals [schedule_arrival $pin $clock]
+  }
+  set mean($clock) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set tree($clock) [schedule_tree_nets $clock]
+  puts [format "cts_post: %s mean flop arrival %.3f ns over %d flops, %d ungated tree nets" \
+    $clock $mean($clock) [llength $arrivals] [llength $tree($clock)]]
+}
+
+# Hang each scheduled pin from a buffer on the tree net that gives its offset
+# The buffer is placed at the net's driver and drives the wire to the pin, so
+# the tree net only sees one more input.
+set model {0.15 0.0004}
+set hangs {}
+foreach entry $::dpr_schedule {
+  lassign $entry group clock query offset
+  set index 0
+  foreach pin [get_pins $query] {
+    set name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      error "cts_post: $name is still connected, so the pre-tree hook did not run"
+    }
+    set target [expr {$mean($clock) + $offset}]
+    set candidate [schedule_pick $tree($clock) $target [schedule_location $iterm] $model]
+    set buffer schedule_${group}_$index
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::schedule_buffer] $buffer]
+    set output [odb::dbNet_create $block $buffer]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    $iterm connect $output
+    dict set hangs $name [list $clock $target $buffer $candidate]
+    dict set best $name {}
+    incr index
+  }
+}
+
+# Move a hang buffer onto a tree net, beside the net's driver
+proc schedule_move {buffer candidate} {
+  lassign $candidate net driver
+  set inst [[ord::get_db_block] findInst $buffer]
+  set input [$inst findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  lassign [schedule_location [sta::sta_to_db_pin $driver]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+dict for {name hang} $hangs {
+  schedule_move [lindex $hang 2] [lindex $hang 3]
+}
+
+# Correct the hangs from their measured arrivals
+# Each pass fits the wire part of the buffer model to the measured delays and
+# picks again. Hangs on one net load each other, so a pick can overshoot, and
+# the best net seen for each pin is kept at the end.
+for {set pass 1} {$pass <= 6} {incr pass} {
+  estimate_parasitics -placement
+  sta::find_timing
+  set samples {}
+  set open 0
+  dict for {name hang} $hangs {
+    lassign $hang clock target buffer candidate
+    lassign $candidate net driver feed
+    set arrival [schedule_arrival [get_pins $name] $clock]
+    set error [expr {$arrival - $target}]
+    puts [format "cts_post: pass %d %-28s from %-36s target %6.3f arrival %6.3f error %+.3f" \
+      $pass $name [$net getName] $target $arrival $error]
+    if {![llength [dict get $best $name]] || abs($error) < [lindex [dict get $best $name] 0]} {
+      dict set best $name [list [expr {abs($error)}] $candidate]
+    }
+    lassign [schedule_location [sta::sta_to_db_pin $driver]] dx dy
+    lassign [schedule_location [sta::sta_to_db_pin [get_pins $name]]] px py
+    set distance [ord::dbu_to_microns [expr {abs($px - $dx) + abs($py - $dy)}]]
+    lappend samples [list $distance [expr {$arrival - $feed}]]
+    dict set measured $name [list $distance [expr {$arrival - $feed}]]
+    if {abs($error) > 0.05} {
+      incr open
+    }
+  }
+  if {!$open || $pass == 6} {
+    break
+  }
+
+  # Fit delay = base + per_micron * distance by least squares
+  set count [llength $samples]
+  set sx 0.0; set sy 0.0; set sxx 0.0; set sxy 0.0
+  foreach sample $samples {
+    lassign $sample distance delay
+    set sx [expr {$sx + $distance}]
+    set sy [expr {$sy + $delay}]
+    set sxx [expr {$sxx + $distance * $distance}]
+    set sxy [expr {$sxy + $distance * $delay}]
+  }
+  set spread [expr {$count * $sxx - $sx * $sx}]
+  set per_micron [expr {$spread > 0 ? max(0.0, ($count * $sxy - $sx * $sy) / $spread) : 0.0}]
+  set model [list [expr {($sy - $per_micron * $sx) / $count}] $per_micron]
+  puts [format "cts_post: hang buffer model %.3f ns + %.5f ns/um" {*}$model]
+
+  # Keep each buffer's own base, since the macro pins load them differently
+  dict for {name hang} $hangs {
+    lassign $hang clock target buffer candidate
+    lassign [dict get $measured $name] distance delay
+    set own [list [expr {$delay - [lindex $model 1] * $distance}] [lindex $model 1]]
+    set pin [sta::sta_to_db_pin [get_pins $name]]
+    set choice [schedule_pick $tree($clock) $target [schedule_location $pin] $own]
+    if {[lindex $choice 0] ne [lindex $candidate 0]} {
+      schedule_move $buffer $choice
+      dict set hangs $name [list $clock $target $buffer $choice]
+    }
+  }
+}
+
+# Restore the best net of each hang
+set restored 0
+dict for {name hang} $hangs {
+  lassign $hang clock target buffer candidate
+  set choice [lindex [dict get $best $name] 1]
+  if {[lindex $choice 0] ne [lindex $candidate 0]} {
+    schedule_move $buffer $choice
+    incr restored
+  }
+}
+puts "cts_post: $restored hangs restored to their best net"
+
+# Report the final offsets
+estimate_parasitics -placement
+sta::find_timing
+dict for {name hang} $hangs {
+  lassign $hang clock target
+  set arrival [schedule_arrival [get_pins $name] $clock]
+  puts [format "cts_post: final %-28s offset %+.3f ns, error %+.3f ns" \
+    $name [expr {$arrival - $mean($clock)}] [expr {$arrival - $target}]]
+}
+
+# Repair setup and hold on the scheduled tree
+# The SDC is read again so that the port budgets count from the final arrivals.
+source $::env(DPR_SDC)
+repair_timing_helper
+detailed_placement
+global_connect
