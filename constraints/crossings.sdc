@@ -1,7 +1,14 @@
 # Clock-domain crossings
 
 set crossing_bound 12.5
-set first_stages [get_pins *.sync_meta*/D]
+# Take every dpr_sync first stage but the register file's shadow reset delay,
+# which samples the clk_reg reset from its own clock and is timed as usual
+set first_stages {}
+foreach pin [get_pins *.sync_meta*/D] {
+  if { ![string match *u_shadow_reset_sync* [get_full_name $pin]] } {
+    lappend first_stages $pin
+  }
+}
 
 # Bound every path into a dpr_sync first stage to one clk_dac period and drop
 # its hold check. Each carries a toggle or level from another clock, so its

@@ -11,9 +11,12 @@ source [file join $dpr_constraints clocks.sdc]
 source [file join $dpr_constraints environment.sdc]
 
 # Hold both scan controls at 0, as the beam controller ties them in functional
-# operation. Scan shift is timed in its own mode.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
+# operation. Scan shift is timed in its own mode. The flow leaves them free
+# (dpr_scan_free), so that repair also fixes hold on the shift paths.
+if { ![info exists dpr_scan_free] || !$dpr_scan_free } {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+}
 
 # Edge budgets
 array set dpr_budget {east 5.6 south 10.0 west 6.4 north 17.5}

@@ -20,6 +20,7 @@ The sequencer reads the bank that has been handed over to it, one dwell ahead, a
 The warp multiplies x and y by the correction matrix, adds the drift offset from the predictor and saturates the result into the DAC output registers.
 
 When a reference scan falls due, the sequencer rasters 40 x 40 dwells around the mark through the same warp.
+After the tail it holds the beam blanked at the dwell that the scan was inserted before for ``REF_SETTLE`` cycles, as long as the settle before the raster, because the deflection needs the same settling after the jump back from the mark.
 The capture unit, in the detector's clock, stores one sample per dwell into two 1024x8 window macros, even rows in window A and odd rows in window B.
 When the sample count is 1,600, the correlator reads the window and the template once each, computes the 81 sums of the surface and folds them into the 256x32 surface macro.
 The fit finds the peak and its subpixel position and updates the predictor, which moves the drift offset used by later dwells.
@@ -44,7 +45,7 @@ Units
      - bank port 0, bank ready
    * - ``dpr_sequencer``
      - clk_dac
-     - plays dwells, loads counts, inserts scans, underrun and pause
+     - plays dwells, loads counts, inserts scans with their return settle, underrun and pause, ends a site cut by the link reset
      - bank port 1, capture done and count, fit pause request
      - x, y, blank and strobe to the warp, capture arm and end, correlator start
    * - ``dpr_warp``
@@ -69,8 +70,8 @@ Units
      - surface ports 0 and 1
    * - ``dpr_fit``
      - clk_dac
-     - peak search, parabolic subpixel fit, flags, failure run
-     - surface port 1
+     - peak search, parabolic subpixel fit, shift into output codes through the warp matrix, flags, failure run
+     - surface port 1, pitch and active warp matrix
      - predictor update, results, pause request
    * - ``dpr_regs``
      - clk_reg, clk_dac
@@ -148,10 +149,28 @@ Clocks, resets and modes
 The four clocks are asynchronous to each other.
 Setup uncertainty is 3% of each period, and hold uncertainty is 50 ps for all clocks.
 
-Each reset port is ANDed with any other reset it shares a crossing with, and released through a two-stage ``dpr_reset_sync`` in each domain it reaches.
-Assertion is asynchronous.
-Both ends of each handshake, with the synchronizers and the values they guard, therefore see the reset of either domain, and a reset of one domain can never look like a handshake event on the other side.
-What each reset does and its minimum length are given in Interface (section Resets).
+Each reset port clears its own domain asynchronously and is released through a two-stage ``dpr_reset_sync`` in that domain.
+No reset port clears a flop of another domain directly.
+Where a crossing must be cleared from both sides, the other domain's reset port is sampled as data by a two-stage ``dpr_sync`` in the receiving clock, and one register in that clock, cleared by the receiving domain's own reset, takes the synchronized value at every edge.
+That register is the crossing side's reset, so a foreign reset asserts and releases on the receiving clock's edge, and recovery and removal from it are timed like any other path in that clock.
+In scan mode the crossing resets follow the receiving domain's own reset port.
+
+A foreign reset reaches the crossing side at the third edge of the receiving clock after the port changes, or the fourth when the first stage resolves late.
+The handshake synchronizers (``dpr_sync`` with ``STAGES`` 3) have three stages, so a toggle that the reset clears on its own side reaches the last stage at the third edge at the earliest and is acted on at the fourth.
+When the reset's first stage resolves late, the toggle, which changes after the reset port, is captured no earlier than the second edge, so the crossing reset still comes one edge first.
+A reset of one domain therefore never looks like a handshake event on the other side.
+The level synchronizers for ``RUN``, ``REF_EN``, the pause level and the foreign resets keep two stages.
+
+The values that a handshake hands over must also stay put until the far side has seen the reset.
+The player may copy the configuration shadows and ``PRED_*`` for up to six clk_dac cycles (75 ns) after ``rst_reg_n`` falls, so their reset is delayed by a three-stage ``dpr_sync`` in clk_reg and asserts at least 100 ns after the port, while its release follows ``reg_rst_n``.
+The held access (``held_*``) and the player's answer (``player_rdata``) have no reset at all, because each is rewritten before it is used.
+
+The minimum length of a reset (Interface, section Resets) follows from two conditions.
+Every receiving clock must sample the port low at least once, which takes one period plus the setup and hold window.
+The receiving side must also be in reset before the reset's own domain is released, or the own side could start a handshake that the far side sees before its reset, which takes up to four periods of the receiving clock after the port falls.
+The own domain is released two of its edges after the port rises, so four periods of the slowest clock involved cover both conditions.
+This gives 200 ns for ``rst_dac_n`` and ``rst_reg_n`` (clk_reg), 64 ns for ``rst_pat_n`` (clk_pat, with clk_dac faster) and 80 ns for ``rst_adc_n`` (clk_adc).
+What each reset does is given in Interface.
 
 .. list-table::
    :header-rows: 1
@@ -177,20 +196,34 @@ What each reset does and its minimum length are given in Interface (section Rese
      - ``rst_reg_n``
      - clk_reg
      - host registers
-   * - ``link_pat_rst_n``, ``link_dac_rst_n``
-     - ``rst_pat_n`` and ``rst_dac_n``
-     - clk_pat, clk_dac
-     - refill, bank hand-over, sequencer bank and read pointers
-   * - ``cap_adc_rst_n``, ``cap_dac_rst_n``
-     - ``rst_adc_n`` and ``rst_dac_n``
-     - clk_adc, clk_dac
-     - capture, the sequencer's wait for capture done
-   * - ``host_reg_rst_n``, ``host_dac_rst_n``
-     - ``rst_reg_n`` and ``rst_dac_n``
-     - clk_reg, clk_dac
-     - both sides of the register and template handshakes
+   * - ``link_pat_rst_n``
+     - ``rst_pat_n``, and ``rst_dac_n`` synchronized
+     - clk_pat
+     - refill
+   * - ``link_dac_rst_n``
+     - ``rst_dac_n``, and ``rst_pat_n`` synchronized
+     - clk_dac
+     - bank hand-over, sequencer bank and read pointers, and the end of a site cut by the link reset
+   * - ``cap_adc_rst_n``
+     - ``rst_adc_n``, and ``rst_dac_n`` synchronized
+     - clk_adc
+     - capture
+   * - ``cap_dac_rst_n``
+     - ``rst_dac_n``, and ``rst_adc_n`` synchronized
+     - clk_dac
+     - arm, end and done handshake, the sequencer's wait for capture done
+   * - ``host_reg_rst_n``
+     - ``rst_reg_n``, and ``rst_dac_n`` synchronized
+     - clk_reg
+     - host side of the register and template handshakes
+   * - ``host_dac_rst_n``
+     - ``rst_dac_n``, and ``rst_reg_n`` synchronized
+     - clk_dac
+     - player side of the register and template handshakes
 
 Signals cross between clocks only through ``dpr_sync``, as single-bit toggles or levels.
+Every input port, reset ports aside, passes one register before any logic, and no clock-gate enable is taken from a port.
+The gates behind the port registers open from registered values: ``pat_tready``, which rises only after the registered ``pat_tvalid``, for the link data, the capture window for the detector sample, and the registered ``reg_req`` for the host access registers, which therefore start the access one clk_reg cycle later.
 A multi-bit value crosses only while it is held stable, and the far side reads it only after it has seen the toggle that qualifies it.
 
 .. list-table::
@@ -402,7 +435,7 @@ The budget allows 64 cycles for the correlator's pipeline and 1 us for the tail 
    * - fit
      - 3.75 us
      - 3.75 us
-     - under 300 cycles
+     - under 300 cycles, the 72-cycle conversion included
    * - predictor update and dwell path
      - 0.13 us
      - 0.13 us
@@ -423,8 +456,15 @@ Fit and predictor
 ~~~~~~~~~~~~~~~~~
 
 The fit reads the 81 sums through surface port 1, keeps the largest, reads its neighbours and divides once per axis, in under 300 cycles.
-It gives the predictor an error per axis in 1/256 DAC code, already multiplied by ``REF_PITCH``.
+It multiplies the error by ``REF_PITCH`` with two 12 x 4 products per axis, and then turns it into output codes through the warp matrix that is active as the conversion starts.
+The reference raster is warped before the drift offset is added, so one window pixel is A (``REF_PITCH``, 0) output codes, and the predictor must be corrected in those codes.
+The matrix step is a shift-add over the 18 coefficient bits with one 22-bit adder and one 22-bit accumulator, x first and then y, two steps per bit (add the x error for a11, then the y error for a12 and shift right by one).
+It takes 72 cycles, which adds 0.9 us to the correction time, well inside the margin at 12 lanes, and it needs no wide multiplier.
+The coefficients are copied when the step starts, so an ``APPLY`` during it cannot mix two matrices, and each step's coefficient bit is selected a cycle ahead, so that only the adder lies between registers.
+The coefficient's bit 17 has negative weight, so its steps subtract, and the last four bits shifted out give the fraction below the accumulator's whole codes.
+The results are exact: the pitch-scaled error is below 2^19 in magnitude and the coefficients at most 2^17, so the accumulator stays below 2^21 and the sum of two products shifted by 14 fits the 24-bit error that the predictor takes.
 The predictor's gate is open every cycle while a site plays and, between sites, once every 256 cycles, when it advances by 256 times the rate.
+A fit update also opens it, whether a site plays or not, so the update lands within five cycles of the fit's end at any phase.
 A site starts on a cycle in which the 256-cycle phase is 0, so the drift is exact across blank stretches and idle periods.
 
 Floorplan
@@ -490,89 +530,68 @@ The core is rounded to whole sites (0.46 um) and rows (2.72 um), and the die add
      - 2.98 mm2
      - 1,931 x 1,545
 
-The outline is fixed from the first synthesis and does not change after it.
-The figures below are worked at the planning estimate and are reworked from the first synthesis.
+The outline is fixed from the synthesis of the frozen RTL (0.403 mm2 of standard cells, core 1,935.7 x 1,547.7 um).
 
-The height of the west part is set almost entirely by the macros, as the stack below shows from the south edge.
+The macros take two thirds of the core and block met1 to met4, so a signal can pass a macro only around it.
+They therefore stand along the edges, with their read ports toward one central region that holds all the clk_dac logic, and no unit has to reach another across a macro.
+Port 0 of every macro faces an edge channel, which carries only the write wiring of the refill, the capture and the host port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 20 14 12 54
+
+   * - macro
+     - place
+     - orientation
+     - reason
+   * - ``u_bank0_hi``, ``u_bank1_hi``
+     - north row, west and middle
+     - MX
+     - count and flags: both read ports face down onto the sequencer's count register, because the count load may not be split
+   * - ``u_template``
+     - north-east corner
+     - MX
+     - read port down toward the correlator, host port up toward the ``reg_*`` pins
+   * - ``u_bank0_lo``, ``u_bank1_lo``
+     - south row, west and middle
+     - R0
+     - x and y: read ports face up, toward the warp
+   * - ``u_surface``
+     - south-east corner
+     - R0
+     - read port up toward the fold and the fit
+   * - ``u_window_a``, ``u_window_b``
+     - halfway up the west and east edges
+     - R0, MY
+     - read address and data pins toward the centre, write port toward the edge
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
 
    * - part
-     - height (um)
-   * - south channel (capture, ``det_*`` pins)
+     - size (um)
+     - contents
+   * - edge channels, west, south and east
+     - 20
+     - port 0 wiring of the macros, ``pat_*``, ``det_*`` and ``dac_*`` port registers
+   * - north channel
      - 40
-   * - window A, window B, template
-     - 446.46
-   * - halo
-     - 10
-   * - middle band
-     - 120
-   * - halo
-     - 10
-   * - lower banks (R0, read ports north)
-     - 416.54
-   * - sequencer channel, halos included
-     - 75
-   * - upper banks (MX, read ports south)
-     - 416.54
-   * - top channel (port 0 of the upper banks)
-     - 40
-   * - total
-     - 1,575
+     - port 0 wiring of the count banks and the template, ``reg_*`` port registers
+   * - gaps between macros in a row
+     - 20 and 30
+     - read address wiring of the banks
+   * - central region, between the windows and the rows
+     - 975 x 632
+     - sequencer, warp, predictor, correlator, fit and the player side of the register file
+   * - strips above and below the windows
+     - 1,935 x about 100 each
+     - the refill in the west, the capture's window writes, the DAC output stages in the east
 
-Across, the bank block takes a 40 um west channel, two banks and a 40 um gap between them (1,446 um), and the south row takes 40 um, three 455.3 um macros and two 20 um gaps (1,446 um).
-This leaves an east column 514 um wide beside the 10 um halo.
-The sequencer, about 37,000 um2 of cells at 12.2 um2 a cell, fills its 1,406 x 55 um channel to 47%.
-The middle band, 1,406 x 120 um, holds the nine-row window buffer (2,880 scan flops, about 76,000 um2) and the refill, about 50% in all.
-That is close to the 55% limit on local density, so nothing else goes into the band.
-
-As built at the measured outline the row of three 455 um macros and the surface did not fit across the south edge, so the template macro sits in the east column beside the lower banks, mirrored so that its read port faces the correlator below and its host port faces the register file above.
-The placed density is higher than planned: 339 of 453 bins of 50 um lie above 55%, with the band, the west edge beside the ``pat_*`` pins and the south-east correlator region between 60% and 78%.
-The macros block met1 to met3, so the nets that cross the macro rows have met4 alone, and a global route of the placed design overflows.
-The floorplan is therefore open: see the runs record of the placement.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 26 56
-
-   * - region
-     - place (um from the core origin, at the estimate)
-     - contents and reason
-   * - north-west
-     - x 40 to 1,446, y 627 to 1,535
-     - the four bank macros as a 2x2 block, upper row mirrored (MX) so that all read ports face the sequencer channel between the rows, port 0 toward the outer channels
-   * - sequencer channel
-     - between the bank rows
-     - the sequencer, with the count register at the read-data pins because the count load may not be split
-   * - middle band
-     - y 496 to 617
-     - the window row buffer and the read-data registers of the windows and the template just above their read ports, and the refill at the west end beside the ``pat_*`` pins
-   * - south
-     - y 40 to 486
-     - window A, window B and template in a row, read ports north, write ports south
-   * - south channel
-     - y 0 to 40
-     - ``det_*`` pins and the capture unit, under the window write ports
-   * - south-east
-     - x 1,480 to 1,960, y 40 to 438
-     - the surface macro, read port north toward the fold
-   * - east, lower
-     - y 448 to 880
-     - correlator lanes, adder tree and fold, between the template's corner and the surface's read port
-   * - east, middle
-     - y 880 to 1,390
-     - fit, predictor and warp, with the DAC output registers at the ``dac_*`` pins
-   * - north-east
-     - y 1,390 to 1,575
-     - the register file beside the ``reg_*`` pins
-
-The east column holds about 0.20 mm2 of unit cells at the estimates, 34% of its area.
-Regions are sized from the first synthesis by unit area, each below 55% local density at placement.
-If the middle band goes above that, the refill moves into the west channel beside the lower banks, and then part of the window buffer moves east.
-Only the read-data registers of each window are bound to its read port by the half-cycle path.
-A unit is never left to spill away from its memories.
+The central region and the strips hold about 0.9 mm2 of placeable area with the channels, so the placed density there is close to the placed utilization.
+Global placement works on wire length and does not see that the macros block routing.
+In the trial floorplan, with the banks as a 2x2 block and logic between them, it put connected cells on the two sides of a macro, and about 600 nets had to be routed across macros (see the runs record ``floorplan-ring``).
+With the macros on the edges such pairs cannot arise, and the overflow of a global route at placement fell from 31,802 to 5,928.
 
 Pins
 ~~~~
@@ -609,14 +628,16 @@ Budgets count from the mean clock arrival at the registers, minimum delays are 0
      - 78
      - 17.5 ns both ways
      - 50 - 17.5 - 1.5 = 31.0 ns
-   * - north
+   * - by chain
      - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - 8 ns both ways in shift mode
      - 40 - 8 - 1.2 = 30.8 ns
 
 The figure left to the block covers the port register's clock-to-output or setup time and the wire to the pin.
-The ``dac_*`` pins sit on the east edge beside the warp, the ``pat_*`` pins on the west edge between the south row and the lower banks, the ``det_*`` pins on the south edge under windows A and B, the ``reg_*`` pins on the north edge over the east column, and the scan pins on the north edge over the bank block.
+The ``dac_*`` pins sit on the east edge in the two gaps above and below window B, the ``pat_*`` pins on the west edge between the rows, the ``det_*`` pins on the south edge at the gap between the position banks and the surface, and the ``reg_*`` pins on the north edge over the gap before the template and the template itself.
+The scan pins go with the clock of their chain: chains 0 to 4 on the east edge, 5 on the south, 6 on the west and 7 on the north.
+Pins are 3 um apart at least.
 Pins are on met3 on the east and west edges and on met2 on the north and south edges.
 
 Power grid
@@ -707,7 +728,8 @@ Clock gating and idle power
 Each unit's datapath sits behind one root clock gate (``dpr_clock_gate``), open only while the unit works.
 The sequencer, warp, correlator, fit, capture and refill have such gates, and the predictor has its own, open as given under Fit and predictor.
 Register writes are gated by their enables.
-Only synchronizers, reset synchronizers and unit state machines stay on the free clock.
+No gate enable comes from an input port; each opens from a register, so that the port rule holds and the enable is timed inside the block.
+Only synchronizers, reset synchronizers, port valid registers and unit state machines stay on the free clock.
 The delay of the root gates is part of the insertion delay.
 
 Idle power must be at most 15% of the sustained standard-cell power.
@@ -743,7 +765,41 @@ Mux-D scan flops replace all flops, and eight chains are stitched by placement.
 No chain mixes clocks, so no lockup latch is needed.
 Within clk_dac, chains run from late to early groups so that no shift hold path crosses an offset the wrong way.
 No chain ends on the first stage of a synchronizer.
-The longest chain sets the shift time and comes from the first synthesis.
+
+``scan_replace`` swaps the flops at the floorplan, and ``flow/scan_chains.tcl`` stitches them after global placement, before detailed placement.
+It finds each flop's clock by tracing ``CLK`` back through clock gates and buffers to a clock port, and any other cell on that path stops it.
+The clk_dac flops are split into five bands of equal count, bottom to top, and each chain is ordered by a nearest-neighbour walk from its ``scan_in`` pin.
+``scan_en`` drives every ``SCE`` pin, and ``scan_out[i]`` is joined to the last flop's ``Q`` net, replacing the tie cell that held it low.
+You give late clk_dac groups in ``DPR_LATE_GROUPS`` as instance patterns, latest first; their flops lead their chain, and a pattern that matches no flop stops the script.
+The schedule has no late group, so the variable is empty.
+A chain never ends on a synchronizer's first stage or on a late flop.
+The chain list (``scan_chains.txt`` in the results folder) has one line per flop: chain, position, instance and clock.
+
+.. list-table:: Chains at the first stitched placement
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chains
+     - clock
+     - length
+   * - 0 to 4
+     - clk_dac
+     - 1,374 or 1,375
+   * - 5
+     - clk_adc
+     - 52
+   * - 6
+     - clk_pat
+     - 157
+   * - 7
+     - clk_reg
+     - 565
+
+A shift therefore takes 1,375 cycles (55 us at 25 MHz).
+``scripts/scan_shift.sh NETLIST CHAINS_FILE OUTDIR`` flushes every chain of a netlist in Verilator, with cell models written from the PDK's Liberty, hand models of the clock gates and empty SRAM modules.
+The testbench holds ``scan_en`` and ``scan_mode`` at 1 and the resets inactive, runs all four clocks at 40 ns, and shifts a separate pseudo-random sequence into each chain for twice the longest length plus 16 cycles.
+Every bit must appear on ``scan_out[i]`` exactly length(i) rising edges after it is taken in, and the script ends with ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``.
+The flow leaves ``scan_en`` and ``scan_mode`` free of case analysis, so that repair also fixes hold on the shift paths, and the sign-off modes hold them.
 
 Verification and sign-off
 -------------------------

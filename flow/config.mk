@@ -47,18 +47,17 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = $(DPR_MACRO_HALO) $(DPR_MACRO_HALO)
-export DPR_PORT_CHANNEL ?= 40
-export DPR_WEST_CHANNEL ?= 30
-export DPR_SEQUENCER_CHANNEL ?= 60
+export DPR_EDGE_CHANNEL ?= 20
+export DPR_NORTH_CHANNEL ?= 40
 export DPR_COLUMN_GAP ?= 20
-export DPR_SOUTH_GAP ?= 40
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export TIE_SEPARATION = 5
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export DPR_FLOW_DIR := $(FLOW_DIR)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_global.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
@@ -70,6 +69,31 @@ export GPL_TIMING_DRIVEN = 1
 # and raised the density target to 0.99 until placement diverged
 export GPL_ROUTABILITY_DRIVEN = 0
 export HOLD_SLACK_MARGIN ?= 0.15
+
+# Clock tree: flow/cts.tcl detaches the macro clock pins, flow/cts_post.tcl
+# hangs them at their schedule offsets, sources the SDC again and repairs
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export DPR_SDC = $(SDC_FILE)
+# The tree builder stops with CTS-0118 on its dummy loads, which have no master here
+export CTS_ARGS = -sink_clustering_enable -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -repair_clock_nets -dont_use_dummy_load
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
+# Carry on through detailed routing with any overflow left, so that every run
+# ends with a routed database to judge; the overflow stands in the run record
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DPR_GRT_MET1 ?= 0.2
+export DPR_GRT_MET2 ?= 0.2
+export DPR_GRT_MET3 ?= 0.1
+export DPR_GRT_MET4 ?= 0.05
+
+# Detailed routing and fill: stop after a bounded number of router passes, so
+# that a run always ends, and judge what is left from the router's report
+export DETAILED_ROUTE_END_ITERATION ?= 24
+export USE_FILL = 1
 
 # Routing layers: signals on met1 to met4, the grid on met4 and met5
 export MIN_ROUTING_LAYER = met1

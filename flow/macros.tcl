@@ -6,11 +6,9 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
-set port_channel $::env(DPR_PORT_CHANNEL)
-set west_channel $::env(DPR_WEST_CHANNEL)
-set sequencer_channel $::env(DPR_SEQUENCER_CHANNEL)
+set edge_channel $::env(DPR_EDGE_CHANNEL)
+set north_channel $::env(DPR_NORTH_CHANNEL)
 set column_gap $::env(DPR_COLUMN_GAP)
-set south_gap $::env(DPR_SOUTH_GAP)
 
 proc find_macro { pattern } {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -50,38 +48,39 @@ proc place_at { inst x y orient } {
   return [list $x $y]
 }
 
-# Bank block in the north-west. Each column holds one half of the dwell
-# word, each row one bank. The upper row is mirrored so that every read port
-# faces the sequencer channel between the rows, and the east column is
-# mirrored so that its port 1 address pins face the west column's across the
-# column gap and its port 0 pins face east.
+# The macros stand along the edges with their read ports toward one central
+# region, which holds all the clk_dac logic. Nets between units then never have
+# to pass a macro, since the macros block met1 to met4. Port 0 of each macro
+# faces the edge channel, where only the write wiring runs.
 lassign [macro_size [find_macro u_bank0_hi*]] bank_width bank_height
-set west_x [expr { $core_left + $west_channel }]
-set east_x [expr { $west_x + $bank_width + $column_gap }]
-set upper_y [snap [expr { $core_top - $port_channel - $bank_height }] y]
-set lower_y [snap [expr { $upper_y - $sequencer_channel - $bank_height }] y]
-place_at [find_macro u_bank0_hi*] $west_x $upper_y MX
-place_at [find_macro u_bank0_lo*] $east_x $upper_y R180
-place_at [find_macro u_bank1_hi*] $west_x $lower_y R0
-place_at [find_macro u_bank1_lo*] $east_x $lower_y MY
+lassign [macro_size [find_macro u_window_a*]] window_width window_height
+lassign [macro_size [find_macro u_template*]] template_width template_height
+lassign [macro_size [find_macro u_surface*]] surface_width surface_height
 
-# South row: windows and surface with their read ports facing north, the
-# surface at the east end beside the correlator
-set south_y [expr { $core_bottom + $port_channel }]
-set x [expr { $core_left + $south_gap }]
-foreach name {u_window_a* u_window_b* u_surface*} {
-  set inst [find_macro $name]
-  lassign [place_at $inst $x $south_y R0] placed_x
-  set x [expr { $placed_x + [lindex [macro_size $inst] 0] + $south_gap }]
-}
+# North row: the count banks side by side, mirrored so that both read ports
+# face the sequencer's count register below, and the template at the east end
+set north_y [snap [expr { $core_top - $north_channel - $bank_height }] y]
+set x [expr { $core_left + $edge_channel }]
+place_at [find_macro u_bank0_hi*] $x $north_y MX
+set x [expr { $x + $bank_width + $column_gap }]
+place_at [find_macro u_bank1_hi*] $x $north_y MX
+set template_y [snap [expr { $core_top - $north_channel - $template_height }] y]
+place_at [find_macro u_template*] [expr { $core_right - $edge_channel - $template_width }] $template_y MX
 
-# Template in the east column, centred between the bank block and the core
-# edge, its bottom level with the lower bank row. Mirrored so that its read
-# port faces the correlator below and its host port the register file above.
-set template [find_macro u_template*]
-set template_width [lindex [macro_size $template] 0]
-set template_x [expr { ($east_x + $bank_width + $core_right - $template_width) / 2 }]
-place_at $template $template_x $lower_y MX
+# South row: the position banks side by side and the surface at the east end,
+# read ports north
+set south_y [snap [expr { $core_bottom + $edge_channel }] y]
+set x [expr { $core_left + $edge_channel }]
+place_at [find_macro u_bank0_lo*] $x $south_y R0
+set x [expr { $x + $bank_width + $column_gap }]
+place_at [find_macro u_bank1_lo*] $x $south_y R0
+place_at [find_macro u_surface*] [expr { $core_right - $edge_channel - $surface_width }] $south_y R0
+
+# Windows halfway up the west and east edges, their read address pins toward
+# the centre: the east one is mirrored
+set middle_y [snap [expr { ($south_y + $bank_height + $north_y - $window_height) / 2 }] y]
+place_at [find_macro u_window_a*] [expr { $core_left + $edge_channel }] $middle_y R0
+place_at [find_macro u_window_b*] [expr { $core_right - $edge_channel - $window_width }] $middle_y MY
 
 # Report
 foreach inst [$block getInsts] {

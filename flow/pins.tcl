@@ -30,28 +30,32 @@ proc pin_region { names edge from to } {
   set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $from $to]
 }
 
-lassign [macro_box u_bank1_hi*] bank_left bank_bottom
-lassign [macro_box u_bank0_lo*] - - bank_right
-lassign [macro_box u_window_a*] window_left south_bottom - south_top
-lassign [macro_box u_window_b*] - - window_right
-lassign [macro_box u_template*] - - - template_top
+lassign [macro_box u_window_a*] - window_bottom
+lassign [macro_box u_window_b*] - east_bottom - east_top
+lassign [macro_box u_bank0_lo*] - - - south_top
+lassign [macro_box u_bank1_lo*] - - bank_right
+lassign [macro_box u_bank0_hi*] - north_bottom
+lassign [macro_box u_template*] template_left template_bottom
+lassign [macro_box u_surface*] - - - surface_top
 
-# East: DAC outputs beside the warp, with the tester pins of the clk_dac chains
-pin_region [ports_matching {^(dac_|clk_dac$|rst_dac_n$|scan_en$|scan_mode$|scan_(in|out)\[[0-4]\]$)}] \
-  right $template_top [expr { $die_height - 60 }]
+# East: DAC outputs in the two gaps beside window B, toward the warp
+pin_region [ports_matching {^(dac_x|clk_dac$|rst_dac_n$)}] \
+  right [expr { $east_top + 5 }] [expr { $template_bottom - 5 }]
+pin_region [ports_matching {^(dac_y|dac_blank$|dac_strobe$|scan_en$|scan_mode$|scan_(in|out)\[[0-4]\]$)}] \
+  right [expr { $surface_top + 5 }] [expr { $east_bottom - 5 }]
 
-# South: detector inputs under the window macros and the capture unit
+# South: detector inputs at the gap between the position banks and the surface
 pin_region [ports_matching {^(det_|clk_adc$|rst_adc_n$|scan_(in|out)\[5\]$)}] \
-  bottom $window_left $window_right
+  bottom [expr { $bank_right + 2 }] [expr { $bank_right + 80 }]
 
-# West: pattern link below the bank block, beside the refill unit
+# West: pattern link between the bank rows, beside window A and the refill
 pin_region [ports_matching {^(pat_|clk_pat$|rst_pat_n$|scan_(in|out)\[6\]$)}] \
-  left [expr { ($south_bottom + $south_top) / 2 }] [expr { $bank_bottom + 100 }]
+  left [expr { $south_top + 5 }] [expr { $north_bottom - 5 }]
 
-# North: register port over the east column and the register file
+# North: register port over the gap before the template and its host port
 pin_region [ports_matching {^(reg_|clk_reg$|rst_reg_n$|scan_(in|out)\[7\]$)}] \
-  top [expr { $bank_right + 20 }] [expr { $die_width - 20 }]
+  top [expr { $template_left - 200 }] [expr { $template_left + 200 }]
 
-# Space the pins 5 um apart, so that the port registers pulled beside them
+# Space the pins 3 um apart, so that the port registers pulled beside them
 # spread along the edge instead of piling up at one end of the region
-set ::env(PLACE_PINS_ARGS) "-min_distance 5"
+set ::env(PLACE_PINS_ARGS) "-min_distance 3"

@@ -87,6 +87,7 @@ puts "check_floorplan: [llength $macros] macros, core [format %.1f $core_width] 
 set ratio [expr { $core_width / $core_height }]
 verdict "aspect" [expr { abs($ratio - 1.25) < 0.01 }] [format "core %.3f : 1" $ratio]
 set free_area [expr { $core_width * $core_height - $macro_halo_area }]
+
 if { [info exists ::env(DPR_SYNTH_STAT)] && [file exists $::env(DPR_SYNTH_STAT)] } {
   set channel [open $::env(DPR_SYNTH_STAT) r]
   set stat [read $channel]
@@ -176,30 +177,28 @@ proc pin_side { inst pin } {
   return $side
 }
 set facing 1
-set rows {}
-foreach inst $macros {
-  if { [string match *bank* [$inst getName]] } {
-    lappend rows [[$inst getBBox] yMin]
-  }
-}
-set upper_row [tcl::mathfunc::max {*}$rows]
+set core_x [expr { ([$core xMin] + [$core xMax]) / 2.0 }]
+set core_y [expr { ([$core yMin] + [$core yMax]) / 2.0 }]
 foreach inst $macros {
   set name [$inst getName]
-  set side [pin_side $inst {dout1[0]}]
-  if { [string match *bank* $name] } {
-    set wanted [expr { [[$inst getBBox] yMin] == $upper_row ? "bottom" : "top" }]
-  } elseif { [string match *template* $name] } {
-    set wanted bottom
+  set box [$inst getBBox]
+  set macro_x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+  set macro_y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+  if { [string match *window* $name] } {
+    set pin csb1
+    set wanted [expr { $macro_x < $core_x ? "right" : "left" }]
   } else {
-    set wanted top
+    set pin {dout1[0]}
+    set wanted [expr { $macro_y < $core_y ? "top" : "bottom" }]
   }
-  puts "check_floorplan:   $name [$inst getOrient], read port on its $side edge"
+  set side [pin_side $inst $pin]
+  puts "check_floorplan:   $name [$inst getOrient], $pin on its $side edge"
   if { $side ne $wanted } {
     puts "check_floorplan:   $name read port faces $side, $wanted required"
     set facing 0
   }
 }
-verdict "macro orientation" $facing "bank read ports face the sequencer channel, south row north, template south"
+verdict "macro orientation" $facing "every read port faces the central logic region"
 
 # Check pin sides and layers by prefix
 set sides {
@@ -280,7 +279,7 @@ set far {}
 set ports 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if { [$net getSigType] ne "SIGNAL" || [regexp {^(clk_|rst_)} [$bterm getName]] } {
+  if { [$net getSigType] ne "SIGNAL" || [regexp {^(clk_|rst_|scan_)} [$bterm getName]] } {
     continue
   }
   set direction [expr { [$bterm getIoType] eq "INPUT" ? "input" : "output" }]

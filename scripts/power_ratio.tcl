@@ -1,6 +1,6 @@
 # Idle over sustained standard-cell power
 #
-# Usage: DPR_ODB=3_place.odb [DPR_SDC=3_place.sdc] [DPR_ACTIVITY=build/power]
+# Usage: DPR_ODB=3_place.odb [DPR_SDC=3_place.sdc] [DPR_SPEF=6_final.spef] [DPR_ACTIVITY=build/power]
 #        [DPR_SUSTAINED_SAIF=sustained.saif] [DPR_IDLE_SAIF=idle.saif]
 #        openroad -no_init -exit scripts/power_ratio.tcl
 # The activity files come from scripts/power_activity.sh.
@@ -149,15 +149,31 @@ foreach corner {tt ss} {
 }
 array set supply {tt 1.80 ss 1.60}
 array set corner_name {tt "typical tt_025C_1v80" ss "slow ss_100C_1v60"}
+# Take the extracted wires of a routed database when given, else estimate them
+set spef [setting DPR_SPEF ""]
+if {$spef ne ""} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 
-# Estimate the wires from the placement
-# The estimator skips ideal clock nets, so the clocks are propagated while it
-# runs, which gives the clock nets their wire load, and made ideal again.
-source $rc_script
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-unset_propagated_clock [all_clocks]
+# Read the extracted parasitics for both corners, with the built tree propagated
+if {$spef ne ""} {
+  if {![file isfile $spef]} {
+    error "power_ratio: no parasitics at $spef"
+  }
+  puts "power_ratio: reading parasitics $spef"
+  foreach corner {tt ss} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  # Estimate the wires from the placement
+  # The estimator skips ideal clock nets, so the clocks are propagated while it
+  # runs, which gives the clock nets their wire load, and made ideal again.
+  source $rc_script
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  unset_propagated_clock [all_clocks]
+}
 
 # Return a pin of an instance by its library pin name
 proc instance_pin {instance name} {
