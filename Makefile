@@ -45,7 +45,7 @@ STAGE_INPUTS = \
   3_3_place_gp:flow/place_global.tcl,flow/place.tcl,flow/scan_chains.tcl \
   3_5_place_dp:flow/place.tcl \
   4_1_cts:flow/cts.tcl,flow/cts_post.tcl,flow/schedule.tcl \
-  5_1_grt:flow/route.tcl,flow/antenna.tcl
+  5_1_grt:flow/route.tcl
 .PHONY: stale
 stale:
 	@mkdir -p $(RESULTS)

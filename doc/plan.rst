@@ -717,10 +717,55 @@ At an offset of 0.4 ns, with 0.2 ns of schedule tolerance and 50 ps of hold unce
 for the capturing register's own lateness and its hold time, worst at the fast corner.
 Early offsets are limited to 0.5 ns (0.25 ns left) for that reason.
 You must time this hold at ss and ff on the routed database.
-The run-time Liberty copies carry a minimum arc of 1 ns from the rising clock edge on ``dout0`` and ``dout1``, and ``scripts/check_r1_hold.tcl`` reports the hold of every read-data endpoint at both corners.
+The run-time Liberty copies carry a minimum arc of 1 ns from the rising clock edge on ``dout0`` and ``dout1``, and ``scripts/clock_report.tcl`` reports the window of every macro read port at both corners.
 
 The tree is built balanced first.
 Macro clock pins with early offsets are then hung from a higher level of the tree, and delay cells are inserted on leaf nets for late offsets (``insert_buffer -load_pins``), before timing repair.
+
+``flow/cts.tcl`` detaches every macro clock pin before the tree is built, so that the tree builder does not balance the macros as sinks, and sizes the root clock gates to ``sdlclkp_4``.
+After the tree, ``flow/cts_post.tcl`` buffers each clock port, then hangs each macro clock pin on a ``clkbuf_8`` from the ungated tree net whose arrival gives its offset, measuring and refitting up to six times, and only then sources the SDC again and repairs timing.
+The offsets are listed in ``flow/schedule.tcl``.
+No late group is needed, so no delay cell is inserted on a leaf net.
+
+.. list-table:: Schedule as built (tree step of the final run, slow corner, placement parasitics)
+   :header-rows: 1
+   :widths: 24 9 11 30 26
+
+   * - group
+     - offset
+     - built
+     - path that needs it
+     - setup slack at zero offset, with it
+   * - bank macros, ``clk1``
+     - -0.4 ns
+     - -0.35 to -0.43 ns
+     - read data to the count register (count banks) and to the dwell x and y registers (position banks)
+     - +0.57, +0.84 ns (count load)
+   * - window and template macros, ``clk1``
+     - -0.4 ns
+     - -0.37 to -0.38 ns
+     - read data to the row buffers
+     - +1.38 to +1.90, +1.92 to +2.39 ns
+   * - surface macro, ``clk1``
+     - -0.4 ns
+     - -0.42 ns
+     - read data to the fold read register
+     - +1.26, +1.71 ns
+   * - surface macro, ``clk0``
+     - 0
+     - -0.02 ns
+     - fold adder to the write data
+     - +4.50, +4.49 ns
+   * - bank, window and template macros, ``clk0``
+     - 0
+     - -0.13 to +0.11 ns
+     - the write ports, timed with the refill, capture and host registers
+     -
+
+The slacks at zero offset and with it were measured on the trial floorplan, with the same tree scripts, by hanging the macros at zero offset and then at the schedule.
+The early bank clocks cost the bank read address 0.3 ns of its slack (0.91 to 0.60 ns).
+At the fast corner the offsets shrink to about -0.1 ns, because they are made of tree delay.
+``scripts/clock_report.tcl`` measures the built offsets, the insertion delay, the skew and the read-data hold window on the routed database, one corner per run.
 
 Clock gating and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -81,10 +81,16 @@ export CTS_ARGS = -sink_clustering_enable -buf_list {sky130_fd_sc_hd__clkbuf_4 s
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
+# Skip the repairs after global routing: with overflow left, each of their
+# incremental routes took over half an hour (timing repair) or stalled (antenna
+# diodes). Timing is repaired after the tree, and what routing leaves of
+# timing and antennas is closed by ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Carry on through detailed routing with any overflow left, so that every run
 # ends with a routed database to judge; the overflow stands in the run record
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export DPR_GRT_MET1 ?= 0.2
 export DPR_GRT_MET2 ?= 0.2
 export DPR_GRT_MET3 ?= 0.1

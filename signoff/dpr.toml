@@ -1,5 +1,7 @@
 include = ["signoff/dpr.limits.toml", "signoff/dpr.power.toml"]
 design = "design.json"
+# A flat block of 55,000 cells and eight macros: allow three times the tools' usual time
+patience = 3
 
 [vars]
 results = "build/flow/results/sky130hd/dpr/base"
