@@ -15,7 +15,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all views sdc synth floorplan place cts route final signoff project-checks ci-flow check-floorplan timing density early images ci clean-flow
+.PHONY: eco-names
+.PHONY: all views sdc synth floorplan place cts route final handoff signoff project-checks ci-flow check-floorplan timing density early images ci clean-flow
 
 all: place
 
@@ -107,8 +108,15 @@ images:
 FINAL_ODB := $(RESULTS)/6_final.odb
 FINAL_SPEF := $(RESULTS)/6_final.spef
 CHECKS := $(BUILD)/checks
-.PHONY: signoff project-checks
-signoff: final
+.PHONY: signoff project-checks eco-names
+signoff: eco-names
+
+# Rename nets that share an instance's name on the routed database (runs made
+# before flow/cts_post.tcl named its nets apart); idempotent
+eco-names: final
+	DPR_ODB=$(FINAL_ODB) DPR_NETLIST=$(RESULTS)/6_final.v DPR_SPEF=$(FINAL_SPEF) \
+	  DPR_RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(OPENROAD) flow/eco_names.tcl
+
 	@status=0; \
 	signoff run signoff/dpr.toml || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
@@ -119,7 +127,7 @@ project-checks:
 	@mkdir -p $(CHECKS); status=0; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(CHECKS)/scan_shift || status=1; \
 	scripts/xsim_reset.sh $(CHECKS)/xsim || status=1; \
-	for corner in slow fast; do \
+	for corner in ss ff; do \
 	  DPR_DB=$(FINAL_ODB) DPR_CORNER=$$corner DPR_SPEF=$(FINAL_SPEF) DPR_SDC=$(FLOW_SDC) \
 	    $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; \
@@ -130,6 +138,22 @@ project-checks:
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(FINAL_ODB) || status=1; \
 	if [ $$status -ne 0 ]; then echo "project-checks: FAIL"; else echo "project-checks: PASS"; fi; \
 	exit $$status
+
+# Hand-off views from the routed database. Each corner's Liberty is written in
+# a session of its own, so that no corner takes another's figures.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: final
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/dpr.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/dpr.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/dpr.spef
+	cp constraints/*.sdc $(HANDOFF)/
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(RESULTS)/dpr_$$corner.lib $(HANDOFF)/dpr_$$corner.lib; \
+	done
+	cp $(RESULTS)/dpr.lef $(HANDOFF)/dpr.lef
 
 # Continuous integration
 ci:

@@ -25,20 +25,20 @@ Views
      - ``dpr.lef``
      - the abstract, with pins and obstructions on met1 to met5
    * - Liberty
-     - ``dpr_ss_100C_1v60.lib``, ``dpr_tt_025C_1v80.lib``, ``dpr_ff_n40C_1v95.lib``
+     - ``dpr_slow.lib`` (ss, 1.60 V, 100 C), ``dpr_fast.lib`` (ff, 1.95 V, -40 C)
      - the timing abstract, one file per corner
    * - netlist
      - ``dpr.v``
      - the final netlist with the scan chains stitched
    * - SPEF
-     - ``dpr_ss_100C_1v60.spef``, ``dpr_tt_025C_1v80.spef``, ``dpr_ff_n40C_1v95.spef``
-     - extracted parasitics of the routed database
+     - ``dpr.spef``
+     - parasitics of the routed database, extracted by the flow
    * - SDC
-     - ``dpr_func.sdc``, ``dpr_shift.sdc``
+     - ``dpr_func.sdc``, ``dpr_shift.sdc`` and the files they source
      - the block's constraints in functional and shift mode
 
-Each Liberty file is written in a session with its own corner alone, from constraints without a driving cell on the clock ports, so that no corner takes another's figures.
-The SRAM macros have a typical Liberty view only, which the block's flow uses at all corners with 10% derating.
+Each Liberty file is written in a session with its own corner alone, so that no corner takes another's figures.
+The SRAM macros have a typical Liberty view only, which the block's flow uses at both corners.
 Figures that rest on those views (macro read timing and macro power) are estimates.
 The block uses all layers up to met5 over its whole area, so you cannot route across it.
 
@@ -46,8 +46,7 @@ Outline and pins
 ----------------
 
 The outline is a rectangle, 1.25 times as wide as it is high.
-At the planning estimate the core is 1,970 x 1,575 um and the die 1,990 x 1,595 um.
-The figure of the first synthesis fixes it, and ``dpr.lef`` gives it exactly.
+The core is 1,935.7 x 1,547.7 um and the die 1,955.7 x 1,567.7 um, and ``dpr.lef`` gives it exactly.
 
 .. list-table::
    :header-rows: 1

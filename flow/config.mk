@@ -96,9 +96,9 @@ export DPR_GRT_MET2 ?= 0.2
 export DPR_GRT_MET3 ?= 0.1
 export DPR_GRT_MET4 ?= 0.05
 
-# Detailed routing and fill: stop after a bounded number of router passes, so
-# that a run always ends, and judge what is left from the router's report
-export DETAILED_ROUTE_END_ITERATION ?= 24
+# Detailed routing and fill: stop after three router passes, so that the first
+# pass ends in time; each pass takes 5 to 8 minutes with the overflow left
+export DETAILED_ROUTE_END_ITERATION ?= 3
 export USE_FILL = 1
 
 # Routing layers: signals on met1 to met4, the grid on met4 and met5

@@ -147,9 +147,10 @@ foreach entry $::dpr_schedule {
     }
     set target [expr {$mean($clock) + $offset}]
     set candidate [schedule_pick $tree($clock) $target [schedule_location $iterm] $model]
+    # Name the net apart from its buffer, as Verilog keeps nets and instances in one name space
     set buffer schedule_${group}_$index
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::schedule_buffer] $buffer]
-    set output [odb::dbNet_create $block $buffer]
+    set output [odb::dbNet_create $block ${buffer}_clock]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     $iterm connect $output

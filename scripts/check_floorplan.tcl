@@ -73,6 +73,10 @@ foreach inst [$block getInsts] {
     set macro_halo_area [expr { $macro_halo_area + ([microns [$box getDX]] + 2 * $halo) * ([microns [$box getDY]] + 2 * $halo) }]
     continue
   }
+  # Count logic cells alone: fill, taps and other physical cells come later
+  if { [$master getType] ne "CORE" } {
+    continue
+  }
   set cell_area [expr { $cell_area + [microns [$master getWidth]] * [microns [$master getHeight]] }]
   set name [$master getName]
   if { [regexp {__s(df|edf)} $name] } {
