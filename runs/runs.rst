@@ -36,7 +36,25 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - not run
      - not run
      - 396,000 um2 synthesized, 58.2% placed
+   * - ring probe
+     - working tree on 70108da
+     - detailed placement
+     - -0.476
+     - -1.865
+     - +0.025
+     - 5,928 (probe)
+     - not run
+     - 402,901 um2 synthesized
+   * - final-1
+     - c88eebc
+     - GDS, 4 router passes
+     - -4.153 (func, ss)
+     - -49.4
+     - -0.577 (ss), -0.276 (ff)
+     - 11,766
+     - 29,574 (router)
+     - 59.6% placed, logic cells
 
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.
-No run has reached clock tree synthesis or routing, so DRC, antenna, IR and routed timing have not been measured.
-The records of the deciding runs are in ``place-16.rst`` and ``place-12.rst``.
+Routed figures of final-1 are from ``signoff run`` on the routed database with extracted parasitics; its TNS is the sum over the 58 failing endpoints.
+The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here) and ``final-1.rst``.
