@@ -93,6 +93,7 @@ The failures are those of an unfinished route: 16,585 router markers and 12,184 
 The metal fill of the flow is missing from the GDS (datatype 28 on met1 to met5), which both DRC and LVS report.
 ``ir`` failed in this run only because ``signoff/dpr.power.toml`` still held the feed points of the trial outline; regenerated from ``6_final.odb`` by ``scripts/power_sources.tcl``, it passed alone with a static drop of 0.18% (3.3 mV), an estimate with the macros at 5 mW.
 ``record`` failed because the project had no row in ``runs/signoff.csv`` yet.
+A second full run with ``--record`` wrote ``runs/signoff.csv`` from this database; with the new feed points ``ir`` passed there too, and it ended with 22 groups passed and the rest failing or open as listed in ``signoff/pending``.
 
 Before-and-after figures of the floorplan change are in ``floorplan-ring.rst``; the next work is an ECO round on this database (repair design and timing with the extracted parasitics, antenna repair, detailed routing to the end) and a wider north channel.
 
