@@ -47,7 +47,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 The test command is `make ci`.
 It runs `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and `scripts/check_floorplan.tcl`, and fails if any of them fails.
-`.ci/run` calls it; a clean clone of commit 56e2ef5 passed it in 11 min 39 s.
+`.ci/run` calls it; a clean clone of commit cc749f8 passed it in 13 min 16 s.
 
 `make signoff` runs the flow from a clean checkout to GDS (`make final`), renames nets that share an instance's name (`make eco-names`), runs `signoff run signoff/dpr.toml` and then the project's own checks (`make project-checks`): the scan shift simulation through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check.
 `make handoff` writes GDS, LEF, Liberty for each corner, netlist, SPEF and SDC into `build/handoff/`.
