@@ -13,8 +13,8 @@ export DPR_GRT_MET2 ?= 0.15
 export DPR_GRT_MET3 ?= 0.0
 export DPR_GRT_MET4 ?= 0.0
 
-# Antennas: reported by flow/route_post.tcl after global routing, repaired by
-# the flow's own rounds after detailed routing and by flow/eco.tcl
+# Antennas: repaired with margin by flow/route_post.tcl after global routing,
+# then by the flow's own rounds after detailed routing and by flow/eco.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
