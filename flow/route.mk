@@ -14,9 +14,10 @@ export DPR_GRT_MET3 ?= 0.0
 export DPR_GRT_MET4 ?= 0.0
 
 # Antennas: repaired with margin by flow/route_post.tcl after global routing,
-# then by the flow's own rounds after detailed routing and by flow/eco.tcl
+# and once more by flow/eco.tcl after its repair rounds. The flow's own rounds
+# after detailed routing are left out: each is a further detailed route.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
 
 # Detailed routing, then up to two rounds of repair on the extracted
 # parasitics of the routed database (flow/eco.tcl), and fill
