@@ -156,8 +156,8 @@ foreach clock $clocks {
 sta::worst_slack_cmd max
 puts ""
 puts "Corner $corner, parasitics from $parasitics, arrivals of the rising edge in ns"
-puts "(insertion is the latest late arrival at any sink, skew the spread of the unscheduled flops' mid arrivals)"
-puts [format "%-8s %6s %9s %7s %7s %7s %7s %7s" clock flops insertion limit mean skew limit result]
+puts "(insertion is the latest late arrival at any sink; skew is the spread of the unscheduled flops' mid arrivals, from first to last)"
+puts [format "%-8s %6s %9s %7s %7s %7s %7s %7s %7s %7s" clock flops insertion limit first mean last skew limit result]
 set failures 0
 foreach clock $clocks {
   set mids {}
@@ -176,7 +176,9 @@ foreach clock $clocks {
     }
   }
   set mean_arrival($clock) [mean $mids]
-  set skew [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}]
+  set first [tcl::mathfunc::min {*}$mids]
+  set last [tcl::mathfunc::max {*}$mids]
+  set skew [expr {$last - $first}]
   set result [expr {$latest <= $insertion_limit && $skew <= $skew_limit ? "pass" : "FAIL"}]
   if {!$judge_tree} {
     set result "info"
@@ -184,8 +186,8 @@ foreach clock $clocks {
   if {$result eq "FAIL"} {
     incr failures
   }
-  puts [format "%-8s %6d %9.3f %7.2f %7.3f %7.3f %7.2f %7s" $clock [llength $mids] $latest \
-    $insertion_limit $mean_arrival($clock) $skew $skew_limit $result]
+  puts [format "%-8s %6d %9.3f %7.2f %7.3f %7.3f %7.3f %7.3f %7.2f %7s" $clock [llength $mids] $latest \
+    $insertion_limit $first $mean_arrival($clock) $last $skew $skew_limit $result]
 }
 
 # Measure the scheduled groups against their offsets
