@@ -79,7 +79,27 @@ for { set round 1 } { $round <= $rounds + 1 } { incr round } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
 }
 
-# Repair the antennas that the new wires break
-if { [repair_antennas] } {
+# Repair the antenna faults, with every other cell held in place
+# The router's repair legalizes its diodes with the detailed placer. Left
+# free, the placer shifted their neighbours too, and after final-3's 1,445
+# diodes the detailed route began again at 32,487 violations. Locked, the
+# other cells stay, each diode takes a free site, and only the repaired nets
+# change. Two rounds at most, since a rerouted net can break the rule again.
+for { set round 1 } { $round <= 2 } { incr round } {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set repaired [repair_antennas]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: antenna round $round, repair [expr { $repaired ? {made} : {not needed} }]"
+  if { !$repaired } {
+    break
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
 }

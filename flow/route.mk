@@ -13,9 +13,9 @@ export DPR_GRT_MET2 ?= 0.15
 export DPR_GRT_MET3 ?= 0.0
 export DPR_GRT_MET4 ?= 0.0
 
-# Antennas: repaired with margin by flow/route_post.tcl after global routing,
-# and once more by flow/eco.tcl after its repair rounds. The flow's own rounds
-# after detailed routing are left out: each is a further detailed route.
+# Antennas: reported by flow/route_post.tcl after global routing, repaired
+# by flow/eco.tcl after its repair rounds. The flow's own rounds after
+# detailed routing are left out: each is a further detailed route.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 

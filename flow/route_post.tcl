@@ -1,18 +1,14 @@
 # After global routing
 
-# Repair antennas on the global route, with margin
-# Repaired after detailed routing instead, final-3's first round inserted
-# 1,445 diodes on 541 nets and cost a second detailed route of over three
-# hours. On final-4's global route, 521 nets (603 pins) break the rule, 414
-# of the pins on met3. The margin covers the detours that detailed routing
-# adds; flow/eco.tcl repairs what is left after detailed routing.
-# Without -allow_congestion the router's reroute of the repaired nets was
-# still in its maze stage 28 minutes after inserting 2,742 diodes, so the
-# reroute may leave overflow for detailed routing to resolve. Two rounds:
-# they found 757 and then 262 faults within the margin and inserted 2,742
-# and 1,221 diodes; a third found 137 but could not legalize its 660 diodes
-# beside the dac_x port registers (DPL-0036).
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_before.log
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
-check_placement -verbose
+# Report the antenna faults of the global route, without repairing them here
+# On final-4's global route 521 nets (603 pins) break the rule, 414 of the
+# pins on met3. Repair here needs a reroute of every net that the diodes and
+# their legalization touch, on a route with no spare track:
+# - with a 30% margin, the reroute after 2,742 diodes was still in its maze
+#   stage after 28 minutes;
+# - with -allow_congestion, two rounds (2,742 and 1,221 diodes) left 88 nets,
+#   but the detours took setup from -0.04 to -2.42 ns and the slew misses
+#   from 85 to 1,699; a third round could not be legalized (DPL-0036).
+# So the faults are repaired on the detailed route by flow/eco.tcl, with
+# every other cell held in place.
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
