@@ -127,12 +127,12 @@ The responses name the run or change that answers each, and an open one stays in
    * - C1
      - The clk_dac budget of 0.80, 0.85, 0.35, 1.10 and 0.40 ns adds up to the 3.5 ns limit with no allowance for routed parasitics, and the tree step already gives 3.53 ns. A branch 0.15 to 0.25 ns early is padded with a first cell of about 0.3 ns and can end up to 0.15 ns after the branch it aims at.
      - serious
-     - Open. The limit is missed by 0.03 ns at the tree step of tree-10 and by 0.014 ns at that of final-4. The balancer aims 0.05 ns early and rounds down, which still lets a first cell overshoot. Trimming the last part with a gate or root buffer size, instead of a whole ``clkbuf_2``, is not built.
+     - Open. The limit is missed by 0.03 ns at the tree step of tree-10 and by 0.014 ns at that of final-4. The balancer aims 0.05 ns early and rounds down, which still lets a first cell overshoot. Trimming the last part with a gate or root buffer size, instead of a whole ``clkbuf_2``, is not built. Three probes at the top of the tree (a hub buffer; a hub buffer with taps of six roots; taps of six roots under the pin buffer) gave 4.02, 4.08 and 3.72 ns (runs/clock-tree.rst): each stage there mostly drives wire. The nominal latest arrival is 3.35 ns; the limit is judged on the derated one.
      - ``scripts/clock_report.tcl`` at ss on the routed database of each run, which reports the latest register
    * - C2
      - The reported skew is the spread of mid arrivals, while insertion is the latest late (derated) arrival, so insertion minus mean overstates the spread above the mean. Without minimum and maximum beside it, the 0.42 ns cannot be checked against 0.6 ns from the table.
      - moderate
-     - Both figures are defined in the report header: skew is taken over the unscheduled registers' mid arrivals, as the limit is a spread, and insertion over late arrivals, as the limit is a latest time. The report does not yet print the earliest and latest mid arrival beside the skew.
+     - Both figures are defined in the report header: skew is taken over the unscheduled registers' mid arrivals, as the limit is a spread, and insertion over late arrivals, as the limit is a latest time. The report now prints the first and last mid arrival beside the mean and the skew (commit 2b9106a); at final-4's tree step clk_dac reads first 2.982, mean 3.189, last 3.347 ns, and its 3.514 ns insertion is that last arrival with the 5% late derate.
      - ``scripts/clock_report.tcl`` (header line of each run)
    * - C3
      - The hold window formula leaves 0.35 ns for the capture register's lateness, but a capture register may sit in a branch 0.37 ns after the mean. With a bank clock at its tolerance edge (-0.6 ns) the window is -0.02 ns before hold time. The section also names ff as the worst corner while its own windows are 0.44 ns at ss and 0.79 ns at ff.

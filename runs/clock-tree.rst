@@ -59,4 +59,15 @@ The sign-off equivalence check (``signoff run --only equiv``) passed on the cloc
 
     PASS  equiv        6 of 6 items passed, 12 s
 
+Three more probes on final-4's placement (flow of commit 6f08548, 4 threads) tried to take the 0.014 ns off at the top of clk_dac's tree, where the latest path of final-4 spends 0.72 ns in the pin buffer (0.47 pF) and 1.04 ns in a tap (0.43 pF, 16 loads)::
+
+    change                                                      clk_dac insertion   skew
+    final-4 as built                                                3.514 ns        0.365 ns
+    a hub buffer at the trunk's end, driving the five taps          4.021 ns        0.402 ns
+    the hub buffer, and taps of six roots in two levels             4.075 ns        0.326 ns
+    taps of six roots, the pin buffer driving up to ten of them     3.717 ns        0.287 ns
+
+The trunk alone is 0.23 pF and the wires from the hub to five taps 0.39 pF, so each stage mostly drives wire: a stage added costs about 0.5 ns, and moving load to the stage above costs more than the lighter taps save.
+With the first and last mid arrivals that ``scripts/clock_report.tcl`` now prints, final-4's tree step reads clk_dac first 2.982, mean 3.189, last 3.347 ns: the 3.514 ns of insertion is the latest arrival with the 5% late derate of constraints/environment.sdc applied, and the nominal latest arrival is 3.35 ns.
+
 Not done: a placement region for the correlator, trimming the last balancing step by gate size, and any measurement of these trees after detailed routing other than final-4's.
