@@ -126,8 +126,17 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 0
      - not run
      - 546,744 um2 after global routing
+   * - final-5
+     - 96f2cab
+     - final-4's global route routed in detail, first repair round on extracted parasitics (unfinished at this record)
+     - -0.647 (extracted, before repair)
+     - not read
+     - +0.086 (extracted)
+     - 0
+     - 0 after 32 passes, before the repair rounds
+     - not read
 
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.
 Routed figures of final-1 are from ``signoff run`` on the routed database with extracted parasitics; its TNS is the sum over the 58 failing endpoints.
 The grt rows are global routes of the clocked database made to judge a floorplan change, with their tree-step slack; ``routability.rst`` gives each change.
-The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here) and ``final-4.rst``.
+The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst`` and ``final-5.rst``.

@@ -19,20 +19,24 @@ The flow's first antenna round then inserted 1,445 diodes on 541 nets, and the s
 The clock trees are now built by design (`flow/clock_tree.tcl`, `flow/clock_balance.tcl`; plan, Clocking): a `clkbuf_16` at each clock pin drives the trunk to one level of taps, the units' root clock gates are cloned by region, and the tree builder builds only the local trees below them.
 At the tree step this took clk_dac from 4.73 ns of insertion and 0.95 ns of skew (final-2) to **3.51 ns and 0.37 ns** (final-4), brought clk_reg's skew within its limit and put every scheduled macro clock within 0.2 ns of its offset (`runs/clock-tree.rst`).
 A review of the new clocking architecture found six cases (`doc/design_review.rst`, C1 to C6).
-Run final-4 (commit 05e0d31) took the designed trees through global routing with **no overflow** after 34 iterations; it has not been routed in detail.
+Run final-4 (commit 05e0d31) took the designed trees through global routing with **no overflow** after 34 iterations.
+Run final-5 (flow of commit 96f2cab) routed final-4's global route in detail: **0 violations in 32 passes** (52,943 at pass 0, 2 h 20 min at 8 threads).
+With extracted parasitics its first repair round (`flow/eco.tcl`) read setup -0.647 ns, hold +0.086 ns and 562 slew and capacitance misses; it resized 151 cells, inserted 27 buffers and rerouted 489 nets.
+Antenna repair on the global route was tried four ways and each either stalled, failed or detoured nets badly, so `flow/eco.tcl` now repairs antennas after detailed routing with every other cell locked (`runs/final-5.rst`).
+At the time of this commit final-5's repair rounds, antenna repair, fill, GDS, `signoff run` and the project scripts had not ended, so the routed sign-off figures below are still final-1's.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
 | global route on met1 to met4 | no overflow | 0 | final-3, final-4 | met |
-| detailed route | no violations | 0 after 44 passes, before the antenna diodes; the reroute after them unfinished | final-3 | open |
-| setup, ss 1.60 V 100 C, 5% OCV, both modes | met | -0.137 ns on the sequencer's dwell count after global-route repair (stage metric -0.038 ns); routed: func -4.15 ns, shift -3.79 ns | final-4; final-1 | open |
+| detailed route | no violations | 0 after 32 passes with the designed trees, before the repair rounds and antenna diodes | final-5 | open until the repaired database is routed clean |
+| setup, ss 1.60 V 100 C, 5% OCV, both modes | met | func -0.647 ns on the routed, extracted database before its repair rounds (flow's own timing); sign-off figures: func -4.15 ns, shift -3.79 ns | final-5; final-1 | open |
 | hold, ss, tt and ff | met | met at global route with a 0.15 ns margin; routed: -0.58 ns at ss, -0.28 ns at ff | final-4; final-1 | open |
 | insertion delay at ss | at most 3.5 ns | clk_dac 3.51, clk_adc 2.05, clk_pat 1.83, clk_reg 2.31 ns (tree step) | final-4 | open for clk_dac |
 | skew among unscheduled flops at ss | at most 0.6 ns | clk_dac 0.37, clk_adc 0.26, clk_pat 0.22, clk_reg 0.31 ns (tree step) | final-4 | met at the tree step |
 | scheduled arrivals at ss | within 0.2 ns | within 0.2 ns at the tree step; errors up to 0.70 ns routed on final-1 | final-4; final-1 | met at the tree step |
 | R1 read-data hold window | positive | 0.32 ns or more at ss, 0.74 ns or more at ff (tree step) | final-4 | met at the tree step |
 | hold buffers | under 8% of cell area | 0.84% | final-1 | met on final-1 |
-| antenna | none | 541 nets on the detailed route before repair | final-3 | open |
+| antenna | none | 541 nets on the detailed route before repair (final-3); 521 nets on final-4's global route | final-3; final-4 | open |
 | DRC, LVS | clean | 12,184 DRC markers, 640 LVS shorts | final-1 | open |
 | idle over sustained standard-cell power | at most 15% | 13.3% tt, 14.8% ss, routed with the builder's tree; designed trees, wires from placement: 10.9% tt, 12.5% ss | final-1; final-4 | met on final-1, not yet routed with the designed trees |
 | static IR drop per rail | at most 3% | 0.18% VDD, 0.17% VSS (macros at 5 mW, estimate) | final-1 | met on final-1 |
@@ -76,7 +80,8 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 
 ## Known weaknesses
 
-- No database of the current flow has been routed to its end: final-3's detailed route reached 0 violations, but the antenna diodes of the flow's first repair round forced a second detailed route that was not finished.
+- No database of the current flow has been routed to its end: final-3's and final-5's detailed routes reached 0 violations, but final-3's antenna diodes forced a second detailed route that was not finished, and final-5's repair rounds had not ended at this commit.
+- The routes have no spare track for antenna repair on the global route: 521 nets break the rule there, and each repair attempt stalled, failed or detoured nets (`runs/final-5.rst`).
 - clk_dac misses its insertion limit by 0.014 ns at the tree step with the designed trees, with no allowance yet for routed parasitics (review case C1).
 - A wide-spacing rule on the clock trunks could not be kept: three placings of it each left the global route with overflow (plan, Clocking).
 - The gap before the template and the west end of the north channel are the floorplan's tightest passages; the global route of the designed trees passes them with no track to spare.
