@@ -41,7 +41,13 @@ The hotspots that final-3 left to its last passes did not hold it up here.
     eco: round 1, setup -0.647 ns, hold 0.086 ns, 562 slew and capacitance misses
 
 Its first round found 216 slew and 17 capacitance misses, resized 135 cells and inserted 27 buffers on 232 nets; the setup repair then saw 10 failing endpoints at -0.162 ns (sequencer dwell registers) and resized 16 cells to an estimated +0.056 ns, with no hold miss.
-177 cells were legalized with every other cell locked, and the wires of 489 nets were taken off and routed again: that detailed route began at 11,344 violations and was at 104 after 17 passes, 55 minutes in.
+177 cells were legalized with every other cell locked, and the wires of 489 nets were taken off and routed again: that detailed route began at 11,344 violations and reached 3 or fewer after about 70 minutes.
+The second round then read::
+
+    eco: round 2, setup -4.456 ns, hold 0.085 ns, 269 slew and capacitance misses
+
+so the reroute of the first round's nets had made setup worse by 3.8 ns somewhere; the second round's setup repair could not rebuffer the reset input's buffer (``input163``, RSZ-0075), which drove the -2.42 ns detour of the antenna attempts, and ended at an estimated +0.014 ns with one endpoint left (dwell_count[5]). It resized 48 cells, inserted 18 buffers and rerouted 144 nets (5,148 violations at that route's pass 0).
+The path behind the -4.456 ns was not read before this record.
 
 Probe: the bank read offset at its limit
 ----------------------------------------
