@@ -21,7 +21,7 @@ At the tree step this took clk_dac from 4.73 ns of insertion and 0.95 ns of skew
 A review of the new clocking architecture found six cases (`doc/design_review.rst`, C1 to C6).
 Run final-4 (commit 05e0d31) took the designed trees through global routing with **no overflow** after 34 iterations.
 Run final-5 (flow of commit 96f2cab) routed final-4's global route in detail: **0 violations in 32 passes** (52,943 at pass 0, 2 h 20 min at 8 threads).
-With extracted parasitics its first repair round (`flow/eco.tcl`) read setup -0.647 ns, hold +0.086 ns and 562 slew and capacitance misses; it resized 151 cells, inserted 27 buffers and rerouted 489 nets.
+With extracted parasitics its first repair round (`flow/eco.tcl`) read setup -0.647 ns, hold +0.086 ns and 562 slew and capacitance misses; it resized 151 cells, inserted 27 buffers and rerouted 489 nets, after which the second round read setup -4.456 ns: the reroute had made a path 3.8 ns worse, which is not yet read.
 Antenna repair on the global route was tried four ways and each either stalled, failed or detoured nets badly, so `flow/eco.tcl` now repairs antennas after detailed routing with every other cell locked (`runs/final-5.rst`).
 At the time of this commit final-5's repair rounds, antenna repair, fill, GDS, `signoff run` and the project scripts had not ended, so the routed sign-off figures below are still final-1's.
 
