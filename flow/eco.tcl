@@ -23,6 +23,11 @@ proc eco_timing { round } {
     $round $::eco_setup $::eco_hold $::eco_rules]
 }
 
+# Keep the detailed route before any repair
+# final-5's repair rounds ran for hours after a detailed route of 2 h 20 min
+# that was never written, since this hook runs before the stage writes.
+write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+
 set ::clock_tree_built 1
 source $::env(DPR_SDC)
 define_process_corner -ext_model_index 0 X
