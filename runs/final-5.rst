@@ -48,6 +48,7 @@ The second round then read::
 
 so the reroute of the first round's nets had made setup worse by 3.8 ns somewhere; the second round's setup repair could not rebuffer the reset input's buffer (``input163``, RSZ-0075), which drove the -2.42 ns detour of the antenna attempts, and ended at an estimated +0.014 ns with one endpoint left (dwell_count[5]). It resized 48 cells, inserted 18 buffers and rerouted 144 nets (5,148 violations at that route's pass 0).
 The path behind the -4.456 ns was not read before this record.
+The second round's detailed route was at 69 violations after 13 passes when the run was stopped to land, so the third timing read, the antenna repair, fill, GDS, ``signoff run`` and the project scripts did not run, and no routed database was written (the hook runs before the stage writes; ``flow/eco.tcl`` now writes ``5_2_route_drt.odb`` first).
 
 Probe: the bank read offset at its limit
 ----------------------------------------
