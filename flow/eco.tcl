@@ -9,6 +9,25 @@ proc cell_states { } {
   return $states
 }
 
+# Lock the placed cells among insts, and return them
+proc lock_cells { insts } {
+  set locked {}
+  foreach inst $insts {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+# Place cells that lock_cells locked again
+proc unlock_cells { locked } {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Time the routed database with extracted parasitics
 proc eco_timing { round } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -48,18 +67,16 @@ for { set round 1 } { $round <= $rounds + 1 } { incr round } {
   repair_timing -hold -hold_margin 0.05 -repair_tns 100
 
   # Legalize the new and changed cells without moving the others
-  set placed {}
+  set kept {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+    if { [dict exists $before [$inst getName]]
          && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName] } {
-      $inst setPlacementStatus LOCKED
-      lappend placed $inst
+      lappend kept $inst
     }
   }
+  set locked [lock_cells $kept]
   detailed_placement
-  foreach inst $placed {
-    $inst setPlacementStatus PLACED
-  }
+  unlock_cells $locked
 
   # Take the wires off every net that a new, resized or moved cell touches
   set changed 0
@@ -91,17 +108,9 @@ for { set round 1 } { $round <= $rounds + 1 } { incr round } {
 # other cells stay, each diode takes a free site, and only the repaired nets
 # change. Two rounds at most, since a rerouted net can break the rule again.
 for { set round 1 } { $round <= 2 } { incr round } {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
+  set locked [lock_cells [[ord::get_db_block] getInsts]]
   set repaired [repair_antennas]
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
+  unlock_cells $locked
   puts "eco: antenna round $round, repair [expr { $repaired ? {made} : {not needed} }]"
   if { !$repaired } {
     break
