@@ -128,7 +128,7 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 546,744 um2 after global routing
    * - final-5
      - 96f2cab
-     - final-4's global route routed in detail, first repair round on extracted parasitics (unfinished at this record)
+     - final-4's global route routed in detail, repair rounds on extracted parasitics, stopped in the second round's detailed route
      - -0.647 (extracted, before repair)
      - not read
      - +0.086 (extracted)

@@ -23,7 +23,7 @@ Run final-4 (commit 05e0d31) took the designed trees through global routing with
 Run final-5 (flow of commit 96f2cab) routed final-4's global route in detail: **0 violations in 32 passes** (52,943 at pass 0, 2 h 20 min at 8 threads).
 With extracted parasitics its first repair round (`flow/eco.tcl`) read setup -0.647 ns, hold +0.086 ns and 562 slew and capacitance misses; it resized 151 cells, inserted 27 buffers and rerouted 489 nets, after which the second round read setup -4.456 ns: the reroute had made a path 3.8 ns worse, which is not yet read.
 Antenna repair on the global route was tried four ways and each either stalled, failed or detoured nets badly, so `flow/eco.tcl` now repairs antennas after detailed routing with every other cell locked (`runs/final-5.rst`).
-At the time of this commit final-5's repair rounds, antenna repair, fill, GDS, `signoff run` and the project scripts had not ended, so the routed sign-off figures below are still final-1's.
+final-5 was stopped in its second repair round's detailed route (69 violations), before the antenna repair, fill, GDS, `signoff run` and the project scripts, and wrote no routed database, so the routed sign-off figures below are still final-1's.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
@@ -80,7 +80,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 
 ## Known weaknesses
 
-- No database of the current flow has been routed to its end: final-3's and final-5's detailed routes reached 0 violations, but final-3's antenna diodes forced a second detailed route that was not finished, and final-5's repair rounds had not ended at this commit.
+- No database of the current flow has been routed to its end: final-3's and final-5's detailed routes reached 0 violations, but final-3's antenna diodes forced a second detailed route that was not finished, and final-5 was stopped in its second repair round.
 - The routes have no spare track for antenna repair on the global route: 521 nets break the rule there, and each repair attempt stalled, failed or detoured nets (`runs/final-5.rst`).
 - clk_dac misses its insertion limit by 0.014 ns at the tree step with the designed trees, with no allowance yet for routed parasitics (review case C1).
 - A wide-spacing rule on the clock trunks could not be kept: three placings of it each left the global route with overflow (plan, Clocking).
