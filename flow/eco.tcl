@@ -106,8 +106,9 @@ for { set round 1 } { $round <= $rounds + 1 } { incr round } {
 # free, the placer shifted their neighbours too, and after final-3's 1,445
 # diodes the detailed route began again at 32,487 violations. Locked, the
 # other cells stay, each diode takes a free site, and only the repaired nets
-# change. Two rounds at most, since a rerouted net can break the rule again.
-for { set round 1 } { $round <= 2 } { incr round } {
+# change. A rerouted net can break the rule again, so DPR_ANTENNA_ROUNDS
+# sets how many rounds may run.
+for { set round 1 } { $round <= $::env(DPR_ANTENNA_ROUNDS) } { incr round } {
   set locked [lock_cells [[ord::get_db_block] getInsts]]
   set repaired [repair_antennas]
   unlock_cells $locked

@@ -19,8 +19,12 @@ export DPR_GRT_MET4 ?= 0.0
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 
-# Detailed routing, then up to two rounds of repair on the extracted
-# parasitics of the routed database (flow/eco.tcl), and fill
+# Detailed routing, then flow/eco.tcl: the extracted timing of the detailed
+# route, repair rounds on it, the antenna repair, and fill.
+# No repair round by default: final-5's first round took setup from -0.647
+# to -4.456 ns on its own detailed route, and a round cannot be taken back
+# inside the stage. One antenna round, with every other cell locked.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
-export DPR_ECO_ROUNDS ?= 2
+export DPR_ECO_ROUNDS ?= 0
+export DPR_ANTENNA_ROUNDS ?= 1
 export USE_FILL = 1
