@@ -180,3 +180,17 @@ grt-2 took 10 um from the east edge channel for the gap before the template, and
 Centring window B (grt-3) made the channel below it 24 um narrower, where the DAC's y outputs and the surface's read data pass, and was reverted with the east channel.
 The corner blockage (grt-4) cleared the east column and left 234 at the mouth of the gap before the template, under the register pins.
 Spreading those pins over the count banks (grt-5) sent 20 of their nets straight across the banks, since the gap is the only way down, while moving them over the template (final-2) kept every register-port net east of the banks and routed without overflow.
+
+Detours across the north row
+----------------------------
+
+final-5's global route (flow of commit 96f2cab, final-4's placement and tree) has no overflow, yet the nets that cross the north row take long detours to do so.
+``guide length`` below is the sum over a net's route guides of each guide's long side, read from ``5_1_grt.odb``; for two- and three-pin nets it is close to the routed length.
+
+- Of the 5,006 nets with a pin box of 100 um or more, the guides are 1.77 times the half perimeter in all (2,379 mm against 1,341 mm), and 741 nets are at three times or more.
+- 25 two- and three-pin nets of over 200 um are routed at 2.5 to 7.3 times their span, and every one runs between the north channel (y 1,517 to 1,550 um) and the top of the central region (y 1,006 to 1,075 um): ``net10434``, 784 um across, has 5,738 um of guides.
+- These nets carry the worst slew misses of the global route: the 3.64 ns slew at ``place10434/A`` (limit 0.75 ns) and the 1.2 to 2.9 ns slews at the ends of the long-wire buffers (``wire13704``, ``wire13834`` and others, ``buf_16`` driving 3 to 5 mm). The design repair sizes these buffers for a Steiner tree of the pin box, so it does not see the detour, and the detailed route makes them longer still.
+- 231 nets have a cell pin in the north channel and one below the north row. The north channel holds, besides the port registers (``u_regs.wdata_q``, ``addr_q``, ``reg_rdata``: 72 flops) and 43 input buffers, the configuration registers ``u_regs.cfg_ref_interval`` (23), ``shadow_ref_interval`` (5), ``player_rdata`` (16) and ``tmpl_addr`` (10), the sequencer's 32-bit ``ref_tick`` counter, about 50 correlator ``slot_word`` flops, 586 logic cells, 425 placement buffers and 49 hold buffers: the channel is open for 560 um along the register pins, and the placer filled it.
+
+A configuration register below the row needs the row crossed once per write-data bit, shared by every register, where one in the channel needs it crossed once per output bit; so the cure being judged is a soft blockage over the open part of the north channel except a band along the edge for the port registers (``DPR_NORTH_PORT_BAND``).
+The detour figures come from ``5_1_grt.odb`` of final-5 with short OpenROAD queries that are not part of the repository.
