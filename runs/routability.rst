@@ -189,7 +189,7 @@ final-5's global route (flow of commit 96f2cab, final-4's placement and tree) ha
 
 - Of the 5,006 nets with a pin box of 100 um or more, the guides are 1.77 times the half perimeter in all (2,379 mm against 1,341 mm), and 741 nets are at three times or more.
 - 25 two- and three-pin nets of over 200 um are routed at 2.5 to 7.3 times their span, and every one runs between the north channel (y 1,517 to 1,550 um) and the top of the central region (y 1,006 to 1,075 um): ``net10434``, 784 um across, has 5,738 um of guides.
-- These nets carry the worst slew misses of the global route: the 3.64 ns slew at ``place10434/A`` (limit 0.75 ns) and the 1.2 to 2.9 ns slews at the ends of the long-wire buffers (``wire13704``, ``wire13834`` and others, ``buf_16`` driving 3 to 5 mm). The design repair sizes these buffers for a Steiner tree of the pin box, so it does not see the detour, and the detailed route makes them longer still.
+- These nets carry the worst slew misses of the global route: the 3.64 ns slew at ``place10434/A`` (limit 0.75 ns) and the 1.2 to 2.9 ns slews at the ends of the long-wire buffers (``wire13704``, ``wire13834`` and others, ``buf_16`` driving 3 to 5 mm). The design repair buffers a net along a Steiner tree of its pins rather than along its route, so it does not see the detour (reasoned from the figures, not traced in the tool).
 - 231 nets have a cell pin in the north channel and one below the north row. The north channel holds, besides the port registers (``u_regs.wdata_q``, ``addr_q``, ``reg_rdata``: 72 flops) and 43 input buffers, the configuration registers ``u_regs.cfg_ref_interval`` (23), ``shadow_ref_interval`` (5), ``player_rdata`` (16) and ``tmpl_addr`` (10), the sequencer's 32-bit ``ref_tick`` counter, about 50 correlator ``slot_word`` flops, 586 logic cells, 425 placement buffers and 49 hold buffers: the channel is open for 560 um along the register pins, and the placer filled it.
 
 A configuration register below the row needs the row crossed once per write-data bit, shared by every register, where one in the channel needs it crossed once per output bit; so the cure being judged is a soft blockage over the open part of the north channel except a band along the edge for the port registers (``DPR_NORTH_PORT_BAND``).
