@@ -14,6 +14,9 @@ export DPR_NORTH_CHANNEL ?= 50
 export DPR_COLUMN_GAP ?= 20
 # Open length of the north and south channels beyond the pins, for port registers
 export DPR_PORT_CHANNEL_REACH ?= 60
+# Height of the band along the north edge where the port registers may stand;
+# the rest of the north channel is kept for the wires that cross the north row
+export DPR_NORTH_PORT_BAND ?= 12
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export TIE_SEPARATION = 5

@@ -117,6 +117,16 @@ block_cells $core_left $north_top [expr { $register_pins_left - $port_reach }] $
 block_cells [expr { $register_pins_right + $port_reach }] $north_top $core_right $core_top
 block_cells [expr { $core_left + $edge_channel + 2 * $bank_width + $column_gap }] $template_y $template_left $north_top
 
+# Keep the open part of the north channel to a band along the register pins
+# final-5's north channel held the configuration registers, the sequencer's
+# reference counter and correlator flops besides the port registers: 231 nets
+# crossed the north row through its four gaps, and 25 two- and three-pin nets
+# of over 200 um were routed at 2.5 to 7.3 times their span. Below the band a
+# configuration register's wires cross the row once as the shared write data,
+# not once per register.
+block_cells [expr { $register_pins_left - $port_reach }] $north_top \
+  [expr { $register_pins_right + $port_reach }] [expr { $core_top - $::env(DPR_NORTH_PORT_BAND) }]
+
 set south_top [expr { $south_y }]
 set bank_right [expr { $core_left + $edge_channel + 2 * $bank_width + $column_gap }]
 set surface_left [expr { $core_right - $edge_channel - $surface_width }]
