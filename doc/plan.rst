@@ -749,6 +749,7 @@ Pins over the count banks would send their nets across the banks, because the ga
 Pins are at least 2.5 um apart, so that the port registers pulled beside them spread along the edge.
 Pins are on met3 on the east and west edges and on met2 on the north and south edges.
 Soft blockages keep logic out of the north and south channels except along each pin region and 60 um beyond either end of it, where the port registers are placed.
+In the north channel that opening is only a 12 um band along the edge (``DPR_NORTH_PORT_BAND``): with the whole channel height open, the placer filled it with configuration registers, the reference counter and correlator flops, whose outputs each crossed the north row, and 25 short nets crossing it were routed at 2.5 to 7.3 times their span (``runs/routability.rst``).
 
 Power grid
 ~~~~~~~~~~

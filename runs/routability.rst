@@ -192,5 +192,40 @@ final-5's global route (flow of commit 96f2cab, final-4's placement and tree) ha
 - These nets carry the worst slew misses of the global route: the 3.64 ns slew at ``place10434/A`` (limit 0.75 ns) and the 1.2 to 2.9 ns slews at the ends of the long-wire buffers (``wire13704``, ``wire13834`` and others, ``buf_16`` driving 3 to 5 mm). The design repair buffers a net along a Steiner tree of its pins rather than along its route, so it does not see the detour (reasoned from the figures, not traced in the tool).
 - 231 nets have a cell pin in the north channel and one below the north row. The north channel holds, besides the port registers (``u_regs.wdata_q``, ``addr_q``, ``reg_rdata``: 72 flops) and 43 input buffers, the configuration registers ``u_regs.cfg_ref_interval`` (23), ``shadow_ref_interval`` (5), ``player_rdata`` (16) and ``tmpl_addr`` (10), the sequencer's 32-bit ``ref_tick`` counter, about 50 correlator ``slot_word`` flops, 586 logic cells, 425 placement buffers and 49 hold buffers: the channel is open for 560 um along the register pins, and the placer filled it.
 
-A configuration register below the row needs the row crossed once per write-data bit, shared by every register, where one in the channel needs it crossed once per output bit; so the cure being judged is a soft blockage over the open part of the north channel except a band along the edge for the port registers (``DPR_NORTH_PORT_BAND``).
+A configuration register below the row needs the row crossed once per write-data bit, shared by every register, where one in the channel needs it crossed once per output bit.
+So a soft blockage now covers the open part of the north channel except a 12 um band along the edge for the port registers (``DPR_NORTH_PORT_BAND``, commit a5cead2).
 The detour figures come from ``5_1_grt.odb`` of final-5 with short OpenROAD queries that are not part of the repository.
+
+A probe (grt-band, 4 threads) ran the flow with the band from the floorplan to the global route and compared with final-5 (final-4's placement and tree):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - final-5
+     - grt-band
+   * - nets with a cell pin in the north channel and one below the north row, at the tree step
+     - 235
+     - 144
+   * - correlator and sequencer cells in the north channel, at the tree step
+     - 79 and 33 (global route)
+     - 0 and 0
+   * - overflow iterations to no overflow
+     - 34
+     - 17
+   * - global-route wirelength
+     - 3.42 m
+     - 3.17 m
+   * - slew and capacitance misses after the stage's repairs
+     - 85 and 8
+     - 9 and 3
+   * - setup and hold after the stage's repairs
+     - -0.038 and +0.150 ns
+     - -0.025 and +0.150 ns
+   * - standard-cell area after global routing
+     - 546,744 um2
+     - 543,023 um2
+
+At the tree step of grt-band, one scheduled macro clock missed its offset by 0.205 ns against 0.2 ns (``u_bank0_lo`` port 1, offset -0.605 ns for -0.4 ns).
+The band goes into the release run; its detailed route is the first test of it beyond global routing.
