@@ -135,6 +135,15 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 0
      - 0 after 32 passes, before the repair rounds
      - not read
+   * - grt-band
+     - a5cead2 (working tree on 59011c5, 4 threads)
+     - global route after the tree and its repairs, with the north port band
+     - -0.025 (after global-route repair)
+     - -0.025
+     - +0.150 (after global-route repair)
+     - 0
+     - not run
+     - 543,023 um2 after global routing
 
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.
 Routed figures of final-1 are from ``signoff run`` on the routed database with extracted parasitics; its TNS is the sum over the 58 failing endpoints.
