@@ -55,7 +55,7 @@ The test command is `make ci`.
 It runs `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and `scripts/check_floorplan.tcl`, and fails if any of them fails.
 `.ci/run` calls it; a clean clone of commit 666bedc passed it (ci: PASS) in 11 min 37 s with an empty HOME (later commits change scripts/power_ratio.tcl, which CI does not run, and records only).
 
-`make signoff` runs the flow from a clean checkout to GDS (`make final`; the detailed-route stage ends with up to two rounds of repair on extracted parasitics, `flow/eco.tcl`), renames nets that share an instance's name (`make eco-names`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
+`make signoff` runs the flow from a clean checkout to GDS (`make final`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb`, times it on extracted parasitics and repairs the antenna faults with every other cell locked; its repair rounds on extracted parasitics are off by default, `DPR_ECO_ROUNDS` in `flow/route.mk`), renames nets that share an instance's name (`make eco-names`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
 `make handoff` writes the hand-off views into `build/handoff/` (GDS, LEF, netlist with and without power pins, SPEF and, per mode and corner, Liberty and a stand-alone SDC) and runs the top-level load test on them, including its failing case.
 `make report` gathers the exit-criterion figures of a routed database.
 Other targets: `make synth`, `make place`, `make cts`, `make grt` (global route only), `make route`, `make timing STAGE=3_place`, `make density`, `make images` and `make check-floorplan`.
