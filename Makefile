@@ -90,6 +90,13 @@ cts: views sdc stale
 route: views sdc stale
 	$(ORFS) route
 
+# The repair rounds again, from the detailed route that flow/eco.tcl keeps,
+# each in a session of its own and kept only if it improves the database,
+# since a round cannot be taken back inside the detailed-route stage. The
+# flow's later stages then run again from the new 5_2_route.odb.
+eco-rounds: views sdc
+	flow/eco.sh $(RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl
+
 # Global routing alone, to judge a floorplan, placement or tree before
 # detailed routing
 grt: views sdc stale
@@ -222,9 +229,15 @@ top-load-bad:
 	fi; \
 	echo "top-load-bad: PASS, the moved pin was rejected"
 
+# The judgement of the repair rounds, on its cases
+.PHONY: eco-judge-test eco-rounds
+eco-judge-test:
+	scripts/eco_judge_test.sh
+
 # Continuous integration
 ci:
 	@status=0; \
+	$(MAKE) --no-print-directory eco-judge-test || status=1; \
 	signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants || status=1; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	$(MAKE) --no-print-directory early PLACED=$(RESULTS)/3_3_place_gp.odb || status=1; \

@@ -1,0 +1,116 @@
+#!/bin/bash
+# Repair rounds on the routed database, each kept only if it improves it
+#
+# flow/eco.sh RESULTS_DIR COMMAND...
+# COMMAND runs flow/eco_round.tcl in the flow's environment (the Makefile
+# passes the flow's `run` target). The rounds start from the detailed route
+# that flow/eco.tcl keeps as 5_2_route_drt.odb; each reads the best database
+# so far, in a session of its own, and 5_2_route.odb becomes the best at the
+# end. A round is kept only if its figures are better, since a round that
+# routes its changes again can make them worse: final-5's first timing round
+# took setup from -0.647 to -4.456 ns.
+
+set -u -o pipefail
+fail() { echo "eco: FAIL, $*"; exit 1; }
+# Judge a round: 0 if the after figures are better than the best so far
+# A timing round must improve setup, hold or the rule misses and worsen none
+# of them beyond 5 ps; an antenna round must leave fewer faults and worsen
+# setup and hold by at most 50 ps and the rule misses not at all.
+# Figures that are not four numbers, or a kind other than these two, give 2.
+better() {
+  awk -v kind="$1" -v best="$2" -v after="$3" 'BEGIN {
+    number = "^-?[0-9]+([.][0-9]+)?$"
+    if (split(best, b, " ") != 4 || split(after, a, " ") != 4 || (kind != "timing" && kind != "antenna")) exit 2
+    for (i = 1; i <= 4; i++) if (b[i] !~ number || a[i] !~ number) exit 2
+    hold_floor = (b[2] < 0 ? b[2] : 0)
+    if (kind == "timing") {
+      ok = a[1] >= b[1] - 0.005 && a[2] >= hold_floor - 0.005 && a[3] <= b[3] &&
+        (a[1] > b[1] + 0.005 || a[3] < b[3] || (b[2] < 0 && a[2] > b[2] + 0.005))
+    } else {
+      ok = a[4] < b[4] && a[1] >= b[1] - 0.05 && a[2] >= hold_floor - 0.05 && a[3] <= b[3]
+    }
+    exit !ok
+  }'
+}
+
+# flow/eco.sh --judge KIND BEST AFTER: the judgement alone, for tests/cases/eco_judge.txt
+if [ "${1:-}" = --judge ]; then
+  [ $# -eq 4 ] || fail "usage: flow/eco.sh --judge timing|antenna 'SETUP HOLD RULES ANTENNAS' 'SETUP HOLD RULES ANTENNAS'"
+  better "$2" "$3" "$4"
+  exit
+fi
+[ $# -ge 2 ] || fail "usage: flow/eco.sh RESULTS_DIR COMMAND..."
+results=$(cd "$1" 2> /dev/null && pwd) || fail "no results folder $1"
+shift
+project=$(cd "$(dirname "$0")/.." && pwd)
+# Take the numbers of rounds from the environment, or else from flow/route.mk
+# (flow/eco.tcl's rounds in the detailed-route stage read the same settings)
+setting() {
+  local value=${!1:-$(sed -n "s/^export $1 ?= *//p" "$project/flow/route.mk")}
+  [[ $value =~ ^[0-9]+$ ]] || fail "$1 is '$value', not a count"
+  echo "$value"
+}
+timing_rounds=$(setting DPR_ECO_ROUNDS) || exit 1
+antenna_rounds=$(setting DPR_ANTENNA_ROUNDS) || exit 1
+routed=$results/5_2_route.odb
+drt=$results/5_2_route_drt.odb
+mark=$results/eco.done
+[ -s "$drt" ] || fail "no detailed route $drt (flow/eco.tcl writes it after detailed routing)"
+
+# Start from the detailed route unless its rounds are already done
+inputs=$( (cat "$project/flow/eco_round.tcl" "$project/flow/eco.sh"; echo "$timing_rounds $antenna_rounds"; sha256sum < "$drt") | sha256sum | cut -c1-16)
+if [ -f "$mark" ] && [ -s "$routed" ] && [ "$(cat "$mark")" = "$inputs $(sha256sum "$routed" | cut -c1-16)" ]; then
+  echo "eco: up to date ($routed)"
+  exit 0
+fi
+rm -f "$mark" "$results"/eco_*.odb
+
+# Read a figures line of a round's log: setup hold rules antennas
+figures() {
+  awk -v label="$2" '$1 == "eco:" && $2 == label && $3 == "setup" { print $4, $6, $8, $10; found = 1 }
+    END { exit !found }' "$1"
+}
+
+best=$drt
+best_figures=
+status=0
+round=0
+for kind in timing antenna; do
+  rounds=$([ $kind = timing ] && echo "$timing_rounds" || echo "$antenna_rounds")
+  for ((n = 1; n <= rounds; n++)); do
+    if [ $kind = antenna ] && [ -n "$best_figures" ] && [ "$(echo "$best_figures" | cut -d' ' -f4)" = 0 ]; then
+      echo "eco: no antenna fault left"
+      break
+    fi
+    round=$((round + 1))
+    out=$results/eco_$round.odb
+    log=eco_$round
+    echo "eco: round $round ($kind) from $(basename "$best"), log $log"
+    "$@" RUN_LOG_NAME_STEM=$log DPR_ECO_IN="$best" DPR_ECO_OUT="$out" DPR_ECO_KIND=$kind > "$results/$log.out" 2>&1
+    code=$?
+    before=$(figures "$results/$log.out" before) || { echo "eco: round $round read no figures (exit $code)"; status=1; break 2; }
+    [ -n "$best_figures" ] || best_figures=$before
+    after=$(figures "$results/$log.out" after)
+    if [ $code -ne 0 ] || [ -z "$after" ] || [ ! -s "$out" ]; then
+      echo "eco: round $round failed (exit $code), see $results/$log.out"
+      status=1
+      break 2
+    fi
+    echo "eco: round $round setup hold rules antennas: $best_figures -> $after"
+    better $kind "$best_figures" "$after"
+    case $? in
+      0) echo "eco: round $round kept"; best=$out; best_figures=$after ;;
+      1) echo "eco: round $round not kept, no further $kind round"; break ;;
+      *) echo "eco: round $round gave figures that cannot be judged: '$best_figures' and '$after'"; status=1; break 2 ;;
+    esac
+  done
+done
+[ $status -eq 0 ] || fail "a round did not finish; $routed is left as the detailed route"
+
+# Write the best database only if it differs, since the flow's later stages
+# go by the date of 5_2_route.odb
+if ! cmp -s "$best" "$routed"; then
+  cp "$best" "$routed" || fail "cannot write $routed"
+fi
+echo "$inputs $(sha256sum "$routed" | cut -c1-16)" > "$mark"
+echo "eco: $routed is $(basename "$best"), setup hold rules antennas: $best_figures"
