@@ -144,8 +144,17 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 0
      - not run
      - 543,023 um2 after global routing
+   * - release-1
+     - a5cead2
+     - the release run: global route, then detailed route (running at pass 31)
+     - -0.025 (after global-route repair)
+     - -0.025
+     - +0.150 (after global-route repair)
+     - 0
+     - 77 after 31 passes, still routing
+     - 543,023 um2 after global routing
 
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.
 Routed figures of final-1 are from ``signoff run`` on the routed database with extracted parasitics; its TNS is the sum over the 58 failing endpoints.
 The grt rows are global routes of the clocked database made to judge a floorplan change, with their tree-step slack; ``routability.rst`` gives each change.
-The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst`` and ``final-5.rst``.
+The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst`` and ``release-1.rst``.

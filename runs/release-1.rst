@@ -1,0 +1,59 @@
+release-1: the release run
+==========================
+
+``make signoff`` on a clean clone of commit a5cead2 with an empty ``build/``, at the pinned 8 threads, started at 03:39:56 UTC on 2026-12-25, 55 minutes into a session, with nothing else running.
+The flow is final-5's (ring floorplan, designed clock trees) with two changes:
+
+- the north port band (``DPR_NORTH_PORT_BAND``, 12 um): a soft blockage over the open part of the north channel, so that only the port registers stand there (``routability.rst``, Detours across the north row);
+- no repair round on the detailed route (``DPR_ECO_ROUNDS`` 0), since final-5's first round made setup 3.8 ns worse and a round cannot be taken back inside the stage, and one antenna round with every other cell locked (``DPR_ANTENNA_ROUNDS`` 1).
+
+An earlier start of the same run on commit 59011c5 (without the band) was stopped as its detailed route began, 30 minutes in, when the band's global-route probe (grt-band) came in; the run above replaced it within the session's first hour.
+
+Other work on the machine while it ran, none of it in the release's build folder: short single-database queries at 2 threads (minutes each), one 4-thread probe (grt-bank5, 03:46 to 03:59), and a 4-thread test of ``make eco-rounds`` set to start on a copy of the detailed route when the stage writes it.
+At a pinned thread count the flow's results do not depend on the load; its run times may.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - stage
+     - ended (UTC)
+     - figures
+   * - synthesis
+     - 03:40
+     - 51,214 cells, as before (frozen RTL)
+   * - floorplan and placement
+     - 03:48
+     - final-5's settings and the band
+   * - clock trees
+     - 03:53
+     - 144 hold buffers; every scheduled macro clock within 0.2 ns of its offset but ``u_bank0_lo`` port 1, 5 ps over (offset -0.605 ns for -0.4 ns; ``flow/cts_post.tcl``'s log)
+   * - global route and its repairs
+     - 03:58
+     - no overflow after 17 iterations (final-5: 34), 3.17 m of wire (3.42 m), setup -0.025 ns, hold +0.150 ns, 9 slew and 3 capacitance misses (85 and 8), 60 hold buffers, 474 nets over an antenna rule (521); the same figures as grt-band at 4 threads
+   * - detailed route
+     - running
+     - see below
+
+Detailed route
+--------------
+
+Violations after each pass, from the stage's log (final-5's in brackets)::
+
+    pass   0 50,013 (52,943)    pass  8 2,025 (1,426)    pass 16   359 (117)    pass 24 151 (10)
+    pass   1 35,922 (38,616)    pass  9 1,570 (1,100)    pass 17 1,090 (117)  pass 25 151 (10)
+    pass   2 34,563 (35,171)    pass 10 1,103 (558)      pass 18   407 (72)     pass 26 137 (10)
+    pass   3 13,538 (13,593)    pass 11   830 (336)      pass 19   274 (28)     pass 27  94 (2)
+    pass   4  6,396 (5,639)     pass 12   755 (285)      pass 20   161 (19)     pass 28  77 (2)
+    pass   5  4,681 (3,344)     pass 13   675 (243)      pass 21   160 (17)     pass 29  77 (1)
+    pass   6  3,386 (2,607)     pass 14   588 (167)      pass 22   159 (10)     pass 30  77 (1)
+    pass   7  2,442 (1,895)     pass 15   433 (148)      pass 23   159 (10)     pass 31  77 (1, 0 at pass 32)
+
+The band's route starts lower than final-5's and then converges more slowly.
+The router's report after pass 30 puts 73 of the 77 violations (met1 shorts and spacing, 63 of them on met1) in one 40 x 40 um window of the central region at (1,080, 960) to (1,120, 1,000) um.
+On the global-routed database that window holds 208 cells on 72% of its area with 1,416 pins, 0.89 pins per um2: ``nand2_1`` 39, ``nor2_1`` 35, ``a21oi_1`` 24, ``inv_1`` 20, ``buf_2`` 13 and more, predictor and register-file logic.
+After pass 20 the other hotspot lay at (1,650 to 1,750, 450 to 550) um, 61% to 77% utilization in 50 um bins of small cells of the fit; it cleared by pass 30.
+The band moved the configuration registers and the reference counter out of the north channel, and their logic now sits at the top of the central region; the figures point at the local pin density there as the cause of the slow tail, not at overflow, since the global route has none; this is read from the figures, not shown by a probe.

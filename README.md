@@ -12,6 +12,11 @@ It is one flat sky130hd block with four asynchronous clocks, eight OpenRAM SRAM 
 The RTL is frozen at commit dc8db38 (12 bench runs, coverage 99.86% of lines and 98.36% of branches, mutant bars met with 3 survivors, listed in `signoff/pending`).
 The block is **not signed off**: no database of the current flow has yet been routed to its end, so every routed, sign-off and project-script figure below is still final-1's, and every miss stands in `signoff/pending` with its figure.
 
+The release run, release-1 (`make signoff` on a clean clone of commit a5cead2, 8 threads, started 2026-12-25 03:39:56 UTC), is the current flow with the north port band: a soft blockage keeps all but a 12 um band of the north channel free of logic, since the open channel had filled with configuration registers, the reference counter and correlator flops whose nets crossed the north row on detours of up to 7.3 times their span (`runs/routability.rst`).
+Its global route has **no overflow after 17 iterations** (final-5: 34), 7% less wire, setup -0.025 ns and 9 slew and 3 capacitance misses (final-5: 85 and 8).
+Its detailed route reached 77 violations after 28 passes and stood there through pass 31 (07:32 UTC), 73 of them in one 40 um window of small cells at 72% utilization and 0.89 pins per um2 (`runs/release-1.rst`); the run goes on.
+`make eco-rounds` now reruns the repairs on the detailed route in sessions of their own, keeping a round only if it improves the extracted figures (`flow/eco.sh`); it has not yet run on a routed database.
+
 Run final-3 (flow of commit b04b67e, the ring floorplan with the fixed power grid and the builder's clock tree) was the first detailed route of the current flow.
 Its global route had no overflow, and detailed routing without an iteration cap reached **0 violations in 44 passes** (53,518 at pass 0), so the channels hold in detailed routing (`runs/final-3.rst`).
 The flow's first antenna round then inserted 1,445 diodes on 541 nets, and the second detailed route that this forced (32,487 violations at its pass 0, 424 at pass 17) was stopped unfinished, so final-3 gives no sign-off figures.
@@ -27,8 +32,8 @@ final-5 was stopped in its second repair round's detailed route (69 violations),
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| global route on met1 to met4 | no overflow | 0 | final-3, final-4 | met |
-| detailed route | no violations | 0 after 32 passes with the designed trees, before the repair rounds and antenna diodes | final-5 | open until the repaired database is routed clean |
+| global route on met1 to met4 | no overflow | 0 (17 iterations) | release-1; final-3, final-4 | met |
+| detailed route | no violations | 77 after 31 passes, still routing; final-5 (without the band): 0 after 32 passes, before the repair rounds and antenna diodes | release-1; final-5 | open |
 | setup, ss 1.60 V 100 C, 5% OCV, both modes | met | func -0.647 ns on the routed, extracted database before its repair rounds (flow's own timing); sign-off figures: func -4.15 ns, shift -3.79 ns | final-5; final-1 | open |
 | hold, ss, tt and ff | met | met at global route with a 0.15 ns margin; routed: -0.58 ns at ss, -0.28 ns at ff | final-4; final-1 | open |
 | insertion delay at ss | at most 3.5 ns | clk_dac 3.51, clk_adc 2.05, clk_pat 1.83, clk_reg 2.31 ns (tree step) | final-4 | open for clk_dac |
@@ -80,6 +85,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 
 ## Known weaknesses
 
+- Small-cell logic at the top of the central region reaches 72% local utilization and 0.89 pins per um2, where release-1's detailed route stalled at 77 violations; the placement has no local density cap or cell padding yet.
 - No database of the current flow has been routed to its end: final-3's and final-5's detailed routes reached 0 violations, but final-3's antenna diodes forced a second detailed route that was not finished, and final-5 was stopped in its second repair round.
 - The routes have no spare track for antenna repair on the global route: 521 nets break the rule there, and each repair attempt stalled, failed or detoured nets (`runs/final-5.rst`).
 - clk_dac misses its insertion limit by 0.014 ns at the tree step with the designed trees, with no allowance yet for routed parasitics (review case C1).
