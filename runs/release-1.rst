@@ -57,3 +57,15 @@ The router's report after pass 30 puts 73 of the 77 violations (met1 shorts and 
 On the global-routed database that window holds 208 cells on 72% of its area with 1,416 pins, 0.89 pins per um2: ``nand2_1`` 39, ``nor2_1`` 35, ``a21oi_1`` 24, ``inv_1`` 20, ``buf_2`` 13 and more, predictor and register-file logic.
 After pass 20 the other hotspot lay at (1,650 to 1,750, 450 to 550) um, 61% to 77% utilization in 50 um bins of small cells of the fit; it cleared by pass 30.
 The band moved the configuration registers and the reference counter out of the north channel, and their logic now sits at the top of the central region; the figures point at the local pin density there as the cause of the slow tail, not at overflow, since the global route has none; this is read from the figures, not shown by a probe.
+
+Probe: the bank read offset with the band
+-----------------------------------------
+
+The global route of the band (grt-band, the same as release-1's) leaves the count-load path the worst of clk_dac: ``u_sequencer.dwell_x[0]`` at +0.01 ns and ``dwell_count[12]`` at +0.02 ns on the stored route's estimate at ss, where final-5's detailed route lost 0.6 ns on the same registers.
+(The stage's -0.025 ns is the flow-only release timing of ``rst_dac_n`` into a bank's read address, timed at the functional period with the synchronizers bypassed; sign-off times that release in shift mode at 40 ns.)
+grt-bank5 reran the trees and the global route of the band's placement with the bank read offset at -0.5 ns, the schedule's early limit, at 4 threads:
+
+- setup +0.033 ns with no failing endpoint, hold +0.079 ns, 12 slew and 3 capacitance misses, 41 hold buffers at global routing, no overflow after 17 iterations;
+- bank read clocks at -0.613, -0.522, -0.573 and -0.706 ns, the last 6 ps beyond the 0.2 ns tolerance.
+
+The offset buys 0.06 ns on the count-load path at global routing, a tenth of what final-5's detailed route took from it, so it is not in the flow; the read-data hold windows were not measured on this probe.

@@ -228,4 +228,4 @@ A probe (grt-band, 4 threads) ran the flow with the band from the floorplan to t
      - 543,023 um2
 
 At the tree step of grt-band, one scheduled macro clock missed its offset by 0.205 ns against 0.2 ns (``u_bank0_lo`` port 1, offset -0.605 ns for -0.4 ns).
-The band goes into the release run; its detailed route is the first test of it beyond global routing.
+The band went into the release run, release-1, whose global route came out the same as grt-band's; its detailed route is in ``release-1.rst``.
