@@ -56,7 +56,8 @@ The band's route starts lower than final-5's and then converges more slowly.
 The router's report after pass 30 puts 73 of the 77 violations (met1 shorts and spacing, 63 of them on met1) in one 40 x 40 um window of the central region at (1,080, 960) to (1,120, 1,000) um.
 On the global-routed database that window holds 208 cells on 72% of its area with 1,416 pins, 0.89 pins per um2: ``nand2_1`` 39, ``nor2_1`` 35, ``a21oi_1`` 24, ``inv_1`` 20, ``buf_2`` 13 and more, predictor and register-file logic.
 After pass 20 the other hotspot lay at (1,650 to 1,750, 450 to 550) um, 61% to 77% utilization in 50 um bins of small cells of the fit; it cleared by pass 30.
-The band moved the configuration registers and the reference counter out of the north channel, and their logic now sits at the top of the central region; the figures point at the local pin density there as the cause of the slow tail, not at overflow, since the global route has none; this is read from the figures, not shown by a probe.
+The global route has no overflow, and this window is not the densest of the block: over all 40 um windows at 20 um steps, 998 reach 70% utilization and 263 reach 0.85 pins per um2, the densest 1.06 pins per um2 at (1,000, 660) um, and final-5's densest windows (1.02) routed clean.
+So the cause of the stall is not yet known; the next step is to read the routed window (straps, pin shapes, the two nets with 14 violations each, ``net9108`` and ``net10693``) once the stage has written its database.
 
 Probe: the bank read offset with the band
 -----------------------------------------

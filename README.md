@@ -85,7 +85,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 
 ## Known weaknesses
 
-- Small-cell logic at the top of the central region reaches 72% local utilization and 0.89 pins per um2, where release-1's detailed route stalled at 77 violations; the placement has no local density cap or cell padding yet.
+- release-1's detailed route stalled at 77 violations in one 40 um window of small cells (72% utilization, 0.89 pins per um2) at the top of the central region; denser windows elsewhere routed clean, so the cause is not yet known.
 - No database of the current flow has been routed to its end: final-3's and final-5's detailed routes reached 0 violations, but final-3's antenna diodes forced a second detailed route that was not finished, and final-5 was stopped in its second repair round.
 - The routes have no spare track for antenna repair on the global route: 521 nets break the rule there, and each repair attempt stalled, failed or detoured nets (`runs/final-5.rst`).
 - clk_dac misses its insertion limit by 0.014 ns at the tree step with the designed trees, with no allowance yet for routed parasitics (review case C1).
