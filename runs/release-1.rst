@@ -57,6 +57,7 @@ The router's report after pass 30 puts 73 of the 77 violations (met1 shorts and 
 On the global-routed database that window holds 208 cells on 72% of its area with 1,416 pins, 0.89 pins per um2: ``nand2_1`` 39, ``nor2_1`` 35, ``a21oi_1`` 24, ``inv_1`` 20, ``buf_2`` 13 and more, predictor and register-file logic.
 After pass 20 the other hotspot lay at (1,650 to 1,750, 450 to 550) um, 61% to 77% utilization in 50 um bins of small cells of the fit; it cleared by pass 30.
 The global route has no overflow, and this window is not the densest of the block: over all 40 um windows at 20 um steps, 998 reach 70% utilization and 263 reach 0.85 pins per um2, the densest 1.06 pins per um2 at (1,000, 660) um, and final-5's densest windows (1.02) routed clean.
+The window also holds a VDD met4 strap with its via stacks down to the rails (8 met2 and 8 met3 shapes, 26 vias) where a VDD met5 strap crosses it, two ``clkbuf_16`` clock buffers and 13 scan flops of the predictor and the register file's snapshot.
 So the cause of the stall is not yet known; the next step is to read the routed window (straps, pin shapes, the two nets with 14 violations each, ``net9108`` and ``net10693``) once the stage has written its database.
 
 Probe: the bank read offset with the band
