@@ -38,6 +38,20 @@ Stages
      - running
      - see below
 
+Clock trees
+-----------
+
+``scripts/clock_report.tcl`` on release-1's clocked database (placement parasitics), against final-5's (final-4's tree on the open channel)::
+
+    clock     flops insertion   limit   first    mean    last    skew   limit  result
+    clk_dac    6871     3.794    3.50   3.232   3.361   3.613   0.381    0.60    FAIL    release-1, tree step
+    clk_dac    6871     3.524    3.50   2.991   3.199   3.356   0.365    0.60    FAIL    final-5, global route
+    clk_dac    6871     3.808    3.50   3.246   3.376   3.627   0.381    0.60    FAIL    release-1, global route
+
+The band made clk_dac's tree 0.27 ns later at the same skew.
+Its latest flop is now ``host_dac_reset_q`` on the free branch, whose path runs from the tap through two balancing delay cells (``ctree_delay_36_*``, ``clkbuf_2``, 0.33 and 0.22 ns) to the free branch's root and a three-level builder tree; final-5's latest was a correlator flop at 3.514 ns behind its clock gate.
+So the balancing of ``flow/clock_balance.tcl`` now pads the free branch beyond the gated ones; the other clocks, the schedule (every group within 0.2 ns at global route, worst -0.131 ns) and the read-data hold windows (0.269 ns or more at ss) stay within their limits, and at ff every figure is within its limit.
+
 Detailed route
 --------------
 

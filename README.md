@@ -36,7 +36,7 @@ final-5 was stopped in its second repair round's detailed route (69 violations),
 | detailed route | no violations | 77 after 31 passes, still routing; final-5 (without the band): 0 after 32 passes, before the repair rounds and antenna diodes | release-1; final-5 | open |
 | setup, ss 1.60 V 100 C, 5% OCV, both modes | met | func -0.647 ns on the routed, extracted database before its repair rounds (flow's own timing); sign-off figures: func -4.15 ns, shift -3.79 ns | final-5; final-1 | open |
 | hold, ss, tt and ff | met | met at global route with a 0.15 ns margin; routed: -0.58 ns at ss, -0.28 ns at ff | final-4; final-1 | open |
-| insertion delay at ss | at most 3.5 ns | clk_dac 3.51, clk_adc 2.05, clk_pat 1.83, clk_reg 2.31 ns (tree step) | final-4 | open for clk_dac |
+| insertion delay at ss | at most 3.5 ns | clk_dac 3.79, clk_adc 1.84, clk_pat 1.84, clk_reg 2.29 ns (tree step; final-4: clk_dac 3.51) | release-1; final-4 | open for clk_dac |
 | skew among unscheduled flops at ss | at most 0.6 ns | clk_dac 0.37, clk_adc 0.26, clk_pat 0.22, clk_reg 0.31 ns (tree step) | final-4 | met at the tree step |
 | scheduled arrivals at ss | within 0.2 ns | within 0.2 ns at the tree step; errors up to 0.70 ns routed on final-1 | final-4; final-1 | met at the tree step |
 | R1 read-data hold window | positive | 0.32 ns or more at ss, 0.74 ns or more at ff (tree step) | final-4 | met at the tree step |
@@ -88,7 +88,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 - release-1's detailed route stalled at 77 violations in one 40 um window of small cells (72% utilization, 0.89 pins per um2) at the top of the central region; denser windows elsewhere routed clean, so the cause is not yet known.
 - No database of the current flow has been routed to its end: final-3's and final-5's detailed routes reached 0 violations, but final-3's antenna diodes forced a second detailed route that was not finished, and final-5 was stopped in its second repair round.
 - The routes have no spare track for antenna repair on the global route: 521 nets break the rule there, and each repair attempt stalled, failed or detoured nets (`runs/final-5.rst`).
-- clk_dac misses its insertion limit by 0.014 ns at the tree step with the designed trees, with no allowance yet for routed parasitics (review case C1).
+- clk_dac misses its insertion limit at the tree step: by 0.014 ns on final-4's placement and by 0.29 ns on release-1's, where the balancing delay cells put the free branch's flops last (`runs/release-1.rst`), with no allowance yet for routed parasitics (review case C1).
 - A wide-spacing rule on the clock trunks could not be kept: three placings of it each left the global route with overflow (plan, Clocking).
 - The gap before the template and the west end of the north channel are the floorplan's tightest passages; the global route of the designed trees passes them with no track to spare.
 - The sequencer gate-enable mutant is caught only by the power ratio, since the bench may not see inside the design (see `signoff/pending`).
