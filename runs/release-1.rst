@@ -30,7 +30,7 @@ Stages
      - final-5's settings and the band
    * - clock trees
      - 03:53
-     - 144 hold buffers; every scheduled macro clock within 0.2 ns of its offset but ``u_bank0_lo`` port 1, 5 ps over (offset -0.605 ns for -0.4 ns; ``flow/cts_post.tcl``'s log)
+     - 144 hold buffers; clk_dac insertion 3.794 ns (below); every scheduled group within 0.2 ns of its offset by ``scripts/clock_report.tcl`` (worst -0.130 ns, ``u_bank0_lo`` port 1), though ``flow/cts_post.tcl``'s own measure, against another reference, puts that pin at -0.205 ns
    * - global route and its repairs
      - 03:58
      - no overflow after 17 iterations (final-5: 34), 3.17 m of wire (3.42 m), setup -0.025 ns, hold +0.150 ns, 9 slew and 3 capacitance misses (85 and 8), 60 hold buffers, 474 nets over an antenna rule (521); the same figures as grt-band at 4 threads
@@ -45,12 +45,15 @@ Clock trees
 
     clock     flops insertion   limit   first    mean    last    skew   limit  result
     clk_dac    6871     3.794    3.50   3.232   3.361   3.613   0.381    0.60    FAIL    release-1, tree step
+    clk_adc      52     1.837    3.50   1.407   1.611   1.749   0.343    0.60    pass    release-1, tree step
+    clk_pat     157     1.825    3.50   1.500   1.542   1.738   0.238    0.60    pass    release-1, tree step
+    clk_reg     565     2.282    3.50   1.986   2.096   2.173   0.187    0.60    pass    release-1, tree step
     clk_dac    6871     3.524    3.50   2.991   3.199   3.356   0.365    0.60    FAIL    final-5, global route
     clk_dac    6871     3.808    3.50   3.246   3.376   3.627   0.381    0.60    FAIL    release-1, global route
 
 The band made clk_dac's tree 0.27 ns later at the same skew.
 Its latest flop is now ``host_dac_reset_q`` on the free branch, whose path runs from the tap through two balancing delay cells (``ctree_delay_36_*``, ``clkbuf_2``, 0.33 and 0.22 ns) to the free branch's root and a three-level builder tree; final-5's latest was a correlator flop at 3.514 ns behind its clock gate.
-So the balancing of ``flow/clock_balance.tcl`` now pads the free branch beyond the gated ones; the other clocks, the schedule (every group within 0.2 ns at global route, worst -0.131 ns) and the read-data hold windows (0.269 ns or more at ss) stay within their limits, and at ff every figure is within its limit.
+So the balancing of ``flow/clock_balance.tcl`` now pads the free branch beyond the gated ones; the other clocks, the schedule (every group within 0.2 ns, worst -0.131 ns at global route) and the read-data hold windows (0.269 ns or more at ss) stay within their limits, and at ff every figure is within its limit.
 
 Detailed route
 --------------
