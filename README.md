@@ -38,8 +38,8 @@ final-5 was stopped in its second repair round's detailed route (69 violations),
 | hold, ss, tt and ff | met | met at global route with a 0.15 ns margin; routed: -0.58 ns at ss, -0.28 ns at ff | final-4; final-1 | open |
 | insertion delay at ss | at most 3.5 ns | clk_dac 3.79, clk_adc 1.84, clk_pat 1.83, clk_reg 2.28 ns (tree step; final-4: clk_dac 3.51) | release-1; final-4 | open for clk_dac |
 | skew among unscheduled flops at ss | at most 0.6 ns | clk_dac 0.38, clk_adc 0.34, clk_pat 0.24, clk_reg 0.19 ns (tree step) | release-1 | met at the tree step |
-| scheduled arrivals at ss | within 0.2 ns | within 0.2 ns at the tree step; errors up to 0.70 ns routed on final-1 | final-4; final-1 | met at the tree step |
-| R1 read-data hold window | positive | 0.32 ns or more at ss, 0.74 ns or more at ff (tree step) | final-4 | met at the tree step |
+| scheduled arrivals at ss | within 0.2 ns | within 0.2 ns at the tree step (worst -0.130 ns); errors up to 0.70 ns routed on final-1 | release-1; final-1 | met at the tree step |
+| R1 read-data hold window | positive | 0.269 ns or more at ss (tree step), 0.724 ns or more at ff (global route) | release-1 | met before routing |
 | hold buffers | under 8% of cell area | 0.84% | final-1 | met on final-1 |
 | antenna | none | 541 nets on the detailed route before repair (final-3); 521 nets on final-4's global route | final-3; final-4 | open |
 | DRC, LVS | clean | 12,184 DRC markers, 640 LVS shorts | final-1 | open |
