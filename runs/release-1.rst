@@ -53,7 +53,10 @@ Clock trees
 
 The band made clk_dac's tree 0.27 ns later at the same skew.
 Its latest flop is now ``host_dac_reset_q`` on the free branch, whose path runs from the tap through two balancing delay cells (``ctree_delay_36_*``, ``clkbuf_2``, 0.33 and 0.22 ns) to the free branch's root and a three-level builder tree; final-5's latest was a correlator flop at 3.514 ns behind its clock gate.
-So the balancing of ``flow/clock_balance.tcl`` now pads the free branch beyond the gated ones; the other clocks, the schedule (every group within 0.2 ns, worst -0.131 ns at global route) and the read-data hold windows (0.269 ns or more at ss) stay within their limits, and at ff every figure is within its limit.
+``flow/clock_balance.tcl`` aims every branch at the latest branch that has no delay of its own, less 0.05 ns.
+In release-1 that is the correlator's region clone ``u_cell_r5`` at a mean of 3.437 ns, against 3.251 ns in final-5, and the next branches stand at 3.344 and 3.207 ns; so every other branch was padded toward a target 0.19 ns later than final-5's, and the free branch (79 registers, mean 2.938 ns) took two delay cells.
+Why that one clone arrives late with the band is not yet read; aiming at the latest branch lets one outlier set the whole tree's insertion.
+So the balancing now pads the free branch beyond the gated ones; the other clocks, the schedule (every group within 0.2 ns, worst -0.131 ns at global route) and the read-data hold windows (0.269 ns or more at ss) stay within their limits, and at ff every figure is within its limit.
 
 Detailed route
 --------------
