@@ -55,7 +55,27 @@ The band made clk_dac's tree 0.27 ns later at the same skew.
 Its latest flop is now ``host_dac_reset_q`` on the free branch, whose path runs from the tap through two balancing delay cells (``ctree_delay_36_*``, ``clkbuf_2``, 0.33 and 0.22 ns) to the free branch's root and a three-level builder tree; final-5's latest was a correlator flop at 3.514 ns behind its clock gate.
 ``flow/clock_balance.tcl`` aims every branch at the latest branch that has no delay of its own, less 0.05 ns.
 In release-1 that is the correlator's region clone ``u_cell_r5`` at a mean of 3.437 ns, against 3.251 ns in final-5, and the next branches stand at 3.344 and 3.207 ns; so every other branch was padded toward a target 0.19 ns later than final-5's, and the free branch (79 registers, mean 2.938 ns) took two delay cells.
-Why that one clone arrives late with the band is not yet read; aiming at the latest branch lets one outlier set the whole tree's insertion.
+Aiming at the latest branch lets one late branch set the whole tree's insertion.
+Branch by branch at ss with placement parasitics (mean register arrival, the local tree's share, latest register):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - branch
+     - release-1
+     - final-5
+   * - clk_dac free registers
+     - one branch of 86: 3.583, 1.167, 3.794 (behind two delay cells)
+     - two branches of 36 and 46: 3.440 and 3.404, 0.674 and 0.770, 3.453 and 3.461
+   * - correlator clone ``u_cell_r5``
+     - 261 registers: 3.632, 1.144, 3.657
+     - 256 registers: 3.475, 1.058, 3.514
+   * - correlator clone ``u_cell_r1``
+     - 261 registers: 3.518, 1.196, 3.530
+     - 255 registers: 3.415, 1.028, 3.460
+
+So with the band ``flow/clock_tree.tcl`` put all of clk_dac's free registers under one tap, whose one local tree spans them all and is half a nanosecond deeper than final-5's two, and the correlator's local trees grew by 0.09 to 0.17 ns; why the free registers fell to one tap is not yet read.
 So the balancing now pads the free branch beyond the gated ones; the other clocks, the schedule (every group within 0.2 ns, worst -0.131 ns at global route) and the read-data hold windows (0.269 ns or more at ss) stay within their limits, and at ff every figure is within its limit.
 
 Detailed route
