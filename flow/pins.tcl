@@ -30,7 +30,7 @@ proc pin_region { names edge from to } {
   set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $from $to]
 }
 
-lassign [macro_box u_window_a*] - window_bottom
+lassign [macro_box u_window_a*] - window_bottom - window_top
 lassign [macro_box u_window_b*] - east_bottom - east_top
 lassign [macro_box u_bank0_lo*] - - - south_top
 lassign [macro_box u_bank1_lo*] - - bank_right
@@ -61,4 +61,14 @@ pin_region [ports_matching {^(reg_|clk_reg$|rst_reg_n$|scan_(in|out)\[7\]$)}] \
 # Space the pins 2.5 um apart, so that the port registers pulled beside them
 # spread along the edge instead of piling up at one end of the region. The
 # 68 um gap above window B holds 18 pins at this spacing.
-set ::env(PLACE_PINS_ARGS) "-min_distance 2.5"
+# Keep the west pins off the middle of window A's side. Between the core edge
+# and the window's halo lies a column of 9.8 um, the rows' tap cells among
+# it, where no port register is legal, so a pin there has its register
+# legalized past the window's end: release-1 placed pat_tdata[0] at
+# y 678.8 um and its register 148 um away. Within 50 um of either end the
+# register stands below or above the window, within 100 um of its pin; the
+# two gaps then hold the 71 west pins with 285 um of edge for 178 um needed.
+set west_clear_from [expr { $window_bottom + 50 }]
+set west_clear_to [expr { $window_top - 50 }]
+puts [format "Pins: none on left %7.1f to %7.1f um, beside window A" $west_clear_from $west_clear_to]
+set ::env(PLACE_PINS_ARGS) [format "-min_distance 2.5 -exclude left:%.2f-%.2f" $west_clear_from $west_clear_to]
