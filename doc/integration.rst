@@ -93,7 +93,7 @@ The spans below are those of the current floorplan, and ``dpr.lef`` gives every 
    * - west
      - ``pat_tdata[63:0]``, ``pat_tvalid``, ``pat_tlast``, ``pat_tready``, ``clk_pat``, ``rst_pat_n``, ``scan_in[6]``, ``scan_out[6]``
      - met3
-     - between the bank rows, y 451.5 to 1,083.0 um
+     - between the bank rows, y 451.5 to 1,083.0 um, except 594.0 to 940.5 um beside window A (from commit ff277a7)
    * - north
      - ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``reg_irq``, ``clk_reg``, ``rst_reg_n``, ``scan_in[7]``, ``scan_out[7]``
      - met2

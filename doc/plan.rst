@@ -739,7 +739,7 @@ The scan pins go with the clock of their chain, and ``scan_en`` and ``scan_mode`
      - from 2 um to 80 um east of the position banks
    * - west
      - ``pat_*``, ``clk_pat``, ``rst_pat_n``, ``scan_in[6]``, ``scan_out[6]``
-     - from 5 um above the south row to 5 um below the north row
+     - from 5 um above the south row to 5 um below the north row, except beside window A from 50 um above its bottom to 50 um below its top, where no port register can stand
    * - north
      - ``reg_*``, ``clk_reg``, ``rst_reg_n``, ``scan_in[7]``, ``scan_out[7]``
      - from 40 um west of the template's left edge to 440 um east of it, over the gap before the template and the template

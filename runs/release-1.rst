@@ -38,6 +38,17 @@ Stages
      - running
      - see below
 
+Placement
+---------
+
+``scripts/check_floorplan.tcl`` on release-1's placed database fails one item::
+
+    check_floorplan: port registers         FAIL  1 of 186 port registers over 100 um from their pin {pat_tdata[0] 148}
+
+The pin placer put ``pat_tdata[0]`` at y 678.8 um on the west edge, beside the middle of window A, where the 9.8 um between the core edge and the window's halo holds no port register; detailed placement moved its input buffer and register to y 530.4 um, below the window.
+``make ci`` runs the same check on the global placement (legalized in memory) and failed on it from commit a5cead2 on.
+Commit ff277a7 keeps the west pins off the window's side from 50 um above its bottom to 50 um below its top; it is not part of release-1.
+
 Clock trees
 -----------
 

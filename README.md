@@ -85,6 +85,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 
 ## Known weaknesses
 
+- release-1's placement has `pat_tdata[0]`'s register 148 um from its pin (at most 100 um), beside window A; commit ff277a7 keeps the west pins off that side, and no routed run has it yet.
 - release-1's detailed route stalled at 77 violations in one 40 um window of small cells (72% utilization, 0.89 pins per um2) at the top of the central region; denser windows elsewhere routed clean, so the cause is not yet known.
 - No database of the current flow has been routed to its end: final-3's and final-5's detailed routes reached 0 violations, but final-3's antenna diodes forced a second detailed route that was not finished, and final-5 was stopped in its second repair round.
 - The routes have no spare track for antenna repair on the global route: 521 nets break the rule there, and each repair attempt stalled, failed or detoured nets (`runs/final-5.rst`).
