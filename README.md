@@ -57,8 +57,8 @@ final-5 was stopped in its second repair round's detailed route (69 violations),
 The project needs the installed `signoff` command (the project's sign-off; only its SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the sky130A PDK in `$PDK_ROOT`.
 
 The test command is `make ci`.
-It runs `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and `scripts/check_floorplan.tcl`, and fails if any of them fails.
-`.ci/run` calls it; a clean clone of commit 666bedc passed it (ci: PASS) in 11 min 37 s with an empty HOME (later commits change scripts/power_ratio.tcl, which CI does not run, and records only).
+It runs the judgement cases of the repair rounds (`scripts/eco_judge_test.sh`), `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and `scripts/check_floorplan.tcl`, and fails if any of them fails.
+`.ci/run` calls it; a clean clone of commit ff277a7 passed it (ci: PASS) in 15 min 22 s with an empty HOME, on 7 cores beside a detailed route (later commits change documents and records only).
 
 `make signoff` runs the flow from a clean checkout to GDS (`make final`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb`, times it on extracted parasitics and repairs the antenna faults with every other cell locked; its repair rounds on extracted parasitics are off by default, `DPR_ECO_ROUNDS` in `flow/route.mk`), renames nets that share an instance's name (`make eco-names`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
 `make handoff` writes the hand-off views into `build/handoff/` (GDS, LEF, netlist with and without power pins, SPEF and, per mode and corner, Liberty and a stand-alone SDC) and runs the top-level load test on them, including its failing case.
