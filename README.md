@@ -63,6 +63,7 @@ It runs the judgement cases of the repair rounds (`scripts/eco_judge_test.sh`), 
 `make signoff` runs the flow from a clean checkout to GDS (`make final`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb`, times it on extracted parasitics and repairs the antenna faults with every other cell locked; its repair rounds on extracted parasitics are off by default, `DPR_ECO_ROUNDS` in `flow/route.mk`), renames nets that share an instance's name (`make eco-names`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
 `make handoff` writes the hand-off views into `build/handoff/` (GDS, LEF, netlist with and without power pins, SPEF and, per mode and corner, Liberty and a stand-alone SDC) and runs the top-level load test on them, including its failing case.
 `make report` gathers the exit-criterion figures of a routed database.
+`make eco-rounds` runs the repair rounds again from the detailed route that `flow/eco.tcl` keeps, each round in an OpenROAD session of its own (`flow/eco.sh`, `flow/eco_round.tcl`), and keeps a round only if setup, hold, the slew and capacitance misses and the antenna faults come out better; it has not yet run on a routed database.
 Other targets: `make synth`, `make place`, `make cts`, `make grt` (global route only), `make route`, `make timing STAGE=3_place`, `make density`, `make images` and `make check-floorplan`.
 Flow settings sit in one file per stage (`flow/floorplan.mk`, `place.mk`, `cts.mk`, `route.mk`), and a stage is run again when the hash of its hook scripts or settings changes.
 Results go to `build/`.
@@ -87,6 +88,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 
 - release-1's placement has `pat_tdata[0]`'s register 148 um from its pin (at most 100 um), beside window A; commit ff277a7 keeps the west pins off that side, and no routed run has it yet.
 - release-1's detailed route stalled at 77 violations in one 40 um window of small cells (72% utilization, 0.89 pins per um2) at the top of the central region; denser windows elsewhere routed clean, so the cause is not yet known.
+- `make eco-rounds` has not run on a routed database; its judgement is tested on 14 cases only.
 - No database of the current flow has been routed to its end: final-3's and final-5's detailed routes reached 0 violations, but final-3's antenna diodes forced a second detailed route that was not finished, and final-5 was stopped in its second repair round.
 - The routes have no spare track for antenna repair on the global route: 521 nets break the rule there, and each repair attempt stalled, failed or detoured nets (`runs/final-5.rst`).
 - clk_dac misses its insertion limit at the tree step: by 0.014 ns on final-4's placement and by 0.29 ns on release-1's, where the balancing delay cells put the free branch's flops last (`runs/release-1.rst`), with no allowance yet for routed parasitics (review case C1).
