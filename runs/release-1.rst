@@ -35,8 +35,8 @@ Stages
      - 03:58
      - no overflow after 17 iterations (final-5: 34), 3.17 m of wire (3.42 m), setup -0.025 ns, hold +0.150 ns, 9 slew and 3 capacitance misses (85 and 8), 60 hold buffers, 474 nets over an antenna rule (521); the same figures as grt-band at 4 threads
    * - detailed route
-     - running
-     - see below
+     - running at 08:23
+     - 28 violations after 42 passes (final-5 reached 0 after 32); see below
 
 Placement
 ---------
@@ -92,7 +92,7 @@ So the balancing now pads the free branch beyond the gated ones; the other clock
 Detailed route
 --------------
 
-Violations after each pass, from the stage's log (final-5's in brackets)::
+Violations after each pass, from the stage's log (final-5's in brackets to pass 31, where it ended)::
 
     pass   0 50,013 (52,943)    pass  8 2,025 (1,426)    pass 16   359 (117)    pass 24 151 (10)
     pass   1 35,922 (38,616)    pass  9 1,570 (1,100)    pass 17 1,090 (117)  pass 25 151 (10)
@@ -102,6 +102,9 @@ Violations after each pass, from the stage's log (final-5's in brackets)::
     pass   5  4,681 (3,344)     pass 13   675 (243)      pass 21   160 (17)     pass 29  77 (1)
     pass   6  3,386 (2,607)     pass 14   588 (167)      pass 22   159 (10)     pass 30  77 (1)
     pass   7  2,442 (1,895)     pass 15   433 (148)      pass 23   159 (10)     pass 31  77 (1, 0 at pass 32)
+
+    pass  32 64    pass 33 64    pass 34 64    pass 35 38    pass 36 38    pass 37 38
+    pass  38 38    pass 39 28    pass 40 28    pass 41 28    pass 42 28    pass 43 running at 08:23 UTC
 
 The band's route starts lower than final-5's and then converges more slowly.
 The router's report after pass 30 puts 73 of the 77 violations (met1 shorts and spacing, 63 of them on met1) in one 40 x 40 um window of the central region at (1,080, 960) to (1,120, 1,000) um.
@@ -122,3 +125,9 @@ grt-bank5 reran the trees and the global route of the band's placement with the 
 - bank read clocks at -0.613, -0.522, -0.573 and -0.706 ns, the last 6 ps beyond the 0.2 ns tolerance.
 
 The offset buys 0.06 ns on the count-load path at global routing, a tenth of what final-5's detailed route took from it, so it is not in the flow; the read-data hold windows were not measured on this probe.
+
+State at the end of the session
+-------------------------------
+
+At 08:23 UTC the detailed route was in pass 43 with 28 violations, each pass of the tail taking 4 to 20 minutes at 8 threads, and the stage had not yet written ``5_2_route_drt.odb``.
+The extracted timing, the antenna round, fill, GDS, ``signoff run``, the project checks and the hand-off views had not run, so release-1 gives no sign-off figure, and the session's end stops it.
