@@ -35,8 +35,8 @@ Stages
      - 03:58
      - no overflow after 17 iterations (final-5: 34), 3.17 m of wire (3.42 m), setup -0.025 ns, hold +0.150 ns, 9 slew and 3 capacitance misses (85 and 8), 60 hold buffers, 474 nets over an antenna rule (521); the same figures as grt-band at 4 threads
    * - detailed route
-     - running at 08:23
-     - 28 violations after 42 passes (final-5 reached 0 after 32); see below
+     - stopped at 09:15
+     - 27 violations after 50 passes (final-5 reached 0 after 32); see below
 
 Placement
 ---------
@@ -104,7 +104,8 @@ Violations after each pass, from the stage's log (final-5's in brackets to pass 
     pass   7  2,442 (1,895)     pass 15   433 (148)      pass 23   159 (10)     pass 31  77 (1, 0 at pass 32)
 
     pass  32 64    pass 33 64    pass 34 64    pass 35 38    pass 36 38    pass 37 38
-    pass  38 38    pass 39 28    pass 40 28    pass 41 28    pass 42 28    pass 43 running at 08:23 UTC
+    pass  38 38    pass 39 28    pass 40 28    pass 41 28    pass 42 28    pass 43 27
+    pass  44 27    pass 45 27    pass 46 27    pass 47 27    pass 48 27    pass 49 27    pass 50 27
 
 The band's route starts lower than final-5's and then converges more slowly.
 The router's report after pass 30 puts 73 of the 77 violations (met1 shorts and spacing, 63 of them on met1) in one 40 x 40 um window of the central region at (1,080, 960) to (1,120, 1,000) um.
@@ -129,5 +130,5 @@ The offset buys 0.06 ns on the count-load path at global routing, a tenth of wha
 State at the end of the session
 -------------------------------
 
-At 08:23 UTC the detailed route was in pass 43 with 28 violations, each pass of the tail taking 4 to 20 minutes at 8 threads, and the stage had not yet written ``5_2_route_drt.odb``.
+At 09:15 UTC the detailed route stood at 27 violations from pass 43 to pass 50, each pass of the tail taking 4 to 20 minutes at 8 threads, with up to 64 passes to go; the stage had not written ``5_2_route_drt.odb``, and the run was stopped there, since it could not finish within the session.
 The extracted timing, the antenna round, fill, GDS, ``signoff run``, the project checks and the hand-off views had not run, so release-1 gives no sign-off figure, and the session's end stops it.

@@ -146,12 +146,12 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 543,023 um2 after global routing
    * - release-1
      - a5cead2
-     - the release run: global route, then detailed route (28 violations after 42 passes, stopped by the session's end)
+     - the release run: global route, then detailed route (27 violations after 50 passes, stopped unfinished)
      - -0.025 (after global-route repair)
      - -0.025
      - +0.150 (after global-route repair)
      - 0
-     - 28 after 42 passes, unfinished
+     - 27 after 50 passes, unfinished
      - 543,023 um2 after global routing
 
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.

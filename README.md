@@ -14,7 +14,7 @@ The block is **not signed off**: no database of the current flow has yet been ro
 
 The release run, release-1 (`make signoff` on a clean clone of commit a5cead2, 8 threads, started 2026-12-25 03:39:56 UTC), is the current flow with the north port band: a soft blockage keeps all but a 12 um band of the north channel free of logic, since the open channel had filled with configuration registers, the reference counter and correlator flops whose nets crossed the north row on detours of up to 7.3 times their span (`runs/routability.rst`).
 Its global route has **no overflow after 17 iterations** (final-5: 34), 7% less wire, setup -0.025 ns and 9 slew and 3 capacitance misses (final-5: 85 and 8).
-Its detailed route stood at 77 violations from pass 28 to 31, 73 of them in one 40 um window of small cells at 72% utilization and 0.89 pins per um2, and at 28 after 42 passes (08:23 UTC), where the session's end stops it before the antenna round, `signoff run` and the project checks (`runs/release-1.rst`). So release 1.0 is not made: there is no routed database of the current flow yet.
+Its detailed route stood at 77 violations from pass 28 to 31, 73 of them in one 40 um window of small cells at 72% utilization and 0.89 pins per um2, and at 27 from pass 43 to 50, where it was stopped (09:15 UTC) before the antenna round, `signoff run` and the project checks (`runs/release-1.rst`). So release 1.0 is not made: there is no routed database of the current flow yet.
 release-1 also showed two faults that its commit carries: clk_dac's tree step is 0.27 ns later than final-4's (3.79 ns of insertion), because all of clk_dac's free registers fell under one branch and the balancing pads every branch to the latest one, and one port register stands 148 um from its pin beside window A (fixed for later runs in ff277a7).
 `make eco-rounds` now reruns the repairs on the detailed route in sessions of their own, keeping a round only if it improves the extracted figures (`flow/eco.sh`); it has not yet run on a routed database.
 
@@ -34,7 +34,7 @@ final-5 was stopped in its second repair round's detailed route (69 violations),
 | target | required | measured | run | state |
 |---|---|---|---|---|
 | global route on met1 to met4 | no overflow | 0 (17 iterations) | release-1; final-3, final-4 | met |
-| detailed route | no violations | 28 after 42 passes, unfinished; final-5 (without the band): 0 after 32 passes, before the repair rounds and antenna diodes | release-1; final-5 | open |
+| detailed route | no violations | 27 after 50 passes, unfinished; final-5 (without the band): 0 after 32 passes, before the repair rounds and antenna diodes | release-1; final-5 | open |
 | setup, ss 1.60 V 100 C, 5% OCV, both modes | met | func -0.647 ns on the routed, extracted database before its repair rounds (flow's own timing); sign-off figures: func -4.15 ns, shift -3.79 ns | final-5; final-1 | open |
 | hold, ss, tt and ff | met | met at global route with a 0.15 ns margin; routed: -0.58 ns at ss, -0.28 ns at ff | final-4; final-1 | open |
 | insertion delay at ss | at most 3.5 ns | clk_dac 3.79, clk_adc 1.84, clk_pat 1.83, clk_reg 2.28 ns (tree step; final-4: clk_dac 3.51) | release-1; final-4 | open for clk_dac |
