@@ -57,7 +57,7 @@ STAGE_INPUTS = \
   3_5_place_dp:flow/place.tcl \
   4_1_cts:flow/cts.mk,flow/cts.tcl,flow/clock_tree.tcl,flow/clock_balance.tcl,flow/cts_post.tcl,flow/schedule.tcl \
   5_1_grt:flow/route.mk,flow/route.tcl,flow/route_post.tcl \
-  5_2_route:flow/eco.tcl
+  5_2_route:flow/eco.tcl,flow/eco_procs.tcl
 .PHONY: stale
 stale:
 	@mkdir -p $(RESULTS)

@@ -47,7 +47,7 @@ project=$(cd "$(dirname "$0")/.." && pwd)
 # (flow/eco.tcl's rounds in the detailed-route stage read the same settings)
 setting() {
   local value=${!1:-$(sed -n "s/^export $1 ?= *//p" "$project/flow/route.mk")}
-  [[ $value =~ ^[0-9]+$ ]] || fail "$1 is '$value', not a count"
+  [[ $value =~ ^[0-9]+$ ]] || { echo "eco: FAIL, $1 is '$value', not a count" >&2; return 1; }
   echo "$value"
 }
 timing_rounds=$(setting DPR_ECO_ROUNDS) || exit 1
@@ -58,7 +58,7 @@ mark=$results/eco.done
 [ -s "$drt" ] || fail "no detailed route $drt (flow/eco.tcl writes it after detailed routing)"
 
 # Start from the detailed route unless its rounds are already done
-inputs=$( (cat "$project/flow/eco_round.tcl" "$project/flow/eco.sh"; echo "$timing_rounds $antenna_rounds"; sha256sum < "$drt") | sha256sum | cut -c1-16)
+inputs=$( (cat "$project/flow/eco_round.tcl" "$project/flow/eco_procs.tcl" "$project/flow/eco.sh"; echo "$timing_rounds $antenna_rounds"; sha256sum < "$drt") | sha256sum | cut -c1-16)
 if [ -f "$mark" ] && [ -s "$routed" ] && [ "$(cat "$mark")" = "$inputs $(sha256sum "$routed" | cut -c1-16)" ]; then
   echo "eco: up to date ($routed)"
   exit 0

@@ -1,32 +1,6 @@
 # Repairs on the routed database
 
-# Record where every cell stands and what it is
-proc cell_states { } {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $states
-}
-
-# Lock the placed cells among insts, and return them
-proc lock_cells { insts } {
-  set locked {}
-  foreach inst $insts {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
-}
-
-# Place cells that lock_cells locked again
-proc unlock_cells { locked } {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
+source $::env(DPR_FLOW_DIR)/eco_procs.tcl
 
 # Time the routed database with extracted parasitics
 proc eco_timing { round } {
@@ -57,48 +31,12 @@ for { set round 1 } { $round <= $rounds + 1 } { incr round } {
     break
   }
 
-  # Repair design rules, then setup and hold, on the extracted parasitics
+  # Repair, then route the nets of the new and changed cells again
   # The repairs see the extracted RC of every wire that stays, and estimates
   # only for the nets that they create.
   set before [cell_states]
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05 -repair_tns 100
-
-  # Legalize the new and changed cells without moving the others
-  set kept {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [dict exists $before [$inst getName]]
-         && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName] } {
-      lappend kept $inst
-    }
-  }
-  set locked [lock_cells $kept]
-  detailed_placement
-  unlock_cells $locked
-
-  # Take the wires off every net that a new, resized or moved cell touches
-  set changed 0
-  set after [cell_states]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr changed
-      }
-    }
-  }
-  puts "eco: round $round, wires taken off $changed nets"
-
-  # Route them again
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+  repair_and_legalize $before
+  route_changes $before
 }
 
 # Repair the antenna faults, with every other cell held in place
