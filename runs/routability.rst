@@ -229,3 +229,51 @@ A probe (grt-band, 4 threads) ran the flow with the band from the floorplan to t
 
 At the tree step of grt-band, one scheduled macro clock missed its offset by 0.205 ns against 0.2 ns (``u_bank0_lo`` port 1, offset -0.605 ns for -0.4 ns).
 The band went into the release run, release-1, whose global route came out the same as grt-band's; its detailed route is in ``release-1.rst``.
+
+Layer adjustments against the detailed route (grt-adjust)
+----------------------------------------------------------
+
+release-1's global route left met1 at 46% of its derated capacity and met4 at 15%, and its detailed route began with 50,013 violations, 28,020 of them met1 shorts, and took over five hours without finishing (``release-1.rst``).
+The router fills the lowest layer first, so the met1 adjustment decides how much wire stays among the cell pins.
+Five global routes of release-1's clocked database (``4_cts.odb`` of commit a5cead2, 4 threads each, the stage's repairs included) compared adjustments on met1 to met4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - adjustments, met1 to met4
+     - overflow
+     - demand, met1 / met2 / met3 / met4 (usage)
+     - after the stage's repairs
+   * - 0.2, 0.15, 0, 0 (release-1)
+     - 0 after 17 iterations
+     - 112,654 / 112,390 / 77,469 / 23,489 (46.2 / 43.4 / 34.1 / 14.7%)
+     - setup -0.025 ns, 9 slew misses
+   * - 0.6, 0.45, 0.2, 0.15
+     - still overflowing at iteration 34, stopped
+     - not reached
+     - not reached
+   * - 0.45, 0.35, 0.1, 0.1
+     - 972 after 60 iterations
+     - 59.7 / 62.3 / 52.7 / 32.3%
+     - not reached
+   * - 0.35, 0.25, 0.05, 0.05
+     - 34 after 60 iterations (met2 9, met3 20, met4 5)
+     - 53.8 / 52.6 / 46.9 / 23.2%
+     - not reached
+   * - 0.45, 0.2, 0, 0
+     - still iterating at iteration 48, stopped
+     - not reached
+     - not reached
+   * - 0.3, 0.2, 0, 0
+     - 0 after 17 iterations
+     - 104,934 / 115,149 / 85,295 / 24,625 (49.8 / 45.4 / 37.5 / 15.4%)
+     - setup -0.07 ns, 11 slew misses, 482 antenna nets
+   * - 0.35, 0.15, 0, 0
+     - 0 after 23 iterations
+     - 100,097 / 118,006 / 90,320 / 24,995 (51.2 / 45.6 / 39.8 / 15.6%)
+     - setup +0.02 ns, 41 slew misses, 476 antenna nets
+
+Any derating of met3 and met4 overflows, since the channels between the macros carry only those layers.
+0.35, 0.15, 0 and 0 moves 11% of met1's demand up (mostly to met3) and still routes without overflow, so it is the flow's setting from commit 34672d2 and the release run release-2 uses it.
+Whether it shortens the detailed route is read from release-2 itself; the slew misses before routing are repaired again after the detailed route and are not compared here.

@@ -154,6 +154,16 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 27 after 50 passes, unfinished
      - 543,023 um2 after global routing
 
+   * - grt-adjust
+     - a5cead2 with the met1 adjustment at 0.35 (4 threads)
+     - release-1's clocked database routed globally with other layer adjustments (``routability.rst``)
+     - +0.02 (after global-route repair)
+     - 0
+     - not read
+     - 0
+     - not run
+     - not read
+
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.
 Routed figures of final-1 are from ``signoff run`` on the routed database with extracted parasitics; its TNS is the sum over the 58 failing endpoints.
 The grt rows are global routes of the clocked database made to judge a floorplan change, with their tree-step slack; ``routability.rst`` gives each change.
