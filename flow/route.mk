@@ -6,14 +6,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 # met3 and met4 carry no cell pins, and the straps and the macro obstructions
-# are already blockages, so they are not derated; met2 loses a seventh to cell
-# pins and their vias. met1 loses over a third: at 0.2, release-1's global
-# route left met1 46% used and met4 15%, and its detailed route began with
-# 28,020 met1 shorts of 50,013 violations and took over 5 h. At 0.35 the same
-# clocked database routes globally with no overflow after 23 iterations and
-# 11% less met1 demand; 0.45 on met1 with 0.2 on met2, and any derating of
-# met3 and met4, overflowed (runs/routability.rst, grt-adjust).
-export DPR_GRT_MET1 ?= 0.35
+# are already blockages, so they are not derated; met1 and met2 lose a fifth
+# and a seventh to cell pins and their vias. At these settings release-1's
+# global route left met1 46% used and met4 15%, and its detailed route began
+# with 28,020 met1 shorts of 50,013 violations. More derating of met1 and met2
+# was tried on the current flow's clocked database: 0.35 and 0.15 overflowed
+# (32 after 60 iterations), and 0.3 and 0.2 routed without overflow after 38
+# iterations but then stalled in the incremental route after the design repair;
+# any derating of met3 and met4 overflowed (runs/routability.rst, grt-adjust).
+export DPR_GRT_MET1 ?= 0.2
 export DPR_GRT_MET2 ?= 0.15
 export DPR_GRT_MET3 ?= 0.0
 export DPR_GRT_MET4 ?= 0.0
