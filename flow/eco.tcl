@@ -54,5 +54,6 @@ for { set round 1 } { $round <= $::env(DPR_ANTENNA_ROUNDS) } { incr round } {
   if { !$repaired } {
     break
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
+    -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
 }

@@ -92,5 +92,6 @@ proc route_changes { before } {
   foreach row [lrange [lsort -real -decreasing -index 2 $rows] 0 9] {
     puts [format "eco: rerouted %-40s pin box %7.1f um, guides %7.1f um" {*}$row]
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
+    -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
 }

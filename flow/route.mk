@@ -25,6 +25,15 @@ export DPR_GRT_MET4 ?= 0.0
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 
+# Detailed routing stops after a set number of passes, and each repair's
+# detailed route after fewer. release-1's detailed route stood at 77
+# violations from pass 28 to 31 and at 27 from pass 43 to 50 (5 h), where it
+# was stopped without writing a database; final-5's reached 0 in 32 passes
+# and final-3's in 44. A run that stops with violations left still writes its
+# database, and sign-off reports what is left.
+export DETAILED_ROUTE_END_ITERATION ?= 36
+export DPR_ECO_ROUTE_END_ITERATION ?= 12
+
 # Detailed routing, then flow/eco.tcl: the extracted timing of the detailed
 # route, repair rounds on it, the antenna repair, and fill.
 # No repair round by default: final-5's first round took setup from -0.647
