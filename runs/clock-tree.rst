@@ -71,3 +71,28 @@ The trunk alone is 0.23 pF and the wires from the hub to five taps 0.39 pF, so e
 With the first and last mid arrivals that ``scripts/clock_report.tcl`` now prints, final-4's tree step reads clk_dac first 2.982, mean 3.189, last 3.347 ns: the 3.514 ns of insertion is the latest arrival with the 5% late derate of constraints/environment.sdc applied, and the nominal latest arrival is 3.35 ns.
 
 Not done: a placement region for the correlator, trimming the last balancing step by gate size, and any measurement of these trees after detailed routing other than final-4's.
+
+Five more probes on the placement of the current flow (``3_place.odb`` of commit 34672d2, the same as release-3's up to the tree step, 4 threads) tried the two causes that release-1's tree step showed, and the top of the tree again.
+The tree as the flow builds it reads 3.593 ns of clk_dac insertion and 0.370 ns of skew there, with ``u_correlator.u_gate.u_cell_r5`` the latest branch: its 261 registers wrap round the north-east corner of window A, and its gate stands at their centre on the macro's edge.
+The latest path of that tree::
+
+     5    0.469    0.709    0.730    0.836 ^ ctree_clk_dac_pin/X (sky130_fd_sc_hd__clkbuf_16)
+    14    0.349    0.531    0.946    1.781 ^ ctree_clk_dac_tap1_1/X (sky130_fd_sc_hd__clkbuf_16)
+     1    0.043    0.226    0.637    2.419 ^ u_correlator.u_gate.u_cell_r5/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+    13    0.197    0.312    0.448    3.201 ^ clkbuf_1_1__f_u_correlator.u_gate.u_cell_r5_gclk/X (sky130_fd_sc_hd__clkbuf_16)
+    15    0.046    0.104    0.390    3.592 ^ clkbuf_leaf_6_u_correlator.u_gate.u_cell_r5_gclk/X (sky130_fd_sc_hd__clkbuf_16)
+
+::
+
+    change                                                              clk_dac insertion   skew
+    as built (flow of release-3)                                            3.593 ns        0.370 ns
+    free registers split by extent down to 8, and a group whose centre
+      falls on a macro split down to 8                                      3.703 ns        0.307 ns
+    the same, with a trunk buffer every 400 um and taps of six roots        4.415 ns        0.335 ns
+    the flow's grouping, a trunk buffer every 400 um, taps of six roots     4.289 ns        0.327 ns
+    two trunks from the pin, each to half the taps, taps of seven roots     3.982 ns        0.450 ns
+    two trunks from the pin, taps of five roots                             3.904 ns        0.375 ns
+
+Splitting the free registers took their buffer off the latest arrival, and the skew fell by 0.06 ns, but the check for a wrapped group looks only at the group's centre, and r5's centre lies just north of window A, so r5 kept its shape and stayed the latest.
+Every change at the top of the tree added a stage or a longer trunk on the way to the western correlator branches, and each added stage cost more than the lighter load saved, as in the probes on final-4.
+None of these went into the flow. The clk_dac insertion stays 0.09 ns over its limit at the tree step, and the next attempt is at r5's shape: a split of any group whose bounding box takes in part of a macro, or a placement region that keeps the correlator's lanes off window A's corner.
