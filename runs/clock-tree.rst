@@ -92,7 +92,10 @@ The latest path of that tree::
     the flow's grouping, a trunk buffer every 400 um, taps of six roots     4.289 ns        0.327 ns
     two trunks from the pin, each to half the taps, taps of seven roots     3.982 ns        0.450 ns
     two trunks from the pin, taps of five roots                             3.904 ns        0.375 ns
+    free registers split down to 8, and a group whose bounding box takes
+      in 20 um or more of a macro both ways split down to 8                 3.971 ns        0.273 ns
 
 Splitting the free registers took their buffer off the latest arrival, and the skew fell by 0.06 ns, but the check for a wrapped group looks only at the group's centre, and r5's centre lies just north of window A, so r5 kept its shape and stayed the latest.
 Every change at the top of the tree added a stage or a longer trunk on the way to the western correlator branches, and each added stage cost more than the lighter load saved, as in the probes on final-4.
-None of these went into the flow. The clk_dac insertion stays 0.09 ns over its limit at the tree step, and the next attempt is at r5's shape: a split of any group whose bounding box takes in part of a macro, or a placement region that keeps the correlator's lanes off window A's corner.
+The bounding-box test does catch r5, but its median cuts chop every group near a macro into clones of 8 to 17 registers: clk_dac's branches rose from 48 to 67, which needs a second level of taps, and that level cost more than r5's shape (the last probe ran on release-3's own placement).
+None of these went into the flow. The clk_dac insertion stays 0.09 ns over its limit at the tree step; the next attempts are a cut of a wrapped group along the macro's edge instead of at its median, and a placement region that keeps the correlator's lanes off window A's corner.
