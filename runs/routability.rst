@@ -275,5 +275,30 @@ Five global routes of release-1's clocked database (``4_cts.odb`` of commit a5ce
      - setup +0.02 ns, 41 slew misses, 476 antenna nets
 
 Any derating of met3 and met4 overflows, since the channels between the macros carry only those layers.
-0.35, 0.15, 0 and 0 moves 11% of met1's demand up (mostly to met3) and still routes without overflow, so it is the flow's setting from commit 34672d2 and the release run release-2 uses it.
-Whether it shortens the detailed route is read from release-2 itself; the slew misses before routing are repaired again after the detailed route and are not compared here.
+0.35, 0.15, 0 and 0 moved 11% of met1's demand up (mostly to met3) and routed without overflow there, so the release run release-2 (commit 34672d2) took it.
+But release-2 ran the current flow, whose placement differs from release-1's by the west-pin change of commit ff277a7, and on that placement the same setting left 32 overflow after 60 iterations (met1 1, met2 10, met3 20, met4 1), and the stage stopped.
+Two more global routes of release-2's clocked database (4 threads) then compared the settings on the current flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - adjustments, met1 to met4
+     - overflow
+     - demand, met1 / met2 / met3 / met4 (usage)
+     - after the stage's repairs
+   * - 0.35, 0.15, 0, 0 (release-2)
+     - 32 after 60 iterations
+     - 98,154 / 120,016 / 93,576 / 25,125 (50.2 / 46.3 / 41.2 / 15.7%)
+     - not reached
+   * - 0.3, 0.2, 0, 0
+     - 0 after 38 iterations
+     - 105,755 / 115,639 / 86,453 / 24,256 (50.2 / 45.6 / 38.1 / 15.2%)
+     - the incremental route after the design repair had not ended after 14 minutes, nor after 25 minutes on a second try; both were stopped
+   * - 0.2, 0.15, 0, 0
+     - 0 after 17 iterations
+     - 112,947 / 112,440 / 78,587 / 23,524 (46.3 / 43.4 / 34.6 / 14.7%)
+     - setup +0.02 ns, 45 slew misses
+
+So the flow keeps 0.2, 0.15, 0 and 0 (commit af0ca9c), and release-3 routed with them; its global route came out with the same demand per layer as the last row.
+Moving wire off met1 needs more free track than these passages have: a setting that routes at the first pass leaves the design repair's incremental route without room.

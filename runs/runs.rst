@@ -155,8 +155,8 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 543,023 um2 after global routing
 
    * - grt-adjust
-     - a5cead2 with the met1 adjustment at 0.35 (4 threads)
-     - release-1's clocked database routed globally with other layer adjustments (``routability.rst``)
+     - a5cead2 and 34672d2, other layer adjustments (4 threads)
+     - release-1's and release-2's clocked databases routed globally with other layer adjustments (``routability.rst``); the row gives 0.35 on met1 on release-1's
      - +0.02 (after global-route repair)
      - 0
      - not read
