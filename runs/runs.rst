@@ -154,6 +154,15 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 27 after 50 passes, unfinished
      - 543,023 um2 after global routing
 
+   * - release-2
+     - 34672d2
+     - a release run with the met1 adjustment at 0.35, stopped by its global route (32 overflow after 60 iterations)
+     - not read
+     - not read
+     - not read
+     - 32
+     - not run
+     - not read
    * - grt-adjust
      - a5cead2 and 34672d2, other layer adjustments (4 threads)
      - release-1's and release-2's clocked databases routed globally with other layer adjustments (``routability.rst``); the row gives 0.35 on met1 on release-1's
