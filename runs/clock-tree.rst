@@ -94,8 +94,19 @@ The latest path of that tree::
     two trunks from the pin, taps of five roots                             3.904 ns        0.375 ns
     free registers split down to 8, and a group whose bounding box takes
       in 20 um or more of a macro both ways split down to 8                 3.971 ns        0.273 ns
+    free registers split down to 8, and such a group cut into the
+      macro's sides, each side kept whole if it holds 8 or more             3.499 ns        0.277 ns
 
 Splitting the free registers took their buffer off the latest arrival, and the skew fell by 0.06 ns, but the check for a wrapped group looks only at the group's centre, and r5's centre lies just north of window A, so r5 kept its shape and stayed the latest.
 Every change at the top of the tree added a stage or a longer trunk on the way to the western correlator branches, and each added stage cost more than the lighter load saved, as in the probes on final-4.
 The bounding-box test does catch r5, but its median cuts chop every group near a macro into clones of 8 to 17 registers: clk_dac's branches rose from 48 to 67, which needs a second level of taps, and that level cost more than r5's shape (the last probe ran on release-3's own placement).
-None of these went into the flow. The clk_dac insertion stays 0.09 ns over its limit at the tree step; the next attempts are a cut of a wrapped group along the macro's edge instead of at its median, and a placement region that keeps the correlator's lanes off window A's corner.
+The last probe cuts a wrapped group by the side of the macro that each register lies beyond, and recurses on each side with the usual rules: u_correlator's gate became 25 clones (most of 196 registers), clk_dac had 55 branches under one level of taps, and ``scripts/clock_report.tcl`` passed every figure at ss for the first time on this floorplan::
+
+    clock     flops insertion   limit   first    mean    last    skew   limit  result
+    clk_dac    6871     3.499    3.50   3.056   3.211   3.332   0.277    0.60    pass
+    clk_adc      52     2.025    3.50   1.524   1.767   1.928   0.404    0.60    pass
+    clk_pat     157     1.691    3.50   1.467   1.495   1.611   0.144    0.60    pass
+    clk_reg     565     2.332    3.50   1.994   2.154   2.221   0.227    0.60    pass
+
+Every scheduled group stood within 0.14 ns of its offset, and the read-data hold windows were 0.324 ns or more.
+The insertion passes by 1 ps, so routed parasitics can still take it over; the first probes above did not go into the flow, and the side cut went into the next run, final-6 (``final-6.rst``), after the release run had started without it.
