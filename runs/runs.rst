@@ -163,6 +163,15 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 32
      - not run
      - not read
+   * - final-6
+     - 8e61934 (branch ``closure``)
+     - release-3's placement with the side cut of wrapped register groups: tree step passes the clock report (clk_dac 3.499 ns); global route stopped after the hold repair (``GRT-0232``, two GCells at window B's top edge)
+     - +0.036 (after global-route repair)
+     - 0
+     - not read
+     - 0 at the first route, 2 in the last incremental route
+     - not run
+     - not read
    * - grt-adjust
      - a5cead2 and 34672d2, other layer adjustments (4 threads)
      - release-1's and release-2's clocked databases routed globally with other layer adjustments (``routability.rst``); the row gives 0.35 on met1 on release-1's
@@ -176,4 +185,4 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.
 Routed figures of final-1 are from ``signoff run`` on the routed database with extracted parasitics; its TNS is the sum over the 58 failing endpoints.
 The grt rows are global routes of the clocked database made to judge a floorplan change, with their tree-step slack; ``routability.rst`` gives each change.
-The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst`` and ``release-1.rst``.
+The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst``, ``release-1.rst``, ``release-3.rst`` and ``final-6.rst``.
