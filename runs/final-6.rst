@@ -21,7 +21,7 @@ Global route
 ------------
 
 The first global route had no overflow after 14 iterations (release-3: 17), 3.18 m of wire, and the design repair's incremental route after it passed.
-The timing repair then met setup (+0.036 ns) and inserted about 60 hold buffers, and the incremental route after its detailed placement stopped the stage with ``GRT-0232`` (routing congestion too high) at 12:34.
+The timing repair then met setup (+0.036 ns) and repaired hold at 88 endpoints (46 buffers by its 60th iteration, the last one logged), and the incremental route after its detailed placement stopped the stage with ``GRT-0232`` (routing congestion too high) at 12:34.
 The congestion report names two GCells, each one track over, in the GCell row that straddles the top edge of window B (y 986.7 to 993.6 um, x 1,697 and 1,766 um), crossed by logic nets of the gap above window B (``net11631``, a ``buf_4`` driving four gates there, and ``_24518_``).
 That row has almost no vertical capacity, since the met3 and met4 obstructions over the macro reach 2 um inside its edge.
 So the tree change itself routed; the stage stopped because the hold repair's few new wires found no spare vertical track in the one passage that has none, which release-3 passed by chance.
