@@ -36,8 +36,14 @@ Stages
      - 10:42
      - no overflow after 17 iterations, 3.18 m of wire, demand per layer the same as the global route of release-2's clocked database with these adjustments (``routability.rst``); setup +0.02 ns, 45 slew misses, 124 repair buffers, 56 hold buffers, 457 nets over an antenna rule
    * - detailed route
+     - 13:12
+     - 51,950 violations after pass 0, 1,970 after pass 9, 44 after pass 24, 10 after pass 32 and 9 when the pass limit stopped it after pass 35 (about 2 h 25 min); release-1 had 151 after pass 24 (2 h 58 min) and 27 after pass 50
+   * - ``flow/eco.tcl``: extracted timing
+     - 13:13
+     - setup -0.089 ns, hold +0.067 ns, 493 slew and capacitance misses (the flow's own count with OpenRCX parasitics, ss); no repair round (``DPR_ECO_ROUNDS`` 0)
+   * - ``flow/eco.tcl``: antenna round
      - running
-     - 51,950 violations after pass 0, 1,970 after pass 9, 44 after pass 24 (2 h 9 min); release-1 had 151 after pass 24 (2 h 58 min)
+     - 1,230 diodes with every other cell locked (one net already had diodes and could not be repaired, ``GRT-0243``); its detailed route began again at 26,369 violations, then 11,194, 10,143, 5,821 and 4,495 after pass 4
 
 Clock trees
 -----------
@@ -54,3 +60,20 @@ Clock trees
 The latest register is behind ``u_correlator.u_gate.u_cell_r5``, a clone of 261 registers wrapped round window A's north-east corner (``clock-tree.rst``); clk_dac's free registers fell into two groups of 36 and 43 on this placement, so the single free buffer that gave release-1's latest arrival did not recur.
 The side cut of wrapped groups passed every figure of this report on the same placement (final-6, ``final-6.rst``) but is not part of release-3.
 The read-data hold windows are 0.341 ns or more at ss.
+
+Detailed route and antennas
+---------------------------
+
+The pass limit bit at 9 violations: release-3's detailed route converged faster than release-1's on the same settings (44 against 151 at pass 24), and the last passes spent about 15 minutes between 10 and 9.
+The antenna round then undid that: 1,230 diodes, each in a free site with the other cells locked, still meant rerouting every repaired net, and the detailed route that followed started from 26,369 violations, half of a first detailed route's.
+So the antenna faults, 473 nets on the detailed route by the flow's ``check_antennas``, cost more routing than they are worth in one round at the end: the next runs need the diodes before detailed routing or far fewer of them.
+
+``make eco-rounds`` on a copy
+-----------------------------
+
+``make eco-rounds`` (``flow/eco.sh`` with one timing round and no antenna round, 4 threads on cores 8 to 11) ran for the first time on a routed database: a copy of release-3's ``5_2_route_drt.odb``, taken when the stage wrote it.
+Its round read the same figures as the stage (setup -0.089 ns, hold +0.067 ns, 493 rule misses, 473 antenna faults), then ``repair_design`` found 183 slew and 12 capacitance violations and resized 130 cells and inserted 24 buffers, ``repair_timing`` resized 3 cells for 4 setup endpoints and found no hold violation, and wires came off 447 nets, among them clk_dac's trunk (``ctree_clk_dac_pin_clock``, whose guides came to 3,229 um for a 1,927 um pin box).
+Its detailed route then stopped at once with ``DRT-1010`` (unsupported non-orthogonal wire) on 63 nets that it had not touched, most of them at macro and port pins, for example ``net10504`` from (29.90, 198.75) to (28.98, 198.90) on met3 at bank0_lo's west edge.
+The stage's own antenna round, in the session that wrote the routes, met no such error, so these wires come back non-orthogonal only after ``write_db`` and ``read_db`` (reasoned from the two runs, not traced in the tool).
+``flow/eco.sh`` then failed as designed: it reported the round as not finished and left the detailed route as the result.
+Not done: take the wires off the nets that the router names in ``DRT-1010`` as well, and run the round again.
