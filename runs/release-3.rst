@@ -77,3 +77,31 @@ Its detailed route then stopped at once with ``DRT-1010`` (unsupported non-ortho
 The stage's own antenna round, in the session that wrote the routes, met no such error, so these wires come back non-orthogonal only after ``write_db`` and ``read_db`` (reasoned from the two runs, not traced in the tool).
 ``flow/eco.sh`` then failed as designed: it reported the round as not finished and left the detailed route as the result.
 Not done: take the wires off the nets that the router names in ``DRT-1010`` as well, and run the round again.
+
+release-3's detailed route to sign-off without the antenna round (release-3-drt)
+---------------------------------------------------------------------------------
+
+Since the antenna round undid the detailed route, release-3's ``5_2_route_drt.odb`` (the detailed route as the pass limit left it, before ``flow/eco.tcl``'s repairs) was taken on as a probe: copied into a build folder of its own as ``5_2_route.odb``, on a clean clone of commit 9106f19 (the flow of 42f7dd0), and run through ``make signoff`` (fill, GDS, the name ECO, ``signoff run``, the project checks and the hand-off) at 8 threads on cores 8 to 14, from 13:55 to 14:38 UTC.
+It is not the release run, and its database is not the release's; it shows what the detailed route itself gives.
+``signoff run signoff/dpr.toml``::
+
+    SIGNOFF FAIL dpr (not signed off): 21 passed; failed: crossings, slack, record; open: routing, antenna, drc, lvs, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+- slack: every setup, hold, recovery, removal, pulse-width and period item passes in both modes at ss, tt and ff: setup +0.061 ns (func, ss), hold +0.125 ns (ff); the class fails only because the pending row ``dpr:slack`` now covers nothing.
+- crossings: scan chain 7 ends on ``u_regs.u_player_done_sync.sync_stage[1]``, stage 2 of a three-stage synchronizer, whose output then feeds ``scan_out[7]``; ``flow/scan_chains.tcl`` kept only the first stage off the chain ends.
+- routing, DRC and LVS: the 9 detailed-route violations, all in the gap above window B at x 1,869 to 1,918 um and y 1,007 to 1,038 um: 6 met1 shorts and 2 met1 spacing faults by the router's checker, 1 m1.2 marker by the DRC deck, 4 shorts by LVS.
+- antenna: 473 nets over the rule, many just over it (400.55 and 412.32 against 400).
+- electrical: 516 pins over the 0.75 ns slew limit at ss (worst ``u_window_b.u_macro/addr0[2]`` at 2.63 ns), 18 at tt, 4 at ff; 6 SRAM read-data pins over their capacitance limit at ss (worst 34.3 fF against 27.6).
+- clocks: clock slew at tt over 150 ps at 90 of 7,645 clock pins (worst 513 ps at ``u_capture.win_a_addr[9]``); the other 26 items pass.
+- record: the figures of ``runs/signoff.csv`` are final-1's.
+- passing: lock, design, size, structure, equiv, placement, grid, bench, parasitics, corners, power, macros, IR, constrained, exceptions, SDC, coverage, mutants, gatesim, goals, RTL.
+
+The project checks on the same database:
+
+- ``scripts/scan_shift.sh``: SCAN SHIFT PASS; ``scripts/xsim_reset.sh``: XSIM PASS.
+- ``scripts/clock_report.tcl`` at ss (OpenRCX parasitics): FAIL. clk_dac insertion 3.870 ns (limit 3.5) and skew 0.477 ns, clk_adc 2.105 and 0.573 ns, clk_pat 1.740 and 0.194 ns, clk_reg 2.374 and 0.297 ns; ``u_window_a``'s write port 0.283 ns before its offset (tolerance 0.2 ns), every other scheduled pin within 0.121 ns; read-data hold windows 0.445 ns or more. Routing added 0.28 ns to clk_dac's insertion over the tree step.
+- ``scripts/clock_report.tcl`` at ff: PASS, read-data hold windows 0.676 ns or more.
+- ``scripts/hold_buffers.tcl``: PASS, 314 hold cells, 3,143 um2, 0.60% of 527,204 um2 of standard cells.
+- ``scripts/power_ratio.tcl``: PASS, idle over sustained standard-cell power 10.9% at tt and 12.4% at ss (limit 15%); the clock tree is 78.4% of idle power at tt.
+- ``scripts/check_floorplan.tcl``: PASS, so the west-pin change holds every port register within 100 um of its pin.
+- ``make handoff``: the views were written, and the top-level load test failed: at ff the block's outputs miss hold at the top's registers by 0.012 to 0.055 ns (``dac_y``, ``dac_blank``, ``dac_strobe``, ``scan_out[0]``, func and shift); the moved-pin case still failed as it must.
