@@ -42,8 +42,14 @@ Stages
      - 13:13
      - setup -0.089 ns, hold +0.067 ns, 493 slew and capacitance misses (the flow's own count with OpenRCX parasitics, ss); no repair round (``DPR_ECO_ROUNDS`` 0)
    * - ``flow/eco.tcl``: antenna round
+     - 14:46
+     - 1,230 diodes with every other cell locked (one net already had diodes and could not be repaired, ``GRT-0243``); its detailed route began again at 26,369 violations and stood at 1,108 when its pass limit stopped it after pass 12 (1 h 33 min); 67 nets over an antenna rule by the flow's ``check_antennas`` (473 before)
+   * - fill, final report, GDS
+     - 14:49
+     - ``6_final.odb`` and ``6_final.gds``
+   * - name ECO, ``signoff run``, project checks, hand-off
      - running
-     - 1,230 diodes with every other cell locked (one net already had diodes and could not be repaired, ``GRT-0243``); its detailed route began again at 26,369 violations, then 11,194, 10,143, 5,821 and 4,495 after pass 4
+     - below
 
 Clock trees
 -----------
