@@ -111,3 +111,51 @@ The project checks on the same database:
 - ``scripts/power_ratio.tcl``: PASS, idle over sustained standard-cell power 10.9% at tt and 12.4% at ss (limit 15%); the clock tree is 78.4% of idle power at tt.
 - ``scripts/check_floorplan.tcl``: PASS, so the west-pin change holds every port register within 100 um of its pin.
 - ``make handoff``: the views were written, and the top-level load test failed: at ff the block's outputs miss hold at the top's registers by 0.012 to 0.055 ns (``dac_y``, ``dac_blank``, ``dac_strobe``, ``scan_out[0]``, func and shift); the moved-pin case still failed as it must.
+
+Sign-off
+--------
+
+``signoff run signoff/dpr.toml`` on release-3's ``6_final.odb`` (report in ``build/signoff/dpr``, 14:50 to 15:11 UTC)::
+
+    SIGNOFF FAIL dpr (not signed off): 21 passed; failed: crossings, record; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - class
+     - release-3 (the release run, after the antenna round)
+     - release-3-drt (its detailed route before the antenna round)
+   * - slack
+     - open: func setup at ss -0.082 ns, 7 of 19,899 endpoints, the worst ``u_bank0_hi.u_macro/dout1[8]`` to ``u_sequencer.dwell_count[8]``; hold +0.125 ns (ff); shift setup +4.88 ns
+     - every item passes: setup +0.061 ns (func, ss), hold +0.125 ns (ff)
+   * - routing
+     - open: 512 met1 and 208 met2 shorts, 241 met1 and 71 met2 spacing faults, 7 met3 and 3 met4 shorts, 324 shorts in all by the short check; many are VDD or VSS against a signal, in the gap above window B and at the top of the central region
+     - open: 6 met1 shorts and 2 met1 spacing faults, 4 shorts, all in the gap above window B
+   * - DRC
+     - open: m1.2 164, m2.2 44, m1.7 11, m1.1 3, m2.7 2
+     - open: m1.2 1
+   * - LVS
+     - open: 36 shorts, among them VDD with VSS
+     - open: 4 shorts
+   * - antenna
+     - open: 67 nets (worst ratio 628.7 against 400)
+     - open: 473 nets, many just over 400
+   * - electrical
+     - open: 632 pins over the slew limit at ss (worst 1.44 ns), 13 at tt; 6 SRAM read-data pins over capacitance at ss; 3 scan ports with no buffer (``scan_in[4]``, ``scan_in[7]``, ``scan_out[0]``)
+     - open: 516 pins over the slew limit at ss (worst 2.63 ns at an SRAM address pin), 18 at tt, 4 at ff; 6 SRAM read-data pins over capacitance at ss
+   * - clocks
+     - open: clock slew at tt over 150 ps at 90 pins (worst 492 ps); 26 of 28 items pass
+     - open: the same 90 pins (worst 513 ps)
+   * - crossings
+     - fail: scan chain 7 ends on a synchronizer's second stage
+     - fail: the same
+   * - record
+     - fail: ``runs/signoff.csv`` held final-1's figures
+     - fail: the same
+   * - passing
+     - lock, design, size, structure, equiv, placement, grid, bench, parasitics, corners, power, macros, IR, constrained, exceptions, SDC, coverage, mutants, gatesim, goals, RTL
+     - the same
+
+The antenna round cost more than it gained: 406 fewer antenna nets, against 1,099 more detailed-route violations, shorts to the supply rails among them, a setup miss on the count-load path (the diodes' load on it), and more slew misses.
+``signoff run --record`` on release-3's database (a separate output folder, 7 cores) then wrote its figures to ``runs/signoff.csv``.
