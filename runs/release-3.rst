@@ -130,7 +130,7 @@ Sign-off
      - open: func setup at ss -0.082 ns, 7 of 19,899 endpoints, the worst ``u_bank0_hi.u_macro/dout1[8]`` to ``u_sequencer.dwell_count[8]``; hold +0.125 ns (ff); shift setup +4.88 ns
      - every item passes: setup +0.061 ns (func, ss), hold +0.125 ns (ff)
    * - routing
-     - open: 512 met1 and 208 met2 shorts, 241 met1 and 71 met2 spacing faults, 7 met3 and 3 met4 shorts, 324 shorts in all by the short check; many are VDD or VSS against a signal, in the gap above window B and at the top of the central region
+     - open: 512 met1 and 208 met2 shorts, 241 met1 and 71 met2 spacing faults, 7 met3 and 3 met4 shorts, 324 shorts in all by the short check, among them VDD and VSS against signal nets; the first ones listed lie in the gap above window B and at the top of the central region
      - open: 6 met1 shorts and 2 met1 spacing faults, 4 shorts, all in the gap above window B
    * - DRC
      - open: m1.2 164, m2.2 44, m1.7 11, m1.1 3, m2.7 2
@@ -157,5 +157,5 @@ Sign-off
      - lock, design, size, structure, equiv, placement, grid, bench, parasitics, corners, power, macros, IR, constrained, exceptions, SDC, coverage, mutants, gatesim, goals, RTL
      - the same
 
-The antenna round cost more than it gained: 406 fewer antenna nets, against 1,099 more detailed-route violations, shorts to the supply rails among them, a setup miss on the count-load path (the diodes' load on it), and more slew misses.
+The antenna round cost more than it gained: 406 fewer antenna nets, against 1,099 more detailed-route violations, shorts to the supply rails among them, a setup miss on the count-load path, which met by +0.061 ns before the round (the cause was not read), and more slew misses.
 ``signoff run --record`` on release-3's database (a separate output folder, 7 cores) then wrote its figures to ``runs/signoff.csv``.
