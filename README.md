@@ -11,37 +11,43 @@ It is one flat sky130hd block with four asynchronous clocks, eight OpenRAM SRAM 
 
 The RTL is frozen at commit dc8db38 (12 bench runs, coverage 99.86% of lines and 98.36% of branches, mutant bars met with 3 survivors, listed in `signoff/pending`).
 
-The block is **not signed off**.
-The release run is release-3: `make signoff` on a clean clone of commit 42f7dd0, at the pinned 8 threads on eight pinned cores, started 2026-12-25 10:23:25 UTC (`runs/release-3.rst`).
-It is the first run of the current flow whose detailed route wrote a database: 51,950 violations at pass 0 and 9 when the pass limit of 36 stopped it (about 2 h 25 min), where release-1 stood at 27 after 50 passes and wrote none.
-The timing read on its extracted detailed route before any repair was setup -0.089 ns, hold +0.067 ns and 493 slew and capacitance misses.
-The stage's antenna round then inserted 1,230 diodes, and the detailed route that they forced began again at 26,369 violations; its figures, the fill and GDS, `signoff run` and the project checks are in `runs/release-3.rst` as they come in.
+The block is **not signed off**: `signoff run` gives SIGNOFF FAIL on the release run's database.
+The release run is release-3: `make signoff` on a clean clone of commit 42f7dd0, at the pinned 8 threads on eight pinned cores, started 2026-12-25 10:23:25 UTC, the first run of the current flow that wrote a routed database (`runs/release-3.rst`).
+Its verdict: `SIGNOFF FAIL dpr (not signed off): 21 passed; failed: crossings, record; open: routing, antenna, drc, lvs, slack, clocks, electrical`.
+Its detailed route stood at 9 violations when the pass limit stopped it, but the stage's antenna round then inserted 1,230 diodes and left 1,108 violations after a second detailed route, so routing, DRC and LVS are far from clean on the release database.
+The same detailed route taken to sign-off without the antenna round (release-3-drt, a probe, not the release) **meets every timing item in both modes at ss, tt and ff** (setup +0.061 ns, hold +0.125 ns) and leaves 9 routing faults in one spot, 473 marginal antenna nets, slew misses and clock slew at tt; the table gives both.
+The open items, each with its figure, are in `signoff/pending` and below.
 
-The side cut of wrapped register groups in the clock tree (branch `closure`, run final-6) passed every figure of `scripts/clock_report.tcl` at the tree step for the first time on this floorplan (clk_dac insertion 3.499 ns against 3.5, skew 0.277 ns), but its global route stopped after the hold repair with two GCells one track over at window B's top edge (`runs/final-6.rst`), so it is not in the flow yet.
-The earlier history of the closure runs (final-1 to final-5, release-1) is in `runs/`.
+Two fixes wait on the branch `closure` for the next run, since the first run of them (final-6) stopped at the global route: the clock tree's side cut of wrapped register groups, which passed every figure of `scripts/clock_report.tcl` at the tree step (clk_dac insertion 3.499 ns, `runs/final-6.rst`), and scan chains that end on no synchronizer stage (the crossing failure above).
+The history of the closure runs is in `runs/`.
+
+Figures from release-3 unless the run column says otherwise; release-3-drt is release-3's own detailed route before the antenna round, taken to sign-off as a probe.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
 | global route on met1 to met4 | no overflow | 0 (17 iterations) | release-3 | met |
-| detailed route | no violations | 9 after 36 passes (the pass limit), before the antenna round; after it: in `runs/release-3.rst` | release-3 | open |
-| setup, ss 1.60 V 100 C, 5% OCV, both modes | met | func -0.089 ns on the extracted detailed route before the antenna round (flow's own timing); sign-off figures in `runs/release-3.rst` | release-3 | open |
-| hold, ss, tt and ff | met | +0.067 ns on the extracted detailed route (flow's own timing, ss) | release-3 | open until sign-off |
-| insertion delay at ss | at most 3.5 ns | clk_dac 3.593, clk_adc 1.906, clk_pat 1.690, clk_reg 2.433 ns (tree step); side cut: clk_dac 3.499 ns (final-6, tree step) | release-3; final-6 | open for clk_dac |
-| skew among unscheduled flops at ss | at most 0.6 ns | clk_dac 0.370, clk_adc 0.381, clk_pat 0.143, clk_reg 0.270 ns (tree step) | release-3 | met at the tree step |
-| scheduled arrivals at ss | within 0.2 ns | within 0.2 ns except `u_window_a`'s write port, 0.208 ns early (tree step) | release-3 | open |
-| R1 read-data hold window | positive | 0.341 ns or more at ss (tree step) | release-3 | met before routing |
-| hold buffers | under 8% of cell area | 0.84% | final-1 | met on final-1 |
-| slew and capacitance | no misses | 493 on the extracted detailed route (flow's own count) | release-3 | open |
-| antenna | none | 473 nets on the detailed route before the antenna round, which inserted 1,230 diodes | release-3 | open |
-| DRC, LVS | clean | 12,184 DRC markers, 640 LVS shorts | final-1 | open |
-| idle over sustained standard-cell power | at most 15% | 13.3% tt, 14.8% ss, routed with the builder's tree; designed trees, wires from placement: 10.9% tt, 12.5% ss | final-1; final-4 | met on final-1, not yet routed with the designed trees |
-| static IR drop per rail | at most 3% | 0.18% VDD, 0.17% VSS (macros at 5 mW, estimate) | final-1 | met on final-1 |
-| die area | at most 3,080,000 um2 | 3,065,951 um2 (1,955.7 x 1,567.7 um) | final-2 | met |
-| starting standard-cell utilization | 45% | 45.4% | final-2 | met |
+| routing, DRC, LVS | clean | routing: 720 met1 and met2 shorts, 312 spacing faults; DRC: 224 markers (m1.2 164, m2.2 44); LVS: 36 shorts, VDD with VSS among them. release-3-drt: 8 routing faults, 1 DRC marker, 4 LVS shorts, all in the gap above window B | release-3; release-3-drt | open |
+| setup, ss 1.60 V 100 C, 5% OCV, both modes | met | func -0.082 ns (7 endpoints, `u_bank0_hi` read data to `u_sequencer.dwell_count`), shift +4.88 ns; release-3-drt: func +0.061 ns | release-3; release-3-drt | open (met on release-3-drt) |
+| hold, ss, tt and ff | met | +0.125 ns (ff), +0.222 ns (ss), both modes | release-3 | met |
+| insertion delay at ss | at most 3.5 ns | routed: clk_dac 3.914, clk_adc 2.155, clk_pat 1.728, clk_reg 2.405 ns; tree step 3.593 ns; side cut at the tree step 3.499 ns | release-3; final-6 | open for clk_dac |
+| skew among unscheduled flops at ss | at most 0.6 ns | routed: clk_dac 0.497, clk_adc 0.570, clk_pat 0.189, clk_reg 0.343 ns | release-3 | met |
+| scheduled arrivals at ss | within 0.2 ns | routed: every scheduled pin within 0.183 ns (`u_window_a` read port) | release-3 | met |
+| R1 read-data hold window | positive | routed: 0.302 ns or more at ss, 0.729 ns or more at ff | release-3 | met |
+| clock slew at tt | at most 150 ps (sign-off) | 90 of 7,645 clock pins over, worst 492 ps | release-3 | open |
+| hold buffers | under 8% of cell area | 0.59% (314 cells, 3,143 um2 of 530,282 um2) | release-3 | met |
+| slew and capacitance | no misses | 632 pins over the slew limit at ss (worst 1.44 ns), 13 at tt; 6 SRAM read-data pins over capacitance; 3 scan ports without a buffer | release-3 | open |
+| antenna | none | 67 nets (worst ratio 628.7 against 400); release-3-drt: 473 nets, many just over 400 | release-3; release-3-drt | open |
+| clock domain crossings | pass | scan chain 7 ends on a synchronizer's second stage (fixed on the branch `closure`) | release-3 | open |
+| idle over sustained standard-cell power | at most 15% | 10.9% at tt, 12.5% at ss; the clock tree is 78.6% of idle power at tt | release-3 | met |
+| static IR drop per rail | at most 3% | 0.18% (3.28 mV) worst rail, macros at 5 mW each (estimate) | release-3 | met |
+| die area | at most 3,080,000 um2 | 3,065,880 um2 (1,955.68 x 1,567.68 um) | release-3 | met |
+| starting standard-cell utilization | 45% | 45.4% | final-2 (same floorplan) | met |
 | surface cycles x lanes | at most 95,999 | 6,961 x 12 = 83,532 | bench | met |
 | correction time at 12 lanes | at most 110 us | 89.8 us | bench | met |
 | cells | about 37,000 planned | 51,214 synthesized (see the plan's Size section) | synthesis | over the plan |
-| scan shift, four-state simulation | pass | SCAN SHIFT PASS, XSIM PASS | final-1 | met on final-1 |
+| scan shift, four-state simulation | pass | SCAN SHIFT PASS, XSIM PASS | release-3 | met |
+| port registers within 100 um of their pins | pass | every port register within 100 um (`scripts/check_floorplan.tcl` PASS) | release-3 | met |
+| top-level load test on the hand-off views | pass | running at the time of writing; release-3-drt: outputs miss hold at the top at ff by 0.012 to 0.055 ns (`dac_y`, `dac_blank`, `dac_strobe`, `scan_out[0]`) | release-3-drt | open |
 
 ## Using it
 
