@@ -5,7 +5,7 @@ It plays a repair site as a serpentine list of dwells, one per 80 MHz clk_dac cy
 Every few milliseconds it rasters a 40x40 reference-mark window, correlates it against a 32x32 template over 9x9 lags, fits the subpixel peak and updates a position-and-rate drift predictor while the site goes on.
 It is one flat sky130hd block with four asynchronous clocks, eight OpenRAM SRAM macros and 51,214 synthesized cells, taken through OpenROAD-flow-scripts with the project's own floorplan, pin, power-grid, scan and placement hooks.
 
-![Routed layout (run final-1, the last run routed to GDS)](runs/final_layout.png)
+![Layout of the release run, release-3 (cells and macros; made by `make images` from its 6_final.odb and scaled to 800 px)](runs/release3_layout.png)
 
 ## Status
 
