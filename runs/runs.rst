@@ -154,6 +154,24 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 27 after 50 passes, unfinished
      - 543,023 um2 after global routing
 
+   * - release-3
+     - 42f7dd0
+     - the release run, ``make signoff`` to GDS and sign-off: detailed route to 9 violations (pass limit 36), antenna round of 1,230 diodes, second detailed route to 1,108 (pass limit 12); ``SIGNOFF FAIL``
+     - -0.082 (sign-off, func, ss)
+     - -0.315 (7 endpoints)
+     - +0.125 (sign-off, ff)
+     - 0
+     - 224 DRC markers, 36 LVS shorts
+     - 530,282 um2 routed, 83.1% of the core with the macros
+   * - release-3-drt
+     - 42f7dd0 (probe on 9106f19)
+     - release-3's detailed route before the antenna round, through fill, GDS and sign-off: every timing item met; ``SIGNOFF FAIL`` on crossings, record, and open routing, antenna, DRC, LVS, clocks, electrical
+     - +0.061 (sign-off, func, ss)
+     - 0
+     - +0.125 (sign-off, ff)
+     - 0
+     - 1 DRC marker, 4 LVS shorts
+     - 527,204 um2 routed
    * - release-2
      - 34672d2
      - a release run with the met1 adjustment at 0.35, stopped by its global route (32 overflow after 60 iterations)
