@@ -83,11 +83,13 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 
 ## Known weaknesses
 
-- The global route has no spare track at window B's top edge: final-6's tree change routed at its first pass, but the incremental route after its hold repair left two GCells one track over there and stopped the stage (`runs/final-6.rst`); release-3 passed the same spot.
-- The stage's antenna round inserted 1,230 diodes on release-3's detailed route and forced a second detailed route from 26,369 violations, with the pass limit of 12; a repair that disturbs fewer wires is still wanted.
-- release-3's extracted detailed route has 493 slew and capacitance misses, and the flow makes no repair round there (`DPR_ECO_ROUNDS` 0), since final-5's first round made setup 3.8 ns worse; `make eco-rounds` keeps a round only if it improves, and its first run on a routed database (a copy of release-3's detailed route) is recorded in `runs/release-3.rst`.
-- clk_dac misses its insertion limit at the tree step of release-3 by 0.093 ns; the side cut that meets it (3.499 ns, final-6) has no margin for routed parasitics (review case C1).
+- The stage's antenna round repairs after detailed routing, and on release-3 its 1,230 diodes forced a second detailed route that ended at 1,108 violations, with supply shorts, a setup miss and more slew misses than the route it replaced (`runs/release-3.rst`); the antenna faults need diodes before detailed routing, or far fewer of them.
+- `make eco-rounds` stopped in its first run on a routed database: the timing round's detailed route met `DRT-1010` (non-orthogonal wires) on 63 nets at macro and port pins that it had not touched, which the same router did not meet in the session that wrote them; the round also took the wires off clk_dac's trunk.
+- The global route has no spare track at window B's top edge and in the gap above it: release-3's 9 remaining detailed-route violations lie there, and final-6's incremental route after its hold repair left two GCells one track over there (`runs/final-6.rst`).
+- clk_dac misses its insertion limit routed (3.914 ns); the side cut that meets it at the tree step (3.499 ns) leaves nothing for the 0.28 to 0.32 ns that routing added, so the tree needs about 0.4 ns more (review case C1).
+- 90 clock pins exceed sign-off's 150 ps clock slew at tt; the local trees' leaf nets are not sized for it.
+- At ff the block's outputs missed hold at the top-level load test's registers by up to 0.055 ns on release-3-drt's views.
 - A wide-spacing rule on the clock trunks could not be kept: three placings of it each left the global route with overflow (plan, Clocking).
-- Global placement on this machine gave different databases for the same commit when the run's cores were pinned in the middle of the stage (release-2 against release-3), though every later figure matched; runs are pinned to their cores from the start.
+- Global placement on this machine gave databases with different hashes for the same commit when the run's cores were pinned in the middle of the stage (release-2 against release-3), though every later figure matched; runs are pinned to their cores from the start.
 - The sequencer gate-enable mutant is caught only by the power ratio, since the bench may not see inside the design (see `signoff/pending`).
 - The SRAM Liberty views are typical only; every macro-based figure is an estimate.
