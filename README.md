@@ -87,7 +87,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 - `make eco-rounds` stopped in its first run on a routed database: the timing round's detailed route met `DRT-1010` (non-orthogonal wires) on 63 nets at macro and port pins that it had not touched, which the same router did not meet in the session that wrote them; the round also took the wires off clk_dac's trunk.
 - The global route has no spare track at window B's top edge and in the gap above it: release-3's 9 remaining detailed-route violations lie there, and final-6's incremental route after its hold repair left two GCells one track over there (`runs/final-6.rst`).
 - clk_dac misses its insertion limit routed (3.914 ns); the side cut that meets it at the tree step (3.499 ns) leaves nothing for the 0.28 to 0.32 ns that routing added, so the tree needs about 0.4 ns more (review case C1).
-- 90 clock pins exceed sign-off's 150 ps clock slew at tt; the local trees' leaf nets are not sized for it.
+- 90 clock pins exceed sign-off's 150 ps clock slew at tt (worst 492 ps at `u_capture.win_a_addr[9]`); the paths behind them have not been read yet.
 - At ff the block's outputs missed hold at the top-level load test's registers by up to 0.055 ns on release-3-drt's views.
 - A wide-spacing rule on the clock trunks could not be kept: three placings of it each left the global route with overflow (plan, Clocking).
 - Global placement on this machine gave databases with different hashes for the same commit when the run's cores were pinned in the middle of the stage (release-2 against release-3), though every later figure matched; runs are pinned to their cores from the start.
