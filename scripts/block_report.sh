@@ -168,7 +168,8 @@ for corner in ss ff; do
     /^group +clock +pin +offset/ { section = "schedule"; next }
     /^macro +port +macro +capture/ { section = "window"; next }
     /^ *$/ { section = ""; next }
-    section == "tree" && NF == 8 { print "tree\t" $1 "\t" $2 "\t" $3 "\t" $4 "\t" $5 "\t" $6 "\t" $7; next }
+    # clock flops insertion limit first mean last skew limit result
+    section == "tree" && NF == 10 { print "tree\t" $1 "\t" $2 "\t" $3 "\t" $4 "\t" $6 "\t" $8 "\t" $9; next }
     section == "schedule" && NF == 7 { print "schedule\t" $1 "\t" $2 "\t" $3 "\t" $4 "\t" $5 "\t" $6; next }
     section == "window" && NF == 9 { print "window\t" $1 "\t" $2 "\t" $3 "\t" $4 "\t" $7 "\t" $8; next }
     section != "" { print "bad\t" $0; next }
