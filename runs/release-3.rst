@@ -48,8 +48,8 @@ Stages
      - 14:49
      - ``6_final.odb`` and ``6_final.gds``
    * - name ECO, ``signoff run``, project checks, hand-off
-     - running
-     - below
+     - 15:31
+     - below; ``make signoff`` ended with ``signoff: FAIL`` (the sign-off verdict and the clock report at ss)
 
 Clock trees
 -----------
@@ -159,3 +159,17 @@ Sign-off
 
 The antenna round cost more than it gained: 406 fewer antenna nets, against 1,099 more detailed-route violations, shorts to the supply rails among them, a setup miss on the count-load path, which met by +0.061 ns before the round (the cause was not read), and more slew misses.
 ``signoff run --record`` on release-3's database (a separate output folder, 7 cores) then wrote its figures to ``runs/signoff.csv``.
+
+Project checks and hand-off
+---------------------------
+
+On release-3's database, in ``make signoff``:
+
+- ``scripts/scan_shift.sh``: SCAN SHIFT PASS through all eight chains; ``scripts/xsim_reset.sh``: XSIM PASS.
+- ``scripts/clock_report.tcl`` at ss: FAIL on clk_dac's insertion, 3.914 ns (limit 3.5), with skew 0.497 ns; clk_adc 2.155 and 0.570 ns, clk_pat 1.728 and 0.189 ns, clk_reg 2.405 and 0.343 ns; every scheduled pin within 0.183 ns of its offset; read-data hold windows 0.302 ns or more. At ff: PASS, windows 0.729 ns or more.
+- ``scripts/hold_buffers.tcl``: PASS, 314 hold cells, 3,143 um2, 0.59% of 530,282 um2.
+- ``scripts/power_ratio.tcl``: PASS, 10.9% at tt and 12.5% at ss (limit 15%).
+- ``scripts/check_floorplan.tcl``: PASS.
+- ``make handoff``: PASS. The views (``dpr.gds`` with fill on met1 to met4, ``dpr.lef``, ``dpr.v``, ``dpr_pwr.v``, one ``dpr.spef`` from the platform's single extraction model, and Liberty and a stand-alone SDC per mode at ss, tt and ff) were written, the top-level load test passed in both modes at every corner, and its moved-pin case failed as it must.
+
+``make report`` on the same database (``runs/release-3-report.txt``) first stopped on the clock report's new first, mean and last columns, which its parser refused as unparsed lines; with the parser brought up to them, it met 8 of its 9 targets, all but clk_dac's insertion.

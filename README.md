@@ -13,7 +13,8 @@ The RTL is frozen at commit dc8db38 (12 bench runs, coverage 99.86% of lines and
 
 The block is **not signed off**: `signoff run` gives SIGNOFF FAIL on the release run's database.
 The release run is release-3: `make signoff` on a clean clone of commit 42f7dd0, at the pinned 8 threads on eight pinned cores, started 2026-12-25 10:23:25 UTC, the first run of the current flow that wrote a routed database (`runs/release-3.rst`).
-Its verdict: `SIGNOFF FAIL dpr (not signed off): 21 passed; failed: crossings, record; open: routing, antenna, drc, lvs, slack, clocks, electrical`.
+Its verdict: `SIGNOFF FAIL dpr (not signed off): 21 passed; failed: crossings, record; open: routing, antenna, drc, lvs, slack, clocks, electrical` (the record item passes since `runs/signoff.csv` was recorded from this database).
+The project checks on it: SCAN SHIFT PASS, XSIM PASS, `scripts/clock_report.tcl` FAIL at ss (clk_dac insertion 3.914 ns) and PASS at ff, HOLD BUFFERS PASS (0.59%), POWER RATIO PASS (10.9% tt, 12.5% ss), `scripts/check_floorplan.tcl` PASS; `make handoff` PASS, with the top-level load test passing on its views and its moved-pin case failing as it must; `make report` in `runs/release-3-report.txt`.
 Its detailed route stood at 9 violations when the pass limit stopped it, but the stage's antenna round then inserted 1,230 diodes and left 1,108 violations after a second detailed route, so routing, DRC and LVS are far from clean on the release database.
 The same detailed route taken to sign-off without the antenna round (release-3-drt, a probe, not the release) **meets every timing item in both modes at ss, tt and ff** (setup +0.061 ns, hold +0.125 ns) and leaves 9 routing faults in one spot, 473 marginal antenna nets, slew misses and clock slew at tt; the table gives both.
 The open items, each with its figure, are in `signoff/pending` and below.
@@ -47,7 +48,7 @@ Figures from release-3 unless the run column says otherwise; release-3-drt is re
 | cells | about 37,000 planned | 51,214 synthesized (see the plan's Size section) | synthesis | over the plan |
 | scan shift, four-state simulation | pass | SCAN SHIFT PASS, XSIM PASS | release-3 | met |
 | port registers within 100 um of their pins | pass | every port register within 100 um (`scripts/check_floorplan.tcl` PASS) | release-3 | met |
-| top-level load test on the hand-off views | pass | running at the time of writing; release-3-drt: outputs miss hold at the top at ff by 0.012 to 0.055 ns (`dac_y`, `dac_blank`, `dac_strobe`, `scan_out[0]`) | release-3-drt | open |
+| top-level load test on the hand-off views | pass | TOP LOAD PASS in both modes at ss, tt and ff with no boundary violation; the moved-pin case still fails as it must (release-3-drt's views had missed hold at ff by up to 0.055 ns) | release-3 | met |
 
 ## Using it
 
@@ -88,7 +89,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 - The global route has no spare track at window B's top edge and in the gap above it: release-3's 9 remaining detailed-route violations lie there, and final-6's incremental route after its hold repair left two GCells one track over there (`runs/final-6.rst`).
 - clk_dac misses its insertion limit routed (3.914 ns); the side cut that meets it at the tree step (3.499 ns) leaves nothing for the 0.28 to 0.32 ns that routing added, so the tree needs about 0.4 ns more (review case C1).
 - 90 clock pins exceed sign-off's 150 ps clock slew at tt (worst 492 ps at `u_capture.win_a_addr[9]`); the paths behind them have not been read yet.
-- At ff the block's outputs missed hold at the top-level load test's registers by up to 0.055 ns on release-3-drt's views.
+- At ff the block's outputs missed hold at the top-level load test's registers by up to 0.055 ns on release-3-drt's views, and passed on release-3's: the outputs' hold margin at the top is a few tens of picoseconds either way.
 - A wide-spacing rule on the clock trunks could not be kept: three placings of it each left the global route with overflow (plan, Clocking).
 - Global placement on this machine gave databases with different hashes for the same commit when the run's cores were pinned in the middle of the stage (release-2 against release-3), though every later figure matched; runs are pinned to their cores from the start.
 - The sequencer gate-enable mutant is caught only by the power ratio, since the bench may not see inside the design (see `signoff/pending`).
