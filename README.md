@@ -13,13 +13,13 @@ The RTL is frozen at commit dc8db38 (12 bench runs, coverage 99.86% of lines and
 
 The block is **not signed off**: `signoff run` gives SIGNOFF FAIL on the release run's database.
 The release run is release-3: `make signoff` on a clean clone of commit 42f7dd0, at the pinned 8 threads on eight pinned cores, started 2026-12-25 10:23:25 UTC, the first run of the current flow that wrote a routed database (`runs/release-3.rst`).
-Its verdict: `SIGNOFF FAIL dpr (not signed off): 21 passed; failed: crossings, record; open: routing, antenna, drc, lvs, slack, clocks, electrical` (the record item passes since `runs/signoff.csv` was recorded from this database).
+Its verdict: `SIGNOFF FAIL dpr (not signed off): 21 passed; failed: crossings, record; open: routing, antenna, drc, lvs, slack, clocks, electrical` (record failed because `runs/signoff.csv` still held final-1's figures; it now holds this database's, written by `signoff run --record`).
 The project checks on it: SCAN SHIFT PASS, XSIM PASS, `scripts/clock_report.tcl` FAIL at ss (clk_dac insertion 3.914 ns) and PASS at ff, HOLD BUFFERS PASS (0.59%), POWER RATIO PASS (10.9% tt, 12.5% ss), `scripts/check_floorplan.tcl` PASS; `make handoff` PASS, with the top-level load test passing on its views and its moved-pin case failing as it must; `make report` in `runs/release-3-report.txt`.
 Its detailed route stood at 9 violations when the pass limit stopped it, but the stage's antenna round then inserted 1,230 diodes and left 1,108 violations after a second detailed route, so routing, DRC and LVS are far from clean on the release database.
-The same detailed route taken to sign-off without the antenna round (release-3-drt, a probe, not the release) **meets every timing item in both modes at ss, tt and ff** (setup +0.061 ns, hold +0.125 ns) and leaves 9 routing faults in one spot, 473 marginal antenna nets, slew misses and clock slew at tt; the table gives both.
+The same detailed route taken to sign-off without the antenna round (release-3-drt, a probe, not the release) **meets every timing item in both modes at ss, tt and ff** (setup +0.061 ns, hold +0.125 ns) and leaves 8 routing faults in one spot, 473 marginal antenna nets, slew misses and clock slew at tt; the table gives both.
 The open items, each with its figure, are in `signoff/pending` and below.
 
-Two fixes wait on the branch `closure` for the next run, since the first run of them (final-6) stopped at the global route: the clock tree's side cut of wrapped register groups, which passed every figure of `scripts/clock_report.tcl` at the tree step (clk_dac insertion 3.499 ns, `runs/final-6.rst`), and scan chains that end on no synchronizer stage (the crossing failure above).
+Two fixes wait on the branch `closure` for the next run, not yet proven by a routed run (final-6, which had the first, stopped at the global route): the clock tree's side cut of wrapped register groups, which passed every figure of `scripts/clock_report.tcl` at the tree step (clk_dac insertion 3.499 ns, `runs/final-6.rst`), and scan chains that end on no synchronizer stage (the crossing failure above).
 The history of the closure runs is in `runs/`.
 
 Figures from release-3 unless the run column says otherwise; release-3-drt is release-3's own detailed route before the antenna round, taken to sign-off as a probe.
