@@ -82,7 +82,9 @@ Its round read the same figures as the stage (setup -0.089 ns, hold +0.067 ns, 4
 Its detailed route then stopped at once with ``DRT-1010`` (unsupported non-orthogonal wire) on 63 nets that it had not touched, most of them at macro and port pins, for example ``net10504`` from (29.90, 198.75) to (28.98, 198.90) on met3 at bank0_lo's west edge.
 The stage's own antenna round, in the session that wrote the routes, met no such error, so these wires come back non-orthogonal only after ``write_db`` and ``read_db`` (reasoned from the two runs, not traced in the tool).
 ``flow/eco.sh`` then failed as designed: it reported the round as not finished and left the detailed route as the result.
-Not done: take the wires off the nets that the router names in ``DRT-1010`` as well, and run the round again.
+Every one of the 62 nets named in ``DRT-1010`` has an extended point in its wire (``dbWireDecoder``'s ``POINT_EXT``), and so do 1,002 nets of the detailed route in all.
+A second try of the same round (a change to ``flow/eco_procs.tcl`` and ``flow/eco_round.tcl`` that was not committed) took the wires off all 1,002 such nets before the round's own 425: its detailed route then began at 337,379 violations, and it was stopped in its first pass.
+So neither way works yet; the next tries are to take the wires off only the nets that the router names, or to write the round's database in the session that routed it.
 
 release-3's detailed route to sign-off without the antenna round (release-3-drt)
 ---------------------------------------------------------------------------------
