@@ -28,3 +28,13 @@ So the tree change itself routed; the stage stopped because the hold repair's fe
 
 Not done, for the next run: keep cells out of the GCell row along window B's top edge, or let the incremental routes of the global-route stage end with a small overflow (``-allow_congestion``) and have ``flow/route_post.tcl`` fail the stage on any overflow that the last of them leaves.
 The side cut stays on the branch ``closure`` until a run of it routes.
+
+final-7 and the cause
+---------------------
+
+final-7 (``make signoff`` from a clean clone of the branch ``closure`` at commit 807b5f3, 8 threads on cores 0 to 7, from 15:39 UTC) added two changes to final-6's: scan chains that end on no synchronizer stage, and no antenna round in the detailed-route stage (``release-3.rst``).
+The scan change reruns global placement, so its tree differs: ``scripts/clock_report.tcl`` read clk_dac's insertion at 3.556 ns at the tree step (skew 0.332 ns), so the side cut's 3.499 ns on final-6 was partly that placement's.
+Its global route had no overflow after 15 iterations, and the incremental route after the design repair, one step earlier than final-6's, stopped the stage with ``GRT-0232`` at the same row: GCells at x 1,670 to 1,684 um, y 986.7 to 993.6 um, with a vertical capacity of 0 or 1.
+Window B's top edge is at y 990.5 um, 3.8 um above the GCell line at 986.7 um (the router's GCells are 6.9 um, from the die's origin), so the GCell row across the edge is mostly macro and keeps almost no vertical track, while the gap above the window is the floorplan's tightest passage.
+The closing notes of the sign-off command give the same figure for SRAM top edges on sky130hd: 0.8 um above a multiple of 6.9 um routed, 2.5 and 3.6 um overflowed.
+Commit d079a7b (branch ``closure``) moves both windows down by whole rows until their top edge is 0.3 to 1.5 um above a GCell line: one row, to 987.74 um (1.04 um above), for final-8, which started at 16:02 UTC.
