@@ -38,3 +38,7 @@ Its global route had no overflow after 15 iterations, and the incremental route 
 Window B's top edge is at y 990.5 um, 3.8 um above the GCell line at 986.7 um (the router's GCells are 6.9 um, from the die's origin), so the GCell row across the edge is mostly macro and keeps almost no vertical track, while the gap above the window is the floorplan's tightest passage.
 The closing notes of the sign-off command give the same figure for SRAM top edges on sky130hd: 0.8 um above a multiple of 6.9 um routed, 2.5 and 3.6 um overflowed.
 Commit d079a7b (branch ``closure``) moves both windows down by whole rows until their top edge is 0.3 to 1.5 um above a GCell line: one row, to 987.74 um (1.04 um above), for final-8, which started at 16:02 UTC.
+
+final-8's global route (branch ``closure``, commit d079a7b, all four changes, 8 threads on cores 0 to 7, from 16:02 UTC): the windows moved down one row, their top edges to 987.74 um (1.04 um above a GCell line), and the stage passed, with no overflow after 17 iterations, setup +0.01 ns, 22 slew misses, 138 repair buffers, 19 hold buffers and 454 nets over an antenna rule.
+Its tree step, with ``scripts/clock_report.tcl`` at ss: clk_dac 3.503 ns of insertion (3 ps over) and 0.315 ns of skew; clk_adc 2.387 and 0.219 ns, clk_pat 1.491 and 0.090 ns, clk_reg 2.154 and 0.312 ns; ``u_bank1_hi`` and ``u_bank1_lo`` read ports and ``u_window_b``'s 0.219, 0.226 and 0.241 ns early against their -0.4 ns offset (tolerance 0.2 ns), since moving the windows changed where their clocks hang.
+Its detailed route started at 16:23 and was still running at the end of the session.

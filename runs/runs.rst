@@ -190,6 +190,24 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 0 at the first route, 2 in the last incremental route
      - not run
      - not read
+   * - final-7
+     - 807b5f3 (branch ``closure``)
+     - final-6 with scan chains ending on no synchronizer stage and no antenna round: tree step clk_dac 3.556 ns; global route stopped after the design repair (``GRT-0232``, same row at window B's top edge)
+     - not read
+     - not read
+     - not read
+     - 0 at the first route
+     - not run
+     - not read
+   * - final-8
+     - d079a7b (branch ``closure``)
+     - final-7 with the windows' top edges 1.04 um above a GCell line: global route passed; tree step clk_dac 3.503 ns, three read ports up to 0.241 ns early; detailed route unfinished at the session's end
+     - +0.01 (after global-route repair)
+     - 0
+     - not read
+     - 0
+     - not run
+     - not read
    * - grt-adjust
      - a5cead2 and 34672d2, other layer adjustments (4 threads)
      - release-1's and release-2's clocked databases routed globally with other layer adjustments (``routability.rst``); the row gives 0.35 on met1 on release-1's

@@ -19,7 +19,8 @@ Its detailed route stood at 9 violations when the pass limit stopped it, but the
 The same detailed route taken to sign-off without the antenna round (release-3-drt, a probe, not the release) **meets every timing item in both modes at ss, tt and ff** (setup +0.061 ns, hold +0.125 ns) and leaves 8 routing faults in one spot, 473 marginal antenna nets, slew misses and clock slew at tt; the table gives both.
 The open items, each with its figure, are in `signoff/pending` and below.
 
-Two fixes wait on the branch `closure` for the next run, not yet proven by a routed run (final-6, which had the first, stopped at the global route): the clock tree's side cut of wrapped register groups, which passed every figure of `scripts/clock_report.tcl` at the tree step (clk_dac insertion 3.499 ns, `runs/final-6.rst`), and scan chains that end on no synchronizer stage (the crossing failure above).
+Four changes wait on the branch `closure` for the next run, none of them yet in a routed database: the clock tree's side cut of wrapped register groups (clk_dac insertion at the tree step 3.499 ns on release-3's placement, 3.556 ns on final-7's), scan chains that end on no synchronizer stage (the crossing failure above), no antenna round in the detailed-route stage, and the windows' top edges set just above a line of the global router's GCell grid, the cause of final-6's and final-7's stops in the global route (`runs/final-6.rst`).
+final-8, the branch's first run with all four (commit d079a7b, started 16:02 UTC), passed its global route with no overflow after 17 iterations and setup +0.01 ns, where final-6 and final-7 had stopped; at its tree step clk_dac read 3.503 ns of insertion and three scheduled read ports stood 0.219 to 0.241 ns early (tolerance 0.2 ns). Its detailed route was running when this was written and cannot end within the session, so its global-route database is where the next run starts.
 The history of the closure runs is in `runs/`.
 
 Figures from release-3 unless the run column says otherwise; release-3-drt is release-3's own detailed route before the antenna round, taken to sign-off as a probe.
