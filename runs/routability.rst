@@ -1,5 +1,5 @@
 Routability of the ring floorplan
-================================
+=================================
 
 Run final-1 reached GDS with an unfinished route.
 Its global route after the tree overflowed by 11,766 (met1 3,560, met2 6,044, met3 847, met4 1,315), detailed routing stopped after four passes with 29,574 violations, and every routed miss of that run followed from it.
