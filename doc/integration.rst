@@ -7,7 +7,7 @@ The die is 1,955.68 x 1,567.68 um with the origin at its lower left corner.
 Its function is given in Missouri-DPR and what you see at its ports in Interface.
 The block is accepted when its views load in your top level without boundary violations.
 
-The measured figures on this page come from run final-1, the first routed pass.
+The measured figures on this page come from release-3, the release run of release 1.0 (``runs/release-3.rst``), unless a figure names another run.
 That run misses several of the block's targets, and each miss is listed in ``signoff/pending``.
 
 Views
@@ -109,7 +109,7 @@ Each clock pin is timed as driven by a ``buf_2``, like every input, which gives 
 Your clock tree must deliver a transition of 0.13 ns or less at each clock pin at ss, for example from a ``clkbuf_8`` within 100 um of the pin, and the insertion delays below count from the pin.
 The block buffers each clock at its pin with a ``clkbuf_16``, so the pin presents one buffer input and a short wire, 0.02 pF or less.
 
-.. list-table:: Clock arrival in ns, run final-1, from ``scripts/block_report.sh``
+.. list-table:: Clock arrival in ns, run release-3, from ``scripts/block_report.sh``
    :header-rows: 1
    :widths: 12 12 10 14 14 14 12 12
 
@@ -124,38 +124,38 @@ The block buffers each clock at its pin with a ``clkbuf_16``, so the pin present
    * - ``clk_dac``
      - 80 MHz
      - 25 MHz
-     - 5.65
-     - 4.35
-     - 1.73
-     - 1.46
-     - 2.36
+     - 3.91
+     - 3.45
+     - 1.41
+     - 0.50
+     - 1.62
    * - ``clk_adc``
      - 50 MHz
      - 25 MHz
-     - 2.29
-     - 1.88
-     - 0.74
-     - 0.24
-     - 1.01
+     - 2.16
+     - 1.73
+     - 0.72
+     - 0.57
+     - 0.95
    * - ``clk_pat``
      - 62.5 MHz
      - 25 MHz
-     - 3.19
-     - 2.41
-     - 0.92
-     - 0.24
-     - 1.51
+     - 1.73
+     - 1.49
+     - 0.57
+     - 0.19
+     - 0.70
    * - ``clk_reg``
      - 20 MHz
      - 25 MHz
-     - 3.01
-     - 2.74
-     - 1.07
-     - 0.43
-     - 1.27
+     - 2.41
+     - 2.18
+     - 0.86
+     - 0.34
+     - 0.96
 
 Insertion is the latest arrival at any register or macro clock pin, and the mean and the skew are taken over the registers that the skew schedule leaves alone.
-The limits are 3.5 ns of insertion and 0.6 ns of skew at ss, which clk_dac misses in final-1.
+The limits are 3.5 ns of insertion and 0.6 ns of skew at ss; clk_dac misses the insertion limit in release-3.
 ``make report`` measures the table again on the routed database of the current run, once ``signoff run`` has judged that database.
 
 The skew schedule moves only macro clock pins, the read ports of the banks, windows, template and surface, each 0.4 ns early.
@@ -235,7 +235,7 @@ Scan
 Mux-D scan flops replace every flop, and eight chains are stitched after global placement.
 No chain mixes clocks, so the chains need no lockup latches.
 
-.. list-table:: Chains, run final-1
+.. list-table:: Chains, run release-3
    :header-rows: 1
    :widths: 14 14 18 54
 
@@ -276,7 +276,7 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are on met5.
 Inside the block, met1 rails follow the cell rows, vertical met4 straps 1.6 um wide stand every 54.28 um, and horizontal met5 straps 1.6 um wide run every 27.2 um for each net, VDD and VSS 13.6 um apart.
-Every met5 strap runs the full width of the die and is a supply pin at both of its ends, on the east and west edges (56 VDD and 57 VSS straps in final-1).
+Every met5 strap runs the full width of the die and is a supply pin at both of its ends, on the east and west edges (56 VDD and 57 VSS straps in release-3).
 Over the macros only met5 passes, joined to each macro's met4 ring.
 
 You must join every strap at both ends to your grid.
@@ -285,7 +285,7 @@ Your grid cannot cross the block, because the abstract obstructs met4 over the w
 
 The static drop limit is 3% per rail from your supply to any cell, and the two levels' drops add.
 The block takes 1.5% (27 mV at 1.8 V) from its strap ends to any cell or macro, and leaves the other 1.5% to your grid up to the strap ends.
-In final-1 the block drops 0.18% (3.28 mV) on VDD and 0.17% (2.98 mV) on VSS, with the supply held ideal at every strap end and 5 mW for each active macro, so the figures are estimates.
+In release-3 the block drops 0.18% (3.28 mV) on VDD and 0.18% (3.22 mV) on VSS, with the supply held ideal at every strap end and 5 mW for each active macro, so the figures are estimates.
 
 Keep-outs and fill
 ------------------
@@ -301,7 +301,8 @@ Exclude the outline from your own fill, and take the block as filled when you ch
 Not checked
 -----------
 
-- No view set has yet been written from a routed database that meets its targets. The GDS of final-1 lacks the metal fill, so ``make handoff`` stops on it.
+- No view set has yet been written from a routed database that meets its targets. release-3's views load and time at a top level (``make handoff``: the load test passes in both modes at ss and ff), but its database has open routing, DRC, LVS, antenna, slack and electrical items (``signoff/pending``).
+- The chain of ``clk_reg`` (chain 7) in release-3 ends on the second stage of a synchronizer, which the crossing check refuses; ``scan_out[7]`` still shifts correctly (``scripts/scan_shift.sh`` passes).
 - The tt views are written but not loaded by the load test, which times ss and ff.
 - Wire parasitics are not extracted per corner, because the extraction rules hold one model that names no corner.
 - Macro timing, macro power and the IR drop rest on typical SRAM views and 5 mW per macro.
