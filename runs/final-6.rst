@@ -41,4 +41,4 @@ Commit d079a7b (branch ``closure``) moves both windows down by whole rows until 
 
 final-8's global route (branch ``closure``, commit d079a7b, all four changes, 8 threads on cores 0 to 7, from 16:02 UTC): the windows moved down one row, their top edges to 987.74 um (1.04 um above a GCell line), and the stage passed, with no overflow after 17 iterations, setup +0.01 ns, 22 slew misses, 138 repair buffers, 19 hold buffers and 454 nets over an antenna rule.
 Its tree step, with ``scripts/clock_report.tcl`` at ss: clk_dac 3.503 ns of insertion (3 ps over) and 0.315 ns of skew; clk_adc 2.387 and 0.219 ns, clk_pat 1.491 and 0.090 ns, clk_reg 2.154 and 0.312 ns; ``u_bank1_hi`` and ``u_bank1_lo`` read ports and ``u_window_b``'s 0.219, 0.226 and 0.241 ns early against their -0.4 ns offset (tolerance 0.2 ns), since moving the windows changed where their clocks hang.
-Its detailed route started at 16:23 and was still running at the end of the session.
+Its detailed route started at 16:23 and was stopped at 16:42 after 2 passes (50,170 violations at pass 0, 35,733 at pass 1), since it could not end within the session; its ``5_1_grt.odb`` is kept for the next run.

@@ -79,7 +79,7 @@ So the antenna faults, 473 nets on the detailed route by the flow's ``check_ante
 
 ``make eco-rounds`` (``flow/eco.sh`` with one timing round and no antenna round, 4 threads on cores 8 to 11) ran for the first time on a routed database: a copy of release-3's ``5_2_route_drt.odb``, taken when the stage wrote it.
 Its round read the same figures as the stage (setup -0.089 ns, hold +0.067 ns, 493 rule misses, 473 antenna faults), then ``repair_design`` found 183 slew and 12 capacitance violations and resized 130 cells and inserted 24 buffers, ``repair_timing`` resized 3 cells for 4 setup endpoints and found no hold violation, and wires came off 447 nets, among them clk_dac's trunk (``ctree_clk_dac_pin_clock``, whose guides came to 3,229 um for a 1,927 um pin box).
-Its detailed route then stopped at once with ``DRT-1010`` (unsupported non-orthogonal wire) on 63 nets that it had not touched, most of them at macro and port pins, for example ``net10504`` from (29.90, 198.75) to (28.98, 198.90) on met3 at bank0_lo's west edge.
+Its detailed route then stopped at once with ``DRT-1010`` (unsupported non-orthogonal wire), 63 times on 62 nets that it had not touched, most of them at macro and port pins, for example ``net10504`` from (29.90, 198.75) to (28.98, 198.90) on met3 at bank0_lo's west edge.
 The stage's own antenna round, in the session that wrote the routes, met no such error, so these wires come back non-orthogonal only after ``write_db`` and ``read_db`` (reasoned from the two runs, not traced in the tool).
 ``flow/eco.sh`` then failed as designed: it reported the round as not finished and left the detailed route as the result.
 Every one of the 62 nets named in ``DRT-1010`` has an extended point in its wire (``dbWireDecoder``'s ``POINT_EXT``), and so do 1,002 nets of the detailed route in all.

@@ -20,7 +20,7 @@ The same detailed route taken to sign-off without the antenna round (release-3-d
 The open items, each with its figure, are in `signoff/pending` and below.
 
 Four changes wait on the branch `closure` for the next run, none of them yet in a routed database: the clock tree's side cut of wrapped register groups (clk_dac insertion at the tree step 3.499 ns on release-3's placement, 3.556 ns on final-7's), scan chains that end on no synchronizer stage (the crossing failure above), no antenna round in the detailed-route stage, and the windows' top edges set just above a line of the global router's GCell grid, the cause of final-6's and final-7's stops in the global route (`runs/final-6.rst`).
-final-8, the branch's first run with all four (commit d079a7b, started 16:02 UTC), passed its global route with no overflow after 17 iterations and setup +0.01 ns, where final-6 and final-7 had stopped; at its tree step clk_dac read 3.503 ns of insertion and three scheduled read ports stood 0.219 to 0.241 ns early (tolerance 0.2 ns). Its detailed route was running when this was written and cannot end within the session, so its global-route database is where the next run starts.
+final-8, the branch's first run with all four (commit d079a7b, started 16:02 UTC), passed its global route with no overflow after 17 iterations and setup +0.01 ns, where final-6 and final-7 had stopped; at its tree step clk_dac read 3.503 ns of insertion and three scheduled read ports stood 0.219 to 0.241 ns early (tolerance 0.2 ns). Its detailed route was stopped at 16:42 UTC after 2 passes (35,733 violations), since it could not end within the session, so its global-route database is where the next run starts.
 The history of the closure runs is in `runs/`.
 
 Figures from release-3 unless the run column says otherwise; release-3-drt is release-3's own detailed route before the antenna round, taken to sign-off as a probe.
@@ -56,9 +56,9 @@ Figures from release-3 unless the run column says otherwise; release-3-drt is re
 The project needs the installed `signoff` command (the project's sign-off; only its SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the sky130A PDK in `$PDK_ROOT`.
 
 The test command is `make ci`.
-Run flows pinned to their cores from the start (for example `taskset -c 0-7 make signoff` at the pinned 8 threads): OpenROAD links libgomp, whose default thread count is the number of cores that a process may use, and a run pinned in the middle of global placement gave a database with another hash (`runs/release-3.rst`).
 It runs the judgement cases of the repair rounds (`scripts/eco_judge_test.sh`), `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and `scripts/check_floorplan.tcl`, and fails if any of them fails.
 `.ci/run` calls it; a clean clone of commit 9087090 passed it (ci: PASS) in 15 min 26 s with an empty HOME, on 7 pinned cores beside final-8's detailed route (later commits change documents only).
+Run flows pinned to their cores from the start (for example `taskset -c 0-7 make signoff` at the pinned 8 threads): OpenROAD links libgomp, whose default thread count is the number of cores that a process may use, and a run pinned in the middle of global placement gave a database with another hash (`runs/release-3.rst`).
 
 `make signoff` runs the flow from a clean checkout to GDS (`make final`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb`, times it on extracted parasitics and repairs the antenna faults with every other cell locked; its repair rounds on extracted parasitics are off by default, `DPR_ECO_ROUNDS` in `flow/route.mk`), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 36 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
 `make handoff` writes the hand-off views into `build/handoff/` (GDS, LEF, netlist with and without power pins, SPEF and, per mode and corner, Liberty and a stand-alone SDC) and runs the top-level load test on them, including its failing case.
@@ -87,7 +87,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 ## Known weaknesses
 
 - The stage's antenna round repairs after detailed routing, and on release-3 its 1,230 diodes forced a second detailed route that ended at 1,108 violations, with supply shorts, a setup miss and more slew misses than the route it replaced (`runs/release-3.rst`); the antenna faults need diodes before detailed routing, or far fewer of them.
-- `make eco-rounds` stopped in its first run on a routed database: the timing round's detailed route met `DRT-1010` (non-orthogonal wires) on 63 nets at macro and port pins that it had not touched, which the same router did not meet in the session that wrote them; the round also took the wires off clk_dac's trunk.
+- `make eco-rounds` stopped in its first run on a routed database: the timing round's detailed route met `DRT-1010` (non-orthogonal wires) 63 times on 62 nets at macro and port pins that it had not touched, which the same router did not meet in the session that wrote them; the round also took the wires off clk_dac's trunk.
 - The global route has no spare track at window B's top edge and in the gap above it: release-3's 9 remaining detailed-route violations lie there, and final-6's incremental route after its hold repair left two GCells one track over there (`runs/final-6.rst`).
 - clk_dac misses its insertion limit routed (3.914 ns); the side cut that meets it at the tree step (3.499 ns) leaves nothing for the 0.28 to 0.32 ns that routing added, so the tree needs about 0.4 ns more (review case C1).
 - 90 clock pins exceed sign-off's 150 ps clock slew at tt (worst 492 ps at `u_capture.win_a_addr[9]`); the paths behind them have not been read yet.
