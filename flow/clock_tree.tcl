@@ -10,6 +10,16 @@ set ::ctree_gate_extent 400
 set ::ctree_gate_min_sinks 40
 set ::ctree_gap 60
 set ::ctree_gap_points 30
+# Free registers take a buffer, not a gate clone, so their groups are split by
+# extent down to this many registers: release-1 kept clk_dac's 79 free
+# registers, spread from x 30 to 1,919 um, on one buffer, whose local tree
+# gave the clock's latest arrival (3.79 ns against 3.5).
+set ::ctree_free_min_sinks 8
+# A group that wraps round a macro is cut into the macro's sides, where each
+# side keeps this many registers: release-3's latest gated branch was a
+# correlator clone of 261 registers round the north-east corner of window A,
+# whose gate stood on the corner and ran its net round it.
+set ::ctree_wrap_min_sinks 8
 # Trunk buffers stand at most this far apart, in um of Manhattan wire
 set ::ctree_trunk_step 1200
 # Branch roots under one tap, and taps under one buffer of the level above
@@ -55,13 +65,82 @@ proc ctree_extent {points} {
   return [list [lindex $spans 1] 1]
 }
 
+# The macro that a group of points wraps round: the group's bounding box
+# takes in more than 20 um of the macro in both directions. Returns the
+# macro's box as {x0 y0 x1 y1}, or nothing.
+proc ctree_wrapped_macro {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set depth [ord::microns_to_dbu 20]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+    set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+    if {$dx > $depth && $dy > $depth} {
+      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return {}
+}
+
+# Cut a group that wraps round a macro into the macro's sides: each point
+# goes to the side whose edge it lies beyond by the most. Returns the sides
+# that hold points, or the group whole if a side would keep fewer than
+# ctree_wrap_min_sinks. A cut at the median instead chopped every group near
+# a macro into clones of 8 to 17 registers, and the extra branches needed a
+# second level of taps (runs/clock-tree.rst).
+proc ctree_cut_sides {points box} {
+  lassign $box x0 y0 x1 y1
+  set sides [dict create]
+  foreach point $points {
+    lassign $point x y
+    set best west
+    set beyond [expr {$x0 - $x}]
+    foreach {side distance} [list east [expr {$x - $x1}] south [expr {$y0 - $y}] north [expr {$y - $y1}]] {
+      if {$distance > $beyond} {
+        set best $side
+        set beyond $distance
+      }
+    }
+    dict lappend sides $best $point
+  }
+  set groups [dict values $sides]
+  foreach group $groups {
+    if {[llength $group] < $::ctree_wrap_min_sinks} {
+      return [list $points]
+    }
+  }
+  return $groups
+}
+
 # Split points along their wider axis until each group holds at most
 # max_count points and spans at most max_extent. A group is cut at its widest
 # gap where that leaves both sides a few points and the gap is wide, so that
 # registers placed apart beside a macro get a branch of their own, and else at
-# its median while both halves keep min_count.
+# its median while both halves keep min_count. A group that wraps round a
+# macro is first cut into the macro's sides.
 proc ctree_split {points max_count max_extent min_count} {
   set count [llength $points]
+  if {$count >= 2 * $::ctree_wrap_min_sinks} {
+    set box [ctree_wrapped_macro $points]
+    if {[llength $box]} {
+      set sides [ctree_cut_sides $points $box]
+      if {[llength $sides] > 1} {
+        set groups {}
+        foreach side $sides {
+          lappend groups {*}[ctree_split $side $max_count $max_extent $min_count]
+        }
+        return $groups
+      }
+    }
+  }
   lassign [ctree_extent $points] extent axis
   if {$count <= $max_count && $extent <= $max_extent} {
     return [list $points]
@@ -249,7 +328,7 @@ proc ctree_build {clock} {
   # Give each region of free registers a buffer of its own, as for the gates
   set index 0
   foreach group [expr {[llength $free] ? [ctree_split $free $::ctree_gate_sinks \
-      [ord::microns_to_dbu $::ctree_gate_extent] $::ctree_gate_min_sinks] : {}}] {
+      [ord::microns_to_dbu $::ctree_gate_extent] $::ctree_free_min_sinks] : {}}] {
     lassign [ctree_mean $group] x y
     set name ctree_${clock}_free$index
     set net [ctree_buffer $name $::ctree_free_buffer $x $y ""]
