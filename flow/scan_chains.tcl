@@ -136,13 +136,16 @@ foreach chain {0 1 2 3 4 5 6 7} clock {clk_dac clk_dac clk_dac clk_dac clk_dac c
     }
   }
 
-  # Move the last flop that may drive scan_out to the end. A synchronizer's
-  # first stage there fails the crossing check, a late flop must stay in
+  # Move the last flop that may drive scan_out to the end. Any stage of a
+  # synchronizer there fails the crossing check, since each stage but the
+  # last must feed only the next (release-3's chain 7 ended on
+  # u_player_done_sync.sync_stage[1], stage 2 of 3), a late flop must stay in
   # front, and a port register's Q net already carries a port.
   for { set index [expr { [llength $order] - 1 }] } { $index >= 0 } { incr index -1 } {
     lassign [lindex $order $index] inst x y rank
     set q_net [[$inst findITerm Q] getNet]
     if { ![string match *sync_meta* [$inst getName]] && ![string match *stage_meta* [$inst getName]]
+      && ![string match *sync_stage* [$inst getName]]
       && $rank == [llength $late_patterns] && ($q_net eq "NULL" || [llength [$q_net getBTerms]] == 0) } {
       break
     }
