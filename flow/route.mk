@@ -41,5 +41,10 @@ export DPR_ECO_ROUTE_END_ITERATION ?= 12
 # inside the stage. One antenna round, with every other cell locked.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
 export DPR_ECO_ROUNDS ?= 0
-export DPR_ANTENNA_ROUNDS ?= 1
+# No antenna round in the stage: on release-3 its 1,230 diodes forced a second
+# detailed route that ended at 1,108 violations from 9, with supply shorts, a
+# setup miss and more slew misses (runs/release-3.rst), while the route before
+# it met every timing item. The antenna faults stay open until a repair that
+# disturbs fewer wires.
+export DPR_ANTENNA_ROUNDS ?= 0
 export USE_FILL = 1
