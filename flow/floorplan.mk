@@ -12,6 +12,9 @@ export MACRO_PLACE_HALO = $(DPR_MACRO_HALO) $(DPR_MACRO_HALO)
 export DPR_EDGE_CHANNEL ?= 20
 export DPR_NORTH_CHANNEL ?= 50
 export DPR_COLUMN_GAP ?= 20
+# The global router's GCell on sky130hd (GCELLGRID step of the route logs), to
+# which the windows' top edges are set
+export DPR_GCELL ?= 6.9
 # Open length of the north and south channels beyond the pins, for port registers
 export DPR_PORT_CHANNEL_REACH ?= 60
 # Height of the band along the north edge where the port registers may stand;

@@ -79,6 +79,22 @@ place_at [find_macro u_surface*] [expr { $core_right - $edge_channel - $surface_
 # Windows halfway up the west and east edges, their read address pins toward
 # the centre: the east one is mirrored
 set middle_y [snap [expr { ($south_y + $bank_height + $north_y - $window_height) / 2 }] y]
+# Then move them down by whole rows, at most three, until their top edge lies
+# 0.3 to 1.5 um above a line of the global router's GCell grid. At 3.8 um above
+# one, the GCell row across window B's top edge kept almost no vertical
+# capacity, and final-6's and final-7's incremental global routes stopped there
+# with one track over (GRT-0232).
+set gcell $::env(DPR_GCELL)
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+for { set rows 0 } { $rows <= 3 } { incr rows } {
+  set top [expr { $middle_y - $rows * $row_height + $window_height }]
+  set above [expr { $top - $gcell * floor($top / $gcell) }]
+  if { $above >= 0.3 && $above <= 1.5 } {
+    set middle_y [expr { $middle_y - $rows * $row_height }]
+    puts [format "Windows moved down %d rows: top edge %.2f um, %.2f um above a GCell line" $rows $top $above]
+    break
+  }
+}
 place_at [find_macro u_window_a*] [expr { $core_left + $edge_channel }] $middle_y R0
 place_at [find_macro u_window_b*] [expr { $core_right - $edge_channel - $window_width }] $middle_y MY
 
