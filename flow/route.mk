@@ -19,9 +19,11 @@ export DPR_GRT_MET2 ?= 0.15
 export DPR_GRT_MET3 ?= 0.0
 export DPR_GRT_MET4 ?= 0.0
 
-# Antennas: reported by flow/route_post.tcl after global routing, repaired
-# by flow/eco.tcl after its repair rounds. The flow's own rounds after
-# detailed routing are left out: each is a further detailed route.
+# Antennas: repaired by flow/route_post.tcl on the global route, with layer
+# jumpers and one round of diodes. The flow's own rounds are left out: the
+# one after global routing would run before the design repair that the
+# diodes need, and each one after detailed routing is a further detailed
+# route.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 

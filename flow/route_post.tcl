@@ -1,14 +1,29 @@
 # After global routing
 
-# Report the antenna faults of the global route, without repairing them here
-# On final-4's global route 521 nets (603 pins) break the rule, 414 of the
-# pins on met3. Repair here needs a reroute of every net that the diodes and
-# their legalization touch, on a route with no spare track:
-# - with a 30% margin, the reroute after 2,742 diodes was still in its maze
-#   stage after 28 minutes;
-# - with -allow_congestion, two rounds (2,742 and 1,221 diodes) left 88 nets,
-#   but the detours took setup from -0.04 to -2.42 ns and the slew misses
-#   from 85 to 1,699; a third round could not be legalized (DPL-0036).
-# So the faults are repaired on the detailed route by flow/eco.tcl, with
-# every other cell held in place.
+# Repair the antenna faults on the global route
+# Layer jumpers first, since they add no cell: on final-8's global route they
+# took the faults from 454 nets to 353 and left setup unchanged. Then one
+# round of diodes at the gates, with no ratio margin: 1,040 diodes took the
+# faults to 83 nets in 28 s and setup from +0.01 to -0.01 ns. Earlier tries
+# failed by their size, not their kind: with a 30% margin, 2,742 diodes left
+# the reroute in its maze stage after 28 minutes; with -allow_congestion, two
+# rounds took setup to -2.42 ns. A round after detailed routing (release-3)
+# forced a second detailed route that ended at 1,108 violations.
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_before.log
+repair_antennas -jumper_only -iterations 3
+repair_antennas -diode_only -iterations 1
+
+# Repair the slew and capacitance that the diodes break
+# A net with a diode at each of its gates carries their junctions: on
+# final-8's route the diodes took the slew misses from 22 pins to 70.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design_helper
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
+estimate_parasitics -global_routing
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+puts "route: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns after the antenna repair"
+report_check_types -max_slew -max_capacitance -violators -format end
+write_guides $::env(RESULTS_DIR)/route.guide
