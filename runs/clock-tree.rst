@@ -99,3 +99,30 @@ Splitting the free registers took their buffer off the latest arrival, and the s
 Every change at the top of the tree added a stage or a longer trunk on the way to the western correlator branches, and each added stage cost more than the lighter load saved, as in the probes on final-4.
 The bounding-box test does catch r5, but its median cuts chop every group near a macro into clones of 8 to 17 registers: clk_dac's branches rose from 48 to 67, which needs a second level of taps, and that level cost more than r5's shape (the last probe ran on release-3's own placement).
 None of these went into the flow. The clk_dac insertion stays 0.09 ns over its limit at the tree step; the next attempts are a cut of a wrapped group along the macro's edge instead of at its median, and a placement region that keeps the correlator's lanes off window A's corner.
+
+Clock slew at tt
+----------------
+
+Sign-off limits the slew at every clock pin to 150 ps at tt, and release-3-drt (release-3's detailed route taken to sign-off) had 90 of 7,645 clock pins over it, worst 513 ps.
+A script outside the flow listed those pins by the net that drives them, from release-3-drt's sign-off database and tt parasitics (OpenSTA ``slew_max`` at each ``CLK`` pin over 0.15 ns): all 90 lie on 16 nets, each driven by a ``clkbuf_16`` and spanning 230 to 820 um::
+
+    net                                          pins over  worst (ns)  span (um)
+    clknet_2_2_0_u_capture.gclk                     9 of  9    0.513     481 x 495
+    ctree_clk_dac_tap1_5_clock                      8 of  9    0.406     417 x 541
+    ctree_clk_reg_pin_clock                         5 of  6    0.362     480 x 794
+    ctree_clk_dac_tap1_1_clock                      9 of 14    0.357     375 x 541
+    ctree_clk_dac_tap1_3_clock                      8 of  9    0.284     293 x 430
+    ctree_clk_dac_tap1_2_clock                      9 of  9    0.263     242 x 492
+    ctree_clk_dac_tap1_4_clock                      9 of  9    0.246     234 x 359
+    clknet_2_2_0_u_correlator.u_gate.u_cell_r16_gclk 9 of 9    0.245     262 x 579
+    clknet_1_0__leaf_ctree_clk_reg_free0_clock     11 of 11    0.245     160 x 588
+    ctree_clk_pat_pin_clock                         4 of  5    0.241     299 x 552
+    clknet_2_3_0_u_capture.gclk                    12 of 12    0.238      60 x 511
+    clknet_1_0__leaf_ctree_clk_adc_free0_clock      9 of  9    0.233      25 x 824
+    clknet_2_0_0_u_correlator.u_gate.u_cell_r16_gclk 19 of 19  0.221     489 x 133
+    ctree_clk_pat_pin_clock's neighbours: ctree_clk_adc_pin_clock 1 of 2 (0.175),
+    clknet_2_1_0_u_correlator.u_gate.u_cell_r16_gclk 13 of 13 (0.172), clknet_2_1_0_u_capture.gclk 8 of 8 (0.164)
+
+The pins over the limit are the inputs of the tree's upper stages (the taps and the gates or buffers under them) and the registers of three sparse groups (``u_capture``'s gate, correlator clone r16, and the free registers of clk_adc and clk_reg), whose builder-made trees have a leaf net spanning 500 to 800 um.
+These are the same long stages that set clk_dac's insertion: a ``clkbuf_16`` at the slow corner drives such a net in 0.8 to 1.0 ns, and an added stage costs about 0.5 ns (above), so the clock-slew limit and the insertion limit pull against each other on this floorplan.
+Not yet tried: a wider wire on these nets (lower resistance for the far pins' slew), taps of fewer roots with a smaller span, and a cut of the three sparse groups by extent as the free registers of clk_dac already are.
