@@ -120,8 +120,9 @@ A script outside the flow listed those pins by the net that drives them, from re
     clknet_2_3_0_u_capture.gclk                    12 of 12    0.238      60 x 511
     clknet_1_0__leaf_ctree_clk_adc_free0_clock      9 of  9    0.233      25 x 824
     clknet_2_0_0_u_correlator.u_gate.u_cell_r16_gclk 19 of 19  0.221     489 x 133
-    ctree_clk_pat_pin_clock's neighbours: ctree_clk_adc_pin_clock 1 of 2 (0.175),
-    clknet_2_1_0_u_correlator.u_gate.u_cell_r16_gclk 13 of 13 (0.172), clknet_2_1_0_u_capture.gclk 8 of 8 (0.164)
+    ctree_clk_adc_pin_clock                         1 of  2    0.175     230 x 509
+    clknet_2_1_0_u_correlator.u_gate.u_cell_r16_gclk 13 of 13  0.172     448 x  98
+    clknet_2_1_0_u_capture.gclk                     8 of  8    0.164     123 x 430
 
 The pins over the limit are the inputs of the tree's upper stages (the taps and the gates or buffers under them) and the registers of three sparse groups (``u_capture``'s gate, correlator clone r16, and the free registers of clk_adc and clk_reg), whose builder-made trees have a leaf net spanning 500 to 800 um.
 These are the same long stages that set clk_dac's insertion: a ``clkbuf_16`` at the slow corner drives such a net in 0.8 to 1.0 ns, and an added stage costs about 0.5 ns (above), so the clock-slew limit and the insertion limit pull against each other on this floorplan.
