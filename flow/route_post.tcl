@@ -16,9 +16,10 @@ repair_antennas -diode_only -iterations 1
 # Repair the slew and capacitance that the diodes break
 # A net with a diode at each of its gates carries their junctions: on
 # final-8's route the diodes took the slew misses from 22 pins to 70.
-# The order is the flow's own after its design repair: a parasitics estimate
-# made inside an open incremental route stops with EST-0104.
-estimate_parasitics -global_routing
+# After the diodes, repair_design on global-route parasitics stops with
+# EST-0104 (inconsistent parasitics state), so it runs on placement
+# parasitics; the diodes' load is mostly their own pin capacitance.
+estimate_parasitics -placement
 repair_design_helper
 global_route -start_incremental
 detailed_placement
