@@ -21,9 +21,8 @@ export DPR_GRT_MET4 ?= 0.0
 
 # Antennas: repaired by flow/route_post.tcl on the global route, with layer
 # jumpers and one round of diodes. The flow's own rounds are left out: the
-# one after global routing would run before the design repair that the
-# diodes need, and each one after detailed routing is a further detailed
-# route.
+# one after global routing has no jumper step, and each one after detailed
+# routing is a further detailed route.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 

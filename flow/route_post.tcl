@@ -9,24 +9,18 @@
 # the reroute in its maze stage after 28 minutes; with -allow_congestion, two
 # rounds took setup to -2.42 ns. A round after detailed routing (release-3)
 # forced a second detailed route that ended at 1,108 violations.
+# The diodes load their nets (70 slew pins over on global-route parasitics,
+# against 22 before), but no design repair follows them: on global-route
+# parasitics repair_design stops with EST-0104 (inconsistent parasitics
+# state), and after a repair on placement parasitics (8 slew faults, 6
+# buffers) the detailed placement crashed in the global router's callback
+# (signal 11 in GlobalRouter::addDirtyNet).
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_before.log
 repair_antennas -jumper_only -iterations 3
 repair_antennas -diode_only -iterations 1
-
-# Repair the slew and capacitance that the diodes break
-# A net with a diode at each of its gates carries their junctions: on
-# final-8's route the diodes took the slew misses from 22 pins to 70.
-# After the diodes, repair_design on global-route parasitics stops with
-# EST-0104 (inconsistent parasitics state), so it runs on placement
-# parasitics; the diodes' load is mostly their own pin capacitance.
-estimate_parasitics -placement
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
-estimate_parasitics -global_routing
+check_placement
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
 puts "route: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns after the antenna repair"
 report_check_types -max_slew -max_capacitance -violators -format end
 write_guides $::env(RESULTS_DIR)/route.guide
