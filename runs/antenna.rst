@@ -47,4 +47,5 @@ The gates most often hit are repair buffers (``buf_4`` 110 pins, ``buf_2`` 71), 
 The jumpers cost nothing in timing but reach only a fifth of the faults, since most need met4 where the route has none to spare or have the fault on met4 itself.
 The slew margin cost 0.11 ns of setup after the last incremental route, so it was not taken.
 One round of diodes without a margin took the faults to 83 nets at no cost in setup worth the name, unlike the earlier tries on final-4's route, whose size stopped them: with a 30% margin 2,742 diodes left the reroute in its maze stage after 28 minutes, and with ``-allow_congestion`` two rounds took setup to -2.42 ns.
-The diodes load their nets, so the stage now follows them with a design repair and an incremental route (commit 4f4b096), first run in final-9.
+The flow now repairs the antenna faults so, in ``flow/route_post.tcl`` (commit 583b11c), first run in final-9.
+The diodes load their nets, but no design repair follows them there: on global-route parasitics ``repair_design`` stopped with ``EST-0104`` (inconsistent parasitics state), and after a repair on placement parasitics (8 slew faults, 6 buffers) the detailed placement crashed in the global router's callback (signal 11 in ``GlobalRouter::addDirtyNet``).
