@@ -24,10 +24,16 @@ write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 set ::clock_tree_built 1
 source $::env(DPR_SDC)
 define_process_corner -ext_model_index 0 X
+# Each round times the database on extracted parasitics first. Extraction
+# drops the router's patches (final-8: 852 met3 minimum-area faults at
+# sign-off in a database written after it), so the stage extracts only ahead
+# of a repair, whose detailed route makes the patches again, and never after
+# the last detailed route: with no round, nothing is extracted here, and
+# sign-off gives the routed timing.
 set rounds $::env(DPR_ECO_ROUNDS)
-for { set round 1 } { $round <= $rounds + 1 } { incr round } {
+for { set round 1 } { $round <= $rounds } { incr round } {
   eco_timing $round
-  if { $round > $rounds || ($::eco_setup >= 0 && $::eco_hold >= 0 && $::eco_rules == 0) } {
+  if { $::eco_setup >= 0 && $::eco_hold >= 0 && $::eco_rules == 0 } {
     break
   }
 

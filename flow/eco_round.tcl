@@ -43,13 +43,16 @@ if { $::env(DPR_ECO_KIND) eq "timing" } {
   set locked [lock_cells [[ord::get_db_block] getInsts]]
   repair_antennas
   unlock_cells $locked
+  drop_router_wires
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
     -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
 } else {
   error "eco: DPR_ECO_KIND is $::env(DPR_ECO_KIND), not timing or antenna"
 }
-eco_figures after
 if { ![design_is_routed] } {
   error "eco: the database has unrouted nets after the round"
 }
+# Write the database ahead of the figures, since extraction drops the
+# router's patches (flow/eco.tcl)
 write_db $::env(DPR_ECO_OUT)
+eco_figures after
