@@ -43,7 +43,6 @@ if { $::env(DPR_ECO_KIND) eq "timing" } {
   set locked [lock_cells [[ord::get_db_block] getInsts]]
   repair_antennas
   unlock_cells $locked
-  drop_router_wires
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
     -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
 } else {
