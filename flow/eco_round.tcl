@@ -48,8 +48,10 @@ if { $::env(DPR_ECO_KIND) eq "timing" } {
 } else {
   error "eco: DPR_ECO_KIND is $::env(DPR_ECO_KIND), not timing or antenna"
 }
-eco_figures after
 if { ![design_is_routed] } {
   error "eco: the database has unrouted nets after the round"
 }
+# Write the database ahead of the figures, since extraction drops the
+# router's patches (flow/eco.tcl)
 write_db $::env(DPR_ECO_OUT)
+eco_figures after

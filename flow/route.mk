@@ -19,9 +19,10 @@ export DPR_GRT_MET2 ?= 0.15
 export DPR_GRT_MET3 ?= 0.0
 export DPR_GRT_MET4 ?= 0.0
 
-# Antennas: reported by flow/route_post.tcl after global routing, repaired
-# by flow/eco.tcl after its repair rounds. The flow's own rounds after
-# detailed routing are left out: each is a further detailed route.
+# Antennas: repaired by flow/route_post.tcl on the global route, with layer
+# jumpers and one round of diodes. The flow's own rounds are left out: the
+# one after global routing has no jumper step, and each one after detailed
+# routing is a further detailed route.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 
@@ -41,5 +42,10 @@ export DPR_ECO_ROUTE_END_ITERATION ?= 12
 # inside the stage. One antenna round, with every other cell locked.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
 export DPR_ECO_ROUNDS ?= 0
-export DPR_ANTENNA_ROUNDS ?= 1
+# No antenna round in the stage: on release-3 its 1,230 diodes forced a second
+# detailed route that ended at 1,108 violations from 9, with supply shorts, a
+# setup miss and more slew misses (runs/release-3.rst), while the route before
+# it met every timing item. The antenna faults stay open until a repair that
+# disturbs fewer wires.
+export DPR_ANTENNA_ROUNDS ?= 0
 export USE_FILL = 1

@@ -110,3 +110,56 @@ The last probe cuts a wrapped group by the side of the macro that each register 
 
 Every scheduled group stood within 0.14 ns of its offset, and the read-data hold windows were 0.324 ns or more.
 The insertion passes by 1 ps, so routed parasitics can still take it over; the first probes above did not go into the flow, and the side cut went into the next run, final-6 (``final-6.rst``), after the release run had started without it.
+
+Clock slew at tt
+----------------
+
+Sign-off limits the slew at every clock pin to 150 ps at tt, and release-3-drt (release-3's detailed route taken to sign-off) had 90 of 7,645 clock pins over it, worst 513 ps.
+A script outside the flow listed those pins by the net that drives them, from release-3-drt's sign-off database and tt parasitics (OpenSTA ``slew_max`` at each ``CLK`` pin over 0.15 ns): all 90 lie on 16 nets, each driven by a ``clkbuf_16`` and spanning 230 to 820 um::
+
+    net                                          pins over  worst (ns)  span (um)
+    clknet_2_2_0_u_capture.gclk                     9 of  9    0.513     481 x 495
+    ctree_clk_dac_tap1_5_clock                      8 of  9    0.406     417 x 541
+    ctree_clk_reg_pin_clock                         5 of  6    0.362     480 x 794
+    ctree_clk_dac_tap1_1_clock                      9 of 14    0.357     375 x 541
+    ctree_clk_dac_tap1_3_clock                      8 of  9    0.284     293 x 430
+    ctree_clk_dac_tap1_2_clock                      9 of  9    0.263     242 x 492
+    ctree_clk_dac_tap1_4_clock                      9 of  9    0.246     234 x 359
+    clknet_2_2_0_u_correlator.u_gate.u_cell_r16_gclk 9 of 9    0.245     262 x 579
+    clknet_1_0__leaf_ctree_clk_reg_free0_clock     11 of 11    0.245     160 x 588
+    ctree_clk_pat_pin_clock                         4 of  5    0.241     299 x 552
+    clknet_2_3_0_u_capture.gclk                    12 of 12    0.238      60 x 511
+    clknet_1_0__leaf_ctree_clk_adc_free0_clock      9 of  9    0.233      25 x 824
+    clknet_2_0_0_u_correlator.u_gate.u_cell_r16_gclk 19 of 19  0.221     489 x 133
+    ctree_clk_adc_pin_clock                         1 of  2    0.175     230 x 509
+    clknet_2_1_0_u_correlator.u_gate.u_cell_r16_gclk 13 of 13  0.172     448 x  98
+    clknet_2_1_0_u_capture.gclk                     8 of  8    0.164     123 x 430
+
+The pins over the limit are the inputs of the tree's upper stages (the taps and the gates or buffers under them) and the registers of three sparse groups (``u_capture``'s gate, correlator clone r16, and the free registers of clk_adc and clk_reg), whose builder-made trees have a leaf net spanning 500 to 800 um.
+These are the same long stages that set clk_dac's insertion: a ``clkbuf_16`` at the slow corner drives such a net in 0.8 to 1.0 ns, and an added stage costs about 0.5 ns (above), so the clock-slew limit and the insertion limit pull against each other on this floorplan.
+Not yet tried: a wider wire on these nets (lower resistance for the far pins' slew), taps of fewer roots with a smaller span, and a cut of the three sparse groups by extent as the free registers of clk_dac already are.
+
+Routed: final-8
+---------------
+
+final-8 (commit d079a7b, the side cut of wrapped groups) is the first routed database of the side-cut tree.
+``scripts/clock_report.tcl`` at ss on its routed database (``6_final.spef``) reads clk_dac 3.471 ns of insertion against the limit of 3.5 ns and 0.365 ns of skew, where release-3 read 3.914 ns: routing added none of the 0.28 to 0.32 ns that it added on release-3, and took 0.03 ns off the tree step's 3.503 ns::
+
+    clock     flops insertion   limit   first    mean    last    skew   limit  result
+    clk_dac    6871     3.471    3.50   2.941   3.132   3.306   0.365    0.60    pass
+    clk_adc      52     2.446    3.50   2.049   2.195   2.313   0.264    0.60    pass
+    clk_pat     157     1.466    3.50   1.295   1.357   1.396   0.101    0.60    pass
+    clk_reg     565     2.164    3.50   1.778   1.971   2.061   0.283    0.60    pass
+
+The cause of release-3's extra 0.3 ns, read on release-3-drt at ss: its latest path spent 1.322 ns from the pin buffer's output to the output of tap ``ctree_clk_dac_tap1_1`` (0.946 ns at the tree step), and the trunk net ``ctree_clk_dac_pin_clock`` had 697 um of its 2,456 um on met1, since its global-route guides had 800 um there.
+On final-8 the same net is routed on met3 (1,441 um) and met4 (813 um) with 1 um of met1, and its guides carry met1 only at the pins; the taps' nets are likewise on met3 and met4, with 72 um of met1 at most.
+The flow sets the clock nets' layers to met3 and met4 for the global route, so release-3's met1 trunk came from a route that did not keep to them; what made the difference between the two global routes was not found.
+
+The three scheduled read ports that stood 0.219 to 0.241 ns early at the tree step stay early after routing, and are the clock report's only misses at ss (tolerance 0.2 ns)::
+
+    bank_read              clk_dac  u_bank1_hi.u_macro/clk1        -0.40   -0.628  -0.228    FAIL
+    bank_read              clk_dac  u_bank1_lo.u_macro/clk1        -0.40   -0.614  -0.214    FAIL
+    window_template_read   clk_dac  u_window_b.u_macro/clk1        -0.40   -0.607  -0.207    FAIL
+
+Every read-data hold window is 0.290 ns or more at ss and 0.707 ns or more at ff.
+At tt, 79 clock pins are over sign-off's 150 ps (worst 349 ps at ``u_capture.u_end_sync.sync_meta``), against release-3's 90.
