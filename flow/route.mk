@@ -29,10 +29,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT =
 # Detailed routing stops after a set number of passes, and each repair's
 # detailed route after fewer. release-1's detailed route stood at 77
 # violations from pass 28 to 31 and at 27 from pass 43 to 50 (5 h), where it
-# was stopped without writing a database; final-5's reached 0 in 32 passes
-# and final-3's in 44. A run that stops with violations left still writes its
-# database, and sign-off reports what is left.
-export DETAILED_ROUTE_END_ITERATION ?= 36
+# was stopped without writing a database; final-5's reached 0 in 32 passes,
+# final-3's in 44 and final-8's in 35, while final-9's stood at 1 (a met1
+# short) when the earlier limit of 36 stopped it. Passes with a few
+# violations left took 1 to 7 minutes each on final-9. A run that stops with
+# violations left still writes its database, and sign-off reports what is
+# left.
+export DETAILED_ROUTE_END_ITERATION ?= 50
 export DPR_ECO_ROUTE_END_ITERATION ?= 12
 
 # Detailed routing, then flow/eco.tcl: the extracted timing of the detailed
