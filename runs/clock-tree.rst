@@ -162,4 +162,7 @@ The three scheduled read ports that stood 0.219 to 0.241 ns early at the tree st
     window_template_read   clk_dac  u_window_b.u_macro/clk1        -0.40   -0.607  -0.207    FAIL
 
 Every read-data hold window is 0.290 ns or more at ss and 0.707 ns or more at ff.
+
+final-9 routed the same clocked database again after the antenna repair on the global route, and its clock report at ss reads clk_dac 3.519 ns of insertion (latest at ``u_correlator.window_a_data[7]``, the capture register of window A's read data) and 0.369 ns of skew, with the ``u_bank1_hi`` and ``u_bank1_lo`` read ports 0.246 and 0.271 ns early and ``u_window_b``'s within tolerance (0.190 ns).
+The tree's insertion therefore lies within about 0.05 ns of the limit either way, by the route alone; it has no margin.
 At tt, 79 clock pins are over sign-off's 150 ps (worst 349 ps at ``u_capture.u_end_sync.sync_meta``), against release-3's 90.

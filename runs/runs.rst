@@ -201,10 +201,28 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - not read
    * - final-8
      - d079a7b (branch ``closure``)
-     - final-7 with the windows' top edges 1.04 um above a GCell line: global route passed; tree step clk_dac 3.503 ns, three read ports up to 0.241 ns early; detailed route unfinished at the session's end
-     - +0.01 (after global-route repair)
+     - final-7 with the windows' top edges 1.04 um above a GCell line: global route passed (tree step clk_dac 3.503 ns); detailed route 0 violations at pass 35; routed database kept with the router's patches (``final-9.rst``); routed clk_dac insertion 3.471 ns
+     - -0.043 (sign-off, ss; 1 endpoint)
+     - -0.04
+     - +0.117 (ff)
      - 0
-     - not read
+     - 0 (fill in the GDS); LVS and routing clean
+     - 526,272 um2, 82.9% with macros
+   * - final-9
+     - 583b11c (branch ``closure``), detailed route kept before extraction as c72bc97 does
+     - final-8's clocked database; antenna repair on the global route (127 jumpers, 1,040 diodes, 454 to 83 nets); detailed route 1 violation at its limit of 36 passes; 206 antenna nets routed; routed clk_dac insertion 3.519 ns
+     - +0.036 (sign-off, ss)
+     - 0
+     - +0.126 (ff)
+     - 0
+     - 0 (fill in the GDS); 1 met1 short in routing and LVS
+     - 528,875 um2, 83.0% with macros
+   * - antenna probes
+     - d079a7b with the repair in ``flow/route_post.tcl`` (3 or 4 threads)
+     - final-8's global route again with layer jumpers, a slew margin, or jumpers and diodes (``antenna.rst``)
+     - +0.01 to -0.10 (after global-route repair)
+     - 0
+     - +0.12 to +0.15
      - 0
      - not run
      - not read
@@ -221,4 +239,4 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.
 Routed figures of final-1 are from ``signoff run`` on the routed database with extracted parasitics; its TNS is the sum over the 58 failing endpoints.
 The grt rows are global routes of the clocked database made to judge a floorplan change, with their tree-step slack; ``routability.rst`` gives each change.
-The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst``, ``release-1.rst``, ``release-3.rst`` and ``final-6.rst``.
+The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst``, ``release-1.rst``, ``release-3.rst``, ``final-6.rst``, ``antenna.rst`` (the antenna probes) and ``final-9.rst`` (final-8 and final-9 routed).

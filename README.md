@@ -11,45 +11,45 @@ It is one flat sky130hd block with four asynchronous clocks, eight OpenRAM SRAM 
 
 The RTL is frozen at commit dc8db38 (12 bench runs, coverage 99.86% of lines and 98.36% of branches, mutant bars met with 3 survivors, listed in `signoff/pending`).
 
-The block is **not signed off**: `signoff run` gives SIGNOFF FAIL on the release run's database.
-The release run is release-3: `make signoff` on a clean clone of commit 42f7dd0, at the pinned 8 threads on eight pinned cores, started 2026-12-25 10:23:25 UTC, the first run of the current flow that wrote a routed database (`runs/release-3.rst`).
-Its verdict: `SIGNOFF FAIL dpr (not signed off): 21 passed; failed: crossings, record; open: routing, antenna, drc, lvs, slack, clocks, electrical` (record failed because `runs/signoff.csv` still held final-1's figures; it now holds this database's, written by `signoff run --record`).
-The project checks on it: SCAN SHIFT PASS, XSIM PASS, `scripts/clock_report.tcl` FAIL at ss (clk_dac insertion 3.914 ns) and PASS at ff, HOLD BUFFERS PASS (0.59%), POWER RATIO PASS (10.9% tt, 12.5% ss), `scripts/check_floorplan.tcl` PASS; `make handoff` PASS, with the top-level load test passing on its views and its moved-pin case failing as it must; `make report` in `runs/release-3-report.txt`.
-Its detailed route stood at 9 violations when the pass limit stopped it, but the stage's antenna round then inserted 1,230 diodes and left 1,108 violations after a second detailed route, so routing, DRC and LVS are far from clean on the release database.
-The same detailed route taken to sign-off without the antenna round (release-3-drt, a probe, not the release) **meets every timing item in both modes at ss, tt and ff** (setup +0.061 ns, hold +0.125 ns) and leaves 8 routing faults in one spot, 473 marginal antenna nets, slew misses and clock slew at tt; the table gives both.
+The block is **not signed off**: `signoff run` gives SIGNOFF FAIL on every routed database so far.
+Release 1.0 (tag `v1.0`) is release-3, `make signoff` on a clean clone of commit 42f7dd0 (`runs/release-3.rst`); its figures stay in that record.
+The closure work since then is merged into main (commit ad68f6e) and was routed twice; the figures below come from those two runs, both recorded in `runs/final-9.rst`:
+
+- **final-9** (commit 583b11c, the flow of this main but for two later changes: the detailed-route stage kept its route before extraction by hand, as commit c72bc97 now makes it do, and its pass limit was 36, now 50), routed from final-8's clocked database at 7 threads: `SIGNOFF FAIL dpr (not signed off): 22 passed; failed: drc, slack, record; open: routing, antenna, lvs, clocks, electrical`. DRC and slack failed only on their pending rows: DRC is clean with fill in the GDS, and **every timing item passes in both modes at ss, tt and ff** (setup +0.036 ns, hold +0.126 ns). One met1 short is left in routing and LVS, where the pass limit stopped the detailed route at 1 violation.
+- **final-8** (commit d079a7b, no antenna repair), `make final` from a clean clone at 8 threads, its detailed route at 0 violations: `SIGNOFF FAIL dpr (not signed off): 22 passed; failed: routing, drc, lvs, record; open: antenna, slack, clocks, electrical`, where routing, DRC and LVS failed only on their pending rows: **routing, DRC and LVS are clean**. Its setup misses by 0.043 ns on one endpoint.
+
+The project checks on final-9: SCAN SHIFT PASS, XSIM PASS, HOLD BUFFERS PASS (0.49%), POWER RATIO PASS (12.0% tt, 13.5% ss), `scripts/check_floorplan.tcl` PASS, `scripts/clock_report.tcl` PASS at ff and FAIL at ss (clk_dac insertion 3.519 ns against 3.5, and two scheduled read ports 0.046 and 0.071 ns beyond their tolerance); `make handoff` FAIL only on the top-level load test's hold at `scan_out[0]` at ff (0.020 ns), with every view written and the fill counted in the GDS.
+A clean `make signoff` of this main has not been run: it is the next run, and it should give final-9's database with its detailed route ended.
+No `signoff run --record` has been made on final-8 or final-9, so `runs/signoff.csv` still holds release-3's figures and the record check fails on both.
 The open items, each with its figure, are in `signoff/pending` and below.
 
-Four changes wait on the branch `closure` for the next run, none of them yet in a routed database: the clock tree's side cut of wrapped register groups (clk_dac insertion at the tree step 3.499 ns on release-3's placement, 3.556 ns on final-7's), scan chains that end on no synchronizer stage (the crossing failure above), no antenna round in the detailed-route stage, and the windows' top edges set just above a line of the global router's GCell grid, the cause of final-6's and final-7's stops in the global route (`runs/final-6.rst`).
-final-8, the branch's first run with all four (commit d079a7b, started 16:02 UTC), passed its global route with no overflow after 17 iterations and setup +0.01 ns, where final-6 and final-7 had stopped; at its tree step clk_dac read 3.503 ns of insertion and three scheduled read ports stood 0.219 to 0.241 ns early (tolerance 0.2 ns). Its detailed route was stopped at 16:42 UTC after 2 passes (35,733 violations), since it could not end within the session, so its global-route database is where the next run starts.
-The history of the closure runs is in `runs/`.
-
-Figures from release-3 unless the run column says otherwise; release-3-drt is release-3's own detailed route before the antenna round, taken to sign-off as a probe.
+Figures from final-9 unless the run column says otherwise.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| global route on met1 to met4 | no overflow | 0 (17 iterations) | release-3 | met |
-| routing, DRC, LVS | clean | routing: 720 met1 and met2 shorts, 312 spacing faults; DRC: 224 markers (m1.2 164, m2.2 44); LVS: 36 shorts, VDD with VSS among them. release-3-drt: 8 routing faults, 1 DRC marker, 4 LVS shorts, all in the gap above window B | release-3; release-3-drt | open |
-| setup, ss 1.60 V 100 C, 5% OCV, both modes | met | func -0.082 ns (7 endpoints, `u_bank0_hi` read data to `u_sequencer.dwell_count`), shift +4.88 ns; release-3-drt: func +0.061 ns | release-3; release-3-drt | open (met on release-3-drt) |
-| hold, ss, tt and ff | met | +0.125 ns (ff), +0.222 ns (ss), both modes | release-3 | met |
-| insertion delay at ss | at most 3.5 ns | routed: clk_dac 3.914, clk_adc 2.155, clk_pat 1.728, clk_reg 2.405 ns; tree step 3.593 ns; side cut at the tree step 3.499 ns | release-3; final-6 | open for clk_dac |
-| skew among unscheduled flops at ss | at most 0.6 ns | routed: clk_dac 0.497, clk_adc 0.570, clk_pat 0.189, clk_reg 0.343 ns | release-3 | met |
-| scheduled arrivals at ss | within 0.2 ns | routed: every scheduled pin within 0.183 ns (`u_window_a` read port) | release-3 | met |
-| R1 read-data hold window | positive | routed: 0.302 ns or more at ss, 0.729 ns or more at ff | release-3 | met |
-| clock slew at tt | at most 150 ps (sign-off) | 90 of 7,645 clock pins over, worst 492 ps | release-3 | open |
-| hold buffers | under 8% of cell area | 0.59% (314 cells, 3,143 um2 of 530,282 um2) | release-3 | met |
-| slew and capacitance | no misses | 632 pins over the slew limit at ss (worst 1.44 ns), 13 at tt; 6 SRAM read-data pins over capacitance; 3 scan ports without a buffer | release-3 | open |
-| antenna | none | 67 nets (worst ratio 628.7 against 400); release-3-drt: 473 nets, many just over 400 | release-3; release-3-drt | open |
-| clock domain crossings | pass | scan chain 7 ends on a synchronizer's second stage (fixed on the branch `closure`) | release-3 | open |
-| idle over sustained standard-cell power | at most 15% | 10.9% at tt, 12.5% at ss; the clock tree is 78.6% of idle power at tt | release-3 | met |
-| static IR drop per rail | at most 3% | 0.18% (3.28 mV) worst rail, macros at 5 mW each (estimate) | release-3 | met |
-| die area | at most 3,080,000 um2 | 3,065,880 um2 (1,955.68 x 1,567.68 um) | release-3 | met |
+| global route on met1 to met4 | no overflow | 0 (17 iterations) | final-8, final-9 | met |
+| routing, DRC, LVS | clean | final-9: DRC clean with fill; 1 met1 short (`net12094` with `u_warp.g_axis[1].final_sum[34]`) in routing and LVS, left by the pass limit. final-8: routing, DRC and LVS clean | final-9; final-8 | open (met on final-8) |
+| setup, ss 1.60 V 100 C, 5% OCV, both modes | met | func +0.036 ns, shift +4.85 ns; final-8: func -0.043 ns (1 endpoint, `u_bank0_hi` read data to `u_sequencer.dwell_count[11]`) | final-9; final-8 | met on final-9 |
+| hold, ss, tt and ff | met | +0.126 ns (ff), +0.261 ns (ss), both modes | final-9 | met |
+| insertion delay at ss | at most 3.5 ns | clk_dac 3.519 ns (final-8: 3.471), clk_adc 2.484, clk_pat 1.473, clk_reg 2.274 ns | final-9; final-8 | open (met on final-8) |
+| skew among unscheduled flops at ss | at most 0.6 ns | clk_dac 0.369, clk_adc 0.246, clk_pat 0.096, clk_reg 0.343 ns | final-9 | met |
+| scheduled arrivals at ss | within 0.2 ns | `u_bank1_hi` and `u_bank1_lo` read ports 0.246 and 0.271 ns early; final-8: those two and `u_window_b` 0.207 to 0.228 ns early; every other scheduled pin within 0.19 ns | final-9; final-8 | open |
+| R1 read-data hold window | positive | 0.283 ns or more at ss, 0.701 ns or more at ff | final-9 | met |
+| clock slew at tt | at most 150 ps (sign-off) | 74 of 7,645 clock pins over, worst 417 ps; final-8: 79, worst 349 ps | final-9; final-8 | open |
+| hold buffers | under 8% of cell area | 0.49% | final-9 | met |
+| slew and capacitance | no misses | 657 pins over the slew limit at ss (worst `u_window_a.u_macro/clk0` 1.25 ns), 1 at tt; 4 SRAM read-data pins over capacitance; 3 scan ports without a buffer; final-8: 483 slew pins | final-9; final-8 | open |
+| antenna | none | 206 nets after the repair on the global route (83 there); final-8, with no repair: 480 | final-9; final-8 | open |
+| clock domain crossings | pass | pass | final-8, final-9 | met |
+| idle over sustained standard-cell power | at most 15% | 12.0% at tt, 13.5% at ss; the clock tree is 80.0% of idle power at tt | final-9 | met |
+| static IR drop per rail | at most 3% | 0.18% (3.28 mV) worst rail, macros at 5 mW each (estimate) | final-9 | met |
+| die area | at most 3,080,000 um2 | 3,065,880 um2 (1,955.68 x 1,567.68 um) | final-9 | met |
 | starting standard-cell utilization | 45% | 45.4% | final-2 (same floorplan) | met |
 | surface cycles x lanes | at most 95,999 | 6,961 x 12 = 83,532 | bench | met |
 | correction time at 12 lanes | at most 110 us | 89.8 us | bench | met |
 | cells | about 37,000 planned | 51,214 synthesized (see the plan's Size section) | synthesis | over the plan |
-| scan shift, four-state simulation | pass | SCAN SHIFT PASS, XSIM PASS | release-3 | met |
-| port registers within 100 um of their pins | pass | every port register within 100 um (`scripts/check_floorplan.tcl` PASS) | release-3 | met |
-| top-level load test on the hand-off views | pass | TOP LOAD PASS in both modes at ss, tt and ff with no boundary violation; the moved-pin case still fails as it must (release-3-drt's views had missed hold at ff by up to 0.055 ns) | release-3 | met |
+| scan shift, four-state simulation | pass | SCAN SHIFT PASS, XSIM PASS | final-9 | met |
+| port registers within 100 um of their pins | pass | every port register within 100 um (`scripts/check_floorplan.tcl` PASS) | final-9 | met |
+| top-level load test on the hand-off views | pass | TOP LOAD FAIL at ff in both modes: `scan_out[0]` misses hold at the top by 0.020 ns (final-8: 0.019 ns); every other port passes at ss and ff, and the moved-pin case fails as it must | final-9; final-8 | open |
 
 ## Using it
 
@@ -57,13 +57,13 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 The test command is `make ci`.
 It runs the judgement cases of the repair rounds (`scripts/eco_judge_test.sh`), `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and `scripts/check_floorplan.tcl`, and fails if any of them fails.
-`.ci/run` calls it; a clean clone of commit 9087090 passed it (ci: PASS) in 15 min 26 s with an empty HOME, on 7 pinned cores beside final-8's detailed route (later commits change documents only).
+`.ci/run` calls it; a clean clone of commit 1c9de92 passed it (ci: PASS) in 15 min 51 s with an empty HOME, on 7 pinned cores beside final-9's sign-off (later commits change documents and records only).
 Run flows pinned to their cores from the start (for example `taskset -c 0-7 make signoff` at the pinned 8 threads): OpenROAD links libgomp, whose default thread count is the number of cores that a process may use, and a run pinned in the middle of global placement gave a database with another hash (`runs/release-3.rst`).
 
-`make signoff` runs the flow from a clean checkout to GDS (`make final`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb`, times it on extracted parasitics and repairs the antenna faults with every other cell locked; its repair rounds on extracted parasitics are off by default, `DPR_ECO_ROUNDS` in `flow/route.mk`), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 36 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
+`make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage repairs the antenna faults with layer jumpers and one round of diodes, `flow/route_post.tcl`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb` and runs repair rounds on extracted parasitics only if `DPR_ECO_ROUNDS` in `flow/route.mk` asks for them, off by default, since extraction drops the router's patches), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
 `make handoff` writes the hand-off views into `build/handoff/` (GDS, LEF, netlist with and without power pins, SPEF and, per mode and corner, Liberty and a stand-alone SDC) and runs the top-level load test on them, including its failing case.
 `make report` gathers the exit-criterion figures of a routed database.
-`make eco-rounds` runs the repair rounds again from the detailed route that `flow/eco.tcl` keeps, each round in an OpenROAD session of its own (`flow/eco.sh`, `flow/eco_round.tcl`), and keeps a round only if setup, hold, the slew and capacitance misses and the antenna faults come out better; its first run on a routed database (a copy of release-3's detailed route) stopped in the round's detailed route on `DRT-1010`, and the script then left the detailed route as the result, as it must (`runs/release-3.rst`).
+`make eco-rounds` runs the repair rounds again from the detailed route that `flow/eco.tcl` keeps, each round in an OpenROAD session of its own (`flow/eco.sh`, `flow/eco_round.tcl`), and keeps a round only if setup, hold, the slew and capacitance misses and the antenna faults come out better; its runs on copies of release-3's and final-8's detailed routes stopped in the round's detailed route on `DRT-1010`, and the script then left the detailed route as the result, as it must (`runs/final-9.rst`).
 Other targets: `make synth`, `make place`, `make cts`, `make grt` (global route only), `make route`, `make timing STAGE=3_place`, `make density`, `make images` and `make check-floorplan`.
 Flow settings sit in one file per stage (`flow/floorplan.mk`, `place.mk`, `cts.mk`, `route.mk`), and a stage is run again when the hash of its hook scripts or settings changes.
 Results go to `build/`.
@@ -86,13 +86,12 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 
 ## Known weaknesses
 
-- The stage's antenna round repairs after detailed routing, and on release-3 its 1,230 diodes forced a second detailed route that ended at 1,108 violations, with supply shorts, a setup miss and more slew misses than the route it replaced (`runs/release-3.rst`); the antenna faults need diodes before detailed routing, or far fewer of them.
-- `make eco-rounds` stopped in its first run on a routed database: the timing round's detailed route met `DRT-1010` (non-orthogonal wires) 63 times on 62 nets at macro and port pins that it had not touched, which the same router did not meet in the session that wrote them; the round also took the wires off clk_dac's trunk.
-- The global route has no spare track at window B's top edge and in the gap above it: release-3's 9 remaining detailed-route violations lie there, and final-6's incremental route after its hold repair left two GCells one track over there (`runs/final-6.rst`).
-- clk_dac misses its insertion limit routed (3.914 ns); the side cut that meets it at the tree step (3.499 ns) leaves nothing for the 0.28 to 0.32 ns that routing added, so the tree needs about 0.4 ns more (review case C1).
-- 90 clock pins exceed sign-off's 150 ps clock slew at tt (worst 492 ps at `u_capture.win_a_addr[9]`); the paths behind them have not been read yet.
-- At ff the block's outputs missed hold at the top-level load test's registers by up to 0.055 ns on release-3-drt's views, and passed on release-3's: the outputs' hold margin at the top is a few tens of picoseconds either way.
-- A wide-spacing rule on the clock trunks could not be kept: three placings of it each left the global route with overflow (plan, Clocking).
+- `make eco-rounds` cannot repair a routed database: every run of its timing round stopped in its detailed route on `DRT-1010` (non-orthogonal wires) at 60 or more nets along the core's edge that it had not touched, again on other nets after their wires were taken off, though the wires read as orthogonal (`runs/final-9.rst`). So no repair follows detailed routing, and the slew and capacitance misses (657 pins at ss on final-9) stay open.
+- The antenna repair on the global route leaves faults that detailed routing makes again: 83 nets after the global route's repair came out as 206 after detailed routing on final-9. The diodes also load their nets (657 slew misses at ss against final-8's 483), and no design repair can follow them in the stage: `repair_design` stops with `EST-0104` on global-route parasitics, and after a repair on placement parasitics the detailed placement crashed in the global router's callback (`runs/antenna.rst`).
+- clk_dac's insertion stands within about 0.05 ns of its limit either way by the route alone (3.471 ns on final-8, 3.519 ns on final-9), and the read ports of `u_bank1_hi` and `u_bank1_lo` (and on final-8 `u_window_b`) hang up to 0.071 ns beyond their offset's tolerance, since moving the windows moved where their clocks hang (`runs/clock-tree.rst`).
+- 74 to 79 clock pins exceed sign-off's 150 ps clock slew at tt. They lie on the tree's long upper stages and on three sparse groups whose leaf nets span 500 to 800 um (`runs/clock-tree.rst`), and a fix that adds a stage costs insertion that clk_dac does not have to spare.
+- `scan_in[7]`, `scan_out[0]` and `scan_out[6]` meet a flop with no buffer between (sign-off's port-buffer item), and at ff the top-level load test missed hold by 0.019 ns at `scan_out[0]` on final-8's views.
+- A wide-spacing rule on the clock trunks could not be kept: three placings of it each left the global route with overflow on final-4's floorplan (plan, Clocking); it has not been tried on the current one.
 - Global placement on this machine gave databases with different hashes for the same commit when the run's cores were pinned in the middle of the stage (release-2 against release-3), though every later figure matched; runs are pinned to their cores from the start.
 - The sequencer gate-enable mutant is caught only by the power ratio, since the bench may not see inside the design (see `signoff/pending`).
 - The SRAM Liberty views are typical only; every macro-based figure is an estimate.
