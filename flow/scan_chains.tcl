@@ -59,6 +59,29 @@ proc scan_pin_center { bterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# Add a buffer for a scan port, placed at the port's pin inside the core,
+# for global placement to move
+# The flow buffers its ports before the chains are stitched, so a chain end
+# joined to its port directly meets the port with no buffer: on final-9
+# scan_in[7] met its first flop's SCD, and scan_out[0] and scan_out[6] hung
+# on the last flop's Q net beside its other loads (a port register's output
+# buffer, and logic). Sign-off's port-buffer item failed on all three, and
+# the top-level load test missed hold at scan_out[0] by 0.020 ns at ff.
+proc scan_port_buffer { block bterm name } {
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+  if { $master eq "NULL" } {
+    error "Scan: no master sky130_fd_sc_hd__buf_2"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set core [$block getCoreArea]
+  lassign [scan_pin_center $bterm] x y
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # Sort the scan flops by clock and free their scan pins. A flop in a late
 # clk_dac group gets the index of its pattern as rank, so that the latest
 # group, listed first, leads its chain.
@@ -155,8 +178,12 @@ foreach chain {0 1 2 3 4 5 6 7} clock {clk_dac clk_dac clk_dac clk_dac clk_dac c
   }
   set order [list {*}[lreplace $order $index $index] [lindex $order $index]]
 
-  # Connect scan_in, every Q to the next SCD, and the last Q to scan_out
-  set net [$scan_in getNet]
+  # Connect scan_in through its buffer, every Q to the next SCD, and the last
+  # Q through a buffer to scan_out
+  set in_buffer [scan_port_buffer $block $scan_in "scan_in_buf_$chain"]
+  [$in_buffer findITerm A] connect [$scan_in getNet]
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$in_buffer findITerm X] connect $net
   lassign [scan_pin_center $scan_in] last_x last_y
   set wire 0
   set position 0
@@ -176,13 +203,18 @@ foreach chain {0 1 2 3 4 5 6 7} clock {clk_dac clk_dac clk_dac clk_dac clk_dac c
   }
   lappend old_nets [$scan_out getNet]
   $scan_out disconnect
+  set out_buffer [scan_port_buffer $block $scan_out "scan_out_buf_$chain"]
+  [$out_buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$out_buffer findITerm X] connect $net
   $scan_out connect $net
   lassign [scan_pin_center $scan_out] x y
   set wire [expr { $wire + abs($x - $last_x) + abs($y - $last_y) }]
   puts [format "Scan: chain %d %s %5d flops, %7.1f mm" $chain $clock $position [expr { $wire * $to_um / 1000.0 }]]
 }
 close $list_file
-puts "Scan: chain list in $list_path"
+puts "Scan: chain list in $list_path, each chain's ports buffered"
+global_connect
 
 # Remove the nets and tie cells that nothing reads any more
 set removed 0
