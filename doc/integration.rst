@@ -302,7 +302,8 @@ Not checked
 -----------
 
 - No view set has yet been written from a routed database that meets its targets. release-3's views load and time at a top level (``make handoff``: the load test passes in both modes at ss and ff), but its database has open routing, DRC, LVS, antenna, slack and electrical items (``signoff/pending``).
-- The chain of ``clk_reg`` (chain 7) in release-3 ends on the second stage of a synchronizer, which the crossing check refuses; ``scan_out[7]`` still shifts correctly (``scripts/scan_shift.sh`` passes).
+- The chain of ``clk_reg`` (chain 7) in release-3 ends on the second stage of a synchronizer, which the crossing check refuses; ``scan_out[7]`` still shifts correctly (``scripts/scan_shift.sh`` passes). The flow now ends no chain on a synchronizer stage, and the crossing check passes on final-8 and final-9 (``runs/final-9.rst``).
+- On final-8's and final-9's views the load test misses hold at ``scan_out[0]`` at ff by 0.019 and 0.020 ns, since that chain's last flop drove the port with no buffer; the flow now puts a buffer between every chain end and its port (commit a450e25), which no routed run has yet carried.
 - The tt views are written but not loaded by the load test, which times ss and ff.
 - Wire parasitics are not extracted per corner, because the extraction rules hold one model that names no corner.
 - Macro timing, macro power and the IR drop rest on typical SRAM views and 5 mW per macro.
