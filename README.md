@@ -20,7 +20,7 @@ The closure work since then is merged into main (commit ad68f6e) and was routed 
 
 The project checks on final-9: SCAN SHIFT PASS, XSIM PASS, HOLD BUFFERS PASS (0.49%), POWER RATIO PASS (12.0% tt, 13.5% ss), `scripts/check_floorplan.tcl` PASS, `scripts/clock_report.tcl` PASS at ff and FAIL at ss (clk_dac insertion 3.519 ns against 3.5, and two scheduled read ports 0.046 and 0.071 ns beyond their tolerance); `make handoff` FAIL only on the top-level load test's hold at `scan_out[0]` at ff (0.020 ns), with every view written and the fill counted in the GDS.
 A clean `make signoff` of this main has not been run: it is the next run, and it should give final-9's database with its detailed route ended.
-No `signoff run --record` has been made on final-8 or final-9, so `runs/signoff.csv` still holds release-3's figures and the record check fails on both.
+`runs/signoff.csv` holds final-9's figures, written by `signoff run signoff/dpr.toml --record` on its database with the pending rows of this main, which gave `SIGNOFF OPEN dpr (not signed off): 24 passed; open: routing, antenna, lvs, clocks, electrical`.
 The open items, each with its figure, are in `signoff/pending` and below.
 
 Figures from final-9 unless the run column says otherwise.
