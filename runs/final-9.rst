@@ -62,3 +62,7 @@ The project checks: SCAN SHIFT PASS (all eight chains), XSIM PASS, HOLD BUFFERS 
 ``scan_out[0]`` is one of the three scan ports that sign-off's port-buffer item names: its flop drives the port with no buffer between, so nothing in the block adds delay ahead of the top's capture register.
 
 Both runs' sign-off summaries and logs are under ``/var/cache`` on the run machine and are not committed; the figures above are copied from them.
+
+``signoff run signoff/dpr.toml --record`` on final-9's database, with the pending rows that drop drc, slack and crossings (commit 1c9de92), wrote ``runs/signoff.csv`` and gave::
+
+    SIGNOFF OPEN dpr (not signed off): 24 passed; open: routing, antenna, lvs, clocks, electrical
