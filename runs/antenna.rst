@@ -49,3 +49,6 @@ The slew margin cost 0.11 ns of setup after the last incremental route, so it wa
 One round of diodes without a margin took the faults to 83 nets at no cost in setup worth the name, unlike the earlier tries on final-4's route, whose size stopped them: with a 30% margin 2,742 diodes left the reroute in its maze stage after 28 minutes, and with ``-allow_congestion`` two rounds took setup to -2.42 ns.
 The flow now repairs the antenna faults so, in ``flow/route_post.tcl`` (commit 583b11c), first run in final-9.
 The diodes load their nets, but no design repair follows them there: on global-route parasitics ``repair_design`` stopped with ``EST-0104`` (inconsistent parasitics state), and after a repair on placement parasitics (8 slew faults, 6 buffers) the detailed placement crashed in the global router's callback (signal 11 in ``GlobalRouter::addDirtyNet``).
+
+A third try at repairing after the diodes (probe on final-10's clocked database, commit 57e3281 plus the probe's lines, 4 threads): the global route's incremental mode opened and closed with no change, a new estimate on global-route parasitics (setup -0.207 ns), then ``repair_timing -setup``, which found 1 endpoint and stopped with ``EST-0104`` like ``repair_design`` before it.
+So nothing in the stage can repair what the diodes cost. On final-10 that was 0.24 ns: setup stood at +0.031 ns after the flow's timing repair and at -0.207 ns after the diodes, on the ``rst_dac_n`` path to ``u_bank1_lo.u_macro/csb1`` under its 12.5 ns maximum delay.
