@@ -166,3 +166,12 @@ Every read-data hold window is 0.290 ns or more at ss and 0.707 ns or more at ff
 final-9 routed the same clocked database again after the antenna repair on the global route, and its clock report at ss reads clk_dac 3.519 ns of insertion (latest at ``u_correlator.window_a_data[7]``, the capture register of window A's read data) and 0.369 ns of skew, with the ``u_bank1_hi`` and ``u_bank1_lo`` read ports 0.246 and 0.271 ns early and ``u_window_b``'s within tolerance (0.190 ns).
 The tree's insertion therefore lies within about 0.05 ns of the limit either way, by the route alone; it has no margin.
 At tt, 79 clock pins are over sign-off's 150 ps (worst 349 ps at ``u_capture.u_end_sync.sync_meta``), against release-3's 90.
+
+Probe: read offsets of -0.5 ns
+------------------------------
+
+The hangs of the read ports come in early: the padding puts no delay cell in front of a hang that is early by less than 0.2 ns, since the first cell adds about 0.25 ns, so final-8's and final-9's read ports stood 0.19 to 0.21 ns early at the tree step and 0.21 to 0.27 ns early routed.
+A probe on final-10's placement (commit 57e3281, 3 threads, to the global route) set the offsets of ``bank_read`` and ``window_template_read`` to -0.5 ns in ``flow/schedule.tcl``, within the 0.5 ns limit that the plan sets for early offsets.
+At the tree step (``scripts/clock_report.tcl`` at ss, placement parasitics) every read port then stood within 0.16 ns of its offset (arrivals -0.46 to -0.66 ns), clk_dac insertion read 3.497 ns, and the read-data hold windows narrowed to 0.189 ns or more (``u_window_a``); ``u_window_a``'s clk_adc write port stood 0.222 ns early, as it did (0.201 ns) at final-10's own tree step with the flow's offsets.
+Its global route: no overflow, setup +0.077 ns after the flow's timing repair and +0.065 ns after the antenna repair (final-10 with -0.4 ns: +0.031 and -0.207 ns), hold +0.110 ns, 83 antenna nets.
+The offsets are not yet in the flow: no routed run has carried them.
