@@ -19,7 +19,9 @@ The closure work since then is merged into main (commit ad68f6e) and was routed 
 - **final-8** (commit d079a7b, no antenna repair), `make final` from a clean clone at 8 threads, its detailed route at 0 violations: `SIGNOFF FAIL dpr (not signed off): 22 passed; failed: routing, drc, lvs, record; open: antenna, slack, clocks, electrical`, where routing, DRC and LVS failed only on their pending rows: **routing, DRC and LVS are clean**. Its setup misses by 0.043 ns on one endpoint.
 
 The project checks on final-9: SCAN SHIFT PASS, XSIM PASS, HOLD BUFFERS PASS (0.49%), POWER RATIO PASS (12.0% tt, 13.5% ss), `scripts/check_floorplan.tcl` PASS, `scripts/clock_report.tcl` PASS at ff and FAIL at ss (clk_dac insertion 3.519 ns against 3.5, and two scheduled read ports 0.046 and 0.071 ns beyond their tolerance); `make handoff` FAIL only on the top-level load test's hold at `scan_out[0]` at ff (0.020 ns), with every view written and the fill counted in the GDS.
-A clean `make signoff` of this main has not been run: it is the next run, and it should give final-9's database with its detailed route ended.
+A clean `make signoff` of this main's flow, final-10 (commit a450e25, which adds a buffer between every scan chain end and its port; 8 threads on cores 0 to 7, started 20:19 UTC), was in its detailed route when this README was written, with no figure yet past its global route (setup -0.207 ns there, after 1,138 diodes on the `rst_dac_n` path to `u_bank1_lo`'s chip select; `runs/antenna.rst`).
+Beside it, final-11 (branch `schedule`, commit b19b782: the read offsets of -0.5 ns that a probe to the global route supported, `runs/clock-tree.rst`) runs from final-10's placement on cores 8 to 14.
+Neither has a result in this README.
 `runs/signoff.csv` holds final-9's figures, written by `signoff run signoff/dpr.toml --record` on its database with the pending rows of this main, which gave `SIGNOFF OPEN dpr (not signed off): 24 passed; open: routing, antenna, lvs, clocks, electrical`.
 The open items, each with its figure, are in `signoff/pending` and below.
 
