@@ -226,6 +226,15 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 0
      - not run
      - not read
+   * - read-offset probe
+     - 57e3281 with read offsets of -0.5 ns (3 threads); now commit b19b782 on branch ``schedule``
+     - final-10's placement to the global route: every read port within 0.16 ns of its offset at the tree step, clk_dac 3.497 ns (``clock-tree.rst``)
+     - +0.065 (after the antenna repair)
+     - 0
+     - +0.110
+     - 0
+     - not run
+     - not read
    * - grt-adjust
      - a5cead2 and 34672d2, other layer adjustments (4 threads)
      - release-1's and release-2's clocked databases routed globally with other layer adjustments (``routability.rst``); the row gives 0.35 on met1 on release-1's
