@@ -11,7 +11,7 @@ It is one flat sky130hd block with four asynchronous clocks, eight OpenRAM SRAM 
 
 The RTL is frozen at commit dc8db38 (12 bench runs, coverage 99.86% of lines and 98.36% of branches, mutant bars met with 3 survivors, listed in `signoff/pending`).
 
-The block is **not signed off**: `signoff run` gives SIGNOFF FAIL on every routed database so far.
+The block is **not signed off**: no routed database has had SIGNOFF PASS.
 Release 1.0 (tag `v1.0`) is release-3, `make signoff` on a clean clone of commit 42f7dd0 (`runs/release-3.rst`); its figures stay in that record.
 The closure work since then is merged into main (commit ad68f6e) and was routed twice; the figures below come from those two runs, both recorded in `runs/final-9.rst`:
 
