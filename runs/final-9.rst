@@ -8,7 +8,7 @@ final-8
 -------
 
 Commit d079a7b (branch ``closure``), ``make final`` from a clean clone, 8 threads on cores 0 to 7.
-The global route (16:02 to 16:23 UTC, ``final-6.rst``) passed with no overflow; its detailed route, stopped at the end of the previous session after 2 passes, was started again from the same ``5_1_grt.odb`` at 16:56 and ran 1 h 38 min to 0 violations at pass 35::
+The global route (16:02 to 16:23 UTC, ``final-6.rst``) passed with no overflow; its detailed route, stopped at 16:42 after 2 passes, was started again from the same ``5_1_grt.odb`` at 16:56 and ran 1 h 38 min to 0 violations at pass 35::
 
     50,170  35,733  33,389  11,730  5,650  3,617  2,288  1,785  1,598  1,188  850  630  406  246  177  149  128
     331  56  32  28  18  17  17  9  9  9  2  2  2  2  2  1  1  1  0
