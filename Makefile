@@ -2,6 +2,10 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# libgomp, which OpenROAD links, otherwise takes its thread count from the
+# cores that the process may use, so that a run's results would follow its
+# core set as well as NUM_CORES
+export OMP_NUM_THREADS := $(NUM_CORES)
 FLOW_VARIANT ?= base
 BUILD := $(CURDIR)/build
 WORK := $(BUILD)/flow

@@ -153,6 +153,7 @@ foreach entry $::dpr_schedule {
     [$inst findITerm X] connect $output
     $iterm connect $output
     dict set hangs $name [list $clock $target $buffer $candidate]
+    dict set offsets $name $offset
     dict set best $name {}
     incr index
   }
@@ -284,8 +285,15 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {$error >= -0.1} {
       continue
     }
+    # A read port keeps up to 0.8 of the first cell early, since its early
+    # edge gives its half-cycle read path more time and the read-data hold
+    # window is checked on its own. A write port gains nothing from an early
+    # edge, so it is padded once it is 0.6 of the first cell early: at 0.8,
+    # u_window_a's write port stood 0.201 and 0.222 ns early at ss (final-10,
+    # and the read-offset probe), over the 0.2 ns tolerance.
+    set keep [expr {[dict get $offsets $name] < 0 ? 0.8 : 0.6}]
     set chain [string match schedule_delay_* [[[[$block findInst $buffer] findITerm A] getNet] getName]]
-    set cells [expr {$chain ? int(floor((0.03 - $error) / $unit)) : ($error > -0.8 * $first ? 0 : 1 + int(floor((0.03 - $error - $first) / $unit)))}]
+    set cells [expr {$chain ? int(floor((0.03 - $error) / $unit)) : ($error > -$keep * $first ? 0 : 1 + int(floor((0.03 - $error - $first) / $unit)))}]
     # Put the cells in by odb: insert_buffer stopped here with EST-0104 on a
     # hang net of one load
     set input [[$block findInst $buffer] findITerm A]

@@ -45,10 +45,11 @@ export DPR_ECO_ROUTE_END_ITERATION ?= 12
 # inside the stage. One antenna round, with every other cell locked.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
 export DPR_ECO_ROUNDS ?= 0
-# No antenna round in the stage: on release-3 its 1,230 diodes forced a second
-# detailed route that ended at 1,108 violations from 9, with supply shorts, a
-# setup miss and more slew misses (runs/release-3.rst), while the route before
-# it met every timing item. The antenna faults stay open until a repair that
-# disturbs fewer wires.
-export DPR_ANTENNA_ROUNDS ?= 0
+# One antenna round in the stage, on the faults that the global route's
+# repair (jumpers and diodes, flow/route_post.tcl) leaves: 206 nets on
+# final-9's detailed route. On release-3, with no repair on the global route,
+# the round's 1,230 diodes forced a second detailed route that ended at 1,108
+# violations from 9 (runs/release-3.rst). The stage keeps the route before the
+# round as 5_2_route_drt.odb.
+export DPR_ANTENNA_ROUNDS ?= 1
 export USE_FILL = 1
