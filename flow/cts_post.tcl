@@ -152,6 +152,8 @@ foreach entry $::dpr_schedule {
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     $iterm connect $output
+    set ::schedule_sink($buffer) $iterm
+    set ::schedule_repeaters($buffer) {}
     dict set hangs $name [list $clock $target $buffer $candidate]
     dict set offsets $name $offset
     dict set best $name {}
@@ -159,7 +161,60 @@ foreach entry $::dpr_schedule {
   }
 }
 
-# Move a hang buffer onto a tree net, beside the net's driver
+# Repeat the wire from a hang buffer to its macro pin
+# The hang buffer stands at its tree net's driver, 0.4 to 1.9 mm from the pin
+# (final-12's tree step), and a clkbuf_16 alone drove 1.8 mm there with
+# 0.9 ns of slew at ss on placement parasitics, against the SDC's 0.75 ns.
+# A repeater every 400 um keeps each stage's load near that of a leaf net,
+# and costs about what the wire's own delay saves, so the delay model below
+# still holds. The repeaters stand on the L from the buffer to the pin.
+set ::schedule_repeat_span 400.0
+proc schedule_repeat {buffer} {
+  set block [ord::get_db_block]
+  set sink $::schedule_sink($buffer)
+  foreach name $::schedule_repeaters($buffer) {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set ::schedule_repeaters($buffer) {}
+  set output [[[$block findInst $buffer] findITerm X] getNet]
+  if {[$sink getNet] ne "NULL"} {
+    $sink disconnect
+  }
+  lassign [[$block findInst $buffer] getLocation] x y
+  lassign [schedule_location $sink] px py
+  set dx [expr {$px - $x}]
+  set dy [expr {$py - $y}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set count [expr {int([ord::dbu_to_microns $length] / $::schedule_repeat_span)}]
+  set feed $output
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / ($count + 1)}]
+    if {$along <= abs($dx)} {
+      set rx [expr {$x + ($dx < 0 ? -$along : $along)}]
+      set ry $y
+    } else {
+      set rx $px
+      set ry [expr {$y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+    }
+    set name schedule_repeat_${buffer}_$index
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::schedule_buffer] $name]
+    $inst setLocation [expr {int($rx)}] [expr {int($ry)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $feed
+    [$inst findITerm X] connect $net
+    lappend ::schedule_repeaters($buffer) $name
+    set feed $net
+  }
+  $sink connect $feed
+}
+
+# Move a hang buffer onto a tree net, beside the net's driver, and repeat
+# its wire to the pin again
 proc schedule_move {buffer candidate} {
   lassign $candidate net driver
   set inst [[ord::get_db_block] findInst $buffer]
@@ -171,6 +226,7 @@ proc schedule_move {buffer candidate} {
   lassign [schedule_location [sta::sta_to_db_pin $driver]] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  schedule_repeat $buffer
 }
 
 dict for {name hang} $hangs {
