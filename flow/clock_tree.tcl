@@ -15,6 +15,18 @@ set ::ctree_gap_points 30
 # registers, spread from x 30 to 1,919 um, on one buffer, whose local tree
 # gave the clock's latest arrival (3.79 ns against 3.5).
 set ::ctree_free_min_sinks 8
+# Clocks other than clk_dac have insertion to spare (final-9: clk_adc 2.48,
+# clk_pat 1.47 and clk_reg 2.27 ns against 3.5), so their branches are cut
+# down to this extent and this many registers, gates as well as free groups.
+# At 400 um, the builder's leaf nets under the sparse groups of clk_adc and
+# clk_reg (u_capture's gate, u_regs' access gate, their free registers)
+# spanned 300 to 1,000 um, and their registers took 0.17 to 0.34 ns of clock
+# slew at tt on final-12's global route, against sign-off's 150 ps.
+# clk_dac's insertion stands at its limit, and a branch added there costs a
+# tap level (runs/clock-tree.rst), so its branches keep the limits above.
+set ::ctree_wide_clocks {clk_dac}
+set ::ctree_sparse_extent 200
+set ::ctree_sparse_min_sinks 8
 # A group that wraps round a macro is cut into the macro's sides, where each
 # side keeps this many registers: release-3's latest gated branch was a
 # correlator clone of 261 registers round the north-east corner of window A,
@@ -234,12 +246,22 @@ proc ctree_sink_points {net} {
   return $points
 }
 
+# Limits of a clock's branches: extent in um, and the fewest registers that
+# a split leaves a gate clone and a free group
+proc ctree_limits {clock} {
+  if {$clock in $::ctree_wide_clocks} {
+    return [list $::ctree_gate_extent $::ctree_gate_min_sinks $::ctree_free_min_sinks]
+  }
+  return [list $::ctree_sparse_extent $::ctree_sparse_min_sinks $::ctree_sparse_min_sinks]
+}
+
 # Clone a clock gate for each group of its registers after the first
-proc ctree_clone_gate {gate} {
+proc ctree_clone_gate {gate clock} {
   set block [ord::get_db_block]
   set output [[$gate findITerm GCLK] getNet]
+  lassign [ctree_limits $clock] extent min_sinks
   set groups [ctree_split [ctree_sink_points $output] \
-    $::ctree_gate_sinks [ord::microns_to_dbu $::ctree_gate_extent] $::ctree_gate_min_sinks]
+    $::ctree_gate_sinks [ord::microns_to_dbu $extent] $min_sinks]
   set gates {}
   set index 0
   foreach group $groups {
@@ -316,7 +338,7 @@ proc ctree_build {clock} {
     }
     set inst [$iterm getInst]
     if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-      foreach entry [ctree_clone_gate $inst] {
+      foreach entry [ctree_clone_gate $inst $clock] {
         lassign $entry gate net
         lappend roots [list {*}[ctree_inst_centre $gate] gate $gate [$gate findITerm CLK] $net]
       }
@@ -327,8 +349,9 @@ proc ctree_build {clock} {
 
   # Give each region of free registers a buffer of its own, as for the gates
   set index 0
+  lassign [ctree_limits $clock] extent gate_min free_min
   foreach group [expr {[llength $free] ? [ctree_split $free $::ctree_gate_sinks \
-      [ord::microns_to_dbu $::ctree_gate_extent] $::ctree_free_min_sinks] : {}}] {
+      [ord::microns_to_dbu $extent] $free_min] : {}}] {
     lassign [ctree_mean $group] x y
     set name ctree_${clock}_free$index
     set net [ctree_buffer $name $::ctree_free_buffer $x $y ""]
