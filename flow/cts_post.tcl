@@ -164,11 +164,15 @@ foreach entry $::dpr_schedule {
 # Repeat the wire from a hang buffer to its macro pin
 # The hang buffer stands at its tree net's driver, 0.4 to 1.9 mm from the pin
 # (final-12's tree step), and a clkbuf_16 alone drove 1.8 mm there with
-# 0.9 ns of slew at ss on placement parasitics, against the SDC's 0.75 ns.
-# A repeater every 400 um keeps each stage's load near that of a leaf net,
-# and costs about what the wire's own delay saves, so the delay model below
-# still holds. The repeaters stand on the L from the buffer to the pin.
-set ::schedule_repeat_span 400.0
+# 0.9 ns of slew at ss on placement parasitics (1.25 ns routed on final-9),
+# against the SDC's 0.75 ns. A repeater is put in for every 900 um of the
+# distance, on the L from the buffer to the pin, so that no stage drives more
+# than 900 um: 1.2 mm alone read 0.52 ns on final-12's global route. Each
+# clkbuf_16 costs about 0.25 ns at ss: with one every 400 um the delay model
+# rose from 0.00035 to 0.00096 ns/um, and the write ports of u_bank1_lo and
+# u_window_a, far from their clocks' trees, came 0.76 to 0.84 ns late even
+# from the pin buffers' nets.
+set ::schedule_repeat_span 900.0
 proc schedule_repeat {buffer} {
   set block [ord::get_db_block]
   set sink $::schedule_sink($buffer)
