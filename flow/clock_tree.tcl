@@ -21,12 +21,15 @@ set ::ctree_free_min_sinks 8
 # At 400 um, the builder's leaf nets under the sparse groups of clk_adc and
 # clk_reg (u_capture's gate, u_regs' access gate, their free registers)
 # spanned 300 to 1,000 um, and their registers took 0.17 to 0.34 ns of clock
-# slew at tt on final-12's global route, against sign-off's 150 ps.
+# slew at tt on final-12's global route, against sign-off's 150 ps. On
+# final-12's placement, tt slew on placement parasitics put 59 register clock
+# pins over 150 ps with the limits above, 22 with 200 um and 8 registers, and
+# none with 200 um and 2 (runs/clock-tree.rst).
 # clk_dac's insertion stands at its limit, and a branch added there costs a
 # tap level (runs/clock-tree.rst), so its branches keep the limits above.
 set ::ctree_wide_clocks {clk_dac}
 set ::ctree_sparse_extent 200
-set ::ctree_sparse_min_sinks 8
+set ::ctree_sparse_min_sinks 2
 # A group that wraps round a macro is cut into the macro's sides, where each
 # side keeps this many registers: release-3's latest gated branch was a
 # correlator clone of 261 registers round the north-east corner of window A,

@@ -353,7 +353,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     # and the read-offset probe), over the 0.2 ns tolerance.
     set keep [expr {[dict get $offsets $name] < 0 ? 0.8 : 0.6}]
     set chain [string match schedule_delay_* [[[[$block findInst $buffer] findITerm A] getNet] getName]]
-    set cells [expr {$chain ? int(floor((0.03 - $error) / $unit)) : ($error > -$keep * $first ? 0 : 1 + int(floor((0.03 - $error - $first) / $unit)))}]
+    set cells [expr {$chain ? int(floor((0.03 - $error) / $unit)) : ($error > -$keep * $first ? 0 : 1 + max(0, int(floor((0.03 - $error - $first) / $unit))))}]
     # Put the cells in by odb: insert_buffer stopped here with EST-0104 on a
     # hang net of one load
     set input [[$block findInst $buffer] findITerm A]
