@@ -22,7 +22,7 @@ set ::ctree_free_min_sinks 8
 # clk_reg (u_capture's gate, u_regs' access gate, their free registers)
 # spanned 300 to 1,000 um, and their registers took 0.17 to 0.34 ns of clock
 # slew at tt on final-12's global route, against sign-off's 150 ps. On
-# final-12's placement, tt slew on placement parasitics put 59 register clock
+# final-12's placement, tt slew on placement parasitics put 60 register clock
 # pins over 150 ps with the limits above, 22 with 200 um and 8 registers, and
 # none with 200 um and 2 (runs/clock-tree.rst).
 # clk_dac's insertion stands at its limit, and a branch added there costs a
