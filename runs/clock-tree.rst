@@ -175,3 +175,40 @@ A probe on final-10's placement (commit 57e3281, 3 threads, to the global route)
 At the tree step (``scripts/clock_report.tcl`` at ss, placement parasitics) every read port then stood within 0.16 ns of its offset (arrivals -0.46 to -0.66 ns), clk_dac insertion read 3.497 ns, and the read-data hold windows narrowed to 0.189 ns or more (``u_window_a``); ``u_window_a``'s clk_adc write port stood 0.222 ns early, as it did (0.201 ns) at final-10's own tree step with the flow's offsets.
 Its global route: no overflow, setup +0.077 ns after the flow's timing repair and +0.065 ns after the antenna repair (final-10 with -0.4 ns: +0.031 and -0.207 ns), hold +0.110 ns, 83 antenna nets.
 The offsets are not yet in the flow: no routed run has carried them.
+
+Hang nets and sparse branches
+-----------------------------
+
+Two causes of the electrical and clock-slew misses lie in the tree's own nets, and were read on final-12's clocked database (commit 18f5818, ``4_cts.odb``) and its global route (``5_1_grt.odb``), at ss for slew against the SDC's 0.75 ns and at tt for clock slew against sign-off's 150 ps.
+
+Each scheduled macro pin hangs from a ``clkbuf_16`` that ``flow/cts_post.tcl`` places at the driver of the tree net it picks, so the hang buffer drives the whole wire to the macro.
+On final-12 those wires spanned 0.44 to 1.89 mm, and 8 of the 16 hang nets had 11 antenna diodes each after the global route's repair (the macro clock pins carry the antenna gate area that ``flow/sram_views.tcl`` gives them)::
+
+    hang net                                  span (um)   slew ss, placement   slew ss, global route
+    schedule_window_template_read_0             1,889          0.906                 0.858
+    schedule_bank_read_0                        1,828          0.875                 0.763
+    schedule_window_template_read_2             1,796          0.845                 0.848
+    schedule_surface_read_0                     1,729          0.812                 0.808
+    schedule_window_write_0                     1,718          0.804                 0.824
+    schedule_bank_write_3                       1,720          0.764                 0.709
+    (10 more, 0.44 to 1.36 mm)                                 0.206 to 0.600       0.198 to 0.569
+
+final-9's routed sign-off had ``u_window_a.u_macro/clk0``, the end of the fifth of these, as its worst slew pin (1.25 ns).
+Repeaters on the hang nets (``clkbuf_16``, on the L from the hang buffer to the pin) were tried on final-12's placement, with the rest of the tree step as in the flow (probes pH and pH2, 2 threads and 1 thread, to the tree step only):
+
+- one every 400 um (pH): every hang stage under 0.2 ns of slew at ss, but the hang delay model rose from 0.00035 to 0.00096 ns/um, and the write ports of ``u_bank1_lo`` and ``u_window_a`` came 0.84 and 0.76 ns late even from their clocks' pin-buffer nets;
+- one for every 900 um of distance (pH2, the flow since commit 6bf1d0f): every scheduled pin within 0.17 ns of its offset but ``u_surface.u_macro/clk0``, 0.217 ns early, since the padding count rounded an error between 0.15 and 0.22 ns to no cell (mended in commit 5ea1aac, not yet run).
+
+The registers whose clock slew at tt passes 150 ps sit on the builder's leaf nets under sparse groups of clk_adc and clk_reg: ``u_capture``'s gate, ``u_regs``' access gate and the free registers, whose groups the flow cut only down to 400 um and 40 registers (8 for free registers), so that a leaf of 4 to 12 registers spanned 300 to 1,000 um.
+clk_dac keeps those limits, since its insertion has no margin; the other clocks have 1 ns or more to spare.
+Register clock pins over 150 ps at tt, placement parasitics, on final-12's placement::
+
+    branch limits of clk_adc, clk_pat, clk_reg          register clock pins over 150 ps
+    400 um, 40 registers (8 free), final-12 as built        60
+    200 um, 8 registers (pH)                                22
+    200 um, 2 registers (pH2, the flow since 5ea1aac)        0
+
+On final-12's global route the first row reads 75 register pins, on 8 leaf nets (worst 0.336 ns on clk_adc's free registers, a leaf of 4 registers spanning 490 x 1,004 um).
+pH2 split ``u_capture``'s gate into 8 clones of 2 to 9 registers and ``u_regs``' access gate into 6, which gave clk_adc 12 branches under one tap level and clk_reg 18.
+Its 12 hang and repeater stages still read 0.155 to 0.274 ns at tt. Sign-off's clock-slew item reports 7,645 clock pins, the sum of the four clocks' flops (6,871, 52, 157 and 565), so it appears not to count the macro pins; they stay under the 0.75 ns slew limit at ss.
+The figures after routing are final-13's (``final-12.rst``).
