@@ -152,13 +152,73 @@ foreach entry $::dpr_schedule {
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     $iterm connect $output
+    set ::schedule_sink($buffer) $iterm
+    set ::schedule_repeaters($buffer) {}
     dict set hangs $name [list $clock $target $buffer $candidate]
+    dict set offsets $name $offset
     dict set best $name {}
     incr index
   }
 }
 
-# Move a hang buffer onto a tree net, beside the net's driver
+# Repeat the wire from a hang buffer to its macro pin
+# The hang buffer stands at its tree net's driver, 0.4 to 1.9 mm from the pin
+# (final-12's tree step), and a clkbuf_16 alone drove 1.8 mm there with
+# 0.9 ns of slew at ss on placement parasitics (1.25 ns routed on final-9),
+# against the SDC's 0.75 ns. A repeater is put in for every 900 um of the
+# distance, on the L from the buffer to the pin, so that no stage drives more
+# than 900 um: 1.2 mm alone read 0.52 ns on final-12's global route. Each
+# clkbuf_16 costs about 0.25 ns at ss: with one every 400 um the delay model
+# rose from 0.00035 to 0.00096 ns/um, and the write ports of u_bank1_lo and
+# u_window_a, far from their clocks' trees, came 0.76 to 0.84 ns late even
+# from the pin buffers' nets.
+set ::schedule_repeat_span 900.0
+proc schedule_repeat {buffer} {
+  set block [ord::get_db_block]
+  set sink $::schedule_sink($buffer)
+  foreach name $::schedule_repeaters($buffer) {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set ::schedule_repeaters($buffer) {}
+  set output [[[$block findInst $buffer] findITerm X] getNet]
+  if {[$sink getNet] ne "NULL"} {
+    $sink disconnect
+  }
+  lassign [[$block findInst $buffer] getLocation] x y
+  lassign [schedule_location $sink] px py
+  set dx [expr {$px - $x}]
+  set dy [expr {$py - $y}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set count [expr {int([ord::dbu_to_microns $length] / $::schedule_repeat_span)}]
+  set feed $output
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / ($count + 1)}]
+    if {$along <= abs($dx)} {
+      set rx [expr {$x + ($dx < 0 ? -$along : $along)}]
+      set ry $y
+    } else {
+      set rx $px
+      set ry [expr {$y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+    }
+    set name schedule_repeat_${buffer}_$index
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::schedule_buffer] $name]
+    $inst setLocation [expr {int($rx)}] [expr {int($ry)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $feed
+    [$inst findITerm X] connect $net
+    lappend ::schedule_repeaters($buffer) $name
+    set feed $net
+  }
+  $sink connect $feed
+}
+
+# Move a hang buffer onto a tree net, beside the net's driver, and repeat
+# its wire to the pin again
 proc schedule_move {buffer candidate} {
   lassign $candidate net driver
   set inst [[ord::get_db_block] findInst $buffer]
@@ -170,6 +230,7 @@ proc schedule_move {buffer candidate} {
   lassign [schedule_location [sta::sta_to_db_pin $driver]] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  schedule_repeat $buffer
 }
 
 dict for {name hang} $hangs {
@@ -284,8 +345,15 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {$error >= -0.1} {
       continue
     }
+    # A read port keeps up to 0.8 of the first cell early, since its early
+    # edge gives its half-cycle read path more time and the read-data hold
+    # window is checked on its own. A write port gains nothing from an early
+    # edge, so it is padded once it is 0.6 of the first cell early: at 0.8,
+    # u_window_a's write port stood 0.201 and 0.222 ns early at ss (final-10,
+    # and the read-offset probe), over the 0.2 ns tolerance.
+    set keep [expr {[dict get $offsets $name] < 0 ? 0.8 : 0.6}]
     set chain [string match schedule_delay_* [[[[$block findInst $buffer] findITerm A] getNet] getName]]
-    set cells [expr {$chain ? int(floor((0.03 - $error) / $unit)) : ($error > -0.8 * $first ? 0 : 1 + int(floor((0.03 - $error - $first) / $unit)))}]
+    set cells [expr {$chain ? int(floor((0.03 - $error) / $unit)) : ($error > -$keep * $first ? 0 : 1 + max(0, int(floor((0.03 - $error - $first) / $unit))))}]
     # Put the cells in by odb: insert_buffer stopped here with EST-0104 on a
     # hang net of one load
     set input [[$block findInst $buffer] findITerm A]
