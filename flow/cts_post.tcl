@@ -45,12 +45,25 @@ proc schedule_arrival {pin clock} {
 # Return the ungated tree nets of a clock as {net driver_pin arrival}
 # Nets behind a clock gate are left out, because a macro must not stop with the
 # unit that owns the gate, and so are the nets of the balancing delays, whose
-# branch a hang buffer would make late again.
+# branch a hang buffer would make late again. The clock port's own net comes
+# first, with the pin buffer's input standing for its driver, so that a hang
+# buffer can stand beside the pin buffer: at final-13's tree step no net of
+# clk_adc's tree brought u_window_a's write port, 1.4 mm away with a repeater
+# on the way, in early enough (0.501 ns late).
 proc schedule_tree_nets {clock} {
   set block [ord::get_db_block]
   set found {}
   set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
-  set queue [list [[$block findBTerm $port] getNet]]
+  set port_net [[$block findBTerm $port] getNet]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ctree_*_pin [$inst getName]]} {
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      lappend found [list $port_net $pin [schedule_arrival $pin $clock]]
+      break
+    }
+  }
+  set queue [list $port_net]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
