@@ -107,7 +107,8 @@ Clocks
 You supply four clocks, asynchronous to each other.
 Each clock pin is timed as driven by a ``buf_2``, like every input, which gives a transition of 0.11 to 0.13 ns at the pin at ss (20% to 80%, as in the sky130hd Liberty; final-4 tree step).
 Your clock tree must deliver a transition of 0.13 ns or less at each clock pin at ss, for example from a ``clkbuf_8`` within 100 um of the pin, and the insertion delays below count from the pin.
-The block buffers each clock at its pin with a ``clkbuf_16``, so the pin presents one buffer input and a short wire, 0.02 pF or less.
+The block buffers each clock at its pin with a ``clkbuf_16``, so the pin presents one buffer input (0.0074 pF at tt by the Liberty) and a short wire, 0.02 pF or less (release-3).
+In the flow since commit 4d8b9e6 a scheduled macro may hang from the clock pin's own net, with its hang buffer beside the pin buffer: on the placement of probe pH3 that was ``u_window_a``'s write port on ``clk_adc``, which adds a second ``clkbuf_16`` input there; no routed database of that flow has been measured yet.
 
 .. list-table:: Clock arrival in ns, run release-3, from ``scripts/block_report.sh``
    :header-rows: 1
@@ -158,7 +159,7 @@ Insertion is the latest arrival at any register or macro clock pin, and the mean
 The limits are 3.5 ns of insertion and 0.6 ns of skew at ss; clk_dac misses the insertion limit in release-3.
 ``make report`` measures the table again on the routed database of the current run, once ``signoff run`` has judged that database.
 
-The skew schedule moves only macro clock pins, the read ports of the banks, windows, template and surface, each 0.4 ns early.
+The skew schedule moves only macro clock pins: the read ports of the banks, windows and template 0.5 ns early and the surface's 0.4 ns early (``flow/schedule.tcl``; release-3 had 0.4 ns for all of them).
 Every register is unscheduled, the port registers included, so nothing of the schedule appears at the ports.
 Each port budget counts from the mean arrival of its clock at the block's registers, which the port registers share within the tree's skew.
 The header of each hand-off SDC file gives that arrival as the early and late arrival at the register nearest the mean, and its port delays already include it.

@@ -878,6 +878,14 @@ The early bank clocks cost the bank read address 0.3 ns of its slack (0.91 to 0.
 At the fast corner the offsets shrink to about -0.1 ns, because they are made of tree delay.
 ``scripts/clock_report.tcl`` measures the built offsets, the insertion delay, the skew and the read-data hold window on the routed database, one corner per run.
 
+Changes since that table, each with its run in ``runs/clock-tree.rst`` and ``runs/final-12.rst``:
+
+- the read offsets of the banks, windows and template are -0.5 ns (commit 18f5818): at -0.4 ns their hangs stood 0.21 to 0.27 ns early on the routed final-8 and final-9, since the padding puts no cell in front of a read port early by less than 0.2 ns, while bank0's read port, on its offset, left the count load 0.043 ns short on final-8. By the sum above the window left is 0.25 ns; a probe measured 0.189 ns or more at the tree step (slow corner, placement parasitics);
+- each hang wire gets a ``clkbuf_16`` repeater for every 900 um of its length, on the L from the hang buffer to the pin: alone, a hang buffer drove up to 1.9 mm with 0.9 ns of slew at ss, against the SDC's 0.75 ns;
+- a write port early by 0.15 ns or more gets a delay cell (0.2 ns before), since an early write port buys nothing;
+- the clock pin's own net is a hang candidate, with the hang buffer beside the pin buffer: once clk_adc's branches were cut small, the mean arrival of its flops came 0.49 ns earlier, and ``u_window_a``'s write port, about 1.4 mm from clk_adc's tree, stood 0.501 ns late from every tree net; from the pin's net it stood 0.115 ns early (probe pH3);
+- the branches of clk_adc, clk_pat and clk_reg are cut down to 200 um and 2 registers, gates and free groups alike, so that the builder's leaf nets stay short enough for 150 ps of clock slew at tt; clk_dac keeps 400 um and 40 registers, since a branch more there costs a tap level.
+
 Tree structure
 ~~~~~~~~~~~~~~
 

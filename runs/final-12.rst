@@ -28,6 +28,9 @@ Commit 18f5818 (main: final-10's flow with the read offsets of -0.5 ns merged fr
    * - global route and its repairs
      - 23:41
      - no overflow, 3.16 m of wire; the design repair found 177 slew and 27 capacitance faults (130 buffers, 125 cells resized), 40 hold buffers; antenna faults on 463 nets, 368 after 117 jumpers, 83 after 1,108 diodes; setup +0.065 ns and hold +0.110 ns after the antenna repair, the read-offset probe's figures to the picosecond; 85 slew and 8 capacitance pins over on global-route parasitics at ss, many of them diodes on the hang nets (``clock-tree.rst``)
+   * - detailed route
+     - not ended
+     - violations after each pass: 52,050, 37,138, 35,529, 13,620, 6,911, 4,097, 2,795, 2,300, 1,652, 1,470, 919, 716, 633, 422, 334, 308 (pass 15, 03:37 UTC); final-8 had 50,170 after pass 0 and 149 after pass 15. Passes 0 to 2 took about 20 minutes each, and passes 10 to 15 about 10. The stage had not ended when this record was written, and the run has no sign-off figure.
 
 final-13
 --------
@@ -46,5 +49,26 @@ The tree step (``flow/cts_post.tcl``, placement parasitics): clk_adc has 7 branc
 The split of clk_adc's sparse groups took the mean arrival of its flops from final-12's 2.194 ns to 1.707 ns, and ``u_window_a`` stands about 1.4 mm from clk_adc's tree, so its hang, with one repeater, cannot come early enough from any of clk_adc's tree nets; the late-hang move found no net that brought it in early.
 235 hold buffers after the tree.
 
-Its global route: no overflow (3.18 m of wire); the design repair with the margins found 1,182 slew and 48 capacitance faults and put in 233 buffers and resized 1,083 cells, then setup +0.003 ns after the timing repair and 32 hold buffers; 366 antenna nets after the jumpers, 1,045 diodes.
-The global router's incremental route after the diodes then ran in its maze stage (``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::repairAntennas``, read with gdb) on one thread from 01:33 UTC
+Its global route: no overflow (3.18 m of wire); the design repair with the margins found 1,182 slew and 48 capacitance faults and put in 233 buffers and resized 1,083 cells, then setup +0.003 ns after the timing repair and 32 hold buffers; antenna faults on 456 nets, 366 after 108 jumpers, then 1,045 diodes.
+The global router's incremental route after the diodes then ran in its maze stage on one thread (``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::repairAntennas``, read with gdb at 02:04) from about 01:41 UTC, and stopped at 02:24 with ``GRT-0232`` (routing congestion too high); ``make signoff`` ended there.
+final-13 has no database past its tree step.
+
+Probes on the global route
+--------------------------
+
+pB2 (final-13's clocked database, its global-route stage again with ``SLEW_MARGIN`` and ``CAP_MARGIN`` set to 0 in ``flow/route.tcl``, 4 threads on cores 9 to 12; commit 5ea1aac with that change, which is commit 63c317d): the design repair found 47 slew and 19 capacitance faults (86 buffers, 27 cells resized), setup +0.017 ns after the timing repair, 22 hold buffers; antenna faults on 478 nets before the jumpers, 84 after 1,134 diodes, and the reroute after them took seconds; setup -0.006 ns and hold +0.133 ns after the antenna repair.
+Read from its ``5_1_grt.odb`` on global-route parasitics (``estimate_parasitics -global_routing``):
+
+- 23 slew pins over 0.75 ns at ss (final-12: 85), worst 0.82 ns, and 4 capacitance pins (final-12: 8);
+- every hang and repeater stage at 0.43 ns or less at ss (final-12: up to 0.86 ns on a hang net);
+- 17 register clock pins over 150 ps at tt (final-12: 75), 15 of them on clk_dac's ``u_sequencer`` clone r2 (0.156 ns, a leaf of 15 registers spanning 353 x 65 um) and 2 on a leaf of clk_reg's free registers (0.160 ns).
+
+Commit 63c317d made pB2's setting the flow's, and the merge e609a66 brought these changes into main.
+
+pH2 (final-12's placement, with the tree of ``flow/clock_tree.tcl`` at 200 um and 2 registers and the 900 um hang repeaters, but without the placement margins; 1 thread for the tree step, 3 for the global route): the global route ended with 63 overflow after 60 iterations (met2 26, met3 31), where final-12's own clocked database had routed with none after 14.
+Its global-route guides ran 17 mm longer on clock nets and 170 mm longer on signal nets than final-12's; the clock part is the new branches and repeaters, and the signal part mostly the detours of the overflow iterations.
+So the tree changes add demand that this floorplan takes on final-13's placement and not on final-12's; the margin in the placement's repair is one difference between the two, and which one decides was not found.
+
+pH3 (final-13's placement, the tree step and the global route of commit a9036fd, which lets a hang stand on the clock pin's own net, beside the pin buffer; 3 threads on cores 8, 13 and 14): at the tree step ``u_window_a``'s clk_adc write port hung from the pin's net and was padded to 0.115 ns early, from final-13's 0.501 ns late, and every scheduled pin stood within 0.18 ns of its offset (``u_window_a``'s read port, 0.176 ns early, the furthest); no other hang took a pin's net.
+Its global route: no overflow after 14 iterations; antenna faults on 473 nets before the jumpers, 79 after 1,078 diodes; setup -0.058 ns after the antenna repair (``u_sequencer.dwell_x[0]``, bank read data on the half-cycle path) and hold +0.130 ns; on global-route parasitics, 38 slew pins over at ss (worst 0.94 ns) and 7 capacitance pins, and the same 17 register clock pins over 150 ps at tt as pB2.
+pH3's setting is this main's flow (merge 4d8b9e6) at 3 threads instead of 8.

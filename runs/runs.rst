@@ -235,6 +235,60 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 0
      - not run
      - not read
+   * - final-10, final-11
+     - a450e25; b19b782 (branch ``schedule``)
+     - detailed route, lost with the machine before it ended (``final-12.rst``)
+     - -0.207 (final-10, global route after the diodes)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+   * - final-12
+     - 18f5818, clean clone, 8 threads
+     - global route (the detailed route had not ended when this row was written, ``final-12.rst``)
+     - +0.065 (after the antenna repair)
+     - 0
+     - +0.110
+     - 0
+     - not run
+     - not read
+   * - final-13
+     - 5ea1aac from the placement of 6bf1d0f, 8 threads on 7 cores
+     - stopped in the global route's reroute after the diodes with ``GRT-0232`` (margins in the repair after global routing); the tree step put ``u_window_a``'s write port 0.501 ns late
+     - +0.003 (before the diodes)
+     - 0
+     - not read
+     - 0 before the diodes
+     - not run
+     - not read
+   * - pB2
+     - 5ea1aac with no repair margin after global routing (now 63c317d), 4 threads
+     - final-13's clocked database to the global route: 23 slew pins over at ss, 17 register clock pins over 150 ps at tt (``final-12.rst``)
+     - -0.006 (after the antenna repair)
+     - 0
+     - +0.133
+     - 0
+     - not run
+     - not read
+   * - pH, pH2
+     - 18f5818 with the tree changes of 9b4ca94 and 6bf1d0f (2 threads; 1 and 3)
+     - final-12's placement to the tree step (pH, pH2) and the global route (pH2): register clock pins over 150 ps at tt 22 and 0 at the tree step; pH2's global route overflowed (``clock-tree.rst``, ``final-12.rst``)
+     - not read
+     - not read
+     - not read
+     - 63 (pH2)
+     - not run
+     - not read
+   * - pH3
+     - a9036fd (3 threads)
+     - final-13's placement to the global route with a hang allowed on the clock pin's net: every scheduled pin within 0.18 ns of its offset at the tree step (``final-12.rst``)
+     - -0.058 (after the antenna repair)
+     - 0
+     - +0.130
+     - 0
+     - not run
+     - not read
    * - grt-adjust
      - a5cead2 and 34672d2, other layer adjustments (4 threads)
      - release-1's and release-2's clocked databases routed globally with other layer adjustments (``routability.rst``); the row gives 0.35 on met1 on release-1's

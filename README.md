@@ -13,17 +13,20 @@ The RTL is frozen at commit dc8db38 (12 bench runs, coverage 99.86% of lines and
 
 The block is **not signed off**: no routed database has had SIGNOFF PASS.
 Release 1.0 (tag `v1.0`) is release-3, `make signoff` on a clean clone of commit 42f7dd0 (`runs/release-3.rst`); its figures stay in that record.
-The closure work since then is merged into main (commit ad68f6e) and was routed twice; the figures below come from those two runs, both recorded in `runs/final-9.rst`:
+The routed figures below come from final-8 and final-9 (`runs/final-9.rst`), the last runs that reached sign-off; both ran the flow of commit ad68f6e with small later changes:
 
-- **final-9** (commit 583b11c, the flow of this main but for two later changes: the detailed-route stage kept its route before extraction by hand, as commit c72bc97 now makes it do, and its pass limit was 36, now 50), routed from final-8's clocked database at 7 threads: `SIGNOFF FAIL dpr (not signed off): 22 passed; failed: drc, slack, record; open: routing, antenna, lvs, clocks, electrical`. DRC and slack failed only on their pending rows: DRC is clean with fill in the GDS, and **every timing item passes in both modes at ss, tt and ff** (setup +0.036 ns, hold +0.126 ns). One met1 short is left in routing and LVS, where the pass limit stopped the detailed route at 1 violation.
+- **final-9** (commit 583b11c, routed from final-8's clocked database at 7 threads, with the antenna repair on the global route): `SIGNOFF FAIL dpr (not signed off): 22 passed; failed: drc, slack, record; open: routing, antenna, lvs, clocks, electrical`. DRC and slack failed only on their pending rows: DRC is clean with fill in the GDS, and **every timing item passes in both modes at ss, tt and ff** (setup +0.036 ns, hold +0.126 ns). One met1 short is left in routing and LVS, where the pass limit of that time (36) stopped the detailed route at 1 violation.
 - **final-8** (commit d079a7b, no antenna repair), `make final` from a clean clone at 8 threads, its detailed route at 0 violations: `SIGNOFF FAIL dpr (not signed off): 22 passed; failed: routing, drc, lvs, record; open: antenna, slack, clocks, electrical`, where routing, DRC and LVS failed only on their pending rows: **routing, DRC and LVS are clean**. Its setup misses by 0.043 ns on one endpoint.
 
 The project checks on final-9: SCAN SHIFT PASS, XSIM PASS, HOLD BUFFERS PASS (0.49%), POWER RATIO PASS (12.0% tt, 13.5% ss), `scripts/check_floorplan.tcl` PASS, `scripts/clock_report.tcl` PASS at ff and FAIL at ss (clk_dac insertion 3.519 ns against 3.5, and two scheduled read ports 0.046 and 0.071 ns beyond their tolerance); `make handoff` FAIL only on the top-level load test's hold at `scan_out[0]` at ff (0.020 ns), with every view written and the fill counted in the GDS.
-A clean `make signoff` of this main's flow, final-10 (commit a450e25, which adds a buffer between every scan chain end and its port; 8 threads on cores 0 to 7, started 20:19 UTC), was in its detailed route when this README was written, with no figure yet past its global route (setup -0.207 ns there, after 1,138 diodes on the `rst_dac_n` path to `u_bank1_lo`'s chip select; `runs/antenna.rst`).
-Beside it, final-11 (branch `schedule`, commit b19b782: the read offsets of -0.5 ns that a probe to the global route supported, `runs/clock-tree.rst`) runs from final-10's placement on cores 8 to 14.
-Neither has a result in this README.
-`runs/signoff.csv` holds final-9's figures, written by `signoff run signoff/dpr.toml --record` on its database with the pending rows of this main, which gave `SIGNOFF OPEN dpr (not signed off): 24 passed; open: routing, antenna, lvs, clocks, electrical`.
+`runs/signoff.csv` holds final-9's figures, written by `signoff run signoff/dpr.toml --record` on its database, which gave `SIGNOFF OPEN dpr (not signed off): 24 passed; open: routing, antenna, lvs, clocks, electrical`.
 The open items, each with its figure, are in `signoff/pending` and below.
+
+Since final-9 (`runs/final-12.rst`):
+
+- final-10 and final-11, in their detailed routes, were lost with the machine; they left no figure past the global route.
+- **final-12** (commit 18f5818: final-10's flow with the bank, window and template read offsets of -0.5 ns) runs `make signoff` from a clean clone at 8 threads. Its global route had no overflow, setup +0.065 ns and hold +0.110 ns after the antenna repair, and 83 antenna nets; its detailed route, started 23:41 UTC, stood at 308 violations after pass 15 at 03:37 UTC (final-8: 149 after pass 15), and had not ended when this README was written, so final-12 has no sign-off figure.
+- The flow of this main (merges e609a66 and 4d8b9e6) adds the fixes that final-9 and final-12's early stages called for: the design repair after placement aims 30% short of the slew limit and 20% short of the capacitance limits, each hang net from the tree to a macro clock pin gets a repeater for every 900 um, the branches of clk_adc, clk_pat and clk_reg are cut down to 200 um and 2 registers, write ports early by 0.15 ns or more are padded, a scheduled macro may hang from its clock pin's own net, one antenna round follows detailed routing, and `OMP_NUM_THREADS` is pinned to `NUM_CORES`. **It has not been routed.** Probes judged it at the tree step and the global route (`runs/clock-tree.rst`, `runs/final-12.rst`): against final-12, register clock pins over 150 ps at tt fell from 60 to 0 at the tree step (placement parasitics) and from 75 to 17 at the global route, and slew pins over the limit at ss from 85 to 38 at the global route (probe pH3, this main's flow on final-13's placement at 3 threads), with setup -0.058 ns and hold +0.130 ns there against final-12's +0.065 and +0.110 ns. Its first full run, final-13, kept the margins after global routing as well and stopped there with `GRT-0232` (`flow/route.tcl` now sets them to 0 for that repair); at its tree step, `u_window_a`'s clk_adc write port stood 0.501 ns late, and hung from the pin's net it stood 0.115 ns early, with every scheduled pin within 0.18 ns of its offset (probe pH3).
 
 Figures from final-9 unless the run column says otherwise.
 
@@ -62,7 +65,7 @@ It runs the judgement cases of the repair rounds (`scripts/eco_judge_test.sh`), 
 `.ci/run` calls it; a clean clone of commit 57e3281 passed it (ci: PASS) in 17 min 0 s with an empty HOME, on 7 pinned cores beside final-10's detailed route (later commits change documents only).
 Run flows pinned to their cores from the start (for example `taskset -c 0-7 make signoff` at the pinned 8 threads): OpenROAD links libgomp, whose default thread count is the number of cores that a process may use, and a run pinned in the middle of global placement gave a database with another hash (`runs/release-3.rst`).
 
-`make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage repairs the antenna faults with layer jumpers and one round of diodes, `flow/route_post.tcl`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb` and runs repair rounds on extracted parasitics only if `DPR_ECO_ROUNDS` in `flow/route.mk` asks for them, off by default, since extraction drops the router's patches), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
+`make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage repairs the antenna faults with layer jumpers and one round of diodes, `flow/route_post.tcl`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb`, runs repair rounds on extracted parasitics only if `DPR_ECO_ROUNDS` in `flow/route.mk` asks for them, off by default, since extraction drops the router's patches, and then `DPR_ANTENNA_ROUNDS` antenna rounds, one by default), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
 `make handoff` writes the hand-off views into `build/handoff/` (GDS, LEF, netlist with and without power pins, SPEF and, per mode and corner, Liberty and a stand-alone SDC) and runs the top-level load test on them, including its failing case.
 `make report` gathers the exit-criterion figures of a routed database.
 `make eco-rounds` runs the repair rounds again from the detailed route that `flow/eco.tcl` keeps, each round in an OpenROAD session of its own (`flow/eco.sh`, `flow/eco_round.tcl`), and keeps a round only if setup, hold, the slew and capacitance misses and the antenna faults come out better; its runs on copies of release-3's and final-8's detailed routes stopped in the round's detailed route on `DRT-1010`, and the script then left the detailed route as the result, as it must (`runs/final-9.rst`).
@@ -91,8 +94,12 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 - `make eco-rounds` cannot repair a routed database: every run of its timing round stopped in its detailed route on `DRT-1010` (non-orthogonal wires) at 60 or more nets along the core's edge that it had not touched, again on other nets after their wires were taken off, though the wires read as orthogonal (`runs/final-9.rst`). So no repair follows detailed routing, and the slew and capacitance misses (657 pins at ss on final-9) stay open.
 - The antenna repair on the global route leaves faults that detailed routing makes again: 83 nets after the global route's repair came out as 206 after detailed routing on final-9. The diodes also load their nets (657 slew misses at ss against final-8's 483), and no design repair can follow them in the stage: `repair_design` stops with `EST-0104` on global-route parasitics, and after a repair on placement parasitics the detailed placement crashed in the global router's callback (`runs/antenna.rst`).
 - clk_dac's insertion stands within about 0.05 ns of its limit either way by the route alone (3.471 ns on final-8, 3.519 ns on final-9), and the read ports of `u_bank1_hi` and `u_bank1_lo` (and on final-8 `u_window_b`) hang up to 0.071 ns beyond their offset's tolerance, since moving the windows moved where their clocks hang (`runs/clock-tree.rst`).
-- 74 to 79 clock pins exceed sign-off's 150 ps clock slew at tt. They lie on the tree's long upper stages and on three sparse groups whose leaf nets span 500 to 800 um (`runs/clock-tree.rst`), and a fix that adds a stage costs insertion that clk_dac does not have to spare.
-- `scan_in[7]`, `scan_out[0]` and `scan_out[6]` meet a flop with no buffer between (sign-off's port-buffer item), and at ff the top-level load test missed hold by 0.019 ns at `scan_out[0]` on final-8's views.
+- 74 to 79 clock pins exceeded sign-off's 150 ps clock slew at tt on final-8 and final-9, on the builder's leaf nets under sparse register groups of clk_adc and clk_reg and under one clk_dac gate clone. This main's flow cuts the smaller clocks' branches down to 200 um and 2 registers, which left none at the tree step and 17 at a probe's global route (15 on clk_dac's `u_sequencer` clone r2, 0.156 ns); no routed database has it yet (`runs/clock-tree.rst`).
+- On final-9, before commit a450e25 put a buffer at each chain end, `scan_in[7]`, `scan_out[0]` and `scan_out[6]` met a flop with no buffer between (sign-off's port-buffer item); no routed run has the buffers yet, and at ff the top-level load test missed hold by 0.019 ns at `scan_out[0]` on final-8's views.
+- Cutting clk_adc's branches small took the mean arrival of its flops about 0.5 ns earlier, and `u_window_a`, about 1.4 mm from clk_adc's tree, then stood 0.501 ns late at final-13's tree step. The flow now lets it hang from the clock pin's own net (0.115 ns early in probe pH3), which puts a second buffer input on `clk_adc`'s pin; that has been seen at the tree step only.
+- The tree changes add global-route demand: on final-12's placement (no placement margins) they left the global route with 63 overflow after 60 iterations (probe pH2), while final-13's placement routed with none (pB2, pH3). Which difference between the two placements decides was not found (`runs/final-12.rst`).
+- The repair margins are on for the design repair after placement only: with them after global routing too, final-13's global route stopped with `GRT-0232` in the reroute after the antenna diodes (`flow/route.tcl`).
+- One antenna round after detailed routing (`DPR_ANTENNA_ROUNDS` 1, `flow/route.mk`) has not run on this flow; on release-3, with five times the faults, its detailed route ended at 1,108 violations. The stage keeps the route before it as `5_2_route_drt.odb`.
 - A wide-spacing rule on the clock trunks could not be kept: three placings of it each left the global route with overflow on final-4's floorplan (plan, Clocking); it has not been tried on the current one.
 - Global placement on this machine gave databases with different hashes for the same commit when the run's cores were pinned in the middle of the stage (release-2 against release-3), though every later figure matched; runs are pinned to their cores from the start.
 - The sequencer gate-enable mutant is caught only by the power ratio, since the bench may not see inside the design (see `signoff/pending`).
