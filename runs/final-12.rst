@@ -30,7 +30,7 @@ Commit 18f5818 (main: final-10's flow with the read offsets of -0.5 ns merged fr
      - no overflow, 3.16 m of wire; the design repair found 177 slew and 27 capacitance faults (130 buffers, 125 cells resized), 40 hold buffers; antenna faults on 463 nets, 368 after 117 jumpers, 83 after 1,108 diodes; setup +0.065 ns and hold +0.110 ns after the antenna repair, the read-offset probe's figures to the picosecond; 85 slew and 8 capacitance pins over on global-route parasitics at ss, many of them diodes on the hang nets (``clock-tree.rst``)
    * - detailed route
      - not ended
-     - violations after each pass: 52,050, 37,138, 35,529, 13,620, 6,911, 4,097, 2,795, 2,300, 1,652, 1,470, 919, 716, 633, 422, 334, 308 (pass 15, 03:37 UTC); final-8 had 50,170 after pass 0 and 149 after pass 15. Passes 0 to 2 took about 20 minutes each, and passes 10 to 15 about 10. The stage had not ended when this record was written, and the run has no sign-off figure.
+     - violations after each pass: 52,050, 37,138, 35,529, 13,620, 6,911, 4,097, 2,795, 2,300, 1,652, 1,470, 919, 716, 633, 422, 334, 308, 229, 229, 102 (pass 18, 04:10 UTC); final-8 had 50,170 after pass 0, 149 after pass 15 and 56 after pass 18. Passes 0 to 2 took about 20 minutes each, and passes 10 to 15 about 10. The stage had not ended when this record was written, and the run has no sign-off figure.
 
 final-13
 --------
