@@ -16,10 +16,5 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export HOLD_SLACK_MARGIN ?= 0.15
 # The design repair after placement aims short of the SDC's slew and
-# capacitance limits, since routed nets load their drivers more than the
-# estimates: final-9's global route had 70 slew misses on its estimated
-# parasitics and 657 at sign-off on the detailed route, and release-3's 45
-# and 493. flow/route.tcl sets both margins to 0 for the repair after global
-# routing.
-export SLEW_MARGIN ?= 30
-export CAP_MARGIN ?= 20
+# capacitance limits: flow/resize.tcl sets the margins for that stage alone
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl

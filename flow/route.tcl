@@ -11,17 +11,6 @@ set_global_routing_layer_adjustment met3 $::env(DPR_GRT_MET3)
 set_global_routing_layer_adjustment met4 $::env(DPR_GRT_MET4)
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# The design repair after global routing aims at the limits themselves
-# SLEW_MARGIN and CAP_MARGIN (flow/place.mk) hold for the repair after
-# placement only. With them here as well, final-13's repair found 1,182 slew
-# faults, put in 233 buffers and resized 1,083 cells, and the global router's
-# reroute after the antenna diodes then stopped with GRT-0232 (congestion too
-# high) after about 40 minutes in its maze stage; without them, on the same clocked
-# database (probe pB2), the repair found 47 faults, the reroute ended in
-# seconds, and 23 slew pins stood over at ss against final-12's 85.
-set ::env(SLEW_MARGIN) 0
-set ::env(CAP_MARGIN) 0
-
 # Take the non-default rules off the clock nets
 # With any congestion, the router drops them a few nets at a time and starts
 # its overflow iterations again after each, which went on for over 150 passes.
