@@ -55,14 +55,9 @@ proc schedule_tree_nets {clock} {
   set found {}
   set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
   set port_net [[$block findBTerm $port] getNet]
-  foreach iterm [$port_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match ctree_*_pin [$inst getName]]} {
-      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      lappend found [list $port_net $pin [schedule_arrival $pin $clock]]
-      break
-    }
-  }
+  # flow/clock_tree.tcl names the pin buffer
+  set pin [get_pins ctree_${clock}_pin/A]
+  lappend found [list $port_net $pin [schedule_arrival $pin $clock]]
   set queue [list $port_net]
   while {[llength $queue]} {
     set queue [lassign $queue net]
