@@ -29,8 +29,8 @@ Commit 18f5818 (main: final-10's flow with the read offsets of -0.5 ns merged fr
      - 23:41
      - no overflow, 3.16 m of wire; the design repair found 177 slew and 27 capacitance faults (130 buffers, 125 cells resized), 40 hold buffers; antenna faults on 463 nets, 368 after 117 jumpers, 83 after 1,108 diodes; setup +0.065 ns and hold +0.110 ns after the antenna repair, the read-offset probe's figures to the picosecond; 85 slew and 8 capacitance pins over on global-route parasitics at ss, many of them diodes on the hang nets (``clock-tree.rst``)
    * - detailed route
-     - not ended
-     - violations after each pass: 52,050, 37,138, 35,529, 13,620, 6,911, 4,097, 2,795, 2,300, 1,652, 1,470, 919, 716, 633, 422, 334, 308, 229, 229, 102 (pass 18, 04:10 UTC); final-8 had 50,170 after pass 0, 149 after pass 15 and 56 after pass 18. Passes 0 to 2 took about 20 minutes each, and passes 10 to 15 about 10. The stage had not ended when this record was written, and the run has no sign-off figure.
+     - stopped 04:12 in pass 19
+     - violations after each pass: 52,050, 37,138, 35,529, 13,620, 6,911, 4,097, 2,795, 2,300, 1,652, 1,470, 919, 716, 633, 422, 334, 308, 229, 229, 102 (pass 18, 04:10 UTC); final-8 had 50,170 after pass 0, 149 after pass 15 and 56 after pass 18. Passes 0 to 2 took about 20 minutes each, and passes 10 to 15 about 10. The run was stopped at 04:12 UTC during pass 19, so that the work could land between runs; it has no sign-off figure.
 
 final-13
 --------
@@ -63,7 +63,7 @@ Read from its ``5_1_grt.odb`` on global-route parasitics (``estimate_parasitics 
 - every hang and repeater stage at 0.43 ns or less at ss (final-12: up to 0.86 ns on a hang net);
 - 17 register clock pins over 150 ps at tt (final-12: 75), 15 of them on clk_dac's ``u_sequencer`` clone r2 (0.156 ns, a leaf of 15 registers spanning 353 x 65 um) and 2 on a leaf of clk_reg's free registers (0.160 ns).
 
-Commit 63c317d made pB2's setting the flow's, and the merge e609a66 brought these changes into main.
+Commit 63c317d made pB2's setting the flow's, and the merge e609a66 brought these changes into main; since commit 02f2bde the margins are set in ``flow/resize.tcl`` for the repair after placement alone, with the same effect.
 
 pH2 (final-12's placement, with the tree of ``flow/clock_tree.tcl`` at 200 um and 2 registers and the 900 um hang repeaters, but without the placement margins; 1 thread for the tree step, 3 for the global route): the global route ended with 63 overflow after 60 iterations (met2 26, met3 31), where final-12's own clocked database had routed with none after 14.
 Its global-route guides ran 17 mm longer on clock nets and 170 mm longer on signal nets than final-12's; the clock part is the new branches and repeaters, and the signal part mostly the detours of the overflow iterations.
@@ -71,4 +71,4 @@ So the tree changes add demand that this floorplan takes on final-13's placement
 
 pH3 (final-13's placement, the tree step and the global route of commit a9036fd, which lets a hang stand on the clock pin's own net, beside the pin buffer; 3 threads on cores 8, 13 and 14): at the tree step ``u_window_a``'s clk_adc write port hung from the pin's net and was padded to 0.115 ns early, from final-13's 0.501 ns late, and every scheduled pin stood within 0.18 ns of its offset (``u_window_a``'s read port, 0.176 ns early, the furthest); no other hang took a pin's net.
 Its global route: no overflow after 14 iterations; antenna faults on 473 nets before the jumpers, 79 after 1,078 diodes; setup -0.058 ns after the antenna repair (``u_sequencer.dwell_x[0]``, bank read data on the half-cycle path) and hold +0.130 ns; on global-route parasitics, 38 slew pins over at ss (worst 0.94 ns) and 7 capacitance pins, and the same 17 register clock pins over 150 ps at tt as pB2.
-pH3's setting is this main's flow (merge 4d8b9e6) at 3 threads instead of 8.
+pH3's setting is this main's flow (merge 4d8b9e6; commits 02f2bde and ee66fe3 after it change how the margins are set and how the pin buffer is found, not what they do) at 3 threads instead of 8.

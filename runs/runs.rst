@@ -246,7 +246,7 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - not read
    * - final-12
      - 18f5818, clean clone, 8 threads
-     - global route (the detailed route had not ended when this row was written, ``final-12.rst``)
+     - global route (the detailed route was stopped at 102 violations after pass 18, ``final-12.rst``)
      - +0.065 (after the antenna repair)
      - 0
      - +0.110

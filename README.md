@@ -25,8 +25,8 @@ The open items, each with its figure, are in `signoff/pending` and below.
 Since final-9 (`runs/final-12.rst`):
 
 - final-10 and final-11, in their detailed routes, were lost with the machine; they left no figure past the global route.
-- **final-12** (commit 18f5818: final-10's flow with the bank, window and template read offsets of -0.5 ns) runs `make signoff` from a clean clone at 8 threads. Its global route had no overflow, setup +0.065 ns and hold +0.110 ns after the antenna repair, and 83 antenna nets; its detailed route, started 23:41 UTC, stood at 102 violations after pass 18 at 04:10 UTC (final-8: 56 after pass 18), and had not ended when this README was written, so final-12 has no sign-off figure.
-- The flow of this main (merges e609a66 and 4d8b9e6) adds the fixes that final-9 and final-12's early stages called for: the design repair after placement aims 30% short of the slew limit and 20% short of the capacitance limits, each hang net from the tree to a macro clock pin gets a repeater for every 900 um, the branches of clk_adc, clk_pat and clk_reg are cut down to 200 um and 2 registers, write ports early by 0.15 ns or more are padded, a scheduled macro may hang from its clock pin's own net, one antenna round follows detailed routing, and `OMP_NUM_THREADS` is pinned to `NUM_CORES`. **It has not been routed.** Probes judged it at the tree step and the global route (`runs/clock-tree.rst`, `runs/final-12.rst`): against final-12, register clock pins over 150 ps at tt fell from 60 to 0 at the tree step (placement parasitics) and from 75 to 17 at the global route, and slew pins over the limit at ss from 85 to 38 at the global route (probe pH3, this main's flow on final-13's placement at 3 threads), with setup -0.058 ns and hold +0.130 ns there against final-12's +0.065 and +0.110 ns. Its first full run, final-13, kept the margins after global routing as well and stopped there with `GRT-0232` (`flow/route.tcl` now sets them to 0 for that repair); at its tree step, `u_window_a`'s clk_adc write port stood 0.501 ns late, and hung from the pin's net it stood 0.115 ns early, with every scheduled pin within 0.18 ns of its offset (probe pH3).
+- **final-12** (commit 18f5818: final-10's flow with the bank, window and template read offsets of -0.5 ns) ran `make signoff` from a clean clone at 8 threads. Its global route had no overflow, setup +0.065 ns and hold +0.110 ns after the antenna repair, and 83 antenna nets; its detailed route, started 23:41 UTC, stood at 102 violations after pass 18 at 04:10 UTC (final-8: 56 after pass 18), and the run was stopped at 04:12 UTC during pass 19 so that this work could land between runs: final-12 has no sign-off figure.
+- The flow of this main (merges e609a66 and 4d8b9e6, and commits 02f2bde and ee66fe3, which change how, not what) adds the fixes that final-9 and final-12's early stages called for: the design repair after placement aims 30% short of the slew limit and 20% short of the capacitance limits, each hang net from the tree to a macro clock pin gets a repeater for every 900 um, the branches of clk_adc, clk_pat and clk_reg are cut down to 200 um and 2 registers, write ports early by 0.15 ns or more are padded, a scheduled macro may hang from its clock pin's own net, one antenna round follows detailed routing, and `OMP_NUM_THREADS` is pinned to `NUM_CORES`. **It has not been routed.** Probes judged it at the tree step and the global route (`runs/clock-tree.rst`, `runs/final-12.rst`): against final-12, register clock pins over 150 ps at tt fell from 60 to 0 at the tree step (placement parasitics) and from 75 to 17 at the global route, and slew pins over the limit at ss from 85 to 38 at the global route (probe pH3, this main's flow on final-13's placement at 3 threads), with setup -0.058 ns and hold +0.130 ns there against final-12's +0.065 and +0.110 ns. Its first full run, final-13, kept the margins after global routing as well and stopped there with `GRT-0232` (since commit 02f2bde `flow/resize.tcl` sets them for the repair after placement alone); at its tree step, `u_window_a`'s clk_adc write port stood 0.501 ns late, and hung from the pin's net it stood 0.115 ns early, with every scheduled pin within 0.18 ns of its offset (probe pH3).
 
 Figures from final-9 unless the run column says otherwise.
 
@@ -62,7 +62,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 The test command is `make ci`.
 It runs the judgement cases of the repair rounds (`scripts/eco_judge_test.sh`), `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and `scripts/check_floorplan.tcl`, and fails if any of them fails.
-`.ci/run` calls it; a clean clone of commit 4d8b9e6 passed it (ci: PASS) in 28 min 34 s with an empty HOME (`env -i PATH=/usr/local/bin:/usr/bin:/bin taskset -c 8-14 .ci/run`), on 7 pinned cores beside final-12's detailed route (later commits change documents only).
+`.ci/run` calls it; a clean clone of commit ee66fe3 passed it (ci: PASS) in 22 min 37 s with an empty HOME (`env -i PATH=/usr/local/bin:/usr/bin:/bin taskset -c 0-14 .ci/run`), with nothing else running (later commits change documents only).
 Run flows pinned to their cores from the start (for example `taskset -c 0-7 make signoff` at the pinned 8 threads): OpenROAD links libgomp, whose default thread count is the number of cores that a process may use, and a run pinned in the middle of global placement gave a database with another hash (`runs/release-3.rst`).
 
 `make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage repairs the antenna faults with layer jumpers and one round of diodes, `flow/route_post.tcl`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb`, runs repair rounds on extracted parasitics only if `DPR_ECO_ROUNDS` in `flow/route.mk` asks for them, off by default, since extraction drops the router's patches, and then `DPR_ANTENNA_ROUNDS` antenna rounds, one by default), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
@@ -98,7 +98,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 - On final-9, before commit a450e25 put a buffer at each chain end, `scan_in[7]`, `scan_out[0]` and `scan_out[6]` met a flop with no buffer between (sign-off's port-buffer item); no routed run has the buffers yet, and at ff the top-level load test missed hold by 0.019 ns at `scan_out[0]` on final-8's views.
 - Cutting clk_adc's branches small took the mean arrival of its flops about 0.5 ns earlier, and `u_window_a`, about 1.4 mm from clk_adc's tree, then stood 0.501 ns late at final-13's tree step. The flow now lets it hang from the clock pin's own net (0.115 ns early in probe pH3), which puts a second buffer input on `clk_adc`'s pin; that has been seen at the tree step only.
 - The tree changes add global-route demand: on final-12's placement (no placement margins) they left the global route with 63 overflow after 60 iterations (probe pH2), while final-13's placement routed with none (pB2, pH3). Which difference between the two placements decides was not found (`runs/final-12.rst`).
-- The repair margins are on for the design repair after placement only: with them after global routing too, final-13's global route stopped with `GRT-0232` in the reroute after the antenna diodes (`flow/route.tcl`).
+- The repair margins are on for the design repair after placement only: with them after global routing too, final-13's global route stopped with `GRT-0232` in the reroute after the antenna diodes (`flow/resize.tcl`).
 - One antenna round after detailed routing (`DPR_ANTENNA_ROUNDS` 1, `flow/route.mk`) has not run on this flow; on release-3, with five times the faults, its detailed route ended at 1,108 violations. The stage keeps the route before it as `5_2_route_drt.odb`.
 - A wide-spacing rule on the clock trunks could not be kept: three placings of it each left the global route with overflow on final-4's floorplan (plan, Clocking); it has not been tried on the current one.
 - Global placement on this machine gave databases with different hashes for the same commit when the run's cores were pinned in the middle of the stage (release-2 against release-3), though every later figure matched; runs are pinned to their cores from the start.
