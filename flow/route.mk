@@ -42,14 +42,14 @@ export DPR_ECO_ROUTE_END_ITERATION ?= 12
 # route, repair rounds on it, the antenna repair, and fill.
 # No repair round by default: final-5's first round took setup from -0.647
 # to -4.456 ns on its own detailed route, and a round cannot be taken back
-# inside the stage. One antenna round, with every other cell locked.
+# inside the stage.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
 export DPR_ECO_ROUNDS ?= 0
-# One antenna round in the stage, on the faults that the global route's
-# repair (jumpers and diodes, flow/route_post.tcl) leaves: 206 nets on
-# final-9's detailed route. On release-3, with no repair on the global route,
-# the round's 1,230 diodes forced a second detailed route that ended at 1,108
-# violations from 9 (runs/release-3.rst). The stage keeps the route before the
-# round as 5_2_route_drt.odb.
-export DPR_ANTENNA_ROUNDS ?= 1
+# No antenna round in the stage. Its diodes, on the faults that the global
+# route's repair leaves, send the detailed route back to its first passes:
+# final-14's round put 572 diodes on 177 nets, and its detailed route went
+# from 909 violations to 14,788 after one pass and 3,288 after four. On
+# release-3, 1,230 diodes ended at 1,108 violations after twelve passes.
+# The stage keeps the route before any round as 5_2_route_drt.odb.
+export DPR_ANTENNA_ROUNDS ?= 0
 export USE_FILL = 1
