@@ -154,3 +154,55 @@ The responses name the run or change that answers each, and an open one stays in
      - minor
      - The plan now states the RTL gates per clock and that the flow clones them, and gives the smallest group that is cut.
      - plan, Clocking
+
+Schedule review
+---------------
+
+The schedule's changes after the clock tree review (read offsets of -0.5 ns, repeaters on the hang wires, padded write ports, hangs from the clock pin's net, and the smaller branches of clk_adc, clk_pat and clk_reg) were reviewed in the same way, by reading the requirements and the plan's Clocking section only.
+Seven cases were found.
+The responses give the figures of pD, the first routed database of this flow (``runs/final-14.rst``), where it answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - response
+     - covered by
+   * - H1
+     - The flow keeps a read hang up to 0.1 ns late and the tolerance allows 0.2 ns. A count bank at -0.4 ns gives back final-8's -0.043 ns on the count load, and one at -0.3 ns about -0.14 ns, on a path that may not be split.
+     - serious
+     - Open. On pD, ``u_bank0_lo``'s read port stood 0.142 ns late (-0.358 ns at ss) and its read data to ``u_sequencer.dwell_x[0]`` set the worst setup slack of the block, +0.027 ns. A tighter late bound for the read hangs is not built.
+     - Sign-off setup at ss, and the built offsets of ``scripts/clock_report.tcl``
+   * - H2
+     - At -0.5 ns the window left is 0.25 ns, with no bound on how late a capture register may clock. A register 0.37 ns after the mean with its bank at -0.7 ns leaves -0.12 ns.
+     - serious
+     - Measured on pD: every window passes at ss and ff. The thinnest is ``u_template``'s ``dout1`` at ss, 0.030 ns, captured by ``u_correlator.template_data[5]`` 1.17 ns after the macro clock; the windows follow at 0.166 and 0.175 ns. No bound on the capture registers' lateness is built.
+     - ``scripts/clock_report.tcl`` at ss and ff on every routed database
+   * - H3
+     - A read port up to 0.2 ns early gets no pad cell, which is the whole tolerance, and routing moved final-8's and final-9's read ports 0.21 to 0.27 ns early.
+     - serious
+     - On pD every read port stood within 0.17 ns of its offset at ss after routing (the earliest ``u_bank0_hi``, -0.669 ns). The threshold is unchanged, and its cost to the hold window is that of H2.
+     - ``scripts/clock_report.tcl`` at ss
+   * - H4
+     - The requirements name the fast corner as the worst for the hold paths of the early read clocks. The ff window counts on the model's 1 ns, which is a behavioural constant. If read data came as much faster at ff as the tree does, the ff window of a -0.5 ns port would be about 0.21 ns, not 0.79 ns.
+     - moderate
+     - Open. The SRAM views carry only a typical Liberty, and the run-time copies give the 1 ns arc at every corner. pD's ff windows are 0.618 ns or more on that arc. No characterized minimum read delay at ff is available, and no SPICE run of the macro's read path has been made.
+     - The ff windows of ``scripts/clock_report.tcl``, with a characterized read delay in place of the 1 ns arc
+   * - H5
+     - clk_dac's insertion stood at 3.53 ns at the tree step of tree-10, and no listed change takes delay out of it.
+     - serious
+     - Confirmed: 3.654 ns at ss on pD (final-9 3.519 ns). Open, in ``signoff/pending`` (``clock_tree``).
+     - ``scripts/clock_report.tcl`` at ss
+   * - H6
+     - The window, template and surface reads have +1.26 to +2.39 ns of setup at zero offset, so their early clocks only shrink the hold window, from 0.75 to 0.25 ns.
+     - moderate
+     - Open, as C5. On pD these reads have the thinnest hold windows (H2), which supports moving their offsets back toward zero. Their setup slack at zero offset on a routed database has not been measured.
+     - Setup of those reads at zero offset and the windows, on a routed database
+   * - H7
+     - A write port padded at 0.15 ns early can land 0.10 to 0.15 ns late, and a hang more than 0.1 ns late is moved to an earlier net, so the two rules might alternate.
+     - minor
+     - Not a fault. ``flow/cts_post.tcl`` moves a late hang in the first padding pass only, so the rules cannot alternate, and a padded write port ends at most about 0.1 ns late, within the tolerance. On pD every write port stood within 0.17 ns of its offset but the clk_adc ports of the two windows, 0.30 and 0.35 ns early, which is open in ``signoff/pending`` (``clock_tree``).
+     - ``scripts/clock_report.tcl`` at ss
