@@ -289,6 +289,24 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 0
      - not run
      - not read
+   * - final-14
+     - 89dda4b, clean clone, 8 threads, detailed route cut to 11 passes and its repair's to 5 on the command line
+     - sign-off stage reached; detailed route 909 violations after 11 passes, then the antenna round's 572 diodes left 3,288 (``final-14.rst``)
+     - -0.058 (global route after the antenna repair)
+     - 0
+     - +0.130 (global route)
+     - 0
+     - not read (3,288 detailed-route violations)
+     - not read
+   * - pD
+     - 89dda4b on pH3's global route, 7 threads, 15 passes, no antenna round
+     - sign-off: every timing item passes in both modes; 161 routing violations, 174 antenna nets, clk_dac insertion 3.654 ns (``final-14.rst``)
+     - +0.027 (sign-off, ss)
+     - 0
+     - +0.121 (ff)
+     - 0
+     - 34 markers (fill in the GDS), 161 routing violations, 9 LVS shorts
+     - 535,160 um2 (sign-off cell area)
    * - grt-adjust
      - a5cead2 and 34672d2, other layer adjustments (4 threads)
      - release-1's and release-2's clocked databases routed globally with other layer adjustments (``routability.rst``); the row gives 0.35 on met1 on release-1's
@@ -302,4 +320,4 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.
 Routed figures of final-1 are from ``signoff run`` on the routed database with extracted parasitics; its TNS is the sum over the 58 failing endpoints.
 The grt rows are global routes of the clocked database made to judge a floorplan change, with their tree-step slack; ``routability.rst`` gives each change.
-The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst``, ``release-1.rst``, ``release-3.rst``, ``final-6.rst``, ``antenna.rst`` (the antenna probes) and ``final-9.rst`` (final-8 and final-9 routed).
+The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst``, ``release-1.rst``, ``release-3.rst``, ``final-6.rst``, ``antenna.rst`` (the antenna probes), ``final-9.rst`` (final-8 and final-9 routed), ``final-12.rst`` (final-10 to final-13 and their probes) and ``final-14.rst`` (final-14 and pD, the first routed databases of the current flow).
