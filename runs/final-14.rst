@@ -107,7 +107,8 @@ Sign-off of final-14
     SIGNOFF FAIL dpr (not signed off): 23 passed; failed: drc, record; open: routing, antenna, lvs, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
 
 Its timing passes in both modes at every corner too (setup +0.006 ns, ``u_bank0_lo`` read data to ``u_sequencer.dwell_x[6]``; hold +0.119 ns at ff), with 48 antenna nets, 2,261 router violations and 89 LVS shorts, 497 DRC markers (m1.2 304, m2.2 129 and others), 249 slew pins at ss and 4 capacitance pins, and the same 3 clock pins over 150 ps at tt (208.2 ps).
-Its project checks and hand-off ran after this record was written, and their figures are not read here.
+Its project checks: SCAN SHIFT PASS, XSIM PASS, HOLD BUFFERS PASS (0.55%), ``check_floorplan`` PASS, ``scripts/clock_report.tcl`` PASS at ff and FAIL at ss (clk_dac insertion 3.674 ns; the clk_adc write ports of the windows 0.255 and 0.328 ns early), and POWER RATIO FAIL at ss, 15.1% against 15.0% (13.5% at tt).
+Its ``make handoff`` passed, with the top-level load test's ``scan_out`` hold at +0.062 ns at ff.
 
 What is open
 ------------
@@ -115,4 +116,5 @@ What is open
 - The detailed route must run to its end: pD stood at 161 violations after 15 passes in 3 h 21 min, and final-12 at 102 after 19. A clean ``make signoff`` reaches its detailed route about 55 minutes in, so the full route needs a session of its own from the start.
 - Antennas: the global route's repair leaves 79 nets and the detailed route raises them to 174. A ratio margin on the global route's repair is the next step, judged by the antenna faults of a detailed route.
 - clk_dac insertion (3.654 ns) and the clk_adc write ports (0.30 to 0.35 ns early) at ss, and 3 register clock pins over 150 ps at tt.
+- Idle over sustained power stands at the limit at ss (15.0% on pD, 15.1% on final-14), with the clock tree 83% of idle power at tt.
 - 231 slew pins at ss, the worst at SRAM inputs (``u_surface`` address and data, 1.01 to 1.04 ns).

@@ -41,7 +41,7 @@ The open items, each with its figure, are in `signoff/pending` and below.
 | slew and capacitance | no misses | 231 pins over the slew limit at ss (worst `u_surface.u_macro/din0[6]` 1.036 ns); 3 SRAM read-data pins over capacitance at ss and tt (final-9: 657 and 4) | pD | open |
 | antenna | none | 174 nets (79 after the global route's repair); final-14, with the antenna round: 48 | pD; final-14 | open |
 | clock domain crossings | pass | pass | pD | met |
-| idle over sustained standard-cell power | at most 15% | 13.4% at tt, 15.0% at ss; the clock tree is 82.6% of idle power at tt | pD | met, at the limit at ss |
+| idle over sustained standard-cell power | at most 15% | 13.4% at tt, 15.0% at ss; the clock tree is 82.6% of idle power at tt; final-14: 15.1% at ss | pD; final-14 | met on pD, at the limit at ss |
 | static IR drop per rail | at most 3% | 0.18% (3.3 mV) worst rail, macros at 5 mW each (estimate) | pD | met |
 | die area | at most 3,080,000 um2 | 3,065,880 um2 (1,955.68 x 1,567.68 um) | pD | met |
 | starting standard-cell utilization | 45% | 45.4% | final-2 (same floorplan) | met |
@@ -58,7 +58,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 The test command is `make ci`.
 It runs the judgement cases of the repair rounds (`scripts/eco_judge_test.sh`), `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and `scripts/check_floorplan.tcl`, and fails if any of them fails.
-`.ci/run` calls it; a clean clone of commit ee66fe3 passed it (ci: PASS) in 22 min 37 s with an empty HOME (`env -i PATH=/usr/local/bin:/usr/bin:/bin taskset -c 0-14 .ci/run`), with nothing else running (later commits change documents only).
+`.ci/run` calls it; a clean clone of commit 218390d passed it (ci: PASS) in 36 min 34 s with an empty HOME on seven cores (`env -i PATH=/usr/local/bin:/usr/bin:/bin taskset -c 8-14 .ci/run`), beside final-14's project checks on the other eight (later commits change documents only); commit ee66fe3 passed it in 22 min 37 s on fifteen.
 Run flows pinned to their cores from the start (for example `taskset -c 0-7 make signoff` at the pinned 8 threads): OpenROAD links libgomp, whose default thread count is the number of cores that a process may use, and a run pinned in the middle of global placement gave a database with another hash (`runs/release-3.rst`).
 
 `make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage repairs the antenna faults with layer jumpers and one round of diodes, `flow/route_post.tcl`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb`, runs repair rounds on extracted parasitics only if `DPR_ECO_ROUNDS` in `flow/route.mk` asks for them, off by default, since extraction drops the router's patches, and then `DPR_ANTENNA_ROUNDS` antenna rounds, none by default), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
