@@ -2,7 +2,7 @@ final-14 and pD: the first routed databases of the current flow
 ================================================================
 
 Both runs route the same global route of the flow of commit 89dda4b to the sign-off command.
-final-14 is ``make signoff`` of that commit from a clean clone, with a detailed route cut short to fit the session and the flow's antenna round after it.
+final-14 is ``make signoff`` of that commit from a clean clone, with a detailed route cut short to fit the time available and the flow's antenna round after it.
 pD is a probe that routes the same global route for more passes without the antenna round.
 pD's database is the first of the current flow with sign-off figures, and its timing passes in both modes at every corner.
 
@@ -13,7 +13,7 @@ Runs
 ----
 
 final-14 ran ``make signoff NUM_CORES=8`` on 8 pinned cores (``taskset -c 0-7``) in ``/work/main`` at commit 89dda4b with an empty ``build/``, started 05:03 UTC on 2026-12-26.
-It was stopped once its global route had ended (05:56) and started again with ``DETAILED_ROUTE_END_ITERATION=10 DPR_ECO_ROUTE_END_ITERATION=4`` on the command line, so that the stages up to the global route were kept and the run could reach sign-off within the session.
+It was stopped once its global route had ended (05:56) and started again with ``DETAILED_ROUTE_END_ITERATION=10 DPR_ECO_ROUTE_END_ITERATION=4`` on the command line, so that the stages up to the global route were kept and the run could reach sign-off in the time available.
 The flow's own limits are 50 passes and 12 passes.
 
 pD took probe pH3's build folder (final-13's placement, the tree step and global route of commit a9036fd at 3 threads), marked its stages as current for commit 89dda4b, and ran ``make signoff NUM_CORES=7 DETAILED_ROUTE_END_ITERATION=14 DPR_ANTENNA_ROUNDS=0`` on cores 8 to 14 from 05:12 UTC.
@@ -41,7 +41,7 @@ The violations that stay lie in a few spots, as in final-12: near (1,120, 980) u
 
 final-14's antenna round (``flow/eco.tcl``, one round with every other cell locked) found 177 nets over the rule, put in 572 diodes, and its detailed route then gave 14,788, 6,559, 6,143, 4,225 and 3,288 violations over its 5 passes, from the 909 it started with.
 It left 48 nets over the antenna rule at sign-off, against pD's 174 without the round.
-So the round trades antenna faults for a detailed route that does not converge within the session, as on release-3 (1,230 diodes, 1,108 violations after 12 passes), and the flow now leaves it out (``DPR_ANTENNA_ROUNDS`` 0 in ``flow/route.mk``).
+So the round trades antenna faults for a detailed route that does not converge within its passes, as on release-3 (1,230 diodes, 1,108 violations after 12 passes), and the flow now leaves it out (``DPR_ANTENNA_ROUNDS`` 0 in ``flow/route.mk``).
 
 Sign-off of pD
 --------------
@@ -113,7 +113,7 @@ Its ``make handoff`` passed, with the top-level load test's ``scan_out`` hold at
 What is open
 ------------
 
-- The detailed route must run to its end: pD stood at 161 violations after 15 passes in 3 h 21 min, and final-12 at 102 after 19. A clean ``make signoff`` reaches its detailed route about 55 minutes in, so the full route needs a session of its own from the start.
+- The detailed route must run to its end: pD stood at 161 violations after 15 passes in 3 h 21 min, and final-12 at 102 after 19. A clean ``make signoff`` reaches its detailed route about 55 minutes in, so the full route must be started first thing, with nothing else waiting on its results.
 - Antennas: the global route's repair leaves 79 nets and the detailed route raises them to 174. A ratio margin on the global route's repair is the next step, judged by the antenna faults of a detailed route.
 - clk_dac insertion (3.654 ns) and the clk_adc write ports (0.30 to 0.35 ns early) at ss, and 3 register clock pins over 150 ps at tt.
 - Idle over sustained power stands at the limit at ss (15.0% on pD, 15.1% on final-14), with the clock tree 83% of idle power at tt.

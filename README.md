@@ -15,7 +15,7 @@ The block is **not signed off**: no routed database has had SIGNOFF PASS.
 Release 1.0 (tag `v1.0`) is release-3, `make signoff` on a clean clone of commit 42f7dd0 (`runs/release-3.rst`); its figures stay in that record.
 
 The routed figures below come from pD (`runs/final-14.rst`), the first routed database of the current flow, unless the run column says otherwise.
-pD routed the global route of commit 89dda4b's flow for 15 detailed-route passes, the most that fitted its session, without the antenna round.
+pD routed the global route of commit 89dda4b's flow for 15 detailed-route passes, the most that fitted the time available, without the antenna round.
 It is a probe: its stages before the detailed route come from probe pH3's build folder, whose global route gives the same figures to the picosecond as final-14's.
 final-14, `make signoff` of commit 89dda4b from a clean clone at 8 threads, ran 11 detailed-route passes (909 violations) and the antenna round, whose 572 diodes left its detailed route at 3,288 violations; its sign-off verdict is pD's, with setup +0.006 ns, 48 antenna nets and 2,261 router violations.
 Since commit ea390ec the flow leaves the antenna round out, and is otherwise that of commit 89dda4b.
@@ -29,7 +29,7 @@ The open items, each with its figure, are in `signoff/pending` and below.
 | target | required | measured | run | state |
 |---|---|---|---|---|
 | global route on met1 to met4 | no overflow | 0 | pD, final-14 | met |
-| routing, DRC, LVS | clean | 161 violations left by the session's pass limit (15 passes), 34 DRC markers, 9 LVS shorts; final-8: routing, DRC and LVS clean after 35 passes | pD; final-8 | open |
+| routing, DRC, LVS | clean | 161 violations left by a pass limit of 15 set for the run, 34 DRC markers, 9 LVS shorts; final-8: routing, DRC and LVS clean after 35 passes | pD; final-8 | open |
 | setup, ss 1.60 V 100 C, 5% OCV, both modes | met | func +0.027 ns (`u_bank0_lo` read data to `u_sequencer.dwell_x[0]`), shift +4.96 ns | pD | met |
 | hold, ss, tt and ff | met | +0.121 ns (ff), +0.160 ns (ss), both modes | pD | met |
 | insertion delay at ss | at most 3.5 ns | clk_dac 3.654 ns (`scripts/clock_report.tcl`, latest derated arrival; final-9: 3.519), clk_adc 2.191, clk_pat 1.510, clk_reg 2.515 ns | pD | open |
@@ -96,7 +96,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 - The tree changes add global-route demand: on final-12's placement (no placement margins) they left the global route with 63 overflow after 60 iterations (probe pH2), while final-13's placement routed with none (pB2, pH3). Which difference between the two placements decides was not found (`runs/final-12.rst`).
 - The repair margins are on for the design repair after placement only: with them after global routing too, final-13's global route stopped with `GRT-0232` in the reroute after the antenna diodes (`flow/resize.tcl`).
 - The antenna round after detailed routing is off (`DPR_ANTENNA_ROUNDS` 0, `flow/route.mk`): on final-14 its 572 diodes took the antenna nets from 177 to 48 but its detailed route from 909 violations to 3,288 after 5 passes, as on release-3.
-- The detailed route takes about 3 h 20 min for 15 passes on this machine at 7 or 8 threads (passes 0 to 3 take 18 to 28 minutes each), so a clean `make signoff` with the flow's limit of 50 passes does not fit one session with room to read its results; final-8's took 1 h 38 min for 35 passes on the machine of that time.
+- The detailed route takes about 3 h 20 min for 15 passes on this machine at 7 or 8 threads (passes 0 to 3 take 18 to 28 minutes each), so a clean `make signoff` with the flow's limit of 50 passes takes well over five hours (55 minutes to the detailed route and about 45 minutes of sign-off and checks after it); final-8's took 1 h 38 min for 35 passes on the machine of that time.
 - A wide-spacing rule on the clock trunks could not be kept: three placings of it each left the global route with overflow on final-4's floorplan (plan, Clocking); it has not been tried on the current one.
 - Global placement on this machine gave databases with different hashes for the same commit when the run's cores were pinned in the middle of the stage (release-2 against release-3), though every later figure matched; runs are pinned to their cores from the start.
 - The sequencer gate-enable mutant is caught only by the power ratio, since the bench may not see inside the design (see `signoff/pending`).
