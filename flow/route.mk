@@ -48,7 +48,7 @@ export DPR_ECO_ROUNDS ?= 0
 # No antenna round in the stage. Its diodes, on the faults that the global
 # route's repair leaves, send the detailed route back to its first passes:
 # final-14's round put 572 diodes on 177 nets, and its detailed route went
-# from 909 violations to 14,788 after one pass and 3,288 after four. On
+# from 909 violations to 14,788 after one pass and 3,288 after five. On
 # release-3, 1,230 diodes ended at 1,108 violations after twelve passes.
 # The stage keeps the route before any round as 5_2_route_drt.odb.
 export DPR_ANTENNA_ROUNDS ?= 0
