@@ -106,12 +106,13 @@ cts: views sdc stale
 route: grt
 	$(ORFS_ROUTE) route
 
-# The repair rounds again, from the detailed route that flow/eco.tcl keeps,
-# each in a session of its own and kept only if it improves the database,
-# since a round cannot be taken back inside the detailed-route stage. The
-# flow's later stages then run again from the new 5_2_route.odb.
+# The repair rounds on the routed database, from the detailed route that
+# flow/eco.tcl keeps, each in a session of its own and kept only if it
+# improves the database (flow/eco.sh, rounds in flow/eco.mk). make final runs
+# them between the detailed route and the fill; the flow's later stages then
+# run again from the new 5_2_route.odb.
 eco-rounds: views sdc
-	flow/eco.sh $(RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl
+	flow/eco.sh $(RESULTS) env $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl
 
 # Global routing alone, to judge a floorplan, placement or tree before
 # detailed routing
@@ -119,6 +120,8 @@ grt: views sdc stale
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 
 final: grt
+	$(ORFS_ROUTE) $(RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory eco-rounds
 	$(ORFS_ROUTE) finish
 
 # Checks on the placed database

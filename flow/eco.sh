@@ -13,21 +13,30 @@
 set -u -o pipefail
 fail() { echo "eco: FAIL, $*"; exit 1; }
 # Judge a round: 0 if the after figures are better than the best so far
-# A timing round must improve setup, hold or the rule misses and worsen none
-# of them beyond 5 ps; an antenna round must leave fewer faults and worsen
-# setup and hold by at most 50 ps and the rule misses not at all.
-# Figures that are not four numbers, or a kind other than these two, give 2.
+# Setup and hold may not fall below zero, or below the best where that is
+# already negative, by more than 5 ps. A timing round must also improve
+# setup, hold or the rule misses and leave the rule misses no more; an
+# antenna round must leave fewer faults and the rule misses no more, with
+# setup and hold at most 50 ps worse and neither below zero if it was not; a full round (timing, then antenna) must leave the
+# rule misses and faults no more, and improve one of the four.
+# Figures that are not four numbers, or another kind, give 2.
 better() {
   awk -v kind="$1" -v best="$2" -v after="$3" 'BEGIN {
     number = "^-?[0-9]+([.][0-9]+)?$"
-    if (split(best, b, " ") != 4 || split(after, a, " ") != 4 || (kind != "timing" && kind != "antenna")) exit 2
+    if (split(best, b, " ") != 4 || split(after, a, " ") != 4 || (kind != "timing" && kind != "antenna" && kind != "full")) exit 2
     for (i = 1; i <= 4; i++) if (b[i] !~ number || a[i] !~ number) exit 2
+    setup_floor = (b[1] < 0 ? b[1] : 0)
     hold_floor = (b[2] < 0 ? b[2] : 0)
+    met = a[1] >= setup_floor - 0.005 && a[2] >= hold_floor - 0.005 && a[3] <= b[3]
+    setup_up = a[1] > b[1] + 0.005
+    hold_up = b[2] < 0 && a[2] > b[2] + 0.005
     if (kind == "timing") {
-      ok = a[1] >= b[1] - 0.005 && a[2] >= hold_floor - 0.005 && a[3] <= b[3] &&
-        (a[1] > b[1] + 0.005 || a[3] < b[3] || (b[2] < 0 && a[2] > b[2] + 0.005))
+      ok = met && (setup_up || a[3] < b[3] || hold_up)
+    } else if (kind == "antenna") {
+      ok = a[4] < b[4] && a[1] >= b[1] - 0.05 && a[1] >= setup_floor - 0.05 && (b[1] < 0 || a[1] >= -0.005) &&
+        a[2] >= hold_floor - 0.05 && (b[2] < 0 || a[2] >= -0.005) && a[3] <= b[3]
     } else {
-      ok = a[4] < b[4] && a[1] >= b[1] - 0.05 && a[2] >= hold_floor - 0.05 && a[3] <= b[3]
+      ok = met && a[4] <= b[4] && (setup_up || hold_up || a[3] < b[3] || a[4] < b[4])
     }
     exit !ok
   }'
@@ -35,7 +44,7 @@ better() {
 
 # flow/eco.sh --judge KIND BEST AFTER: the judgement alone, for tests/cases/eco_judge.txt
 if [ "${1:-}" = --judge ]; then
-  [ $# -eq 4 ] || fail "usage: flow/eco.sh --judge timing|antenna 'SETUP HOLD RULES ANTENNAS' 'SETUP HOLD RULES ANTENNAS'"
+  [ $# -eq 4 ] || fail "usage: flow/eco.sh --judge timing|antenna|full 'SETUP HOLD RULES ANTENNAS' 'SETUP HOLD RULES ANTENNAS'"
   better "$2" "$3" "$4"
   exit
 fi
@@ -43,27 +52,25 @@ fi
 results=$(cd "$1" 2> /dev/null && pwd) || fail "no results folder $1"
 shift
 project=$(cd "$(dirname "$0")/.." && pwd)
-# Take the numbers of rounds from the environment, or else from flow/route.mk
-# (flow/eco.tcl's rounds in the detailed-route stage read the same settings)
-setting() {
-  local value=${!1:-$(sed -n "s/^export $1 ?= *//p" "$project/flow/route.mk")}
-  [[ $value =~ ^[0-9]+$ ]] || { echo "eco: FAIL, $1 is '$value', not a count" >&2; return 1; }
-  echo "$value"
-}
-timing_rounds=$(setting DPR_ECO_ROUNDS) || exit 1
-antenna_rounds=$(setting DPR_ANTENNA_ROUNDS) || exit 1
+# Take the rounds from the environment, or else from flow/eco.mk: a list of
+# kinds, each one round
+rounds=${DPR_ROUTED_ROUNDS-$(sed -n 's/^export DPR_ROUTED_ROUNDS ?= *//p' "$project/flow/eco.mk")}
+for kind in $rounds; do
+  case $kind in timing|antenna|full) ;; *) fail "DPR_ROUTED_ROUNDS holds '$kind', not timing, antenna or full" ;; esac
+done
 routed=$results/5_2_route.odb
 drt=$results/5_2_route_drt.odb
 mark=$results/eco.done
 [ -s "$drt" ] || fail "no detailed route $drt (flow/eco.tcl writes it after detailed routing)"
 
 # Start from the detailed route unless its rounds are already done
-inputs=$( (cat "$project/flow/eco_round.tcl" "$project/flow/eco_procs.tcl" "$project/flow/eco.sh"; echo "$timing_rounds $antenna_rounds"; sha256sum < "$drt") | sha256sum | cut -c1-16)
+inputs=$( (cat "$project/flow/eco_round.tcl" "$project/flow/eco_procs.tcl" "$project/flow/eco_clock.tcl" \
+  "$project/flow/schedule.tcl" "$project/flow/eco.sh"; echo "$rounds"; sha256sum < "$drt") | sha256sum | cut -c1-16)
 if [ -f "$mark" ] && [ -s "$routed" ] && [ "$(cat "$mark")" = "$inputs $(sha256sum "$routed" | cut -c1-16)" ]; then
   echo "eco: up to date ($routed)"
   exit 0
 fi
-rm -f "$mark" "$results"/eco_*.odb
+rm -f "$mark" "$results"/eco_*.odb "$results"/eco_*.spef
 
 # Read a figures line of a round's log: setup hold rules antennas
 figures() {
@@ -71,39 +78,40 @@ figures() {
     END { exit !found }' "$1"
 }
 
-best=$drt
-best_figures=
+# The figures and parasitics of the detailed route, in a session of its own
+cp "$drt" "$results/eco_0.odb" || fail "cannot copy $drt"
+"$@" RUN_LOG_NAME_STEM=eco_0 DPR_ECO_IN="$results/eco_0.odb" DPR_ECO_KIND=figures > "$results/eco_0.out" 2>&1
+best_figures=$(figures "$results/eco_0.out" after) && [ -s "$results/eco_0.spef" ] ||
+  fail "the detailed route's figures session gave no figures or parasitics, see $results/eco_0.out"
+echo "eco: detailed route, setup hold rules antennas: $best_figures"
+best=$results/eco_0.odb
 status=0
 round=0
-for kind in timing antenna; do
-  rounds=$([ $kind = timing ] && echo "$timing_rounds" || echo "$antenna_rounds")
-  for ((n = 1; n <= rounds; n++)); do
-    if [ $kind = antenna ] && [ -n "$best_figures" ] && [ "$(echo "$best_figures" | cut -d' ' -f4)" = 0 ]; then
-      echo "eco: no antenna fault left"
-      break
-    fi
-    round=$((round + 1))
-    out=$results/eco_$round.odb
-    log=eco_$round
-    echo "eco: round $round ($kind) from $(basename "$best"), log $log"
-    "$@" RUN_LOG_NAME_STEM=$log DPR_ECO_IN="$best" DPR_ECO_OUT="$out" DPR_ECO_KIND=$kind > "$results/$log.out" 2>&1
-    code=$?
-    before=$(figures "$results/$log.out" before) || { echo "eco: round $round read no figures (exit $code)"; status=1; break 2; }
-    [ -n "$best_figures" ] || best_figures=$before
-    after=$(figures "$results/$log.out" after)
-    if [ $code -ne 0 ] || [ -z "$after" ] || [ ! -s "$out" ]; then
-      echo "eco: round $round failed (exit $code), see $results/$log.out"
-      status=1
-      break 2
-    fi
-    echo "eco: round $round setup hold rules antennas: $best_figures -> $after"
-    better $kind "$best_figures" "$after"
-    case $? in
-      0) echo "eco: round $round kept"; best=$out; best_figures=$after ;;
-      1) echo "eco: round $round not kept, no further $kind round"; break ;;
-      *) echo "eco: round $round gave figures that cannot be judged: '$best_figures' and '$after'"; status=1; break 2 ;;
-    esac
-  done
+for kind in $rounds; do
+  if [ "$(echo "$best_figures" | cut -d' ' -f3,4)" = "0 0" ] && [ "$(echo "$best_figures" | awk '{ print ($1 >= 0 && $2 >= 0) }')" = 1 ]; then
+    echo "eco: nothing left to repair"
+    break
+  fi
+  round=$((round + 1))
+  out=$results/eco_$round.odb
+  log=eco_$round
+  echo "eco: round $round ($kind) from $(basename "$best"), log $log"
+  "$@" RUN_LOG_NAME_STEM=$log DPR_ECO_IN="$best" DPR_ECO_SPEF="${best%.odb}.spef" DPR_ECO_OUT="$out" \
+    DPR_ECO_KIND=$kind > "$results/$log.out" 2>&1
+  code=$?
+  after=$(figures "$results/$log.out" after)
+  if [ $code -ne 0 ] || [ -z "$after" ] || [ ! -s "$out" ] || [ ! -s "${out%.odb}.spef" ]; then
+    echo "eco: round $round failed (exit $code), see $results/$log.out"
+    status=1
+    break
+  fi
+  echo "eco: round $round setup hold rules antennas: $best_figures -> $after"
+  better $kind "$best_figures" "$after"
+  case $? in
+    0) echo "eco: round $round kept"; best=$out; best_figures=$after ;;
+    1) echo "eco: round $round not kept, no further round"; break ;;
+    *) echo "eco: round $round gave figures that cannot be judged: '$best_figures' and '$after'"; status=1; break ;;
+  esac
 done
 [ $status -eq 0 ] || fail "a round did not finish; $routed is left as the detailed route"
 

@@ -1,11 +1,25 @@
 # One repair round on the routed database
 
-# Run by flow/eco.sh (make eco-rounds) through the flow's environment.
-# Reads DPR_ECO_IN, makes one round of kind DPR_ECO_KIND (timing or
-# antenna), routes what it changed, and writes DPR_ECO_OUT with a figures
-# line before and after the round:
-#   eco: <label> setup <ns> hold <ns> rules <count> antennas <count>
-# flow/eco.sh keeps the round only if its figures are better.
+# Run by flow/eco.sh (make eco-rounds, and make final after the detailed
+# route) through the flow's environment. Reads DPR_ECO_IN and makes one round
+# of kind DPR_ECO_KIND:
+#   figures  extract only: the figures of DPR_ECO_IN, and its parasitics
+#   timing   the clock repairs (flow/eco_clock.tcl), then design, setup and
+#            hold repair, and the detailed route of what changed
+#   antenna  diodes on the antenna faults, and the detailed route
+#   full     timing, then antenna, in one session
+# A round reads the parasitics that the session before extracted
+# (DPR_ECO_SPEF), writes DPR_ECO_OUT, and then extracts it into
+# DPR_ECO_OUT's .spef for the next. Each session prints a figures line:
+#   eco: <before|after> setup <ns> hold <ns> rules <count> antennas <count>
+# flow/eco.sh keeps a round only if its figures are better.
+#
+# Nothing is extracted ahead of a detailed route in the same session: the
+# extraction orders every wire into long paths (a 2-point path per segment
+# before it, up to 60 points after it on final-15's detailed route), after
+# which the router reads paths that turn at a zero wire extension as
+# diagonal segments and stops with DRT-1010, as release-3's and final-8's
+# rounds did. It also drops the router's patch rectangles.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(DPR_ECO_IN)] 5_1_grt.sdc
 set ::clock_tree_built 1
@@ -14,44 +28,98 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 
 source $::env(DPR_FLOW_DIR)/eco_procs.tcl
+source $::env(DPR_FLOW_DIR)/eco_clock.tcl
 
-# Time the database with extracted parasitics and count antenna faults
+# The global route's settings, for the nets that the round routes again
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_global_routing_layer_adjustment met1 $::env(DPR_GRT_MET1)
+set_global_routing_layer_adjustment met2 $::env(DPR_GRT_MET2)
+set_global_routing_layer_adjustment met3 $::env(DPR_GRT_MET3)
+set_global_routing_layer_adjustment met4 $::env(DPR_GRT_MET4)
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Print a figures line from the parasitics loaded
 proc eco_figures { label } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/eco_[pid].spef
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
   set rules [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
   set antennas [check_antennas]
   puts [format "eco: %s setup %.3f hold %.3f rules %d antennas %d" \
     $label [worst_slack -max] [worst_slack -min] $rules $antennas]
 }
 
-eco_figures before
-set before [cell_states]
-if { $::env(DPR_ECO_KIND) eq "timing" } {
-  repair_and_legalize $before
-  route_changes $before
-} elseif { $::env(DPR_ECO_KIND) eq "antenna" } {
-  # Repair the antenna faults, with every other cell held in place
-  # Left free, the placer shifted the diodes' neighbours too, and after
-  # final-3's 1,445 diodes the detailed route began again at 32,487
-  # violations. Locked, each diode takes a free site.
-  # The repair routes the repaired nets globally itself, as in the flow's
-  # own antenna rounds, so only the detailed route follows.
-  set locked [lock_cells [[ord::get_db_block] getInsts]]
-  repair_antennas
+# Extract the database and load the result; only after the last route
+proc eco_extract { spef } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+# Take the wires off nets by name; a net that an edit took away is skipped
+proc eco_unroute { names } {
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# The timing part of a round: clock repairs, then the design repairs, then
+# the new and resized cells legalized with every other cell held
+proc eco_timing { } {
+  set before [cell_states]
+  global_route -start_incremental
+  set reroute [eco_clock_repair]
+  repair_design
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05 -repair_tns 100
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [dict exists $before [$inst getName]]
+         && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName] } {
+      lappend kept $inst
+    }
+  }
+  set locked [lock_cells $kept]
+  detailed_placement
   unlock_cells $locked
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
-    -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
-} else {
-  error "eco: DPR_ECO_KIND is $::env(DPR_ECO_KIND), not timing or antenna"
+  eco_unroute $reroute
+  route_changes $before
+}
+
+# The antenna part: diodes at free sites, every other cell held
+# Left free, the placer shifted the diodes' neighbours too, and after
+# final-3's 1,445 diodes the detailed route began again at 32,487
+# violations. The repair routes the repaired nets globally itself.
+proc eco_antenna { } {
+  set locked [lock_cells [[ord::get_db_block] getInsts]]
+  set repaired [repair_antennas]
+  unlock_cells $locked
+  if { $repaired } {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
+      -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
+  }
+}
+
+set kind $::env(DPR_ECO_KIND)
+if { $kind eq "figures" } {
+  eco_extract [file rootname $::env(DPR_ECO_IN)].spef
+  eco_figures after
+  exit
+}
+if { $kind ni {timing antenna full} } {
+  error "eco: DPR_ECO_KIND is $kind, not figures, timing, antenna or full"
+}
+read_spef $::env(DPR_ECO_SPEF)
+eco_figures before
+if { $kind in {timing full} } {
+  eco_timing
+}
+if { $kind in {antenna full} } {
+  eco_antenna
 }
 if { ![design_is_routed] } {
   error "eco: the database has unrouted nets after the round"
 }
-# Write the database ahead of the figures, since extraction drops the
-# router's patches (flow/eco.tcl)
 write_db $::env(DPR_ECO_OUT)
+eco_extract [file rootname $::env(DPR_ECO_OUT)].spef
 eco_figures after

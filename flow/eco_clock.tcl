@@ -1,0 +1,232 @@
+# Clock repairs on the routed database
+
+# Sourced by flow/eco_round.tcl. The tree step sets the tree from placement
+# estimates; on final-15's routed database three kinds of clock figure stood
+# outside their limits, and each is mended here at its cause:
+# - clk_dac's insertion (3.664 ns at ss against 3.5): the balancer's delay
+#   cells on branches under one slow tap net put their registers late; a
+#   branch whose latest register is past the target loses delay cells.
+# - the clk_adc write ports of both windows (0.30 and 0.35 ns early against a
+#   tolerance of 0.2): they hang from the clock pin's own net, whose routed
+#   wire is short; each gets delay cells in front of its pin.
+# - three register clock pins over sign-off's 150 ps slew at tt: two reset
+#   synchronizers 480 um from their leaf buffer, one capture synchronizer
+#   alike; a leaf net with a register that far gets a buffer beside it.
+# Arrivals are read at the slow corner, the largest of the session's two, as
+# get_property gives them: the late arrival with the SDC's derating, whose
+# mid arrival is the late one over the late derating, since the tree has no
+# SRAM cell in it.
+
+set ::eco_clock_cell sky130_fd_sc_hd__clkbuf_2
+set ::eco_clock_leaf_cell sky130_fd_sc_hd__clkbuf_4
+# The SDC's late derating (constraints/environment.sdc)
+set ::eco_clock_late 1.05
+# A clkbuf_2 delay cell at ss, as the balancer measured it on final-14's tree
+set ::eco_clock_step 0.17
+# Insertion target: the 3.5 ns limit less 0.05 ns for the reroute
+set ::eco_clock_insertion 3.45
+# Offsets are mended past 0.18 ns, inside the 0.2 ns tolerance
+set ::eco_clock_offset 0.18
+# Leaf reach: a register farther than this from its leaf buffer, in um
+set ::eco_clock_reach 300
+
+# Late arrival of a clock's rising edge at a pin, in ns
+proc eco_late {pin} {
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $late]} {
+    error "eco_clock: no arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+# The cell that drives an instance's clock or data input, through one net
+proc eco_driver {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        return [$driver getInst]
+      }
+    }
+  }
+  return NULL
+}
+
+# The balancer's delay cells from a register up to the clock root, nearest
+# the register first
+proc eco_delay_chain {pin} {
+  set chain {}
+  set inst [eco_driver [[sta::sta_to_db_pin $pin] getInst]]
+  while {$inst ne "NULL"} {
+    if {[string match ctree_delay_* [$inst getName]]} {
+      lappend chain $inst
+    }
+    set inst [eco_driver $inst]
+  }
+  return $chain
+}
+
+# Take a buffer out, its loads onto its input net; return that net's name
+proc eco_remove_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  if {[llength [$out_net getBTerms]]} {
+    error "eco_clock: [$out_net getName] reaches a port"
+  }
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  puts "eco_clock: removed delay cell $name"
+  return [$in_net getName]
+}
+
+# Registers and macro clock pins of a clock, less the clock gates
+proc eco_clock_sinks {clock} {
+  set sinks {}
+  foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+    if {![string match *dlclkp* [get_name [get_lib_cells -of_objects [$pin instance]]]]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# Mend the three kinds; return the names of the nets whose wires must go
+proc eco_clock_repair {} {
+  global eco_clock_late eco_clock_step
+  sta::find_timing
+  set reroute {}
+  source $::env(DPR_FLOW_DIR)/schedule.tcl
+  set scheduled {}
+  foreach entry $::dpr_schedule {
+    foreach pin [get_pins [lindex $entry 2]] {
+      lappend scheduled [get_full_name $pin]
+    }
+  }
+
+  # Schedule offsets: delay cells in front of a port that comes too early
+  set inserts {}
+  foreach entry $::dpr_schedule {
+    lassign $entry group clock query offset
+    set mids {}
+    foreach pin [eco_clock_sinks $clock] {
+      if {[get_full_name $pin] ni $scheduled} {
+        lappend mids [expr {[eco_late $pin] / $eco_clock_late}]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+    foreach pin [get_pins $query] {
+      set error [expr {[eco_late $pin] / $eco_clock_late - $mean - $offset}]
+      set cells [expr {$error < -$::eco_clock_offset ? int(round(-$error / $eco_clock_step)) : 0}]
+      puts [format "eco_clock: %-28s %s offset error %.3f ns, %d delay cells" [get_full_name $pin] $clock $error $cells]
+      if {$error > $::eco_clock_offset} {
+        puts "eco_clock: [get_full_name $pin] is late, which no delay cell mends"
+      }
+      if {$cells > 0} {
+        lappend inserts [list [get_full_name $pin] $cells]
+      }
+    }
+  }
+
+  # Insertion: delay cells out of the branches whose latest register is late
+  set removals [dict create]
+  foreach clock [lmap c [all_clocks] {get_name $c}] {
+    foreach pin [eco_clock_sinks $clock] {
+      set late [eco_late $pin]
+      if {$late <= $::eco_clock_insertion} {
+        continue
+      }
+      set chain [eco_delay_chain $pin]
+      set cells [expr {min([llength $chain], int(ceil(($late - $::eco_clock_insertion) / ($eco_clock_step * $eco_clock_late))))}]
+      if {$cells == 0} {
+        puts "eco_clock: [get_full_name $pin] $clock arrives at $late ns with no delay cell above it"
+        continue
+      }
+      set key [lmap inst $chain {$inst getName}]
+      if {![dict exists $removals $key] || [dict get $removals $key] < $cells} {
+        dict set removals $key $cells
+      }
+    }
+  }
+
+  # Leaf reach: a buffer beside the registers far from their leaf buffer
+  set leaves {}
+  set reach [ord::microns_to_dbu $::eco_clock_reach]
+  set seen {}
+  foreach clock [lmap c [all_clocks] {get_name $c}] {
+    foreach pin [eco_clock_sinks $clock] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {[[[$iterm getInst] getMaster] isBlock] || [$net getName] in $seen} {
+        continue
+      }
+      lappend seen [$net getName]
+      set driver [eco_driver [$iterm getInst]]
+      if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
+        continue
+      }
+      lassign [$driver getLocation] dx dy
+      set far {}
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        lassign [[$load getInst] getLocation] x y
+        if {abs($x - $dx) + abs($y - $dy) > $reach} {
+          lappend far $load
+        }
+      }
+      if {[llength $far]} {
+        lappend leaves [list [$net getName] $far]
+      }
+    }
+  }
+
+  # Edit: removals first, since they take nets away
+  dict for {key cells} $removals {
+    foreach name [lrange $key 0 [expr {$cells - 1}]] {
+      lappend reroute [eco_remove_buffer [[ord::get_db_block] findInst $name]]
+    }
+  }
+  set index 0
+  foreach entry $inserts {
+    lassign $entry pin_name cells
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    lappend reroute [[$iterm getNet] getName]
+    set box [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    for {set cell 0} {$cell < $cells} {incr cell} {
+      set name eco_clock_delay_$index
+      insert_buffer -net [get_nets -of_objects [get_pins $pin_name]] -load_pins [get_pins $pin_name] \
+        -buffer_cell $::eco_clock_cell -location $location -buffer_name $name -net_name ${name}_clock
+      puts "eco_clock: $name in front of $pin_name"
+      incr index
+    }
+  }
+  set index 0
+  foreach entry $leaves {
+    lassign $entry net_name far
+    set xs [lmap load $far {lindex [[$load getInst] getLocation] 0}]
+    set ys [lmap load $far {lindex [[$load getInst] getLocation] 1}]
+    set location [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+      [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+    set pins [lmap load $far {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}]
+    set name eco_clock_leaf_$index
+    insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell $::eco_clock_leaf_cell \
+      -location $location -buffer_name $name -net_name ${name}_clock
+    puts "eco_clock: $name drives [llength $far] registers of $net_name, $::eco_clock_reach um or more from its buffer"
+    lappend reroute $net_name
+    incr index
+  }
+  return [lsort -unique $reroute]
+}
