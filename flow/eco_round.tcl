@@ -111,6 +111,22 @@ if { $kind ni {timing antenna full} } {
 }
 read_spef $::env(DPR_ECO_SPEF)
 eco_figures before
+
+# Pins that a try of this round found without an access point (DRT-1231):
+# their nets are routed again from their guides, which a routed net's
+# wires otherwise block (a reset pin of final-15's, on a net the round had
+# not touched)
+foreach name [split [expr { [info exists ::env(DPR_ECO_UNROUTE)] ? $::env(DPR_ECO_UNROUTE) : "" }]] {
+  if { $name eq "" } {
+    continue
+  }
+  set iterm [[ord::get_db_block] findITerm $name]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    error "eco: no net at pin $name"
+  }
+  eco_unroute [[$iterm getNet] getName]
+  puts "eco: wires taken off [[$iterm getNet] getName] at $name"
+}
 if { $kind in {timing full} } {
   eco_timing
 }
