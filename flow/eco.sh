@@ -105,7 +105,7 @@ for kind in $rounds; do
     "$@" RUN_LOG_NAME_STEM=$log DPR_ECO_IN="$best" DPR_ECO_SPEF="${best%.odb}.spef" DPR_ECO_OUT="$out" \
       DPR_ECO_KIND=$kind DPR_ECO_UNROUTE="${unroute//\$/\$\$}" > "$results/$log.out" 2>&1
     code=$?
-    pin=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$results/$log.out" | head -1 | sed 's/\\//g')
+    pin=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$results/$log.out" | head -1)
     [ -n "$pin" ] || break
     echo "eco: round $round try $try stopped at pin $pin (DRT-1231)"
     unroute="$unroute $pin"
