@@ -95,22 +95,10 @@ for kind in $rounds; do
   round=$((round + 1))
   out=$results/eco_$round.odb
   log=eco_$round
-  # A pin that the round's detailed route finds without an access point
-  # (DRT-1231) stops it; the round is tried again with that pin's net
-  # routed anew, up to three times. Pin names hold '$', which make would
-  # expand on its command line.
-  unroute=
-  for try in 1 2 3; do
-    echo "eco: round $round ($kind) from $(basename "$best"), log $log, try $try${unroute:+, nets rerouted at$unroute}"
-    "$@" RUN_LOG_NAME_STEM=$log DPR_ECO_IN="$best" DPR_ECO_SPEF="${best%.odb}.spef" DPR_ECO_OUT="$out" \
-      DPR_ECO_KIND=$kind DPR_ECO_UNROUTE="${unroute//\$/\$\$}" > "$results/$log.out" 2>&1
-    code=$?
-    pin=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$results/$log.out" | head -1)
-    [ -n "$pin" ] || break
-    echo "eco: round $round try $try stopped at pin $pin (DRT-1231)"
-    unroute="$unroute $pin"
-    rm -f "$out"
-  done
+  echo "eco: round $round ($kind) from $(basename "$best"), log $log"
+  "$@" RUN_LOG_NAME_STEM=$log DPR_ECO_IN="$best" DPR_ECO_SPEF="${best%.odb}.spef" DPR_ECO_OUT="$out" \
+    DPR_ECO_KIND=$kind > "$results/$log.out" 2>&1
+  code=$?
   after=$(figures "$results/$log.out" after)
   if [ $code -ne 0 ] || [ -z "$after" ] || [ ! -s "$out" ] || [ ! -s "${out%.odb}.spef" ]; then
     echo "eco: round $round failed (exit $code), see $results/$log.out"

@@ -38,6 +38,50 @@ set_global_routing_layer_adjustment met3 $::env(DPR_GRT_MET3)
 set_global_routing_layer_adjustment met4 $::env(DPR_GRT_MET4)
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+# Detailed routing that routes anew the nets of pins it finds without an
+# access point (DRT-1231), and tries again
+# On a routed database read back, the router stops at reset pins of
+# sdfrtp flops whose existing wires reach into a worker that holds none of
+# the pin's access points; on final-15's detailed route, unchanged, it
+# stopped at one pin, and at two more once that pin's net had no wires.
+# Their nets are routed again from their guides.
+set ::eco_route_tries 12
+rename detailed_route eco_detailed_route_once
+proc detailed_route { args } {
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  if { ![file readable $log] } {
+    error "eco: no log at $log to read the router's messages from"
+  }
+  set done {}
+  for { set try 1 } { $try <= $::eco_route_tries } { incr try } {
+    if { ![catch { eco_detailed_route_once {*}$args } message] } {
+      return
+    }
+    if { ![string match *DRT-1231* $message] } {
+      error $message
+    }
+    set pins {}
+    foreach { all pin } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]] {
+      if { $pin ni $done && $pin ni $pins } {
+        lappend pins $pin
+      }
+    }
+    if { ![llength $pins] } {
+      error "eco: the detailed route stopped on DRT-1231, and the log names no new pin"
+    }
+    foreach pin $pins {
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+        error "eco: no net at pin $pin"
+      }
+      eco_unroute [[$iterm getNet] getName]
+      puts "eco: detailed route try $try stopped at $pin, wires taken off [[$iterm getNet] getName]"
+      lappend done $pin
+    }
+  }
+  error "eco: the detailed route stopped on DRT-1231 in each of $::eco_route_tries tries"
+}
+
 # Print a figures line from the parasitics loaded
 proc eco_figures { label } {
   set rules [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
@@ -112,21 +156,6 @@ if { $kind ni {timing antenna full} } {
 read_spef $::env(DPR_ECO_SPEF)
 eco_figures before
 
-# Pins that a try of this round found without an access point (DRT-1231):
-# their nets are routed again from their guides, which a routed net's
-# wires otherwise block (a reset pin of final-15's, on a net the round had
-# not touched)
-foreach name [split [expr { [info exists ::env(DPR_ECO_UNROUTE)] ? $::env(DPR_ECO_UNROUTE) : "" }]] {
-  if { $name eq "" } {
-    continue
-  }
-  set iterm [[ord::get_db_block] findITerm $name]
-  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
-    error "eco: no net at pin $name"
-  }
-  eco_unroute [[$iterm getNet] getName]
-  puts "eco: wires taken off [[$iterm getNet] getName] at $name"
-}
 if { $kind in {timing full} } {
   eco_timing
 }
