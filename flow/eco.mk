@@ -7,4 +7,4 @@
 # repair and the antenna diodes, each followed by the detailed route of what
 # changed. The rounds stop early once nothing is left to repair, or when a
 # round makes the figures no better.
-export DPR_ROUTED_ROUNDS ?= full full full
+export DPR_ROUTED_ROUNDS ?= full

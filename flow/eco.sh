@@ -106,6 +106,11 @@ for kind in $rounds; do
     break
   fi
   echo "eco: round $round setup hold rules antennas: $best_figures -> $after"
+  violations=$(awk '$1 == "eco:" && $2 == "violations" { v = $3 } END { print v }' "$results/$log.out")
+  if [ "$violations" != 0 ]; then
+    echo "eco: round $round not kept, its detailed route left '$violations' violations"
+    break
+  fi
   better $kind "$best_figures" "$after"
   case $? in
     0) echo "eco: round $round kept"; best=$out; best_figures=$after ;;
