@@ -18,19 +18,23 @@ fail() { echo "eco: FAIL, $*"; exit 1; }
 # setup, hold or the rule misses and leave the rule misses no more; an
 # antenna round must leave fewer faults and the rule misses no more, with
 # setup and hold at most 50 ps worse and neither below zero if it was not; a full round (timing, then antenna) must leave the
-# rule misses and faults no more, and improve one of the four.
+# rule misses and faults no more, and improve one of the four; a clock round,
+# whose gains are in the clock report, must keep setup and hold as above and
+# leave the rule misses and faults no more.
 # Figures that are not four numbers, or another kind, give 2.
 better() {
   awk -v kind="$1" -v best="$2" -v after="$3" 'BEGIN {
     number = "^-?[0-9]+([.][0-9]+)?$"
-    if (split(best, b, " ") != 4 || split(after, a, " ") != 4 || (kind != "timing" && kind != "antenna" && kind != "full")) exit 2
+    if (split(best, b, " ") != 4 || split(after, a, " ") != 4 || (kind != "clock" && kind != "timing" && kind != "antenna" && kind != "full")) exit 2
     for (i = 1; i <= 4; i++) if (b[i] !~ number || a[i] !~ number) exit 2
     setup_floor = (b[1] < 0 ? b[1] : 0)
     hold_floor = (b[2] < 0 ? b[2] : 0)
     met = a[1] >= setup_floor - 0.005 && a[2] >= hold_floor - 0.005 && a[3] <= b[3]
     setup_up = a[1] > b[1] + 0.005
     hold_up = b[2] < 0 && a[2] > b[2] + 0.005
-    if (kind == "timing") {
+    if (kind == "clock") {
+      ok = met && a[4] <= b[4]
+    } else if (kind == "timing") {
       ok = met && (setup_up || a[3] < b[3] || hold_up)
     } else if (kind == "antenna") {
       ok = a[4] < b[4] && a[1] >= b[1] - 0.05 && a[1] >= setup_floor - 0.05 && (b[1] < 0 || a[1] >= -0.005) &&
@@ -56,7 +60,7 @@ project=$(cd "$(dirname "$0")/.." && pwd)
 # kinds, each one round
 rounds=${DPR_ROUTED_ROUNDS-$(sed -n 's/^export DPR_ROUTED_ROUNDS ?= *//p' "$project/flow/eco.mk")}
 for kind in $rounds; do
-  case $kind in timing|antenna|full) ;; *) fail "DPR_ROUTED_ROUNDS holds '$kind', not timing, antenna or full" ;; esac
+  case $kind in clock|timing|antenna|full) ;; *) fail "DPR_ROUTED_ROUNDS holds '$kind', not clock, timing, antenna or full" ;; esac
 done
 routed=$results/5_2_route.odb
 drt=$results/5_2_route_drt.odb

@@ -4,8 +4,10 @@
 # route) through the flow's environment. Reads DPR_ECO_IN and makes one round
 # of kind DPR_ECO_KIND:
 #   figures  extract only: the figures of DPR_ECO_IN, and its parasitics
-#   timing   the clock repairs (flow/eco_clock.tcl), then design, setup and
-#            hold repair, and the detailed route of what changed
+#   clock    the clock repairs (flow/eco_clock.tcl) alone, and the detailed
+#            route of what changed
+#   timing   the clock repairs, then design, setup and hold repair, and the
+#            detailed route of what changed
 #   antenna  diodes on the antenna faults, and the detailed route
 #   full     timing, then antenna, in one session
 # A round reads the parasitics that the session before extracted
@@ -162,12 +164,14 @@ proc eco_guides { names } {
 # the new and resized cells legalized with every other cell held, the wires
 # taken off every net that a new, resized or moved cell touches, and those
 # nets routed again
-proc eco_timing { } {
+proc eco_timing { {repairs 1} } {
   set before [cell_states]
   set reroute [eco_clock_repair]
-  repair_design
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05 -repair_tns 100
+  if { $repairs } {
+    repair_design
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.05 -repair_tns 100
+  }
   set kept {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { [dict exists $before [$inst getName]]
@@ -232,12 +236,15 @@ if { $kind eq "figures" } {
   eco_figures after
   exit
 }
-if { $kind ni {timing antenna full} } {
-  error "eco: DPR_ECO_KIND is $kind, not figures, timing, antenna or full"
+if { $kind ni {clock timing antenna full} } {
+  error "eco: DPR_ECO_KIND is $kind, not figures, clock, timing, antenna or full"
 }
 read_spef $::env(DPR_ECO_SPEF)
 eco_figures before
 
+if { $kind eq "clock" } {
+  eco_timing 0
+}
 if { $kind in {timing full} } {
   eco_timing
 }
