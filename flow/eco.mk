@@ -3,8 +3,16 @@
 # Read by flow/eco.sh, which make final runs between the detailed route and
 # the fill, and not by the flow's stages, so that a change here leaves the
 # detailed route standing. Each entry is one round, in a session of its own:
-# full is the clock repairs (flow/eco_clock.tcl), the design, setup and hold
-# repair and the antenna diodes, each followed by the detailed route of what
-# changed. The rounds stop early once nothing is left to repair, or when a
-# round makes the figures no better.
-export DPR_ROUTED_ROUNDS ?= full
+#   clock    the clock repairs of flow/eco_clock.tcl
+#   timing   the clock repairs, then the design, setup and hold repair
+#   antenna  diodes on the antenna faults
+#   full     timing, then antenna
+# each followed by the detailed route of what changed. A round is kept only
+# if its detailed route ends with no violation and its figures are better
+# (flow/eco.sh). The rounds stop early once nothing is left to repair, or at
+# the first round not kept.
+# None by default: on final-15's detailed route, no round's detailed route
+# has ended clean yet. The full round began at 4,295 violations and stood at
+# 2,338 after five passes; the clock round alone stood at 170 from its third
+# pass on, shorts of its rerouted clock nets on met4 (runs/routed-eco.rst).
+export DPR_ROUTED_ROUNDS ?=

@@ -82,6 +82,14 @@ figures() {
     END { exit !found }' "$1"
 }
 
+# With no round asked for, 5_2_route.odb stands as it is
+if [ -z "$rounds" ]; then
+  [ -s "$routed" ] || fail "no routed database $routed"
+  echo "$inputs $(sha256sum "$routed" | cut -c1-16)" > "$mark"
+  echo "eco: no round asked for (DPR_ROUTED_ROUNDS), $routed stands as it is"
+  exit 0
+fi
+
 # The figures and parasitics of the detailed route, in a session of its own
 cp "$drt" "$results/eco_0.odb" || fail "cannot copy $drt"
 "$@" RUN_LOG_NAME_STEM=eco_0 DPR_ECO_IN="$results/eco_0.odb" DPR_ECO_KIND=figures > "$results/eco_0.out" 2>&1

@@ -116,56 +116,19 @@ proc eco_unroute { names } {
   }
 }
 
-# Guides for the nets that a round routes again: one box over the net's
-# pins, a global-route cell wider on each side, on li1 to met4
-# In a session that read a routed database, the incremental global route
-# starts from an empty grid, so that its guides for the changed nets ignore
-# every other wire: pE2's first round routed its 123 changed nets on such
-# guides and began its detailed route at 4,295 violations (1,809 met1
-# shorts), 2,338 after five passes. Rerouted on their own guides, 46 long
-# nets whose cells had not moved began at 232 and ended at none after four
-# passes (probe V). A box lets the router find its way around the wires that
-# stay, and keeps the net near its pins.
-proc eco_guides { names } {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set cell [ord::microns_to_dbu 6.9]
-  set die [$block getDieArea]
-  set layers [lmap name {li1 met1 met2 met3 met4} {$tech findLayer $name}]
-  set boxed 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if { $net eq "NULL" || [$net getTermCount] < 2 } {
-      continue
-    }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    set pins [$net getTermBBox]
-    set box [odb::new_Rect \
-      [expr { max([$die xMin], ([$pins xMin] / $cell - 1) * $cell) }] \
-      [expr { max([$die yMin], ([$pins yMin] / $cell - 1) * $cell) }] \
-      [expr { min([$die xMax], ([$pins xMax] / $cell + 2) * $cell) }] \
-      [expr { min([$die yMax], ([$pins yMax] / $cell + 2) * $cell) }]]
-    set access [odb::dbGuide_create $net [lindex $layers 0] [lindex $layers 1] $box 0]
-    $access setIsConnectedToTerm 1
-    foreach layer [lrange $layers 1 end] {
-      odb::dbGuide_create $net $layer $layer $box 0
-    }
-    foreach lower [lrange $layers 1 end-1] upper [lrange $layers 2 end] {
-      odb::dbGuide_create $net $lower $upper $box 0
-    }
-    incr boxed
-  }
-  puts "eco: guides over the pins of $boxed nets"
-}
-
 # The timing part of a round: clock repairs, then the design repairs, then
 # the new and resized cells legalized with every other cell held, the wires
 # taken off every net that a new, resized or moved cell touches, and those
 # nets routed again
+# The incremental global route of a session that read a routed database
+# starts from an empty grid, so that the guides of the changed nets ignore
+# the wires that stay. One guide box over each changed net's pins in its
+# place did worse on final-15 (pE3: 6,858 violations after the first pass
+# against 4,295; pE5: 893 against 462 for the clock repairs alone), so the
+# incremental route stays (runs/routed-eco.rst).
 proc eco_timing { {repairs 1} } {
   set before [cell_states]
+  global_route -start_incremental
   set reroute [eco_clock_repair]
   if { $repairs } {
     repair_design
@@ -197,7 +160,7 @@ proc eco_timing { {repairs 1} } {
   set reroute [lsort -unique $reroute]
   eco_unroute $reroute
   puts "eco: wires taken off [llength $reroute] nets"
-  eco_guides $reroute
+  global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
     -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
 }
@@ -205,26 +168,13 @@ proc eco_timing { {repairs 1} } {
 # The antenna part: diodes at free sites, every other cell held
 # Left free, the placer shifted the diodes' neighbours too, and after
 # final-3's 1,445 diodes the detailed route began again at 32,487
-# violations. The repair routes the repaired nets globally on an empty grid,
-# as above, so they get guides over their pins instead; their wires stay,
-# and the detailed route joins the diodes to them.
+# violations. The repair routes the repaired nets globally itself; their
+# wires stay, and the detailed route joins the diodes to them.
 proc eco_antenna { } {
-  set before [cell_states]
   set locked [lock_cells [[ord::get_db_block] getInsts]]
   set repaired [repair_antennas]
   unlock_cells $locked
   if { $repaired } {
-    set nets {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if { ![dict exists $before [$inst getName]] } {
-        foreach iterm [$inst getITerms] {
-          if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
-            lappend nets [[$iterm getNet] getName]
-          }
-        }
-      }
-    }
-    eco_guides [lsort -unique $nets]
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
       -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
   }
