@@ -2,7 +2,7 @@ Repairs on the routed database: why the rounds stopped, and what the router does
 ====================================================================================================
 
 All runs below start from final-15's detailed route (``5_2_route_drt.odb`` of ``make signoff`` of commit fd1093f, ``runs/final-15.rst``), copied into build folders of their own; none of them changes final-15's database.
-They were made on 2026-12-26 between 17:49 and 21:40 UTC with the commits of branch ``session-22`` named in each, and OpenROAD 26Q2.
+They were made on 2026-12-26 between 17:49 and 21:32 UTC with the commits named in each, and OpenROAD 26Q2.
 Thread counts are given with each; the detailed route does not depend on them (``runs/final-15.rst``).
 
 Why the earlier rounds stopped on DRT-1010
@@ -45,7 +45,7 @@ What the router makes of a round's changes
      - wires taken off 43 long nets (rank 100 to 139 by pin box, and the three reset nets), no cell changed; the nets' own guides, with or without an incremental global route
      - 232, 39, 11, **0** (14 min)
      - a net routed again inside its own guides among the wires that stay converges in four passes
-   * - pE2 (commit b56ebc9 and later, 14 threads)
+   * - pE2 (commit 793e14e, 14 threads)
      - round 1, ``full``: the clock repairs below, ``repair_design`` (61 slew and 8 capacitance faults: 34 cells resized, 9 buffers), ``repair_timing`` (7 cells resized, 1 hold buffer), 60 cells legalized, wires off 123 nets; guides from an incremental global route
      - 4,295, 2,894, 2,574, 2,454, 2,338 (stopped)
      - 1,809 met1 and 942 met2 shorts in pass 0
@@ -53,14 +53,23 @@ What the router makes of a round's changes
      - the same round, with one guide box over each rerouted net's pins in place of the incremental global route
      - 6,858, 6,010 (stopped)
      - more met3 shorts (1,763 against 498): the box lets long nets into full channels; the met1 and met2 shorts stay
-   * - pE5 (commit of this record, 7 threads, twice)
-     - round ``clock``: the clock repairs alone; one copy with guide boxes, one with the incremental global route
-     - see below
-     - see below
+   * - pE5 box (commit acdb908, 7 threads)
+     - round ``clock``: the clock repairs below alone, 20 cells changed, wires off 27 nets; guide boxes
+     - 893, then about 519 to 506 (stopped at pass 8)
+     - boxes again worse than the incremental route
+   * - pE5 grt (commit acdb908 with the incremental global route of commit 15ea5cf, 7 threads)
+     - the same round, guides from an incremental global route
+     - 462, then 170 from pass 3 to the pass limit of 12
+     - 160 shorts and 10 spacing faults, 71 of the shorts on met4; the round was not kept, as ``flow/eco.sh`` must judge it
+
+pE5 grt's 170 faults are all on the nets it routed again: the window write hang ``schedule_repeat_schedule_window_write_0_2_clock`` (41, met4 shorts at x 24.2 and 25.2 um against ``net10550`` and ``net11884``, every 45 to 55 um up the west edge, where those nets have vias), the leaf nets that got a buffer (33, 29, 22, 15 and 6) and a few signal nets beside them.
+The router made no progress on them from pass 3 on (each later pass took under a second), so they are faults it does not try to repair in its later passes, not congestion; why was not found.
+Its figures after the round, on the flow's extraction at the slow and fast corners: setup -0.102 ns (unchanged), hold -0.069 ns (+0.029 before; not traced, and the clock round runs no hold repair), 190 slew and capacitance faults (188 before), 173 antenna nets (174).
 
 The incremental global route of a session that read a routed database starts from an empty grid (``GlobalRouter::startIncremental`` initializes FastRoute anew when the database holds detailed routes, read as published), so its guides for the changed nets ignore every wire that stays.
-The guide boxes were tried for that reason and did worse; the met1 and met2 shorts, about 2,000 and 1,000 in both, are still unexplained, and the detailed route reports that would place them were not written, since both runs were stopped before their last pass.
-The next step is to read those reports on one run carried to its pass limit, and to try the changed nets on their original guides, with new nets on their parent net's guides.
+The guide boxes were tried for that reason and did worse in both rounds, so the incremental route stays in ``flow/eco_round.tcl``; the full rounds' met1 and met2 shorts, about 2,000 and 1,000 in both, are unexplained, and their detailed route reports were not written, since both runs were stopped before their last pass.
+The west-edge shorts point at the guides: they lie in the channel between the die edge and ``u_bank0_lo`` (west edge at x 29.9 um), a few global-route cells wide, whose met4 tracks the routes that stay already fill, and a guide through it leaves the router no other track; the incremental route put the window hang there because its grid knew none of those wires.
+Next: find why the router leaves pE5's met4 shorts alone (its report is in the pE4 build folder, ``5_route_drc_eco.rpt``), try the changed nets on their original guides with each new net on its parent net's guides, and hold repair after the clock repairs.
 
 The clock repairs as computed on final-15
 -----------------------------------------

@@ -334,6 +334,24 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - not run
      - not run
      - not read
+   * - pE2, pE3
+     - 793e14e and 5303958, a full repair round on a copy of final-15's detailed route (14 threads)
+     - routed-database round: clock repairs, design and timing repair, 123 and 157 nets rerouted; guides from an incremental global route (pE2) or boxes over the pins (pE3); both stopped in their detailed route (``routed-eco.rst``)
+     - -0.102 before (the flow's extraction, ss and ff)
+     - not read
+     - +0.029 before
+     - not run
+     - 2,338 after 5 passes (pE2), 6,010 after 2 (pE3)
+     - not read
+   * - pE5
+     - acdb908, a clock round on a copy of final-15's detailed route, with guide boxes and with the incremental global route of 15ea5cf (7 threads each)
+     - routed-database round: the clock repairs alone, 20 cells, 27 nets rerouted; not kept (``routed-eco.rst``)
+     - -0.102 (the flow's extraction, incremental route)
+     - not read
+     - -0.069
+     - not run
+     - 170 after 12 passes (incremental route), 506 when stopped (boxes)
+     - not read
    * - grt-adjust
      - a5cead2 and 34672d2, other layer adjustments (4 threads)
      - release-1's and release-2's clocked databases routed globally with other layer adjustments (``routability.rst``); the row gives 0.35 on met1 on release-1's
@@ -347,4 +365,4 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.
 Routed figures of final-1 are from ``signoff run`` on the routed database with extracted parasitics; its TNS is the sum over the 58 failing endpoints.
 The grt rows are global routes of the clocked database made to judge a floorplan change, with their tree-step slack; ``routability.rst`` gives each change.
-The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst``, ``release-1.rst``, ``release-3.rst``, ``final-6.rst``, ``antenna.rst`` (the antenna probes), ``final-9.rst`` (final-8 and final-9 routed), ``final-12.rst`` (final-10 to final-13 and their probes), ``final-14.rst`` (final-14 and pD, the first routed databases of the current flow) and ``final-15.rst`` (final-15, the current flow routed to its end, and the probes beside it).
+The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst``, ``release-1.rst``, ``release-3.rst``, ``final-6.rst``, ``antenna.rst`` (the antenna probes), ``final-9.rst`` (final-8 and final-9 routed), ``final-12.rst`` (final-10 to final-13 and their probes), ``final-14.rst`` (final-14 and pD, the first routed databases of the current flow) ``final-15.rst`` (final-15, the current flow routed to its end, and the probes beside it) and ``routed-eco.rst`` (the repair rounds on final-15's detailed route).

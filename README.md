@@ -20,6 +20,8 @@ Its detailed route ended with no violation after 28 passes (3 h 28 min at 14 thr
 - **final-15**: `SIGNOFF FAIL dpr (not signed off): 23 passed; failed: routing, drc, lvs, record; open: antenna, clocks, electrical`. Routing, DRC, LVS and the record pass every item of their own and fail only on their pending rows, which said they would fail; with those rows taken out, a second run of the command on the same database (commit bd8a28f) gave `SIGNOFF OPEN dpr (not signed off): 27 passed; open: antenna, clocks, electrical`. **Every timing item passes in both modes at ss, tt and ff** (setup +0.035 ns, hold +0.120 ns). Open: 174 antenna nets, 224 slew and 3 capacitance pins, 3 clock pins over 150 ps at tt.
 - The project checks on final-15, run beside the sign-off command on the same database: SCAN SHIFT PASS (all eight chains), XSIM PASS, HOLD BUFFERS PASS (0.56%), POWER RATIO PASS (13.4% tt, 15.0% ss), `scripts/check_floorplan.tcl` PASS, `scripts/clock_report.tcl` PASS at ff and FAIL at ss (clk_dac insertion 3.664 ns, and the clk_adc write ports of both windows 0.30 and 0.35 ns early). Its `make handoff` passed: every view written and the top-level load test passing at ss and ff in both modes, with its moved-pin case failing as it must.
 
+The repair rounds on the routed database, which would take the open classes on, now run on final-15's detailed route, but no round's detailed route has ended clean yet, so no database after final-15's has been signed off or measured by sign-off (`runs/routed-eco.rst`, commits 8201784 to 15ea5cf).
+
 The open items, each with its figure, are in `signoff/pending` and below.
 
 | target | required | measured | run | state |
@@ -57,10 +59,10 @@ It runs the judgement cases of the repair rounds (`scripts/eco_judge_test.sh`), 
 `.ci/run` calls it; a clean clone of commit 0bc9ed2 passed it (ci: PASS) in 35 min 46 s with an empty HOME on seven cores (`env -i PATH=/usr/local/bin:/usr/bin:/bin taskset -c 8-14 .ci/run`), beside a sign-off run of final-15's database on the other eight (later commits change documents and the recipes of the route and final targets, which `make ci` does not run); commit ee66fe3 passed it in 22 min 37 s on fifteen.
 Run flows pinned to their cores from the start: OpenROAD links libgomp, whose default thread count is the number of cores that a process may use, and a run pinned in the middle of global placement gave a database with another hash (`runs/release-3.rst`). The Makefile therefore sets `OMP_NUM_THREADS` to the stage's thread count: 8 (`NUM_CORES`) up to the global route and 14 (`ROUTE_CORES`) for the detailed route and the stages after it, so `make signoff` runs on 14 cores (`taskset -c 0-13 make signoff`).
 
-`make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage repairs the antenna faults with layer jumpers and one round of diodes, `flow/route_post.tcl`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb`, runs repair rounds on extracted parasitics only if `DPR_ECO_ROUNDS` in `flow/route.mk` asks for them, off by default, since extraction drops the router's patches, and then `DPR_ANTENNA_ROUNDS` antenna rounds, none by default), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
+`make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage repairs the antenna faults with layer jumpers and one round of diodes, `flow/route_post.tcl`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb` and runs no repair by default, `DPR_ECO_ROUNDS` and `DPR_ANTENNA_ROUNDS` in `flow/route.mk`; `make final` then runs the repair rounds on the routed database that `DPR_ROUTED_ROUNDS` in `flow/eco.mk` lists, none by default, before the fill and the GDS), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
 `make handoff` writes the hand-off views into `build/handoff/` (GDS, LEF, netlist with and without power pins, SPEF and, per mode and corner, Liberty and a stand-alone SDC) and runs the top-level load test on them, including its failing case.
 `make report` gathers the exit-criterion figures of a routed database.
-`make eco-rounds` runs the repair rounds again from the detailed route that `flow/eco.tcl` keeps, each round in an OpenROAD session of its own (`flow/eco.sh`, `flow/eco_round.tcl`), and keeps a round only if setup, hold, the slew and capacitance misses and the antenna faults come out better; its runs on copies of release-3's and final-8's detailed routes stopped in the round's detailed route on `DRT-1010`, and the script then left the detailed route as the result, as it must (`runs/final-9.rst`).
+`make eco-rounds` runs the repair rounds on the routed database alone (`flow/eco.sh`, `flow/eco_round.tcl`, `flow/eco_clock.tcl`): each round reads the best database so far and the parasitics that the session before it extracted, makes the clock repairs, the design, setup and hold repair or the antenna diodes, routes what changed, and is kept only if its detailed route ends with no violation and setup, hold, the slew and capacitance misses and the antenna faults come out better (`DPR_ROUTED_ROUNDS=clock make eco-rounds` runs one clock round). No round has yet ended with a clean detailed route on final-15's database (`runs/routed-eco.rst`).
 Other targets: `make synth`, `make place`, `make cts`, `make grt` (global route only), `make route`, `make timing STAGE=3_place`, `make density`, `make images` and `make check-floorplan`.
 Flow settings sit in one file per stage (`flow/floorplan.mk`, `place.mk`, `cts.mk`, `route.mk`), and a stage is run again when the hash of its hook scripts or settings changes.
 Results go to `build/`.
@@ -83,7 +85,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 
 ## Known weaknesses
 
-- `make eco-rounds` cannot repair a routed database: every run of its timing round stopped in its detailed route on `DRT-1010` (non-orthogonal wires) at 60 or more nets along the core's edge that it had not touched, again on other nets after their wires were taken off, though the wires read as orthogonal (`runs/final-9.rst`). So no repair follows detailed routing, and the slew and capacitance misses (224 pins at ss on final-15) stay open.
+- No repair follows detailed routing yet, so the slew and capacitance misses (224 pins at ss on final-15), the antenna faults and the clock figures that the tree step sets stay as the detailed route leaves them. The rounds of `make eco-rounds` now run on a routed database: the `DRT-1010` stops of earlier rounds came from extracting the database in the session before its detailed route, which orders the router's two-point paths into long ones that the router reads back as diagonal segments, and the `DRT-1231` stops at reset pins are passed by routing those nets again. But their detailed routes do not end clean: a full round (clock repairs, design and timing repair, 123 nets rerouted) began at 4,295 violations and stood at 2,338 after five passes, and the clock repairs alone (20 cells, 27 nets) stood at 170 violations (160 shorts, 71 of them on met4) on their rerouted clock nets from the third pass to the twelfth, which the router leaves alone; 46 nets rerouted on their own guides with no cell changed routed clean in four passes (`runs/routed-eco.rst`). The clock round also left hold at -0.069 ns on the flow's extraction, since it runs no hold repair.
 - The antenna repair on the global route leaves faults that detailed routing makes again: 79 nets after the global route's repair came out as 174 after detailed routing on pD and final-15 (83 and 206 on final-9). The diodes also load their nets (657 slew misses at ss against final-8's 483), and no design repair can follow them in the stage: `repair_design` stops with `EST-0104` on global-route parasitics, and after a repair on placement parasitics the detailed placement crashed in the global router's callback (`runs/antenna.rst`). Of pD's 174 antenna nets, 108 were never over the rule on the global route, 164 fail on met3 side area and 65 stand more than twice over, so no margin on the global route's repair reaches them; three rounds of diodes there (probe pA1) leave 22 nets instead of 79 but more than triple the slew misses on global-route parasitics (`runs/final-15.rst`).
 - clk_dac's insertion is over its limit on the current flow (3.664 ns at ss on final-15, 3.654 ns on pD, against 3.471 ns on final-8 and 3.519 ns on final-9), whose tree has more branches and repeaters; every read port stands within its tolerance on final-15 (`runs/final-15.rst`).
 - clk_dac's latest arrivals are on branches that the balancer (`flow/clock_balance.tcl`) padded with delay cells, under the one tap whose routed net is slow (`ctree_clk_dac_tap1_5`, 12 loads, 0.18 ns of routed wire delay against 0.02 ns estimated): the balancer aims each branch's mean at the target, so a padded branch's latest register ends past it. Six tree-step changes (a hub buffer, a second tap level, shared pin buffers, smaller taps, leaf buffers at their registers, a take-back of delay cells on the means) each left clk_dac's latest arrival as late or later (`runs/final-15.rst`).
