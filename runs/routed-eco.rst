@@ -68,7 +68,7 @@ Its figures after the round, on the flow's extraction at the slow and fast corne
 
 The incremental global route of a session that read a routed database starts from an empty grid (``GlobalRouter::startIncremental`` initializes FastRoute anew when the database holds detailed routes, read as published), so its guides for the changed nets ignore every wire that stays.
 The guide boxes were tried for that reason and did worse in both rounds, so the incremental route stays in ``flow/eco_round.tcl``; the full rounds' met1 and met2 shorts, about 2,000 and 1,000 in both, are unexplained, and their detailed route reports were not written, since both runs were stopped before their last pass.
-The west-edge shorts point at the guides: they lie in the channel between the die edge and ``u_bank0_lo`` (west edge at x 29.9 um), a few global-route cells wide, whose met4 tracks the routes that stay already fill, and a guide through it leaves the router no other track; the incremental route put the window hang there because its grid knew none of those wires.
+The west-edge shorts suggest the guides as their cause (reasoned from the report, with the track use there not measured): they lie in the channel between the die edge and ``u_bank0_lo`` (west edge at x 29.9 um), a few global-route cells wide, whose met4 tracks the routes that stay may already fill, so that a guide through it leaves the router no free track; the incremental route may have put the window hang there because its grid knew none of those wires.
 Next: find why the router leaves pE5's met4 shorts alone (its report is in the pE4 build folder, ``5_route_drc_eco.rpt``), try the changed nets on their original guides with each new net on its parent net's guides, and hold repair after the clock repairs.
 
 The clock repairs as computed on final-15
