@@ -69,7 +69,8 @@ proc eco_delay_chain {pin} {
   return $chain
 }
 
-# Take a buffer out, its loads onto its input net; return that net's name
+# Take a buffer out, its loads and guides onto its input net; return that
+# net's name
 proc eco_remove_buffer {inst} {
   set in_net [[$inst findITerm A] getNet]
   set out_net [[$inst findITerm X] getNet]
@@ -82,6 +83,7 @@ proc eco_remove_buffer {inst} {
   if {[llength [$out_net getBTerms]]} {
     error "eco_clock: [$out_net getName] reaches a port"
   }
+  eco_copy_guides $out_net $in_net
   set name [$inst getName]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $out_net

@@ -116,19 +116,56 @@ proc eco_unroute { names } {
   }
 }
 
+# Copy one net's guides onto another
+proc eco_copy_guides { from to } {
+  foreach guide [$from getGuides] {
+    set copy [odb::dbGuide_create $to [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+  }
+}
+# Guides for nets that have none: those of the net that feeds the cell that
+# drives them, through chains of new cells
+proc eco_inherit_guides { } {
+  set copied 1
+  set total 0
+  while { $copied } {
+    set copied 0
+    foreach net [[ord::get_db_block] getNets] {
+      if { [$net isSpecial] || [llength [$net getGuides]] || [$net getTermCount] < 2 } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          continue
+        }
+        foreach input [[$iterm getInst] getITerms] {
+          set parent [$input getNet]
+          if { [$input isInputSignal] && $parent ne "NULL" && [llength [$parent getGuides]] } {
+            eco_copy_guides $parent $net
+            incr copied
+            incr total
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "eco: guides copied to $total nets"
+}
+
 # The timing part of a round: clock repairs, then the design repairs, then
 # the new and resized cells legalized with every other cell held, the wires
 # taken off every net that a new, resized or moved cell touches, and those
 # nets routed again
-# The incremental global route of a session that read a routed database
-# starts from an empty grid, so that the guides of the changed nets ignore
-# the wires that stay. One guide box over each changed net's pins in its
-# place did worse on final-15 (pE3: 6,858 violations after the first pass
-# against 4,295; pE5: 893 against 462 for the clock repairs alone), so the
-# incremental route stays (runs/routed-eco.rst).
+# No global route: the incremental one of a session that read a routed
+# database starts from an empty grid, so that its guides for the changed
+# nets ignore the wires that stay. A net keeps its own guides, a new net
+# takes those of the net that feeds it, and the router joins pins outside
+# them. For the clock repairs alone on final-15 this left 87 violations
+# after 12 passes, against 170 with the incremental route and 506 with one
+# guide box over each changed net's pins (runs/routed-eco.rst).
 proc eco_timing { {repairs 1} } {
   set before [cell_states]
-  global_route -start_incremental
   set reroute [eco_clock_repair]
   if { $repairs } {
     repair_design
@@ -160,7 +197,7 @@ proc eco_timing { {repairs 1} } {
   set reroute [lsort -unique $reroute]
   eco_unroute $reroute
   puts "eco: wires taken off [llength $reroute] nets"
-  global_route -end_incremental
+  eco_inherit_guides
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
     -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
 }
