@@ -2,7 +2,7 @@ Repairs on the routed database: why the rounds stopped, and what the router does
 ====================================================================================================
 
 All runs below start from final-15's detailed route (``5_2_route_drt.odb`` of ``make signoff`` of commit fd1093f, ``runs/final-15.rst``), copied into build folders of their own; none of them changes final-15's database.
-They were made on 2026-12-26 between 17:49 and 21:32 UTC with the commits named in each, and OpenROAD 26Q2.
+They were made on 2026-12-26 between 17:49 and 22:16 UTC with the commits named in each, and OpenROAD 26Q2.
 Thread counts are given with each; the detailed route does not depend on them (``runs/final-15.rst``).
 
 Why the earlier rounds stopped on DRT-1010
@@ -55,21 +55,27 @@ What the router makes of a round's changes
      - more met3 shorts (1,763 against 498): the box lets long nets into full channels; the met1 and met2 shorts stay
    * - pE5 box (commit acdb908, 7 threads)
      - round ``clock``: the clock repairs below alone, 20 cells changed, wires off 27 nets; guide boxes
-     - 893, then about 519 to 506 (stopped at pass 8)
+     - 893, 789, 720, 597, 553, 529, 519, 519, 513, 512, 506, 504 (pass limit)
      - boxes again worse than the incremental route
    * - pE5 grt (commit acdb908 with the incremental global route of commit 15ea5cf, 7 threads)
      - the same round, guides from an incremental global route
      - 462, then 170 from pass 3 to the pass limit of 12
      - 160 shorts and 10 spacing faults, 71 of the shorts on met4; the round was not kept, as ``flow/eco.sh`` must judge it
+   * - pE6 (the code of commit ff9b240, 7 threads)
+     - the same clock round with no global route: each net keeps its guides, a new net takes those of the net that feeds it, a removed delay cell's guides go to its input net
+     - 262, 129, 115, 105, 105, 105, 105, 105, 101, 93, 87, 87 (pass limit)
+     - 72 shorts and 15 spacing faults, 59 of them on met1; not kept
 
 pE5 grt's 170 faults are all on the nets it routed again: the window write hang ``schedule_repeat_schedule_window_write_0_2_clock`` (41, met4 shorts at x 24.2 and 25.2 um against ``net10550`` and ``net11884``, every 45 to 55 um up the west edge, where those nets have vias), the leaf nets that got a buffer (33, 29, 22, 15 and 6) and a few signal nets beside them.
 The router made no progress on them from pass 3 on (each later pass took under a second), so they are faults it does not try to repair in its later passes, not congestion; why was not found.
 Its figures after the round, on the flow's extraction at the slow and fast corners: setup -0.102 ns (unchanged), hold -0.069 ns (+0.029 before; not traced, and the clock round runs no hold repair), 190 slew and capacitance faults (188 before), 173 antenna nets (174).
 
 The incremental global route of a session that read a routed database starts from an empty grid (``GlobalRouter::startIncremental`` initializes FastRoute anew when the database holds detailed routes, read as published), so its guides for the changed nets ignore every wire that stays.
-The guide boxes were tried for that reason and did worse in both rounds, so the incremental route stays in ``flow/eco_round.tcl``; the full rounds' met1 and met2 shorts, about 2,000 and 1,000 in both, are unexplained, and their detailed route reports were not written, since both runs were stopped before their last pass.
+The guide boxes were tried for that reason and did worse in both rounds; inherited guides (pE6) did better than either, and ``flow/eco_round.tcl`` now uses them.
+pE6's 87 faults sit on the leaf nets that got a buffer (``u_sequencer`` r2 leaf 24, the new net of the clk_adc free0 buffer 23, the old free0 leaf 15) and the nets beside them: short met1 overlaps of 0.04 by 0.14 to 0.23 um with signal nets, near the new buffers; its figures after the round: setup -0.102 ns, hold -0.088 ns, 190 rule faults, 172 antenna nets.
+In the full rounds, the met1 and met2 shorts, about 2,000 and 1,000 in both, are unexplained, and their detailed route reports were not written, since both runs were stopped before their last pass.
 The west-edge shorts suggest the guides as their cause (reasoned from the report, with the track use there not measured): they lie in the channel between the die edge and ``u_bank0_lo`` (west edge at x 29.9 um), a few global-route cells wide, whose met4 tracks the routes that stay may already fill, so that a guide through it leaves the router no free track; the incremental route may have put the window hang there because its grid knew none of those wires.
-Next: find why the router leaves pE5's met4 shorts alone (its report is in the pE4 build folder, ``5_route_drc_eco.rpt``), try the changed nets on their original guides with each new net on its parent net's guides, and hold repair after the clock repairs.
+Next: find why the router leaves the short met1 overlaps beside the new leaf buffers alone (pE6's report, ``5_route_drc_eco.rpt`` in its build folder), a hold repair after the clock repairs, and then the full round on inherited guides.
 
 The clock repairs as computed on final-15
 -----------------------------------------

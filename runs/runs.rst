@@ -350,7 +350,16 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - not read
      - -0.069
      - not run
-     - 170 after 12 passes (incremental route), 506 when stopped (boxes)
+     - 170 after 12 passes (incremental route), 504 after 12 (boxes)
+     - not read
+   * - pE6
+     - the code of ff9b240, the clock round on a copy of final-15's detailed route, inherited guides (7 threads)
+     - routed-database round: the clock repairs alone, 20 cells, 27 nets rerouted; not kept (``routed-eco.rst``)
+     - -0.102 (the flow's extraction)
+     - not read
+     - -0.088
+     - not run
+     - 87 after 12 passes
      - not read
    * - grt-adjust
      - a5cead2 and 34672d2, other layer adjustments (4 threads)
