@@ -2,7 +2,7 @@ Repairs on the routed database: why the rounds stopped, and what the router does
 ====================================================================================================
 
 All runs below start from final-15's detailed route (``5_2_route_drt.odb`` of ``make signoff`` of commit fd1093f, ``runs/final-15.rst``), copied into build folders of their own; none of them changes final-15's database.
-They were made on 2026-12-26 between 17:49 and 22:16 UTC with the commits named in each, and OpenROAD 26Q2.
+They were made on 2026-12-26 between 17:49 and 23:01 UTC with the commits named in each, and OpenROAD 26Q2.
 Thread counts are given with each; the detailed route does not depend on them (``runs/final-15.rst``).
 
 Why the earlier rounds stopped on DRT-1010
@@ -75,7 +75,9 @@ The guide boxes were tried for that reason and did worse in both rounds; inherit
 pE6's 87 faults sit on the leaf nets that got a buffer (``u_sequencer`` r2 leaf 24, the new net of the clk_adc free0 buffer 23, the old free0 leaf 15) and the nets beside them: short met1 overlaps of 0.04 by 0.14 to 0.23 um with signal nets, near the new buffers; its figures after the round: setup -0.102 ns, hold -0.088 ns, 190 rule faults, 172 antenna nets.
 In the full rounds, the met1 and met2 shorts, about 2,000 and 1,000 in both, are unexplained, and their detailed route reports were not written, since both runs were stopped before their last pass.
 The west-edge shorts suggest the guides as their cause (reasoned from the report, with the track use there not measured): they lie in the channel between the die edge and ``u_bank0_lo`` (west edge at x 29.9 um), a few global-route cells wide, whose met4 tracks the routes that stay may already fill, so that a guide through it leaves the router no free track; the incremental route may have put the window hang there because its grid knew none of those wires.
-Next: find why the router leaves the short met1 overlaps beside the new leaf buffers alone (pE6's report, ``5_route_drc_eco.rpt`` in its build folder), a hold repair after the clock repairs, and then the full round on inherited guides.
+A further run (pE7, 14 threads, pE6's code with a loop that takes the wires off every net named in the report of faults left and routes again, not committed) repeated pE6's passes to the same 87, then took the wires off those faults' 52 nets: 576, 291, 239, 163, 158, 101, 101, 87, 87, 87, 87, 87, and it was stopped there.
+So the 87 come back whatever order the nets are routed in; they are bound to the shapes at those pins (for example ``u_sequencer.scan_y[0]``'s clock pin beside ``net7303``, an unchanged flop whose clock net was routed again), not to the route order.
+Next: find why the router leaves the short met1 overlaps beside the new leaf buffers alone (pE6's report, ``5_route_drc_eco.rpt`` in its build folder): the shapes at those pins, read in the routed database, a hold repair after the clock repairs, and then the full round on inherited guides.
 
 The clock repairs as computed on final-15
 -----------------------------------------
