@@ -67,17 +67,17 @@ What the router makes of a round's changes
      - 72 shorts and 15 spacing faults, 59 of them on met1; not kept
 
 pE5 grt's 170 faults are all on the nets it routed again: the window write hang ``schedule_repeat_schedule_window_write_0_2_clock`` (41, met4 shorts at x 24.2 and 25.2 um against ``net10550`` and ``net11884``, every 45 to 55 um up the west edge, where those nets have vias), the leaf nets that got a buffer (33, 29, 22, 15 and 6) and a few signal nets beside them.
-The router made no progress on them from pass 3 on (each later pass took under a second), so they are faults it does not try to repair in its later passes, not congestion; why was not found.
+The router made no progress on them from pass 3 on (each later pass took under a second), so it does not try to repair them in its later passes; why was not found.
 Its figures after the round, on the flow's extraction at the slow and fast corners: setup -0.102 ns (unchanged), hold -0.069 ns (+0.029 before; not traced, and the clock round runs no hold repair), 190 slew and capacitance faults (188 before), 173 antenna nets (174).
 
 The incremental global route of a session that read a routed database starts from an empty grid (``GlobalRouter::startIncremental`` initializes FastRoute anew when the database holds detailed routes, read as published), so its guides for the changed nets ignore every wire that stays.
 The guide boxes were tried for that reason and did worse in both rounds; inherited guides (pE6) did better than either, and ``flow/eco_round.tcl`` now uses them.
-pE6's 87 faults sit on the leaf nets that got a buffer (``u_sequencer`` r2 leaf 24, the new net of the clk_adc free0 buffer 23, the old free0 leaf 15) and the nets beside them: short met1 overlaps of 0.04 by 0.14 to 0.23 um with signal nets, near the new buffers; its figures after the round: setup -0.102 ns, hold -0.088 ns, 190 rule faults, 172 antenna nets.
+pE6's 87 faults sit on the leaf nets that got a buffer (``u_sequencer`` r2 leaf 24, the new net of the clk_adc free0 buffer 23, the old free0 leaf 15) and the nets beside them: short met1 overlaps of 0.04 by 0.14 to 0.23 um with signal nets at the pins of cells on those nets, among them unchanged flops; its figures after the round: setup -0.102 ns, hold -0.088 ns, 190 rule faults, 172 antenna nets.
 In the full rounds, the met1 and met2 shorts, about 2,000 and 1,000 in both, are unexplained, and their detailed route reports were not written, since both runs were stopped before their last pass.
 The west-edge shorts suggest the guides as their cause (reasoned from the report, with the track use there not measured): they lie in the channel between the die edge and ``u_bank0_lo`` (west edge at x 29.9 um), a few global-route cells wide, whose met4 tracks the routes that stay may already fill, so that a guide through it leaves the router no free track; the incremental route may have put the window hang there because its grid knew none of those wires.
 A further run (pE7, 14 threads, pE6's code with a loop that takes the wires off every net named in the report of faults left and routes again, not committed) repeated pE6's passes to the same 87, then took the wires off those faults' 52 nets: 576, 291, 239, 163, 158, 101, 101, 87, 87, 87, 87, 87, and it was stopped there.
 So the 87 come back whatever order the nets are routed in; they are bound to the shapes at those pins (for example ``u_sequencer.scan_y[0]``'s clock pin beside ``net7303``, an unchanged flop whose clock net was routed again), not to the route order.
-Next: find why the router leaves the short met1 overlaps beside the new leaf buffers alone (pE6's report, ``5_route_drc_eco.rpt`` in its build folder): the shapes at those pins, read in the routed database, a hold repair after the clock repairs, and then the full round on inherited guides.
+Next: read the shapes at those pins in the routed database (pE6's report, ``5_route_drc_eco.rpt`` in its build folder), add a hold repair after the clock repairs, and then try the full round on inherited guides.
 
 The clock repairs as computed on final-15
 -----------------------------------------

@@ -85,7 +85,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 
 ## Known weaknesses
 
-- No repair follows detailed routing yet, so the slew and capacitance misses (224 pins at ss on final-15), the antenna faults and the clock figures that the tree step sets stay as the detailed route leaves them. The rounds of `make eco-rounds` now run on a routed database: the `DRT-1010` stops of earlier rounds came from extracting the database in the session before its detailed route, which orders the router's two-point paths into long ones that the router reads back as diagonal segments, and the `DRT-1231` stops at reset pins are passed by routing those nets again. But their detailed routes do not end clean: a full round (clock repairs, design and timing repair, 123 nets rerouted) began at 4,295 violations and stood at 2,338 after five passes, and the clock repairs alone (20 cells, 27 nets) left 170 violations after 12 passes on guides from an incremental global route, whose grid holds none of the wires that stay, and 87 on guides inherited from the nets they came from (met1 shorts beside the new leaf buffers), which the router leaves alone in its later passes; 46 nets rerouted on their own guides with no cell changed routed clean in four passes (`runs/routed-eco.rst`). The clock round also left hold at -0.069 and -0.088 ns on the flow's extraction, since it runs no hold repair.
+- No repair follows detailed routing yet, so the slew and capacitance misses (224 pins at ss on final-15), the antenna faults and the clock figures that the tree step sets stay as the detailed route leaves them. The rounds of `make eco-rounds` now run on a routed database: the `DRT-1010` stops of earlier rounds came from extracting the database in the session before its detailed route, which orders the router's two-point paths into long ones that the router reads back as diagonal segments, and the `DRT-1231` stops at reset pins are passed by routing those nets again. But their detailed routes do not end clean: a full round (clock repairs, design and timing repair, 123 nets rerouted) began at 4,295 violations and stood at 2,338 after five passes, and the clock repairs alone (20 cells, 27 nets) left 170 violations after 12 passes on guides from an incremental global route, whose grid holds none of the wires that stay, and 87 on guides inherited from the nets they came from (met1 shorts at cell pins on the rerouted clock nets, which come back after those nets are routed again), which the router leaves alone in its later passes; 46 nets rerouted on their own guides with no cell changed routed clean in four passes (`runs/routed-eco.rst`). The clock round also left hold at -0.069 and -0.088 ns on the flow's extraction, since it runs no hold repair.
 - The antenna repair on the global route leaves faults that detailed routing makes again: 79 nets after the global route's repair came out as 174 after detailed routing on pD and final-15 (83 and 206 on final-9). The diodes also load their nets (657 slew misses at ss against final-8's 483), and no design repair can follow them in the stage: `repair_design` stops with `EST-0104` on global-route parasitics, and after a repair on placement parasitics the detailed placement crashed in the global router's callback (`runs/antenna.rst`). Of pD's 174 antenna nets, 108 were never over the rule on the global route, 164 fail on met3 side area and 65 stand more than twice over, so no margin on the global route's repair reaches them; three rounds of diodes there (probe pA1) leave 22 nets instead of 79 but more than triple the slew misses on global-route parasitics (`runs/final-15.rst`).
 - clk_dac's insertion is over its limit on the current flow (3.664 ns at ss on final-15, 3.654 ns on pD, against 3.471 ns on final-8 and 3.519 ns on final-9), whose tree has more branches and repeaters; every read port stands within its tolerance on final-15 (`runs/final-15.rst`).
 - clk_dac's latest arrivals are on branches that the balancer (`flow/clock_balance.tcl`) padded with delay cells, under the one tap whose routed net is slow (`ctree_clk_dac_tap1_5`, 12 loads, 0.18 ns of routed wire delay against 0.02 ns estimated): the balancer aims each branch's mean at the target, so a padded branch's latest register ends past it. Six tree-step changes (a hub buffer, a second tap level, shared pin buffers, smaller taps, leaf buffers at their registers, a take-back of delay cells on the means) each left clk_dac's latest arrival as late or later (`runs/final-15.rst`).
