@@ -13,6 +13,8 @@
 # the first round not kept.
 # None by default: on final-15's detailed route, no round's detailed route
 # has ended clean yet. The full round began at 4,295 violations and stood at
-# 2,338 after five passes; the clock round alone stood at 170 from its third
-# pass on, shorts of its rerouted clock nets on met4 (runs/routed-eco.rst).
+# 2,338 after five passes on guides from an incremental global route; the
+# clock round alone, on the guides that flow/eco_round.tcl now gives, left
+# 87 violations after 12 passes, met1 shorts at cell pins on its rerouted
+# clock nets (runs/routed-eco.rst).
 export DPR_ROUTED_ROUNDS ?=

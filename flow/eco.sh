@@ -17,10 +17,11 @@ fail() { echo "eco: FAIL, $*"; exit 1; }
 # already negative, by more than 5 ps. A timing round must also improve
 # setup, hold or the rule misses and leave the rule misses no more; an
 # antenna round must leave fewer faults and the rule misses no more, with
-# setup and hold at most 50 ps worse and neither below zero if it was not; a full round (timing, then antenna) must leave the
-# rule misses and faults no more, and improve one of the four; a clock round,
-# whose gains are in the clock report, must keep setup and hold as above and
-# leave the rule misses and faults no more.
+# setup and hold at most 50 ps worse and neither below zero if it was not;
+# a full round (timing, then antenna) must leave the rule misses and faults
+# no more, and improve one of the four; a clock round, whose gains are in
+# the clock report, must keep setup and hold as above and leave the rule
+# misses and faults no more.
 # Figures that are not four numbers, or another kind, give 2.
 better() {
   awk -v kind="$1" -v best="$2" -v after="$3" 'BEGIN {

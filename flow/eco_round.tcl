@@ -32,7 +32,8 @@ define_process_corner -ext_model_index 0 X
 source $::env(DPR_FLOW_DIR)/eco_procs.tcl
 source $::env(DPR_FLOW_DIR)/eco_clock.tcl
 
-# The global route's settings, for the nets that the round routes again
+# The global route's settings, for the antenna repair's global route of the
+# nets it changes
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_global_routing_layer_adjustment met1 $::env(DPR_GRT_MET1)
 set_global_routing_layer_adjustment met2 $::env(DPR_GRT_MET2)
@@ -162,7 +163,7 @@ proc eco_inherit_guides { } {
 # nets ignore the wires that stay. A net keeps its own guides, a new net
 # takes those of the net that feeds it, and the router joins pins outside
 # them. For the clock repairs alone on final-15 this left 87 violations
-# after 12 passes, against 170 with the incremental route and 506 with one
+# after 12 passes, against 170 with the incremental route and 504 with one
 # guide box over each changed net's pins (runs/routed-eco.rst).
 proc eco_timing { {repairs 1} } {
   set before [cell_states]
