@@ -75,7 +75,7 @@ if [ -f "$mark" ] && [ -s "$routed" ] && [ "$(cat "$mark")" = "$inputs $(sha256s
   echo "eco: up to date ($routed)"
   exit 0
 fi
-rm -f "$mark" "$results"/eco_*.odb "$results"/eco_*.spef
+rm -f "$mark" "$results"/eco_*.odb "$results"/eco_*.spef "$results"/eco_*.access
 
 # Read a figures line of a round's log: setup hold rules antennas
 figures() {
@@ -100,6 +100,8 @@ echo "eco: detailed route, setup hold rules antennas: $best_figures"
 best=$results/eco_0.odb
 status=0
 round=0
+# Nets whose pins a detailed route could not reach
+unroute=""
 for kind in $rounds; do
   if [ "$(echo "$best_figures" | cut -d' ' -f3,4)" = "0 0" ] && [ "$(echo "$best_figures" | awk '{ print ($1 >= 0 && $2 >= 0) }')" = 1 ]; then
     echo "eco: nothing left to repair"
@@ -109,9 +111,22 @@ for kind in $rounds; do
   out=$results/eco_$round.odb
   log=eco_$round
   echo "eco: round $round ($kind) from $(basename "$best"), log $log"
-  "$@" RUN_LOG_NAME_STEM=$log DPR_ECO_IN="$best" DPR_ECO_SPEF="${best%.odb}.spef" DPR_ECO_OUT="$out" \
-    DPR_ECO_KIND=$kind > "$results/$log.out" 2>&1
-  code=$?
+  # A detailed route that stops on pins it cannot reach (DRT-1231) names
+  # their nets in the round's .access file; the round then runs again in a
+  # new session with those nets' wires off, and later rounds take them off
+  # too, since they read a database routed from the same detailed route
+  for try in 1 2 3 4 5 6; do
+    rm -f "${out%.odb}.access"
+    "$@" RUN_LOG_NAME_STEM=$log DPR_ECO_IN="$best" DPR_ECO_SPEF="${best%.odb}.spef" DPR_ECO_OUT="$out" \
+      DPR_ECO_KIND=$kind DPR_ECO_UNROUTE="$unroute" > "$results/$log.out" 2>&1
+    code=$?
+    [ $code -ne 0 ] && [ -s "${out%.odb}.access" ] || break
+    new=$(grep -vxF -f <(echo "$unroute" | tr ' ' '\n' | grep .) "${out%.odb}.access" | tr '\n' ' ')
+    [ -n "${new// /}" ] || { echo "eco: round $round try $try stopped on DRT-1231 at nets already taken off"; break; }
+    unroute="$unroute $new"
+    cp "$results/$log.out" "$results/${log}_try$try.out"
+    echo "eco: round $round try $try stopped on DRT-1231, again with the wires off$unroute"
+  done
   after=$(figures "$results/$log.out" after)
   if [ $code -ne 0 ] || [ -z "$after" ] || [ ! -s "$out" ] || [ ! -s "${out%.odb}.spef" ]; then
     echo "eco: round $round failed (exit $code), see $results/$log.out"

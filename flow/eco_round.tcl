@@ -4,8 +4,8 @@
 # route) through the flow's environment. Reads DPR_ECO_IN and makes one round
 # of kind DPR_ECO_KIND:
 #   figures  extract only: the figures of DPR_ECO_IN, and its parasitics
-#   clock    the clock repairs (flow/eco_clock.tcl) alone, and the detailed
-#            route of what changed
+#   clock    the clock repairs (flow/eco_clock.tcl) and hold repair, and the
+#            detailed route of what changed
 #   timing   the clock repairs, then design, setup and hold repair, and the
 #            detailed route of what changed
 #   antenna  diodes on the antenna faults, and the detailed route
@@ -41,15 +41,23 @@ set_global_routing_layer_adjustment met3 $::env(DPR_GRT_MET3)
 set_global_routing_layer_adjustment met4 $::env(DPR_GRT_MET4)
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# Detailed routing that routes anew the nets of pins it finds without an
-# access point (DRT-1231), and tries again
-# On a routed database read back, the router stops at reset pins of
-# sdfrtp flops whose existing wires reach into a worker that holds none of
-# the pin's access points; on final-15's detailed route, unchanged, it
-# stopped at one pin, and at two more once that pin's net had no wires.
-# Their nets are routed again from their guides.
-set ::eco_route_tries 12
-# Violations that the last detailed route of the round left
+# Detailed routing, once per session
+# On a routed database read back, the router stops with DRT-1231 (pin
+# without access point) at reset pins of sdfrtp flops whose existing wires
+# reach into a worker that holds none of the pin's access points; on
+# final-15's detailed route, unchanged, it stopped at one pin, and at two
+# more once that pin's net had no wires. Their nets are routed again from
+# their guides. A second detailed route in the same session must not follow
+# a stopped one: the router keeps the stopped run's shapes, and its counts
+# then hold faults that are not in the database it writes. pE4's clock round
+# after two such tries in one session reported 87 violations, and the
+# router's own check of the database it wrote, read in a session of its
+# own, found none but the three li1 notches that final-15's detailed route
+# has as well (runs/routed-eco.rst). So a stop writes the nets of the pins
+# it names to DPR_ECO_OUT's .access file and ends the session with exit
+# code 3, and flow/eco.sh runs the round again in a new session with those
+# nets in DPR_ECO_UNROUTE, whose wires come off before the route.
+# Violations that the detailed route of the round left
 set ::eco_route_violations 0
 rename detailed_route eco_detailed_route_once
 proc detailed_route { args } {
@@ -57,39 +65,40 @@ proc detailed_route { args } {
   if { ![file readable $log] } {
     error "eco: no log at $log to read the router's messages from"
   }
-  set done {}
-  for { set try 1 } { $try <= $::eco_route_tries } { incr try } {
-    if { ![catch { eco_detailed_route_once {*}$args } message] } {
-      set counts [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} [exec cat $log]]
-      if { ![llength $counts] } {
-        error "eco: the detailed route's log gives no violation count"
-      }
-      set ::eco_route_violations [lindex $counts end]
-      return
-    }
-    if { ![string match *DRT-1231* $message] } {
-      error $message
-    }
-    set pins {}
-    foreach { all pin } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]] {
-      if { $pin ni $done && $pin ni $pins } {
-        lappend pins $pin
-      }
-    }
-    if { ![llength $pins] } {
-      error "eco: the detailed route stopped on DRT-1231, and the log names no new pin"
-    }
-    foreach pin $pins {
-      set iterm [[ord::get_db_block] findITerm $pin]
-      if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
-        error "eco: no net at pin $pin"
-      }
-      eco_unroute [[$iterm getNet] getName]
-      puts "eco: detailed route try $try stopped at $pin, wires taken off [[$iterm getNet] getName]"
-      lappend done $pin
-    }
+  if { [info exists ::env(DPR_ECO_UNROUTE)] && [llength $::env(DPR_ECO_UNROUTE)] } {
+    eco_unroute $::env(DPR_ECO_UNROUTE)
+    puts "eco: wires taken off [llength $::env(DPR_ECO_UNROUTE)] nets whose pins an earlier session's route could not reach"
   }
-  error "eco: the detailed route stopped on DRT-1231 in each of $::eco_route_tries tries"
+  if { ![catch { eco_detailed_route_once {*}$args } message] } {
+    set counts [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} [exec cat $log]]
+    if { ![llength $counts] } {
+      error "eco: the detailed route's log gives no violation count"
+    }
+    set ::eco_route_violations [lindex $counts end]
+    return
+  }
+  if { ![string match *DRT-1231* $message] } {
+    error $message
+  }
+  set nets {}
+  foreach { all pin } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]] {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      error "eco: no net at pin $pin"
+    }
+    set net [[$iterm getNet] getName]
+    if { $net ni $nets } {
+      lappend nets $net
+    }
+    puts "eco: the detailed route stopped at $pin (DRT-1231), net $net"
+  }
+  if { ![llength $nets] } {
+    error "eco: the detailed route stopped on DRT-1231, and the log names no pin"
+  }
+  set file [open [file rootname $::env(DPR_ECO_OUT)].access w]
+  puts $file [join $nets \n]
+  close $file
+  exit 3
 }
 
 # Print a figures line from the parasitics loaded
@@ -171,8 +180,11 @@ proc eco_timing { {repairs 1} } {
   if { $repairs } {
     repair_design
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin 0.05 -repair_tns 100
   }
+  # Hold repair in every round: a leaf buffer puts its registers later, and
+  # on final-15 the capture synchronizers' scan inputs then missed hold by
+  # up to 0.087 ns at ff on the flow's extraction (pE4's clock round)
+  repair_timing -hold -hold_margin 0.05 -repair_tns 100
   set kept {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { [dict exists $before [$inst getName]]
