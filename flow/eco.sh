@@ -98,8 +98,13 @@ best_figures=$(figures "$results/eco_0.out" after) && [ -s "$results/eco_0.spef"
   fail "the detailed route's figures session gave no figures or parasitics, see $results/eco_0.out"
 echo "eco: detailed route, setup hold rules antennas: $best_figures"
 best=$results/eco_0.odb
+# The database the next round reads: the best one, or a round carried on
+input=$best
+# The kind of a round carried into the next one, if any
+carried=""
 status=0
 round=0
+total=$(echo $rounds | wc -w)
 # Nets whose pins a detailed route could not reach
 unroute=""
 for kind in $rounds; do
@@ -110,14 +115,14 @@ for kind in $rounds; do
   round=$((round + 1))
   out=$results/eco_$round.odb
   log=eco_$round
-  echo "eco: round $round ($kind) from $(basename "$best"), log $log"
+  echo "eco: round $round ($kind) from $(basename "$input"), log $log"
   # A detailed route that stops on pins it cannot reach (DRT-1231) names
   # their nets in the round's .access file; the round then runs again in a
   # new session with those nets' wires off, and later rounds take them off
   # too, since they read a database routed from the same detailed route
   for try in 1 2 3 4 5 6; do
     rm -f "${out%.odb}.access"
-    "$@" RUN_LOG_NAME_STEM=$log DPR_ECO_IN="$best" DPR_ECO_SPEF="${best%.odb}.spef" DPR_ECO_OUT="$out" \
+    "$@" RUN_LOG_NAME_STEM=$log DPR_ECO_IN="$input" DPR_ECO_SPEF="${input%.odb}.spef" DPR_ECO_OUT="$out" \
       DPR_ECO_KIND=$kind DPR_ECO_UNROUTE="$unroute" > "$results/$log.out" 2>&1
     code=$?
     [ $code -ne 0 ] && [ -s "${out%.odb}.access" ] || break
@@ -139,9 +144,26 @@ for kind in $rounds; do
     echo "eco: round $round not kept, its detailed route left '$violations' violations"
     break
   fi
-  better $kind "$best_figures" "$after"
-  case $? in
-    0) echo "eco: round $round kept"; best=$out; best_figures=$after ;;
+  # A round after a carried clock round is judged as a clock round, whose
+  # gains are in the clock report
+  judge=$kind
+  [ "$carried" = clock ] && judge=clock
+  better $judge "$best_figures" "$after"
+  verdict=$?
+  # A round that misses on hold alone is carried into the next round, once,
+  # and the next round's figures judge both: the session that makes a round's
+  # edits times them without parasitics on the nets they change, so that its
+  # hold repair misses what a new clock buffer costs (0.1 ns on final-15),
+  # while the next round reads the extraction of the routed edits
+  if [ $verdict -eq 1 ] && [ -z "$carried" ] && [ $round -lt $total ] &&
+    better $judge "$best_figures" "$(echo "$after" | awk -v best="$best_figures" '{ split(best, b, " "); print $1, b[2], $3, $4 }')"; then
+    echo "eco: round $round misses on hold alone, carried into the next round, which must repair it"
+    carried=$kind
+    input=$out
+    continue
+  fi
+  case $verdict in
+    0) echo "eco: round $round kept"; best=$out; best_figures=$after; input=$out; carried="" ;;
     1) echo "eco: round $round not kept, no further round"; break ;;
     *) echo "eco: round $round gave figures that cannot be judged: '$best_figures' and '$after'"; status=1; break ;;
   esac

@@ -77,7 +77,49 @@ In the full rounds, the met1 and met2 shorts, about 2,000 and 1,000 in both, are
 The west-edge shorts suggest the guides as their cause (reasoned from the report, with the track use there not measured): they lie in the channel between the die edge and ``u_bank0_lo`` (west edge at x 29.9 um), a few global-route cells wide, whose met4 tracks the routes that stay may already fill, so that a guide through it leaves the router no free track; the incremental route may have put the window hang there because its grid knew none of those wires.
 A further run (pE7, 14 threads, pE6's code with a loop that takes the wires off every net named in the report of faults left and routes again, not committed) repeated pE6's passes to the same 87, then took the wires off those faults' 52 nets: 576, 291, 239, 163, 158, 101, 101, 87, 87, 87, 87, 87, and it was stopped there.
 So the 87 come back whatever order the nets are routed in; they are bound to the shapes at those pins (for example ``u_sequencer.scan_y[0]``'s clock pin beside ``net7303``, an unchanged flop whose clock net was routed again), not to the route order.
-Next: read the shapes at those pins in the routed database (pE6's report, ``5_route_drc_eco.rpt`` in its build folder), add a hold repair after the clock repairs, and then try the full round on inherited guides.
+The section below shows that these 87 were counts carried over from the stopped tries of the same session, not faults in the database.
+
+Counts carried over from a stopped route
+----------------------------------------
+
+The 87 faults of pE6's round are not in the database that the round writes; pE5's and pE7's databases were not kept, and their counts came from sessions of the same kind.
+All runs in this section were made on 2026-12-26 and 2026-12-27 between 23:45 and 01:10 UTC, on copies of final-15's detailed route.
+
+- pF1 (commit 95069d2, 7 threads) ran pE6's clock round again and gave its counts to the pass: 262, 129, 115, 105, 105, 105, 105, 105, 101, 93, 87, 87, 87, and the same 87 faults in its report (72 shorts, 15 spacing faults).
+- The router's own check (``drt::check_drc`` over the whole die, in a session of its own that read pF1's written database, 7 threads, one minute) found 3 faults: ``NS Metal`` notches on li1 at y 679.405 um on nets ``_32225_``, ``_31934_`` and ``_31334_``. The same check of final-15's detailed route, which the router had ended at 0 and which passed sign-off's DRC, finds the same 3. None of the 87 is there: at the first short of the report (``net7303`` against the sequencer r2 leaf net at (1,063.87, 686.18) um) the leaf net has no shape within 1 um in the written database.
+- The check does find a short: a met1 wire of a new net laid on ``net7303``'s wire in that session gave two shorts and a minimum-area fault there.
+- pF2, the clock round without the leaf buffers (the same code, the leaf reach set past the die in the probe's copy), reported 20 after 12 passes; the same check of its database found the same 3 notches and nothing else.
+- In every one of these rounds the detailed route stopped twice on ``DRT-1231`` and was run again in the same session. In pF3's log (an antenna round, below) the third try's first progress line already counts the 2,337 violations at which the second try had stopped, at 20% of a pass that had not yet routed anything: the router keeps the stopped run's shapes and markers, and each later count includes them.
+
+So the second and third detailed route in one session counted faults of the tries that had stopped.
+With the three reset nets' wires taken off before the first detailed route, so that no try stopped (probe-only setting, commit 95069d2's code otherwise, 4 threads each):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 30 18
+
+   * - run
+     - round
+     - violations by pass
+     - kept
+   * - pF4
+     - the clock round: 11 delay cells out, 4 delay cells in front of the window write ports, 5 leaf buffers, 30 nets rerouted
+     - 175, 42, 28, 18, 18, **0**
+     - no: hold -0.088 ns (from +0.029)
+   * - pF5
+     - the clock round without the leaf buffers: 20 nets rerouted
+     - 94, 15, 5, **0**
+     - yes: setup -0.102, hold +0.029, 188 rule misses, 172 antenna nets (174 before)
+   * - pF3
+     - antenna round (commit 95069d2's tries in one session, 7 threads): 579 diodes on the 174 nets, every other cell locked
+     - 5,712, 2,916, 2,938 (stopped)
+     - no; the counts hold the stopped tries' 2,337, so the round is not judged
+   
+pF4's hold misses, read on its database with its extraction at ff (``sky130_fd_sc_hd__ff_n40C_1v95``, the flow's SDC with the scan enable free): ``u_capture.win_a_wdata[7]`` to ``u_capture.sample_valid`` SCD -0.087 ns and ``u_capture.column[4]`` to ``u_capture.u_end_sync.sync_meta`` SCD -0.038 ns, both scan inputs of registers that a new leaf buffer now clocks 0.16 to 0.21 ns later.
+
+``flow/eco_round.tcl`` (commit c860703) now runs one detailed route per session: a stop on ``DRT-1231`` writes the nets of the pins it names to the round's ``.access`` file and ends the session, and ``flow/eco.sh`` runs the round again in a new session with those nets' wires off, and takes them off in later rounds too.
+The clock round now ends with hold repair (``repair_timing -hold -hold_margin 0.05``), and ``flow/eco.mk`` lists the clock and timing rounds.
+pE2's and pE3's counts held the same carry-over and are not judged either; the earlier readings of the 87 (met1 shorts at cell pins that the router leaves alone) are withdrawn.
 
 The clock repairs as computed on final-15
 -----------------------------------------
