@@ -21,14 +21,24 @@ set ::eco_clock_cell sky130_fd_sc_hd__clkbuf_2
 set ::eco_clock_leaf_cell sky130_fd_sc_hd__clkbuf_4
 # The SDC's late derating (constraints/environment.sdc)
 set ::eco_clock_late 1.05
-# A clkbuf_2 delay cell at ss, as the balancer measured it on final-14's tree
+# A clkbuf_2 delay cell at ss, as the balancer measured it on final-14's tree:
+# the step of a removal
 set ::eco_clock_step 0.17
+# A clkbuf_2 delay cell in front of a write port, as routed: two of them moved
+# the ports of u_window_a and u_window_b by 0.550 and 0.456 ns at ss on
+# final-15's detailed route (fin16's clock round), where 0.17 a cell had been
+# taken, and put u_window_a 0.246 ns late
+set ::eco_clock_port_step 0.25
 # Insertion target: the 3.5 ns limit less 0.05 ns for the reroute
 set ::eco_clock_insertion 3.45
 # Offsets are mended past 0.18 ns, inside the 0.2 ns tolerance
 set ::eco_clock_offset 0.18
 # Leaf reach: a register farther than this from its leaf buffer, in um
-set ::eco_clock_reach 300
+# The three register clock pins over sign-off's slew limit on final-15 stand
+# 481 to 544 um from their leaf buffers. At 300 um a buffer also went in front
+# of u_sequencer.out_blank (308 um, within the limit), which it put at
+# 3.543 ns against clk_dac's insertion limit of 3.5 (fin16's clock round).
+set ::eco_clock_reach 400
 
 # Late arrival of a clock's rising edge at a pin, in ns
 proc eco_late {pin} {
@@ -128,7 +138,7 @@ proc eco_clock_repair {} {
     set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
     foreach pin [get_pins $query] {
       set error [expr {[eco_late $pin] / $eco_clock_late - $mean - $offset}]
-      set cells [expr {$error < -$::eco_clock_offset ? int(round(-$error / $eco_clock_step)) : 0}]
+      set cells [expr {$error < -$::eco_clock_offset ? max(1, int(round(-$error / $::eco_clock_port_step))) : 0}]
       puts [format "eco_clock: %-28s %s offset error %.3f ns, %d delay cells" [get_full_name $pin] $clock $error $cells]
       if {$error > $::eco_clock_offset} {
         puts "eco_clock: [get_full_name $pin] is late, which no delay cell mends"
@@ -173,7 +183,9 @@ proc eco_clock_repair {} {
       }
       lappend seen [$net getName]
       set driver [eco_driver [$iterm getInst]]
-      if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
+      # A leaf buffer of an earlier round is left as it stands
+      if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]
+          || [string match eco_clock_leaf_* [$driver getName]]} {
         continue
       }
       lassign [$driver getLocation] dx dy

@@ -178,7 +178,13 @@ proc eco_timing { {repairs 1} } {
   set before [cell_states]
   set reroute [eco_clock_repair]
   if { $repairs } {
-    repair_design
+    # No long-wire repeaters and no buffer weaker than buf_2: the session
+    # times the nets it changes without parasitics, and on fin16's timing
+    # round repair_design put a clkbuf_1 repeater into a 1,500 um net of the
+    # bank0 read address, which then drove 0.348 pF with a 6.3 ns slew and
+    # took setup to -4.39 ns at ss
+    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]
+    repair_design -max_wire_length 100000
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
   }
   # Hold repair in every round: a leaf buffer puts its registers later, and

@@ -361,6 +361,33 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - not run
      - 87 after 12 passes
      - not read
+   * - pF1, pF2
+     - 95069d2 (pF2 without the leaf buffers, in the probe's copy), the clock round on a copy of final-15's detailed route, its detailed route run again in the session after each ``DRT-1231`` stop (7 threads each)
+     - routed-database round: 87 (pF1) and 20 (pF2) violations reported after 12 passes; the router's own check of each written database, read in a session of its own, finds none of them, only the 3 li1 notches that final-15's detailed route has too (``routed-eco.rst``)
+     - -0.102 (the flow's extraction)
+     - not read
+     - -0.088 (pF1), +0.029 (pF2)
+     - not run
+     - 3 li1 notches by ``drt::check_drc``, as final-15
+     - not read
+   * - pF4, pF5
+     - 95069d2 with the three reset nets' wires off before the first detailed route (probe setting), the clock round with and without the leaf buffers (4 threads each)
+     - routed-database round, one detailed route per session: 175, 42, 28, 18, 18, 0 (pF4, not kept for hold) and 94, 15, 5, 0 (pF5, kept) (``routed-eco.rst``)
+     - -0.102 (the flow's extraction)
+     - not read
+     - -0.088 (pF4), +0.029 (pF5)
+     - not run
+     - 0 reported by the router
+     - not read
+   * - pF3
+     - 95069d2, an antenna round on a copy of final-15's detailed route (7 threads)
+     - 579 diodes on 174 nets, every other cell locked; 5,712, 2,916, 2,938 violations reported after a route run again in the session twice (stopped), so not judged (``routed-eco.rst``)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not judged
+     - not read
    * - grt-adjust
      - a5cead2 and 34672d2, other layer adjustments (4 threads)
      - release-1's and release-2's clocked databases routed globally with other layer adjustments (``routability.rst``); the row gives 0.35 on met1 on release-1's
