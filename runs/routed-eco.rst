@@ -130,4 +130,51 @@ The clock repairs as computed on final-15
 - clk_dac: 11 of the balancer's delay cells to come out, on 8 branches whose latest register was past 3.45 ns late (2 each under ``u_warp`` r2, free3 and correlator r20, 1 each under correlator control r4, regs read r1, correlator r18, fit r2 and fit control);
 - 5 leaf nets with a register 300 um or more from its leaf buffer, each given a clkbuf_4 beside those registers: clk_reg free4 (the two reset synchronizers over 150 ps at tt), clk_adc free0 (both halves), sequencer r2 and regs access r2.
 
-None of these changes has reached a routed database yet.
+These changes reached a routed database first in fin16 (below); commit 2643271 changed them to one delay cell at each window write port and leaf buffers at 400 um only (clk_reg free4, clk_adc free0 both halves, regs access r2).
+
+fin16: the clock and timing rounds on final-15's detailed route
+----------------------------------------------------------------
+
+fin16 is ``make eco-rounds`` (inside ``make signoff`` for the first two tries) in a clean clone (``/work/fin16``) whose ``build/`` holds a copy of final-15's stage databases up to the detailed route, so that every stage before the rounds is up to date by its inputs' hashes, 14 threads on cores 0 to 13, on 2026-12-27.
+Each try below is a commit of ``flow/eco.sh``, ``flow/eco_round.tcl`` and ``flow/eco_clock.tcl``; the figures are the flow's (its extraction, slow and fast corners), ``setup hold rules antennas`` as ``flow/eco.sh`` prints them, against the detailed route's -0.102, +0.029, 188, 174.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 28 20
+
+   * - try
+     - rounds
+     - detailed route by pass
+     - figures after, verdict
+   * - fin16 (c860703)
+     - clock round with hold repair (1 hold buffer): two sessions stopped on ``DRT-1231`` (``net9734``, then ``net9771`` and ``net9755``), the third routed
+     - 175, 42, 28, 18, 18, **0**
+     - -0.102, -0.050, 188, 173; not kept (hold)
+   * - fin16b (1f6aad6)
+     - the same clock round, carried for hold; timing round: ``repair_design`` (61 slew and 8 capacitance faults, 34 cells resized, 9 buffers), setup repair (7 cells resized), hold repair (3 buffers), 136 nets rerouted
+     - 1,472, 475, 332, 188, 174, 104, 88, 56, 37, 37, 31, 31, **0**
+     - -4.296, +0.090, 60, 175; not kept (setup)
+   * - fin16c (2643271)
+     - clock round: 11 delay cells out, one delay cell at each window write port, 4 leaf buffers; carried for hold (-0.102, -0.050, 188, 172); then the timing round
+     - clock round: 136, 37, 27, 18, 18, **0**; timing round: see below
+     - see below
+
+fin16b's setup: ``repair_design`` put a clkbuf_1 repeater (``wire13887``) into the net from ``place7122`` (buf_12 at y 1,061 um) to two buffers at y 16 um on the bank0 read address (``bank0_addr[5]``, about 1,500 um of route), and routed it drove 0.348 pF with a 6.34 ns slew at ss; the path from ``rst_dac_n`` to ``u_bank0_lo.u_macro/addr1[5]`` (under its 12.5 ns maximum delay) then missed by 4.387 ns (STA of the round's database and extraction at ss, script outside the flow).
+The session timed the nets it changed without parasitics (``EST-0027``, wire load models), so the repair chose the buffer for a load it did not see.
+fin16c's timing round takes the clkbuf_1 and buf_1 out of the repair's cells and sets no wire-length limit; its log again shows ``EST-0027`` and the same 9 buffers in 69 nets.
+
+``scripts/clock_report.tcl`` on fin16c's clock-round database (``eco_1.odb`` with its extraction, before the timing round), at ss:
+
+.. code-block:: text
+
+   clock     flops insertion   limit   first    mean    last    skew   limit  result
+   clk_dac    6871     3.443    3.50   2.966   3.134   3.279   0.313    0.60    pass
+   clk_adc      52     2.608    3.50   1.800   1.868   2.483   0.683    0.60    FAIL
+   clk_pat     157     1.510    3.50   1.290   1.402   1.438   0.148    0.60    pass
+   clk_reg     565     2.875    3.50   2.102   2.237   2.738   0.636    0.60    FAIL
+   window_write  clk_adc  u_window_a.u_macro/clk0   0.00    0.097   0.097    pass
+   window_write  clk_adc  u_window_b.u_macro/clk0   0.00   -0.067  -0.067    pass
+
+Every other scheduled port passes and every read-data hold window is positive (0.167 ns or more, ``u_window_a`` ``dout1``); at ff it passes.
+So the delay-cell removals bring clk_dac's insertion under its limit (3.664 ns on final-15) and one delay cell brings both window write ports inside their tolerance, but a leaf buffer beside a far register adds a stage to that register's branch, and clk_adc's and clk_reg's skew go over 0.6 ns (0.287 and 0.294 on final-15).
+A leaf buffer fed from the net above the leaf buffer, so that the far register keeps its stage count, is the next change to try; it was not written in this session.
