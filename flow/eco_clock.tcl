@@ -236,10 +236,21 @@ proc eco_clock_repair {} {
       [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
     set pins [lmap load $far {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}]
     set name eco_clock_leaf_$index
+    set leaf_driver [eco_driver [[lindex $far 0] getInst]]
+    set parent [[$leaf_driver findITerm A] getNet]
     insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell $::eco_clock_leaf_cell \
       -location $location -buffer_name $name -net_name ${name}_clock
-    puts "eco_clock: $name drives [llength $far] registers of $net_name, $::eco_clock_reach um or more from its buffer"
-    lappend reroute $net_name
+    # Feed the new buffer from the net above the leaf buffer, so that the far
+    # registers keep their number of stages: hung from the leaf net, it put
+    # clk_adc's and clk_reg's skew at 0.683 and 0.636 ns (fin16c's clock
+    # round). The parent net takes the leaf net's guides for the long wire.
+    set buffer [eco_driver [[lindex $far 0] getInst]]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $parent
+    eco_copy_guides [[ord::get_db_block] findNet $net_name] $parent
+    puts "eco_clock: [$buffer getName] drives [llength $far] registers of $net_name, $::eco_clock_reach um or more from its buffer, from [$parent getName]"
+    lappend reroute $net_name [$parent getName]
     incr index
   }
   return [lsort -unique $reroute]

@@ -183,8 +183,13 @@ proc eco_timing { {repairs 1} } {
     # round repair_design put a clkbuf_1 repeater into a 1,500 um net of the
     # bank0 read address, which then drove 0.348 pF with a 6.3 ns slew and
     # took setup to -4.39 ns at ss
-    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]
+    # fin16c's, with those two barred, put a clkbuf_2 there (0.320 pF, 2.1 ns,
+    # setup -1.29 ns), so every buffer under x4 is barred from the design
+    # repair, and allowed again for hold repair
+    set weak [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2}]
+    set_dont_use $weak
     repair_design -max_wire_length 100000
+    unset_dont_use $weak
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
   }
   # Hold repair in every round: a leaf buffer puts its registers later, and
