@@ -156,12 +156,14 @@ Each try below is a commit of ``flow/eco.sh``, ``flow/eco_round.tcl`` and ``flow
      - -4.296, +0.090, 60, 175; not kept (setup)
    * - fin16c (2643271)
      - clock round: 11 delay cells out, one delay cell at each window write port, 4 leaf buffers; carried for hold (-0.102, -0.050, 188, 172); then the timing round
-     - clock round: 136, 37, 27, 18, 18, **0**; timing round: see below
-     - see below
+     - clock round: 136, 37, 27, 18, 18, **0**; timing round (the same 61 slew and 8 capacitance faults, 9 buffers, 2 hold buffers, 132 nets rerouted, no ``DRT-1231`` stop with the three nets' wires off): 1,359, 425, 350, 241, 177, 125, 62, 61, 61, **0**
+     - -1.200, +0.090, 59, 174; not kept (setup)
 
 fin16b's setup: ``repair_design`` put a clkbuf_1 repeater (``wire13887``) into the net from ``place7122`` (buf_12 at y 1,061 um) to two buffers at y 16 um on the bank0 read address (``bank0_addr[5]``, about 1,500 um of route), and routed it drove 0.348 pF with a 6.34 ns slew at ss; the path from ``rst_dac_n`` to ``u_bank0_lo.u_macro/addr1[5]`` (under its 12.5 ns maximum delay) then missed by 4.387 ns (STA of the round's database and extraction at ss, script outside the flow).
 The session timed the nets it changed without parasitics (``EST-0027``, wire load models), so the repair chose the buffer for a load it did not see.
-fin16c's timing round takes the clkbuf_1 and buf_1 out of the repair's cells and sets no wire-length limit; its log again shows ``EST-0027`` and the same 9 buffers in 69 nets.
+fin16c's timing round took the clkbuf_1 and buf_1 out of the repair's cells and set no wire-length limit; its log again shows ``EST-0027`` and the same 9 buffers in 69 nets, and the repair put a clkbuf_2 (``wire13883``) into the same net, which drove 0.320 pF with a 2.14 ns slew: the same path missed by 1.291 ns at ss (same script).
+Its other figures were the best of any round: 59 rule misses against 188 and hold +0.090 ns on the flow's extraction, and a clean detailed route in ten passes.
+Commit 5ca3448 bars every buffer under x4 from the routed design repair, and feeds each leaf buffer from the net above the leaf buffer that served its registers, so that they keep their number of stages.
 
 ``scripts/clock_report.tcl`` on fin16c's clock-round database (``eco_1.odb`` with its extraction, before the timing round), at ss:
 

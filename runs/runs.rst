@@ -388,6 +388,15 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - not run
      - not judged
      - not read
+   * - fin16, fin16b, fin16c
+     - c860703, 1f6aad6 and 2643271, ``make eco-rounds`` on a copy of final-15's stage databases in a clean clone (14 threads)
+     - routed-database rounds, one detailed route per session: the clock round routed clean each time (0 after 6 passes); the timing round after it routed clean in 13 and 10 passes but took setup to -4.296 and -1.200 ns through a weak repeater in a 1,500 um address net; no round kept (``routed-eco.rst``)
+     - -1.200 (fin16c's timing round, the flow's extraction)
+     - not read
+     - +0.090
+     - not run
+     - 0 reported by the router
+     - not read
    * - grt-adjust
      - a5cead2 and 34672d2, other layer adjustments (4 threads)
      - release-1's and release-2's clocked databases routed globally with other layer adjustments (``routability.rst``); the row gives 0.35 on met1 on release-1's
