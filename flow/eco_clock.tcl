@@ -248,9 +248,20 @@ proc eco_clock_repair {} {
     set input [$buffer findITerm A]
     $input disconnect
     $input connect $parent
-    eco_copy_guides [[ord::get_db_block] findNet $net_name] $parent
+    set leaf_net [[ord::get_db_block] findNet $net_name]
+    eco_copy_guides $leaf_net $parent
     puts "eco_clock: [$buffer getName] drives [llength $far] registers of $net_name, $::eco_clock_reach um or more from its buffer, from [$parent getName]"
-    lappend reroute $net_name [$parent getName]
+    lappend reroute [$parent getName]
+    # A leaf buffer left with no load goes, with its net: on final-15 each of
+    # the four leaf nets held only its far registers, and the router stopped
+    # on their buffers' outputs (DRT-0222, fin16d)
+    if {[llength [$leaf_net getITerms]] == 1 && ![llength [$leaf_net getBTerms]]} {
+      puts "eco_clock: [$leaf_driver getName] drives nothing now and is removed"
+      odb::dbInst_destroy $leaf_driver
+      odb::dbNet_destroy $leaf_net
+    } else {
+      lappend reroute $net_name
+    }
     incr index
   }
   return [lsort -unique $reroute]
