@@ -11,8 +11,12 @@
 # if its detailed route ends with no violation and its figures are better
 # (flow/eco.sh). The rounds stop early once nothing is left to repair, or at
 # the first round not kept.
-# On final-15's detailed route the clock round routed clean once its
-# detailed route ran once per session (runs/routed-eco.rst, pF4 and pF5);
-# the timing round then takes the slew and capacitance misses. A round that
-# is not kept leaves the database before it standing.
-export DPR_ROUTED_ROUNDS ?= clock timing
+# On final-15's detailed route one timing round (clock repairs, design,
+# setup and hold repair) routed clean in 13 passes and took setup from
+# -0.102 to +0.043 ns and the slew and capacitance misses from 188 to 55, but
+# hold to -0.061 ns, since its session repairs hold before the changed nets
+# have parasitics (fin16e, runs/routed-eco.rst). A second timing round reads
+# that round's extraction, and flow/eco.sh carries a round that misses on
+# hold alone into the next. A round that is not kept leaves the database
+# before it standing.
+export DPR_ROUTED_ROUNDS ?= timing timing

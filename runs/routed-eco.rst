@@ -180,3 +180,14 @@ Commit 5ca3448 bars every buffer under x4 from the routed design repair, and fee
 Every other scheduled port passes and every read-data hold window is positive (0.167 ns or more, ``u_window_a`` ``dout1``); at ff it passes.
 So the delay-cell removals bring clk_dac's insertion under its limit (3.664 ns on final-15) and one delay cell brings both window write ports inside their tolerance, but a leaf buffer beside a far register adds a stage to that register's branch, and clk_adc's and clk_reg's skew go over 0.6 ns (0.287 and 0.294 on final-15).
 A leaf buffer fed from the net above the leaf buffer, so that the far register keeps its stage count, is the next change to try; it was not written in this session.
+
+fin16d and fin16e: one timing round with the clock repairs, the stronger buffers and leaf buffers fed from above
+------------------------------------------------------------------------------------------------------------------
+
+Both ran ``DPR_ROUTED_ROUNDS=timing make eco-rounds`` in fin16's clone (14 threads): one timing round, which makes the clock repairs, the design, setup and hold repair in one session.
+
+- fin16d (commit 5ca3448) stopped in its detailed route on ``DRT-0222`` (pin not visited by any guide) at the outputs of the four leaf buffers ``clkbuf_1_0__f_ctree_clk_adc_free0_clock``, ``clkbuf_1_1__f_ctree_clk_adc_free0_clock``, ``clkbuf_1_0__f_u_regs.u_access_gate.u_cell_r2_gclk`` and ``clkbuf_1_0__f_ctree_clk_reg_free4_clock``: each of those leaf nets held only its far registers, so once the new buffers were fed from the net above, the old buffers drove nothing.
+- fin16e (commit 6b05af5) removes such a buffer with its net. Its round: the 11 delay-cell removals, one delay cell at each window write port, 4 leaf buffers fed from the nets above (the 4 old leaf buffers removed), the same 61 slew and 8 capacitance faults (34 cells resized, 9 buffers), 150 nets rerouted; two sessions stopped on ``DRT-1231`` as before, and the third routed: 1,423, 413, 348, 192, 157, 135, 124, 51, 46, 46, 11, 11, **0** (13 passes, 05:12 UTC). Its figures on the flow's extraction: setup **+0.043 ns** (from -0.102), hold -0.061 ns (from +0.029), **55** slew and capacitance misses (from 188), 177 antenna nets (from 174); not kept, on hold alone.
+
+This is the first round whose detailed route ended clean with setup and the rule misses better than the detailed route's. Its hold miss comes from the same cause as the clock round's: the session repaired hold before the changed nets had parasitics. ``flow/eco.mk`` therefore lists two timing rounds, so that the first, missing on hold alone, is carried into the second, which reads its extraction; that pair has not been run. Its hold paths, its clock report and sign-off were not read in this session; the database is kept outside the repository for the next.
+

@@ -397,6 +397,15 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - not run
      - 0 reported by the router
      - not read
+   * - fin16d, fin16e
+     - 5ca3448 and 6b05af5, ``DPR_ROUTED_ROUNDS=timing make eco-rounds`` on the same copy (14 threads)
+     - one timing round: fin16d stopped on ``DRT-0222`` at four leaf buffers left with no load; fin16e routed clean in 13 passes, setup -0.102 to +0.043 ns and 188 to 55 rule misses on the flow's extraction, hold -0.061 ns, not kept (``routed-eco.rst``)
+     - +0.043 (the flow's extraction)
+     - not read
+     - -0.061
+     - not run
+     - 0 reported by the router
+     - not read
    * - grt-adjust
      - a5cead2 and 34672d2, other layer adjustments (4 threads)
      - release-1's and release-2's clocked databases routed globally with other layer adjustments (``routability.rst``); the row gives 0.35 on met1 on release-1's
