@@ -189,5 +189,5 @@ Both ran ``DPR_ROUTED_ROUNDS=timing make eco-rounds`` in fin16's clone (14 threa
 - fin16d (commit 5ca3448) stopped in its detailed route on ``DRT-0222`` (pin not visited by any guide) at the outputs of the four leaf buffers ``clkbuf_1_0__f_ctree_clk_adc_free0_clock``, ``clkbuf_1_1__f_ctree_clk_adc_free0_clock``, ``clkbuf_1_0__f_u_regs.u_access_gate.u_cell_r2_gclk`` and ``clkbuf_1_0__f_ctree_clk_reg_free4_clock``: each of those leaf nets held only its far registers, so once the new buffers were fed from the net above, the old buffers drove nothing.
 - fin16e (commit 6b05af5) removes such a buffer with its net. Its round: the 11 delay-cell removals, one delay cell at each window write port, 4 leaf buffers fed from the nets above (the 4 old leaf buffers removed), the same 61 slew and 8 capacitance faults (34 cells resized, 9 buffers), 150 nets rerouted; two sessions stopped on ``DRT-1231`` as before, and the third routed: 1,423, 413, 348, 192, 157, 135, 124, 51, 46, 46, 11, 11, **0** (13 passes, 05:12 UTC). Its figures on the flow's extraction: setup **+0.043 ns** (from -0.102), hold -0.061 ns (from +0.029), **55** slew and capacitance misses (from 188), 177 antenna nets (from 174); not kept, on hold alone.
 
-This is the first round whose detailed route ended clean with setup and the rule misses better than the detailed route's. Its hold miss comes from the same cause as the clock round's: the session repaired hold before the changed nets had parasitics. ``flow/eco.mk`` therefore lists two timing rounds, so that the first, missing on hold alone, is carried into the second, which reads its extraction; that pair has not been run. Its hold paths, its clock report and sign-off were not read in this session; the database is kept outside the repository for the next.
+This is the first round whose detailed route ended clean with setup and the rule misses better than the detailed route's. Its hold miss comes from the same cause as the clock round's: the session repaired hold before the changed nets had parasitics. ``flow/eco.mk`` therefore lists two timing rounds, so that the first, missing on hold alone, is carried into the second, which reads its extraction; that pair has not been run. Its one hold miss, read on its database with its extraction at ff (the script of pF4's reading): ``u_capture.win_a_wdata[7]`` to ``u_capture.sample_valid`` SCD, -0.060 ns, the scan input of a register whose new leaf buffer hangs from ``clknet_0_ctree_clk_adc_free0_clock``, which now drives 0.324 pF with a 0.253 ns slew, so that the register's clock arrives at 1.019 ns. Every other endpoint meets hold. Its clock report and sign-off were not run in this session; the database is kept outside the repository for the next.
 
