@@ -11,7 +11,9 @@
 #   wire is short; each gets delay cells in front of its pin.
 # - three register clock pins over sign-off's 150 ps slew at tt: two reset
 #   synchronizers 480 um from their leaf buffer, one capture synchronizer
-#   alike; a leaf net with a register that far gets a buffer beside it.
+#   alike; the registers of a leaf net that far get a buffer beside them,
+#   fed from the net above their leaf buffer, which goes if it is left with
+#   no load.
 # Arrivals are read at the slow corner, the largest of the session's two, as
 # get_property gives them: the late arrival with the SDC's derating, whose
 # mid arrival is the late one over the late derating, since the tree has no

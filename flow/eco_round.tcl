@@ -178,14 +178,15 @@ proc eco_timing { {repairs 1} } {
   set before [cell_states]
   set reroute [eco_clock_repair]
   if { $repairs } {
-    # No long-wire repeaters and no buffer weaker than buf_2: the session
-    # times the nets it changes without parasitics, and on fin16's timing
-    # round repair_design put a clkbuf_1 repeater into a 1,500 um net of the
-    # bank0 read address, which then drove 0.348 pF with a 6.3 ns slew and
-    # took setup to -4.39 ns at ss
-    # fin16c's, with those two barred, put a clkbuf_2 there (0.320 pF, 2.1 ns,
-    # setup -1.29 ns), so every buffer under x4 is barred from the design
-    # repair, and allowed again for hold repair
+    # No buffer under x4 in the design repair, allowed again for hold
+    # repair: the session times the nets it changes without parasitics
+    # (EST-0027, wire load models), so the repair sizes a buffer for a load
+    # it does not see. On fin16b's timing round it put a clkbuf_1 into a
+    # 1,500 um net of the bank0 read address (0.348 pF, 6.3 ns slew, setup
+    # -4.39 ns at ss); with clkbuf_1 and buf_1 barred, fin16c's put a
+    # clkbuf_2 there (0.320 pF, 2.1 ns, setup -1.29 ns). The wire-length
+    # limit set out of reach changed nothing there (the same 9 buffers in
+    # 69 nets in both rounds).
     set weak [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2}]
     set_dont_use $weak
     repair_design -max_wire_length 100000
