@@ -146,24 +146,32 @@ module dpr_capture (
   assign win_b_addr = address;
   assign win_b_wdata = sample;
 
-  // Count samples and step the serpentine address
+  // Count samples
+  // The count is handed to clk_dac with done, so the capture reset leaves it
+  // alone: a done already on its way must still read this scan's count. Only
+  // the next arm clears it, and no arm comes before clk_dac has read the count
+  // or dropped the wait for it.
+  always_ff @(posedge gclk) begin
+    if (arm_event) begin
+      count <= 11'd0;
+    end else if (capturing && sample_valid && (count != COUNT_MAX)) begin
+      count <= count + 11'd1;
+    end
+  end
+
+  // Step the serpentine address
   // Odd rows arrive from column 39 down to 0, so the address counts down on
   // them and stays put across a row turn on the even side.
   always_ff @(posedge gclk or negedge cap_adc_rst_n) begin
     if (!cap_adc_rst_n) begin
-      count <= 11'd0;
       row <= 6'd0;
       column <= 6'd0;
       address <= 10'd0;
     end else if (arm_event) begin
-      count <= 11'd0;
       row <= 6'd0;
       column <= 6'd0;
       address <= 10'd0;
     end else if (capturing && sample_valid) begin
-      if (count != COUNT_MAX) begin
-        count <= count + 11'd1;
-      end
       if (store) begin
         if (row_end) begin
           column <= 6'd0;

@@ -308,19 +308,25 @@ module dpr_fit (
     end
 
   // Scale by the pitch
-  // Two 12 x 4 products are added in the following cycle, x first, then y.
+  // Two 12 x 4 products are added in the following cycle, x first, then y. The
+  // pitch is copied in the first cycle, with the matrix, so that an APPLY
+  // during the step cannot scale the two axes differently.
   logic signed [11:0] scale_source;
+  logic        [7:0]  scale_pitch;
+  logic        [7:0]  pitch;
   logic signed [16:0] product_low;
   logic signed [16:0] product_high;
   logic signed [19:0] scaled;
 
   assign scale_source = count[0] ? error_y : error_x;
+  assign scale_pitch = (count == 3'd0) ? cfg_pitch : pitch;
   assign scaled = 20'(product_low) + $signed({product_high[15:0], 4'd0});
 
   always_ff @(posedge gated_clk)
     if (state == SCALE) begin
-      product_low <= scale_source * $signed({1'b0, cfg_pitch[3:0]});
-      product_high <= scale_source * $signed({1'b0, cfg_pitch[7:4]});
+      pitch <= scale_pitch;
+      product_low <= scale_source * $signed({1'b0, scale_pitch[3:0]});
+      product_high <= scale_source * $signed({1'b0, scale_pitch[7:4]});
     end
 
   // Convert to DAC codes through the warp matrix
@@ -366,7 +372,7 @@ module dpr_fit (
       scaled_y <= scaled;
 
   always_ff @(posedge gated_clk)
-    if (state == SCALE) begin
+    if (state == SCALE && count == 3'd0) begin
       matrix[0] <= cfg_a11;
       matrix[1] <= cfg_a12;
       matrix[2] <= cfg_a21;
@@ -378,7 +384,7 @@ module dpr_fit (
       warp_axis <= 1'b0;
       warp_odd <= 1'b0;
       warp_bit <= '0;
-      take <= cfg_a11[0];
+      take <= matrix[0][0];
       sum <= '0;
     end else if (state == WARP) begin
       warp_axis <= next_axis;

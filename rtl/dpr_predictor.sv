@@ -37,7 +37,6 @@ module dpr_predictor (
   logic               bulk_step;
   logic               term_valid;
   logic               term_slot;
-  logic               step_owed;
   logic               step_queued;
   logic               step_pending;
   logic               rate_stage;
@@ -68,16 +67,14 @@ module dpr_predictor (
   assign drift_mode = site_active || (drift_mode_q && !phase_zero);
   assign bulk_step = !drift_mode && (phase == 8'd255);
 
-  // A fit correction takes the place of one step, and that step is added with the next
-  // one, so the adders keep two operands. It waits a cycle if it meets the bulk step,
-  // which a single step never follows.
+  // A fit correction rides on that cycle's step. It waits a cycle if it meets the
+  // bulk step, which a single step never follows.
   assign term_slot = term_valid && !load && !bulk_step;
-  assign step_queued = load || term_slot || drift_mode || bulk_step || step_owed;
+  assign step_queued = load || term_slot || drift_mode || bulk_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drift_mode_q <= 1'b0;
-      step_owed <= 1'b0;
       step_pending <= 1'b0;
       term_valid <= 1'b0;
       rate_stage <= 1'b0;
@@ -85,7 +82,6 @@ module dpr_predictor (
       changed <= 1'b0;
     end else begin
       drift_mode_q <= drift_mode;
-      step_owed <= term_slot && drift_mode;
       step_pending <= step_queued;
       term_valid <= !load && (upd_valid || (term_valid && !term_slot));
       rate_stage <= upd_valid && !load;
@@ -122,7 +118,10 @@ module dpr_predictor (
     logic               rate_carry;
     logic [24:0]        rate_low_total;
     logic [47:0]        step_rate;
+    logic [47:0]        term_rate;
+    logic [24:0]        term_low_total;
     logic [47:0]        step_value;
+    logic               step_carry;
     logic [23:0]        pos_low;
     logic [23:0]        pos_high;
     logic               pos_carry;
@@ -160,22 +159,29 @@ module dpr_predictor (
       end
     end
 
-    // Select the next addend: a step, a fit correction, or a step owed from the cycle before
+    // Select the next addend: a step, a fit correction with the step of its cycle, or none
+    // The correction and the rate are added by halves, and the low half's carry goes to
+    // the high half of the position in step_carry, so no add is wider than 24 bits.
     assign step_rate = load ? load_rate[axis] : rate[axis];
+    assign term_rate = drift_mode ? rate[axis] : 48'd0;
+    assign term_low_total = {1'b0, pos_term[23:0]} + {1'b0, term_rate[23:0]};
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         step_value <= 48'd0;
+        step_carry <= 1'b0;
       end else if (term_slot) begin
-        step_value <= pos_term;
+        step_value <= {pos_term[47:24] + term_rate[47:24], term_low_total[23:0]};
+        step_carry <= term_low_total[24];
       end else if (drift_mode) begin
-        step_value <= (step_owed && !load) ? {step_rate[46:0], 1'b0} : step_rate;
+        step_value <= step_rate;
+        step_carry <= 1'b0;
       end else if (bulk_step) begin
         step_value <= {step_rate[39:0], 8'd0};
-      end else if (step_owed && !load) begin
-        step_value <= step_rate;
+        step_carry <= 1'b0;
       end else begin
         step_value <= 48'd0;
+        step_carry <= 1'b0;
       end
     end
 
@@ -183,7 +189,7 @@ module dpr_predictor (
     // pos_carry and added to the high half at the next edge, so no add is wider than 24
     // bits. The value is {pos_high, pos_low} + pos_carry * 2^24 at every cycle.
     assign low_total = {1'b0, pos_low} + {1'b0, step_value[23:0]};
-    assign high_total = pos_high + step_value[47:24] + {23'd0, pos_carry};
+    assign high_total = pos_high + step_value[47:24] + {22'd0, pos_carry & step_carry, pos_carry ^ step_carry};
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin

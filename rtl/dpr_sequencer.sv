@@ -99,6 +99,8 @@ module dpr_sequencer (
   logic        dwell_bank;
   logic        dwell_bank_end;
   logic        dwell_first;
+  logic        dwell_scanned;
+  logic        dwell_held;
 
   // Play decisions
   logic        start;
@@ -121,7 +123,9 @@ module dpr_sequencer (
   // Reference scan
   logic        scan_due;
   logic        scan_defer;
+  logic        scan_want;
   logic        scan_go;
+  logic        hold_pause;
   logic        scan_cycle;
   logic        scan_step_end;
   logic        raster_end;
@@ -169,11 +173,16 @@ module dpr_sequencer (
   assign site_active = (state != IDLE) || start;
 
   // Insert a due scan before a ref_ok dwell
+  // The scan's place is a dwell boundary, so a pause that holds there wins.
+  // The dwell then waits in its registers and the scan stays due.
   assign scan_defer = corr_busy || tmpl_host || scan_busy;
-  assign scan_go = (state == PLAY) && dwell_first && dwell_ref_ok && scan_due && cfg_ref_en && !scan_defer && !aborting;
+  assign scan_want = (state == PLAY) && dwell_first && !dwell_scanned && dwell_ref_ok && scan_due && cfg_ref_en
+                     && !scan_defer && !aborting;
+  assign hold_pause = scan_want && pause_hit;
+  assign scan_go = scan_want && !pause_hit;
 
   // Dwell boundary decisions
-  assign play_cycle = (state == PLAY) && !scan_go;
+  assign play_cycle = (state == PLAY) && !scan_want;
   assign count_last = (dwell_count <= 16'd1);
   assign count_near = (dwell_count <= 16'd2);
   assign dwell_end = play_cycle && count_last;
@@ -228,6 +237,8 @@ module dpr_sequencer (
       PLAY: begin
         if (scan_go) begin
           state_next = SCAN;
+        end else if (hold_pause) begin
+          state_next = PAUSE;
         end else if (site_stop) begin
           state_next = IDLE;
         end else if (enter_pause) begin
@@ -240,7 +251,7 @@ module dpr_sequencer (
         if (aborting) begin
           state_next = IDLE;
         end else if (resume) begin
-          state_next = WAIT;
+          state_next = dwell_held ? PLAY : WAIT;
         end
       end
       SCAN: begin
@@ -347,10 +358,12 @@ module dpr_sequencer (
     end
   end
 
-  // Track the first cycle of each dwell
+  // Track the first cycle of each dwell, and a dwell held by its scan or a pause
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       dwell_first <= 1'b0;
+      dwell_scanned <= 1'b0;
+      dwell_held <= 1'b0;
       loaded <= 1'b0;
     end else begin
       loaded <= load;
@@ -358,6 +371,16 @@ module dpr_sequencer (
         dwell_first <= 1'b1;
       end else if (play_cycle) begin
         dwell_first <= 1'b0;
+      end
+      if (load) begin
+        dwell_scanned <= 1'b0;
+      end else if (scan_go) begin
+        dwell_scanned <= 1'b1;
+      end
+      if (hold_pause) begin
+        dwell_held <= 1'b1;
+      end else if (state != PAUSE) begin
+        dwell_held <= 1'b0;
       end
     end
   end
@@ -522,11 +545,9 @@ module dpr_sequencer (
     if (!rst_n) begin
       corr_start <= 1'b0;
       count_bad <= 1'b0;
-      scan_done <= 1'b0;
     end else begin
       corr_start <= done_seen && (cap_count == FULL_SCAN);
       count_bad <= done_seen && (cap_count != FULL_SCAN);
-      scan_done <= done_seen;
     end
   end
 
@@ -550,12 +571,14 @@ module dpr_sequencer (
       site_aborted <= 1'b0;
       cap_arm <= 1'b0;
       cap_end <= 1'b0;
+      scan_done <= 1'b0;
     end else begin
       underrun_event <= underrun;
       site_done <= site_stop;
       site_aborted <= abort_end;
       cap_arm <= scan_go;
       cap_end <= tail_end;
+      scan_done <= scan_end;
     end
   end
 
