@@ -1,13 +1,27 @@
 # Clock-domain crossings
 
 set crossing_bound 12.5
-# Take every dpr_sync first stage but the register file's shadow reset delay,
-# which samples the clk_reg reset from its own clock and is timed as usual
+# Sort the dpr_sync first stages into the handshake toggles' stages, the
+# stages that sample a foreign reset port and the level crossings. The register
+# file's shadow reset delay samples the clk_reg reset from its own clock and is
+# timed as usual.
 set first_stages {}
+set toggle_stages {}
+set reset_stages {}
 foreach pin [get_pins *.sync_meta*/D] {
-  if { ![string match *u_shadow_reset_sync* [get_full_name $pin]] } {
-    lappend first_stages $pin
+  set name [get_full_name $pin]
+  if { [string match *u_shadow_reset_sync* $name] } {
+    continue
   }
+  lappend first_stages $pin
+  if { [regexp {u_(arm|end|done|drain|fill|player_done|player_request|template_grant|template_answer|template_request)_sync} $name] } {
+    lappend toggle_stages $pin
+  } elseif { [regexp {u_(dac|adc|pat|reg)_reset_(dac|adc|pat|reg)_sync} $name] } {
+    lappend reset_stages $pin
+  }
+}
+if { [llength $toggle_stages] != 12 || [llength $reset_stages] != 6 } {
+  error "crossings: [llength $toggle_stages] toggle and [llength $reset_stages] reset first stages found, 12 and 6 expected"
 }
 
 # Bound every path into a dpr_sync first stage to one clk_dac period and drop
@@ -15,7 +29,29 @@ foreach pin [get_pins *.sync_meta*/D] {
 # capture edge is never fixed, and the bound keeps the wire well inside the
 # shortest period.
 set_max_delay $crossing_bound -ignore_clock_latency -to $first_stages
-set_false_path -hold -to $first_stages
+set hold_free $first_stages
+if { [info exists dpr_reset_order] && $dpr_reset_order } {
+  set hold_free {}
+  foreach pin $first_stages {
+    if { [lsearch -exact $toggle_stages $pin] < 0 } {
+      lappend hold_free $pin
+    }
+  }
+}
+set_false_path -hold -to $hold_free
+
+# Keep each reset port ahead of the toggles that it clears
+# A reset port clears its own side's toggles through its reset synchronizer,
+# the reset tree and each toggle's clear. The far side must sample the port no
+# later than the cleared toggle, or the toggle reads there as a handshake event
+# before the synchronized reset arrives. The port's path to the foreign reset
+# stages is bounded to 1.5 ns and every toggle's path to its first stage is held
+# to 2.0 ns or more at each corner. The 0.5 ns between them covers the toggle's
+# clock-to-output, which the minimum path counts in place of its clear.
+if { [info exists dpr_reset_order] && $dpr_reset_order } {
+  set_max_delay 1.5 -ignore_clock_latency -from [get_ports {rst_dac_n rst_adc_n rst_pat_n rst_reg_n}] -to $reset_stages
+  set_min_delay 2.0 -ignore_clock_latency -to $toggle_stages
+}
 
 # Bound the held buses toward the other clock in the same way. Each is held
 # stable from before the toggle that hands it over until that toggle is

@@ -29,6 +29,7 @@ foreach clock [array names dpr_period] {
 source [file join $dpr_constraints scan.sdc]
 
 source [file join $dpr_constraints resets.sdc]
+set dpr_reset_order 1
 source [file join $dpr_constraints crossings.sdc]
 
 # Time the release of each reset port as the shift mode does, in the flow only.

@@ -35,6 +35,8 @@ proc port_chain { net direction depth } {
 
 # Pull each port register and its buffers next to the pin. The timing-driven
 # placer leaves some beside the logic they feed, hundreds of microns inside.
+# Of a reset port's registers only the foreign domains' first stages come,
+# whose path from the pin the reset order bounds to 1.5 ns.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -43,7 +45,7 @@ set inset [ord::microns_to_dbu 12]
 set pulled 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(clk_|rst_|scan_)} [$bterm getName]] } {
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(clk_|scan_)} [$bterm getName]] } {
     continue
   }
   set pin [[lindex [$bterm getBPins] 0] getBBox]
@@ -52,7 +54,11 @@ foreach bterm [$block getBTerms] {
   set target_x [expr { min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset) }]
   set target_y [expr { min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset) }]
   set direction [expr { [$bterm getIoType] eq "INPUT" ? "input" : "output" }]
+  set reset [string match rst_* [$bterm getName]]
   foreach inst [port_chain $net $direction 3] {
+    if { $reset && [regexp {__s?e?df} [[$inst getMaster] getName]] && ![regexp {_reset_(dac|adc|pat|reg)_sync\.sync_meta} [$inst getName]] } {
+      continue
+    }
     lassign [$inst getLocation] x y
     if { abs($x - $pin_x) + abs($y - $pin_y) > $reach } {
       $inst setLocation $target_x $target_y
