@@ -15,8 +15,8 @@
 # setup and hold repair) routed clean in 13 passes and took setup from
 # -0.102 to +0.043 ns and the slew and capacitance misses from 188 to 55, but
 # hold to -0.061 ns, since its session repairs hold before the changed nets
-# have parasitics (fin16e, runs/routed-eco.rst). A second timing round reads
-# that round's extraction, and flow/eco.sh carries a round that misses on
-# hold alone into the next. A round that is not kept leaves the database
-# before it standing.
-export DPR_ROUTED_ROUNDS ?= timing timing
+# have parasitics (fin16e, runs/routed-eco.rst). No round has been kept, so
+# make final runs none unless asked, for example
+#   make final DPR_ROUTED_ROUNDS="timing timing"
+# which lets the second round repair hold on the first's extraction.
+export DPR_ROUTED_ROUNDS ?=
