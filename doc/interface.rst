@@ -127,6 +127,7 @@ Every transferred word is played exactly once, in order, unless a reset interven
 The dwell that carries ``pat_tlast``, or has its ``last`` bit set, ends the site, and ``pat_tlast`` sets ``last``.
 ``pat_tready`` rises only after ``pat_tvalid`` has been 1 at a rising edge and a bank is free, so the first word of a burst is transferred at the second edge after ``pat_tvalid`` rises at the earliest.
 It may fall at any time, and it falls one cycle after ``pat_tvalid`` is seen at 0, so a gap of one cycle in the link costs one more.
+One word that arrives as the last free bank fills is held and written once a bank is free.
 
 Words fill two banks of 512 dwells each, bank 0 first, then alternately.
 A bank is handed to the player when it holds 512 dwells or when a dwell that ends the site has been written.
@@ -169,7 +170,7 @@ Link limit
 ~~~~~~~~~~
 
 The link delivers at most one dwell per clk_pat cycle (16 ns), while the player can use one per clk_dac cycle (12.5 ns).
-A bank is refilled only while the other bank plays.
+A bank is free for refill once the player has read its last dwell.
 A site therefore plays without gaps only while each bank that is followed by a full one plays for at least 512 link cycles, which is a mean dwell count over its 512 dwells of at least 1.28 cycles (16 / 12.5).
 The limit is rounded up to 1.3 cycles in the tool's data preparation.
 
@@ -189,13 +190,18 @@ Pause
 When ``FIT_CTRL.fail_limit`` is not 0 and that many fits in a row have failed (see Fit), the player pauses at the next dwell boundary.
 While paused it behaves as in an underrun, but ``UNDERRUNS`` does not count, ``STATUS.paused`` is 1 and ``reg_irq`` is 1 if ``CTRL.IRQ_EN`` is 1.
 Writing 1 to ``CLEAR.resume`` clears the failure run and the pause, and play resumes with the next dwell.
+The pause lasts until then, also when ``FIT_CTRL.fail_limit`` is raised or set to 0, unless ``rst_pat_n`` ends the site.
+A site that starts while the failure run is at fail_limit pauses before its first dwell.
+``FIT_RESULT.fail_run`` keeps its value until the next fit, which counts from 0.
 
 Reference scan
 --------------
 
-A counter counts clk_dac cycles while a site plays, scans and underruns included, and carries over from one site to the next.
+A counter counts clk_dac cycles while a site plays, its scans, underruns and pauses included, and carries over from one site to the next.
+It runs and restarts also while ``CTRL.REF_EN`` is 0.
 A scan is due when the count reaches or passes ``REF_INTERVAL`` (the count then restarts) and ``CTRL.REF_EN`` is 1, so a lower interval applied during play takes effect at once.
 A due scan is inserted at the next dwell boundary whose next dwell has ``ref_ok`` set.
+The start of a site and the end of an underrun or a pause count as such boundaries.
 It is deferred, and stays due, while the correlator or the fit still works on the previous scan, and while the host owns the template or has asked for it.
 A site that ends drops a due scan.
 
@@ -213,7 +219,8 @@ A scan has these phases, all blanked except the raster:
 ``dac_strobe`` is 0 in the settle, tail and return settle cycles.
 ``STATUS.scan_active`` is 1 from the first settle cycle to the last return settle cycle.
 
-The site then resumes with the dwell held back, with its full count, its own blank bit and a strobe.
+The dwell held back plays from the output cycle after the scan's last cycle, with its full count, its own blank bit and a strobe.
+A scan that is due again is inserted only at a later dwell boundary.
 The detector front end must return one ``det_valid`` sample for each raster dwell, in the same order, within the dwell and ``REF_TAIL``.
 The block stores samples that arrive from the start of the settle phase to the end of the tail, as below.
 Samples in the return settle are ignored.
@@ -225,6 +232,7 @@ Sample k of a scan (0 to 1,599) is pixel (row k / 40, column c) of the window W,
 So W is the image in raster order whatever the scan direction.
 Samples after the 1,600th are counted and not stored.
 ``SAMPLE_COUNT`` gives the number of samples of the last scan, saturated at 2,047.
+It changes when the capture answers, so a scan whose capture is reset before it answers leaves it unchanged.
 A count other than 1,600 gives no correlation, sets ``STATUS.sample_bad`` and counts as a failed fit.
 A lost or extra sample therefore never moves the image.
 
@@ -260,7 +268,7 @@ For fine and border fits alike the error is therefore turned into output codes i
 
 with the active warp matrix, exact products and an arithmetic shift, so it rounds toward minus infinity.
 With the identity matrix c equals d.
-The matrix is the one active 73 clk_dac cycles before the fit's results change, when the conversion starts.
+The matrix and ``REF_PITCH`` are those active when the conversion starts, 75 clk_dac cycles before the fit's results change.
 An ``APPLY`` that lands later is used from the next fit.
 
 A successful fit updates the predictor per axis::
@@ -293,10 +301,11 @@ A free-running 8-bit phase counts clk_dac cycles from reset.
 The position advances by the rate in every cycle while a site plays, and in every cycle until the phase next returns to 0 after a site ends.
 In all other cycles it advances by 256 times the rate in the cycle where the phase is 255.
 Over every 256-cycle period the drift is therefore exactly 256 times the rate.
-The drift offset used by the warp is the position rounded to the nearest code: (position + 2^31) >>> 32.
+The drift offset used by the warp is the position rounded to the nearest code: (position + 2^31) >>> 32, with the sum taken without wrap, so that the offset ranges from -32,768 to +32,768.
 
 A fit update is applied whether a site plays or not and whatever the phase.
 The position and rate hold the update from the fourth clk_dac cycle after the fit's results change, the fifth if that cycle is a 256-step advance at phase 255, and the drift offset follows one cycle later.
+When the update lands in a cycle in which the position advances by the rate, the position takes both in that cycle.
 
 Writing ``APPLY.load_predictor`` sets both positions and rates to the values in ``PRED_*``.
 
@@ -503,10 +512,10 @@ The configuration registers are shadows: a write changes nothing in the player u
      - ``COUNTS``
      - ro
      - 0
-     - [7:0] sites ended (sites ended by ``rst_pat_n`` included), [15:8] scans ended, [23:16] correlations ended, [31:24] fits ended; each wraps
+     - [7:0] sites ended (sites ended by ``rst_pat_n`` included), [15:8] scans ended, each counted as its last cycle leaves the player (the last return settle cycle, or the last tail cycle when ``REF_SETTLE`` is 0), also when its capture was reset, [23:16] correlations ended, [31:24] fits ended; each wraps
 
 Player registers are 0x03, 0x04 and 0x30 to 0x47, and ``APPLY``, which completes only after the player has copied the values.
-The results in 0x41 to 0x45 change when a fit ends (0x41 when a scan ends) and hold until the next.
+The results in 0x41 to 0x45 change when a fit ends (0x41 when the capture answers) and hold until the next.
 
 Template ownership
 ------------------
@@ -552,7 +561,8 @@ There the foreign reset port is synchronized, and it asserts and releases two to
      - 64 ns (four clk_pat cycles)
    * - ``rst_adc_n``
      - The capture is reset and ``det_valid`` is ignored.
-       A scan under way gives no correlation and no fit result, also when the reset comes between the end of the tail and the capture's answer.
+       A scan under way gives no correlation and no fit result when the reset comes before the capture's answer, also after the end of the tail.
+       A reset after the answer leaves the scan its own correlation and fit.
        The player never waits for the capture, and the next scan is not deferred by it.
      - 80 ns (four clk_adc cycles)
    * - ``rst_reg_n``
@@ -563,7 +573,8 @@ There the foreign reset port is synchronized, and it asserts and releases two to
 
 Each minimum is four cycles of the slowest clock among the reset's own domain and the domains it shares a crossing with, with all those clocks running.
 The receiving side samples the foreign reset at least once in that time and applies it within four of its cycles, before the reset's own domain is released, so both sides of every crossing are in reset together.
-A toggle that the reset clears on its own side takes four edges of the receiving clock to act there, one more than the synchronized reset, so it never looks like a handshake event.
+A reset port reaches the far side of each crossing no later than any toggle that the same reset clears on its own side, an order that timing constraints hold and sign-off checks at every corner.
+Such a toggle therefore takes four edges of the receiving clock to act there, one more than the synchronized reset, so it never looks like a handshake event.
 No port accepts a transfer while the logic behind it is in reset.
 An access in the first cycle after a reset ends is served normally.
 
@@ -584,8 +595,8 @@ Where requests meet
      - the scan waits
    * - a fit update and no site playing, at any drift phase
      - the update is applied as while a site plays (see Drift predictor)
-   * - ``APPLY`` of a new matrix while a fit runs
-     - the fit's error is converted with the matrix active 73 cycles before its results change
+   * - ``APPLY`` of a new matrix or ``REF_PITCH`` while a fit runs
+     - the fit's error is converted with the matrix and ``REF_PITCH`` active 75 cycles before its results change
    * - ``APPLY`` while a site plays
      - taken in one cycle; later output cycles use the new values
    * - ``APPLY.load_predictor`` and a fit update
@@ -594,11 +605,15 @@ Where requests meet
      - the bit stays set
    * - a dwell end and a due scan
      - the scan goes first if the next dwell has ``ref_ok``
+   * - a pause and a due scan at one dwell boundary
+     - the pause wins, and the scan stays due
    * - a dwell end, a pause and an underrun
      - the pause wins; ``UNDERRUNS`` does not count
    * - ``rst_pat_n`` and a dwell end, an underrun or a pause
      - the site ends; no dwell loads, no underrun counts and no pause starts
    * - ``rst_pat_n`` and a scan under way or due
      - the scan under way runs through its tail and return settle before the site ends; a due scan is dropped
+   * - ``rst_pat_n`` and a site start
+     - the order is free, and a site that has started ends before its first dwell, counts in ``COUNTS`` and sets ``STATUS.site_aborted``
    * - reading ``LIVE_*`` and a fit update
      - the order is free; the snapshot shows the whole of one state

@@ -239,13 +239,20 @@ In scan mode the crossing resets follow the receiving domain's own reset port.
 
 A foreign reset reaches the crossing side at the third edge of the receiving clock after the port changes, or the fourth when the first stage resolves late.
 The handshake synchronizers (``dpr_sync`` with ``STAGES`` 3) have three stages, so a toggle that the reset clears on its own side reaches the last stage at the third edge at the earliest and is acted on at the fourth.
-When the reset's first stage resolves late, the toggle, which changes after the reset port, is captured no earlier than the second edge, so the crossing reset still comes one edge first.
+The crossing reset comes one edge first only if the reset port reaches the far side's first synchronizer stage no later than the cleared toggle reaches its own first stage, an order that two timing bounds hold and sign-off checks at every corner.
+Each reset port's path to the first stages of the foreign reset synchronizers (``u_dac_reset_reg_sync``, ``u_dac_reset_adc_sync``, ``u_dac_reset_pat_sync``, ``u_adc_reset_dac_sync``, ``u_pat_reset_dac_sync`` and ``u_reg_reset_dac_sync``) has a maximum delay of 1.5 ns, and those stages are placed beside the reset pin.
+Each handshake toggle's path to its receiving first stage has a minimum delay of 2.0 ns.
+The toggle changes only after the same port edge has passed the sending domain's reset synchronizer, its reset tree and the register's clear.
+The minimum-delay path counts the register's clock-to-output in place of that clear, and the 0.5 ns between the two bounds covers that clock-to-output.
+When the reset's first stage resolves late, the toggle, which arrives after the reset port, is captured no earlier than the second edge, so the crossing reset still comes one edge first.
 A reset of one domain therefore never looks like a handshake event on the other side.
 The level synchronizers for ``RUN``, ``REF_EN``, the pause level and the foreign resets keep two stages.
 
 The values that a handshake hands over must also stay put until the far side has seen the reset.
 The player may copy the configuration shadows and ``PRED_*`` for up to six clk_dac cycles (75 ns) after ``rst_reg_n`` falls, so their reset is delayed by a three-stage ``dpr_sync`` in clk_reg and asserts at least 100 ns after the port, while its release follows ``reg_rst_n``.
 The held access (``held_*``) and the player's answer (``player_rdata``) have no reset at all, because each is rewritten before it is used.
+The capture's sample count is not cleared by a capture reset and holds until the next scan arms the capture, which comes only after clk_dac has read the count or dropped the wait for it.
+A done toggle already on its way when the capture is reset therefore still brings that scan's own count.
 
 The minimum length of a reset (Interface, section Resets) follows from two conditions.
 Every receiving clock must sample the port low at least once, which takes one period plus the setup and hold window.
@@ -420,7 +427,7 @@ Link limit
 ~~~~~~~~~~
 
 The link delivers one dwell per clk_pat cycle (16 ns), and the dwell path can take one per clk_dac cycle (12.5 ns).
-A bank can be refilled only after the player has released it, which is when the other bank starts to play, so a full bank of 512 dwells takes 512 x 16 ns = 8.19 us to refill while the other bank plays.
+A bank can be refilled only after the player has released it, which is when it has read the bank's last dwell, so a full bank of 512 dwells takes 512 x 16 ns = 8.19 us to refill while the other bank plays.
 The other bank must play at least that long, which gives a mean count of at least::
 
     16 ns / 12.5 ns = 1.28 cycles per dwell.
@@ -517,7 +524,7 @@ The budget allows 64 cycles for the correlator's pipeline and 1 us for the tail 
    * - fit
      - 3.75 us
      - 3.75 us
-     - under 300 cycles, the 72-cycle conversion included
+     - under 300 cycles, the 72-cycle matrix step included
    * - predictor update and dwell path
      - 0.13 us
      - 0.13 us
@@ -538,11 +545,12 @@ Fit and predictor
 ~~~~~~~~~~~~~~~~~
 
 The fit reads the 81 sums through surface port 1, keeps the largest, reads its neighbours and divides once per axis, in under 300 cycles.
-It multiplies the error by ``REF_PITCH`` with two 12 x 4 products per axis, and then turns it into output codes through the warp matrix that is active as the conversion starts.
+It multiplies the error by ``REF_PITCH`` with two 12 x 4 products per axis, and then turns it into output codes through the warp matrix.
 The reference raster is warped before the drift offset is added, so one window pixel is A (``REF_PITCH``, 0) output codes, and the predictor must be corrected in those codes.
 The matrix step is a shift-add over the 18 coefficient bits with one 22-bit adder and one 22-bit accumulator, x first and then y, two steps per bit (add the x error for a11, then the y error for a12 and shift right by one).
 It takes 72 cycles, which adds 0.9 us to the correction time, well inside the margin at 12 lanes, and it needs no wide multiplier.
-The coefficients are copied when the step starts, so an ``APPLY`` during it cannot mix two matrices, and each step's coefficient bit is selected a cycle ahead, so that only the adder lies between registers.
+``REF_PITCH`` and the coefficients are copied once, in the first cycle of the pitch scaling, so an ``APPLY`` during the conversion cannot mix two pitches or two matrices.
+Each step's coefficient bit is selected a cycle ahead, so that only the adder lies between registers.
 The coefficient's bit 17 has negative weight, so its steps subtract, and the last four bits shifted out give the fraction below the accumulator's whole codes.
 The results are exact: the pitch-scaled error is below 2^19 in magnitude and the coefficients at most 2^17, so the accumulator stays below 2^21 and the sum of two products shifted by 14 fits the 24-bit error that the predictor takes.
 The predictor's gate is open every cycle while a site plays and, between sites, once every 256 cycles, when it advances by 256 times the rate.
