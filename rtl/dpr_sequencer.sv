@@ -250,8 +250,10 @@ module dpr_sequencer (
       PAUSE: begin
         if (aborting) begin
           state_next = IDLE;
+        end else if (resume && dwell_held) begin
+          state_next = PLAY;
         end else if (resume) begin
-          state_next = dwell_held ? PLAY : WAIT;
+          state_next = WAIT;
         end
       end
       SCAN: begin
