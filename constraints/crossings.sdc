@@ -47,9 +47,14 @@ set_false_path -hold -to $hold_free
 # before the synchronized reset arrives. The port's path to the foreign reset
 # stages is bounded to 1.5 ns and every toggle's path to its first stage is held
 # to 2.0 ns or more at each corner. The 0.5 ns between them covers the toggle's
-# clock-to-output, which the minimum path counts in place of its clear.
+# clock-to-output, which the minimum path counts in place of its clear. The
+# flow times the reset ports from their clock's mean arrival to repair their
+# release, which a bound from the pin cannot include, so there the stages are
+# only pulled beside the pin and the bound is left to sign-off.
 if { [info exists dpr_reset_order] && $dpr_reset_order } {
-  set_max_delay 1.5 -ignore_clock_latency -from [get_ports {rst_dac_n rst_adc_n rst_pat_n rst_reg_n}] -to $reset_stages
+  if { ![info exists dpr_scan_free] || !$dpr_scan_free } {
+    set_max_delay 1.5 -ignore_clock_latency -from [get_ports {rst_dac_n rst_adc_n rst_pat_n rst_reg_n}] -to $reset_stages
+  }
   set_min_delay 2.0 -ignore_clock_latency -to $toggle_stages
 }
 
