@@ -36,7 +36,8 @@ proc port_chain { net direction depth } {
 # Pull each port register and its buffers next to the pin. The timing-driven
 # placer leaves some beside the logic they feed, hundreds of microns inside.
 # Of a reset port's registers only the foreign domains' first stages come,
-# whose path from the pin the reset order bounds to 1.5 ns.
+# whose path from the pin the reset order bounds to 1.5 ns, with the whole
+# repeater chain that placement may have put in front of a far one.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -55,7 +56,8 @@ foreach bterm [$block getBTerms] {
   set target_y [expr { min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset) }]
   set direction [expr { [$bterm getIoType] eq "INPUT" ? "input" : "output" }]
   set reset [string match rst_* [$bterm getName]]
-  foreach inst [port_chain $net $direction 3] {
+  set depth [expr { $reset ? 12 : 3 }]
+  foreach inst [port_chain $net $direction $depth] {
     if { $reset && [regexp {__s?e?df} [[$inst getMaster] getName]] && ![regexp {_reset_(dac|adc|pat|reg)_sync\.sync_meta} [$inst getName]] } {
       continue
     }
