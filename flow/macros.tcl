@@ -150,12 +150,13 @@ block_cells $core_left $core_bottom [expr { $bank_right + 2 - $port_reach }] $so
 block_cells [expr { $bank_right + 80 + $port_reach }] $core_bottom $core_right $south_y
 block_cells $bank_right $south_y $surface_left [expr { $south_y + $surface_height }]
 
-# Keep logic out of the corner where the gap before the template opens into
-# the channel above window B. The register port's nets turn into the central
-# region there and cross the DAC outputs and the template's read data, and the
-# last global-route overflow lay in it.
-block_cells [expr { $template_left - 150 }] [expr { $middle_y + $window_height }] \
-  [expr { $template_left + 230 }] $north_y
+# Keep logic out of the gap between window B and the template, from the
+# corner where it opens into the channel above window B to the core edge. The
+# register port's nets turn into the central region at the corner and cross
+# the DAC outputs and the template's read data, and with the corner alone
+# kept clear the placer filled the gap's east half (766 cells, 250 of them
+# buffers, in 230 x 70 um), where the global route then stayed 81 over.
+block_cells [expr { $template_left - 150 }] [expr { $middle_y + $window_height }] $core_right $north_y
 
 # Report
 foreach inst [$block getInsts] {
