@@ -512,7 +512,7 @@ The configuration registers are shadows: a write changes nothing in the player u
      - ``COUNTS``
      - ro
      - 0
-     - [7:0] sites ended (sites ended by ``rst_pat_n`` included), [15:8] scans ended, each counted as its last cycle leaves the player (the last return settle cycle, or the last tail cycle when ``REF_SETTLE`` is 0), also when its capture was reset, [23:16] correlations ended, [31:24] fits ended; each wraps
+     - [7:0] sites ended (sites ended by ``rst_pat_n`` included), [15:8] scans ended (each scan whose last cycle reaches the DAC outputs, also when its capture was reset), [23:16] correlations ended, [31:24] fits ended; each wraps
 
 Player registers are 0x03, 0x04 and 0x30 to 0x47, and ``APPLY``, which completes only after the player has copied the values.
 The results in 0x41 to 0x45 change when a fit ends (0x41 when the capture answers) and hold until the next.
