@@ -33,12 +33,43 @@ proc port_chain { net direction depth } {
   return $chain
 }
 
+# Feed each foreign reset stage from its reset pin's own net
+# The reset order bounds the path from the pin to these stages to 1.5 ns, but
+# hold repair delays the ports' release into their own domains and put its
+# delay cells on the buffer tree that the stages shared (3.0 ns at ss). On the
+# pin's net they stay ahead of any such cell. Buffers left without a load are
+# removed.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if { ![regexp {^u_(dac|adc|pat|reg)_reset_(dac|adc|pat|reg)_sync\.sync_meta} [$inst getName] -> source] } {
+    continue
+  }
+  set port_net [[$block findBTerm rst_${source}_n] getNet]
+  set data [$inst findITerm D]
+  set old_net [$data getNet]
+  if { $old_net eq $port_net } {
+    continue
+  }
+  $data disconnect
+  $data connect $port_net
+  while { $old_net ne $port_net && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0 } {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if { ![regexp {__(buf|clkbuf|dlygate)} [[$driver getMaster] getName]] } {
+      break
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $input_net
+  }
+  puts "Placement: [$inst getName] fed from rst_${source}_n"
+}
+
 # Pull each port register and its buffers next to the pin. The timing-driven
 # placer leaves some beside the logic they feed, hundreds of microns inside.
 # Of a reset port's registers only the foreign domains' first stages come,
 # whose path from the pin the reset order bounds to 1.5 ns, with the whole
 # repeater chain that placement may have put in front of a far one.
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set reach [ord::microns_to_dbu $::env(DPR_PORT_REGISTER_DISTANCE)]
