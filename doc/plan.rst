@@ -1164,7 +1164,7 @@ The self-checking testbench ``tb/dpr_tb.sv`` checks the block against Interface 
    * - samples
      - a scan with one sample dropped and one with an extra sample
    * - fits
-     - border peaks on each axis with their coarse updates, a low peak, the pause at ``fail_limit`` and the resume
+     - border peaks on each axis with their coarse updates, a low peak, the pause at ``fail_limit`` and the resume, and pauses that meet a due scan while every fit fails
    * - reset_alone
      - each reset alone in mid-traffic, and an access in the first cycle after it ends
    * - reset_min

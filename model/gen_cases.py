@@ -65,6 +65,7 @@ FIT_CASES = [
     ("border_y", lambda: mark_window(0.40, -5.30, seed=15), 2, False),
     ("flat", lambda: uniform_window(60), 1, False),
     ("low", lambda: mark_window(0.30, -0.20, seed=11), 1, True),
+    ("dark", lambda: uniform_window(0), 1, False),
 ]
 
 

@@ -2457,10 +2457,13 @@ module dpr_tb;
     fit_t border_y;
     fit_t low;
     fit_t center;
+    fit_t dark;
     logic [31:0] data;
     view_t v;
     int dwells_at_pause;
     int gaps_at_pause;
+    int scans_before;
+    int cycles;
     bit visible;
     note("run fits: bring-up");
     bring_up();
@@ -2591,6 +2594,64 @@ module dpr_tb;
     reg_expect(A_UNDERRUNS, 32'h0, "Pause");
     reg_expect_masked(A_COUNTS, 32'hFFFF_FF00, 32'h0505_0500, "Registers");
     note("run fits: ... ok");
+
+    // Pause against a due scan: every fit fails, a scan is always due and two cycles in three start a dwell
+    // with ref_ok, so most fits end in a cycle where the scan could start
+    note("run fits: pause against a due scan, fail_limit 1, REF_INTERVAL 1, counts 1 and 2");
+    fit_case_task("dark", dark, case_ok);
+    if (!case_ok)
+      return;
+    foreach (scan_data[i])
+      scan_data[i] = scan_file[i];
+    write_config(base_config(dark.pitch, 32'd1, 32'h0, 1, 0, 63));
+    apply(1, 0);
+    feed_count_min = 1;
+    feed_count_max = 2;
+    feed_ref_ok_percent = 100;
+    feed_on = 1'b1;
+    wait_dwells(50);
+    scans_allowed = 1'b1;
+    scans_before = scans_started;
+    set_ctrl(CTRL_RUN | CTRL_REF_EN);
+    wait_scans_started(scans_before + 1, 20000, "first scan with fail_limit 1");
+    expect_update(view_after_fit(latest_view(), dark));
+    for (int trial = 1; trial <= 5; trial++) begin
+      // Wait for the pause after the failed fit: no scan may start before it
+      poll_reg(A_STATUS, 32'h1 << ST_PAUSED, 32'h1 << ST_PAUSED, 600, "STATUS.paused after a failed fit", data);
+      if (scans_started != scans_before + 1)
+        fail($sformatf("[Pause] fit %0d reached fail_limit 1 and %0d scans started before the site paused, one expected: the pause must win against the due scan",
+                       trial, scans_started - scans_before));
+      dwells_at_pause = dwells_played;
+      wait_clk_dac(100);
+      if (dwells_played != dwells_at_pause)
+        fail("[Pause] dwells played while paused");
+      if (trial == 5)
+        set_ctrl(CTRL_RUN);
+
+      // Resume: the scan that stayed due comes first, then the held dwell
+      scans_before = scans_started;
+      reg_write(A_CLEAR, 32'h1);
+      cycles = 0;
+      while (scans_started == scans_before && dwells_played == dwells_at_pause && cycles < 2000) begin
+        @(negedge clk_dac);
+        cycles++;
+      end
+      if (trial < 5) begin
+        if (scans_started == scans_before)
+          fail($sformatf("[Pause] after CLEAR.resume %0d dwells played before the scan that was due",
+                         dwells_played - dwells_at_pause));
+        else
+          expect_update(view_after_fit(latest_view(), dark));
+      end
+    end
+    wait_dwells(50);
+    write_config(base_config(dark.pitch, 32'd1, 32'h0, 0, 0, 63));
+    apply(1, 0);
+    finish_feed(100000, "site with fail_limit 1");
+    if (pending_q.size() != 0)
+      fail("[Fit] an update never reached the outputs");
+    reg_expect_masked(A_COUNTS, 32'hFFFF_FF00, 32'h0A0A_0A00, "Registers");
+    note("run fits: 5 pauses, each before the due scan ... ok");
   endtask
 
 
