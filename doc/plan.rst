@@ -1162,7 +1162,7 @@ The self-checking testbench ``tb/dpr_tb.sv`` checks the block against Interface 
    * - template
      - template ownership against the correlator, refused accesses, a scan falling due during a template load, and writes that meet the start of a scan
    * - samples
-     - a scan with one sample dropped and one with an extra sample
+     - a scan with one sample dropped and one with an extra sample, and scans without samples while ``REF_EN`` stays 1
    * - fits
      - border peaks on each axis with their coarse updates, a low peak, the pause at ``fail_limit`` and the resume, and pauses that meet a due scan while every fit fails
    * - reset_alone

@@ -706,12 +706,13 @@ module dpr_tb;
   int  sample_drop = -1;
   int  sample_extra = -1;
   int  sample_doubled = 0;
+  bit  detector_silent = 1'b0;
   int  samples_sent = 0;
   real last_sample_time = 0.0;
   bit  stray_samples = 1'b0;
 
   function automatic void push_sample(int k);
-    if (k == sample_drop)
+    if (k == sample_drop || detector_silent)
       return;
     sample_q.push_back(k);
     sample_due_q.push_back($realtime - dac_period / 2.0 + sample_delay);
@@ -2385,8 +2386,14 @@ module dpr_tb;
   // samples: a dropped and an extra detector sample
   task automatic test_samples();
     fit_t f;
+    config_t c;
     int length;
+    int started;
+    int ended;
+    int sites;
     logic [31:0] data;
+    logic [31:0] counts;
+    logic [31:0] position;
     view_t earlier;
     int modes [0:2];
     string what;
@@ -2449,6 +2456,51 @@ module dpr_tb;
       fail("[Fit] the update of the good scan never reached the outputs");
     check_underruns("Link limit");
     reg_expect_masked(A_COUNTS, 32'h00FF_FF00, 32'h0001_0300, "Registers");
+
+    // A scan without samples ends sample_bad at once, so the correlator is free when the return settle ends
+    // and the interval has passed again: the held-back dwell must still come first
+    note("run samples: scan without samples, REF_EN held at 1");
+    c = base_config(f.pitch, 32'd100, f.threshold, 0, 0, 63);
+    c.settle = 16'd40;
+    c.tail = 16'd16;
+    write_config(c);
+    apply(1, 0);
+    reg_write(A_CLEAR, (32'h1 << ST_SAMPLE_BAD) | (32'h1 << ST_FIT_FAILED));
+    reg_read(A_COUNTS, counts);
+    detector_silent = 1'b1;
+    scans_allowed = 1'b1;
+    started = scans_started;
+    ended = scans_ended;
+    sites = sites_ended;
+    set_ctrl(CTRL_RUN | CTRL_REF_EN);
+
+    // Queue sixty dwells that pass REF_INTERVAL, then two with ref_ok, so that the site ends after two scans
+    for (int i = 0; i < 62; i++) begin
+      position = random_position();
+      queue_word(make_word(position[15:0], position[31:16], random_range(2, 4), chance(10), i == 61, i >= 60), i == 61);
+    end
+    wait_scans_ended(ended + 1, 20000);
+    wait_clk_dac(int'(c.settle) + 2);
+    if (scans_started != started + 1)
+      fail("[Reference scan] a scan without correlation was followed by a second scan before the held-back dwell");
+
+    // Let the site end with REF_EN still 1
+    wait_sites_ended(sites + 1, 12000, "site with scans without samples");
+    if (sites_ended < sites + 1) begin
+      set_ctrl(CTRL_RUN);
+      wait_sites_ended(sites + 1, 100000, "site with scans without samples, REF_EN 0");
+    end
+    set_ctrl(CTRL_RUN);
+    detector_silent = 1'b0;
+    if (scans_started != started + 2)
+      fail($sformatf("[Reference scan] %0d scans before the two ref_ok dwells of the site, two expected",
+                     scans_started - started));
+    wait_clk_reg(20);
+    reg_expect_masked(A_COUNTS, 32'h0000_FF00, counts + 32'h0000_0200, "Registers");
+    reg_expect(A_SAMPLE_COUNT, 32'h0, "Capture and correlation");
+    reg_expect_masked(A_STATUS, 32'h1 << ST_SAMPLE_BAD, 32'h1 << ST_SAMPLE_BAD, "Capture and correlation");
+    reg_write(A_CLEAR, (32'h1 << ST_SAMPLE_BAD) | (32'h1 << ST_FIT_FAILED));
+    note($sformatf("run samples: scans without samples, %0d scans in the site ... ok", scans_started - started));
   endtask
 
   // fits: border peaks with coarse updates, a low peak, the pause at fail_limit and the resume
