@@ -1166,7 +1166,7 @@ The self-checking testbench ``tb/dpr_tb.sv`` checks the block against Interface 
    * - fits
      - border peaks on each axis with their coarse updates, a low peak, the pause at ``fail_limit`` and the resume, and pauses that meet a due scan while every fit fails
    * - reset_alone
-     - each reset alone in mid-traffic, and an access in the first cycle after it ends
+     - each reset alone in mid-traffic, and an access in the first cycle after it ends, with ``COUNTS`` scans ended after each scan whose capture was reset
    * - reset_min
      - resets at their minimum length, alone and together, from a random state
    * - reset_sweep

@@ -1428,6 +1428,17 @@ module dpr_tb;
       fail($sformatf("[%s] UNDERRUNS is %0d, the outputs showed %0d underruns", clause, data, earlier));
   endtask
 
+  // Compare COUNTS scans ended with an earlier read, counting every scan that ends at the DAC outputs
+  task automatic check_scans_ended(input logic [31:0] earlier, input int scans, input string what);
+    logic [31:0] data;
+    int resets;
+    resets = dac_resets;
+    reg_read(A_COUNTS, data);
+    if (resets == dac_resets && data[15:8] != 8'(int'(earlier[15:8]) + scans))
+      fail($sformatf("[Registers] COUNTS scans ended is %0d %s, %0d expected", data[15:8], what,
+                     (int'(earlier[15:8]) + scans) & 255));
+  endtask
+
   // Register port protocol
   bit ack_before = 1'b0;
   bit req_before = 1'b0;
@@ -3289,6 +3300,7 @@ module dpr_tb;
     note("run reset_alone: rst_adc_n alone during a scan");
     foreach (scan_data[i])
       scan_data[i] = scan_file[i];
+    reg_read(A_COUNTS, counts);
     scans_allowed = 1'b1;
     set_ctrl(CTRL_RUN | CTRL_REF_EN);
     wait_scans_started(1, 20000, "scan before rst_adc_n");
@@ -3303,8 +3315,11 @@ module dpr_tb;
     reg_access(1'b0, A_SAMPLE_COUNT, 32'h0, data, acked, 1'b1);
     check32("SAMPLE_COUNT read in the first cycle after rst_adc_n", data, 32'h0, "Resets");
     wait_scans_ended(1, 20000);
-    wait_clk_dac(8000);
+    wait_clk_dac(1000);
+    check_scans_ended(counts, 1, "after a scan whose raster met rst_adc_n");
+    wait_clk_dac(7000);
     reg_expect_masked(A_COUNTS, 32'hFFFF_0000, 32'h0, "Resets");
+    check_scans_ended(counts, 1, "once the scan that met rst_adc_n is long over");
     reg_expect(A_FIT_RESULT, 32'h0, "Resets");
     reg_expect_masked(A_STATUS, 32'h1 << ST_CORR_BUSY, 32'h0, "Resets");
     note($sformatf("run reset_alone: rst_adc_n at raster dwell %0d, no correlation ... ok", raster_at_reset));
@@ -3336,6 +3351,7 @@ module dpr_tb;
       wait_dwells(100);
       wait_clk_dac(8000);
       reg_expect_masked(A_COUNTS, 32'hFFFF_0000, counts & 32'hFFFF_0000, "Resets");
+      check_scans_ended(counts, 1, $sformatf("after rst_adc_n %0d cycles from the end of the tail", offset));
       reg_read(A_FIT_RESULT, data);
       check32("FIT_RESULT after rst_adc_n at the end of a scan", data, {20'h0, 4'h0, 3'h0, FIT_OK}, "Resets");
       reg_expect_masked(A_STATUS, 32'h1 << ST_CORR_BUSY, 32'h0, "Resets");
