@@ -3623,7 +3623,18 @@ module dpr_tb;
     int target;
     logic [31:0] ctrl;
     longint words_before;
+    fit_t f;
+    config_t c;
+    logic [31:0] counts;
+    logic [31:0] result;
+    logic [31:0] samples;
+    logic [31:0] status;
+    int started;
+    int fail_run;
+    int own_fits;
+    bit own_fit;
     note("run reset_sweep: bring-up");
+    watchdog_ns = 1.2e7;
     bring_up();
     c_a = reset_test_config(1, 32'h0);
     c_b = c_a;
@@ -3751,6 +3762,84 @@ module dpr_tb;
       note($sformatf("run reset_sweep: %s over a bank hand-over, 24 starts, %0d let a started dwell finish ... ok",
                      choose(which == 0, "rst_pat_n", "rst_dac_n"), played_old));
     end
+
+    // Sweep rst_adc_n over the capture's answer to a full scan. The dark case with a threshold of 1 fits as a low
+    // peak whatever the template holds, and leaves the predictor alone.
+    note("run reset_sweep: rst_adc_n over the capture's answer, one clk_dac cycle a step from the last tail cycle");
+    fit_case_task("dark", f, case_ok);
+    if (!case_ok)
+      return;
+    foreach (scan_data[i])
+      scan_data[i] = scan_file[i];
+    c = reset_test_config(f.pitch, 32'h1);
+    c.interval = 32'd1;
+    c.settle = 16'd4;
+    c.tail = 16'd8;
+    write_config(c);
+    apply(1, 0);
+    reg_write(A_CLEAR, 32'h1F00);
+    feed_count_min = 2;
+    feed_count_max = 6;
+    feed_blank_percent = 10;
+    feed_ref_ok_percent = 100;
+    feed_on = 1'b1;
+    scans_allowed = 1'b1;
+    wait_dwells(50);
+
+    // Run one scan whole, so that SAMPLE_COUNT and FIT_RESULT hold a full scan's low peak
+    reg_read(A_COUNTS, counts);
+    run_scan(-1, -1, 20000);
+    wait_fit_done(int'(counts[23:16]) + 1, 400);
+    reg_read(A_FIT_RESULT, result);
+    check32("FIT_RESULT flags of the dark case at threshold 1", {27'h0, result[4:0]}, {27'h0, FIT_LOW_PEAK}, "Fit");
+    reg_expect(A_SAMPLE_COUNT, 32'd1600, "Capture and correlation");
+    own_fits = 0;
+    for (int offset = 0; offset <= 30; offset++) begin
+      reg_read(A_COUNTS, counts);
+      reg_read(A_FIT_RESULT, result);
+      started = scans_started;
+      set_ctrl(CTRL_RUN | CTRL_REF_EN);
+      wait_scans_started(started + 1, 20000, "scan before rst_adc_n");
+      set_ctrl(CTRL_RUN);
+
+      // Pulse rst_adc_n the given number of cycles after the last tail cycle at the outputs
+      wait (scans_ended > started);
+      repeat (offset)
+        @(negedge clk_dac);
+      pulse_resets(0, 1, 0, 0, 0.0, RST_ADC_MIN, 0.0, 0.0, 0);
+
+      // Expect no result at all, or the scan's own correlation and fit
+      wait_clk_dac(300);
+      reg_read(A_STATUS, status);
+      reg_read(A_COUNTS, data);
+      own_fit = status[ST_CORR_BUSY] || data[23:16] != counts[23:16];
+      if (own_fit) begin
+        wait_fit_done(int'(counts[23:16]) + 1, 400);
+        own_fits++;
+      end
+      fail_run = (result[11:8] == 4'd15) ? 15 : int'(result[11:8]) + 1;
+      reg_read(A_FIT_RESULT, data);
+      reg_read(A_SAMPLE_COUNT, samples);
+      reg_read(A_STATUS, status);
+      if (data[4] || samples != 32'd1600 || status[ST_SAMPLE_BAD])
+        fail($sformatf("[Resets] rst_adc_n %0d cycles after the last tail cycle of a full scan gave FIT_RESULT 0x%08h, SAMPLE_COUNT %0d and STATUS.sample_bad %0d: no result or the scan's own fit expected",
+                       offset, data, samples, status[ST_SAMPLE_BAD]));
+      else if (own_fit)
+        check32($sformatf("FIT_RESULT of the scan's own fit after rst_adc_n %0d cycles after its tail", offset), data,
+                {20'h0, 4'(fail_run), 3'h0, FIT_LOW_PEAK}, "Resets");
+      else
+        check32($sformatf("FIT_RESULT after rst_adc_n %0d cycles after the tail, with no result", offset), data,
+                result, "Resets");
+      reg_expect_masked(A_COUNTS, 32'hFFFF_0000, {counts[31:24] + 8'(own_fit), counts[23:16] + 8'(own_fit), 16'h0},
+                        "Resets");
+      check_scans_ended(counts, 1, $sformatf("after a scan with rst_adc_n %0d cycles after its tail", offset));
+      if (status[ST_SAMPLE_BAD])
+        reg_write(A_CLEAR, 32'h1 << ST_SAMPLE_BAD);
+    end
+    feed_finish = 1'b1;
+    wait_drained(100000, "site of the rst_adc_n sweep");
+    note($sformatf("run reset_sweep: rst_adc_n over the capture's answer, 31 starts: %0d gave the scan's own fit, %0d no result ... ok",
+                   own_fits, 31 - own_fits));
   endtask
 
   // ---------------------------------------------------------------------------------------------
