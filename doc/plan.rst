@@ -1158,7 +1158,7 @@ The self-checking testbench ``tb/dpr_tb.sv`` checks the block against Interface 
    * - underrun
      - a site of count-1 dwells across several banks
    * - warp
-     - negative and cross coefficients, offsets that round both ways, saturation at both ends, an apply during play, and the drift between sites
+     - negative and cross coefficients, offsets that round both ways, saturation at both ends, an apply during play, the drift between sites, and a rate of one code a cycle across a fit's landing
    * - template
      - template ownership against the correlator, refused accesses, a scan falling due during a template load, and writes that meet the start of a scan
    * - samples

@@ -2160,6 +2160,19 @@ module dpr_tb;
     longint start_y;
     longint elapsed;
     longint moved;
+    fit_t dark;
+    config_t c;
+    logic [15:0] previous_x;
+    logic [15:0] previous_y;
+    bit previous_on;
+    bit on_site;
+    int step_x;
+    int step_y;
+    int steps;
+    int landings;
+    int quiet;
+    int cycles;
+    int raster;
     string names [0:4];
     names = '{"basic", "warp", "round", "long", "refok"};
     note("run warp: bring-up");
@@ -2233,6 +2246,81 @@ module dpr_tb;
     write_predictor(48'h0, 48'h0, 48'h0, 48'h0);
     apply(0, 1);
     note($sformatf("run warp: drift %0d steps in %0d idle cycles ... ok", moved, elapsed));
+
+    // Drift at one code a cycle across the landing of a border fit that moves both axes by -8 codes. The
+    // monitor holds the drift offset still over a site, so it is off, and each output step is checked here and
+    // each raster dwell's sample sent from here.
+    note("run warp: rate of one code a cycle across a fit's landing");
+    fit_case_task("dark", dark, case_ok);
+    if (!case_ok)
+      return;
+    foreach (scan_data[i])
+      scan_data[i] = scan_file[i];
+    c = base_config(8'd2, 32'd1, 32'h0, 0, 0, 63);
+    c.ref_x = 16'h2000;
+    c.ref_y = 16'h2000;
+    write_config(c);
+    write_predictor(48'hB1E0_0000_0000, 48'h0, 48'h0001_0000_0000, 48'h0);
+    monitor_on = 1'b0;
+    reg_write(A_APPLY, 32'h3);
+    for (int i = 0; i < 500; i++)
+      queue_word(make_word(16'h8000, 16'h8000, 20, 0, i == 499, i == 1), i == 499);
+    set_ctrl(CTRL_RUN | CTRL_REF_EN);
+
+    // Check each step between unblanked cycles at the site's position, until the outputs rest blanked after the scan
+    previous_on = 1'b0;
+    previous_x = 16'h0;
+    previous_y = 16'h0;
+    steps = 0;
+    landings = 0;
+    quiet = 0;
+    cycles = 0;
+    raster = 0;
+    while (cycles < 30000 && !(raster == 1600 && quiet > 300)) begin
+      @(negedge clk_dac);
+      cycles++;
+      on_site = dac_blank === 1'b0 && dac_y > 16'h7000 && dac_y < 16'h9000;
+      if (dac_strobe === 1'b1 && dac_blank === 1'b0 && !on_site) begin
+        push_sample(raster);
+        raster++;
+      end
+      if (on_site && previous_on) begin
+        step_x = int'(dac_x) - int'(previous_x);
+        step_y = int'(dac_y) - int'(previous_y);
+        steps++;
+        if (step_x == -7 && step_y == -8)
+          landings++;
+        else if (step_x != 1 || step_y != 0)
+          fail($sformatf("[Drift predictor] dac_x stepped by %0d and dac_y by %0d between two output cycles of a playing site; +1 and 0 expected, or -7 and -8 where the fit lands",
+                         step_x, step_y));
+      end
+      previous_on = on_site;
+      previous_x = dac_x;
+      previous_y = dac_y;
+      quiet = (dac_blank === 1'b0) ? 0 : quiet + 1;
+    end
+    if (landings != 1)
+      fail($sformatf("[Drift predictor] the fit's landing (dac_x -7, dac_y -8) was seen %0d times in the site, once expected",
+                     landings));
+    if (steps < 9000 || raster != 1600)
+      fail($sformatf("[Verification] %0d output steps of the site and %0d raster dwells were seen", steps, raster));
+
+    // Stop the drift and hand the outputs back to the monitor
+    set_ctrl(CTRL_RUN);
+    write_predictor(48'h0, 48'h0, 48'h0, 48'h0);
+    reg_write(A_APPLY, 32'h2);
+    wait_clk_dac(300);
+    expected_q.delete();
+    pending_q.delete();
+    current_view = host_view(current_view, 1, 1);
+    view_unknown = 1'b0;
+    monitor_state = M_IDLE;
+    held_x = dac_x;
+    held_y = dac_y;
+    idle_since = dac_cycle;
+    monitor_on = 1'b1;
+    expect_live(current_view, current_view, 0, "Drift predictor");
+    note($sformatf("run warp: %0d output steps of one code, one landing of (-7, -8) ... ok", steps));
   endtask
 
   // template: ownership against the correlator, refused writes, a scan due during a load
