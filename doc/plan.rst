@@ -1171,6 +1171,8 @@ The self-checking testbench ``tb/dpr_tb.sv`` checks the block against Interface 
      - resets at their minimum length, alone and together, from a random state
    * - reset_sweep
      - the start of a reset swept over each cycle of a register access that crosses to clk_dac and of a bank hand-over, and ``rst_adc_n`` swept over the 31 cycles from the last tail cycle of a full scan
+   * - rules
+     - a fit's shift through the pitch and a non-identity matrix, a border fit that ends between sites, the return settle, a template request during the raster, ``rst_pat_n`` during a scan, an underrun and a pause, and an ``APPLY`` of ``REF_PITCH`` swept in cycles across a fit's scaling step
 
 Sign-off is the ``signoff`` command on ``signoff/dpr.toml``.
 Project scripts measure the figures that the command does not: insertion delay, skew, scheduled offsets, hold-buffer area, idle power, utilization and the correction time at 12 lanes.

@@ -66,6 +66,7 @@ FIT_CASES = [
     ("flat", lambda: uniform_window(60), 1, False),
     ("low", lambda: mark_window(0.30, -0.20, seed=11), 1, True),
     ("dark", lambda: uniform_window(0), 1, False),
+    ("shift", lambda: mark_window(-1.00, 1.00, seed=16), 4, False),
 ]
 
 

@@ -672,6 +672,7 @@ module dpr_tb;
   int          view_switches = 0;
   real         switch_time = -1.0;
   real         scan_switch_time = -1.0;
+  longint      scan_switch_cycle = -1;
   int          gaps_at_scan_end = 0;
   int          sites_at_scan_end = 0;
   int          resets_at_scan_end = 0;
@@ -696,6 +697,7 @@ module dpr_tb;
   int  old_dwells_dropped = 0;
   int  sites_aborted = 0;
   real scan_end_time = 0.0;
+  longint scan_end_cycle = 0;
   real first_strobe_time = -1.0;
   real site_end_time = 0.0;
 
@@ -739,8 +741,10 @@ module dpr_tb;
     view_unknown = 1'b0;
     view_switches++;
     switch_time = $realtime - dac_period / 2.0;
-    if (scan_switch_time < 0.0)
+    if (scan_switch_time < 0.0) begin
       scan_switch_time = switch_time;
+      scan_switch_cycle = dac_cycle;
+    end
     file_checks = 1'b0;
     return 1;
   endfunction
@@ -900,7 +904,9 @@ module dpr_tb;
   function automatic void end_scan();
     scans_ended++;
     scan_end_time = $realtime - dac_period / 2.0;
+    scan_end_cycle = dac_cycle;
     scan_switch_time = -1.0;
+    scan_switch_cycle = -1;
     gaps_at_scan_end = gaps_seen;
     sites_at_scan_end = sites_ended;
     resets_at_scan_end = dac_resets;
@@ -2857,6 +2863,112 @@ module dpr_tb;
                      expected.rate_x, expected.rate_y));
   endfunction
 
+  // Non-negative remainder
+  function automatic int wrap(longint value, int modulus);
+    return int'(((value % longint'(modulus)) + longint'(modulus)) % longint'(modulus));
+  endfunction
+
+  // REF_PITCH sweep: the fit's output switch after the last tail cycle for each tail cycle mod 8, which the
+  // capture's crossings set, and the phases that place the APPLY request
+  localparam int PITCH_PREFIX = 8;
+
+  longint pitch_switch_offset [0:7];
+  bit     pitch_offset_known [0:7];
+  int     pitch_prefix_phase = -1;
+  int     pitch_register_phase = 0;
+
+  // Play one site with a scan and an APPLY of REF_PITCH 4 to 9 requested target cycles before the fit's update is
+  // due at the outputs, and return the request's actual lead and the fit's move in codes
+  task automatic pitch_step(input fit_t old_fit, input fit_t new_fit, input int target, input logic [15:0] surface,
+                            output longint lead, output longint moved_x, output longint moved_y);
+    view_t v;
+    view_t mix;
+    int prefix;
+    int pick;
+    int phase;
+    int started;
+    int sites;
+    longint tail;
+    longint request;
+    longint requested;
+    logic [47:0] pos_x;
+    logic [47:0] pos_y;
+    logic [47:0] rate_x;
+    logic [47:0] rate_y;
+
+    // Pick the first dwell's count so that the request can fall on a clk_reg edge, or learn a new tail phase
+    prefix = PITCH_PREFIX;
+    if (pitch_prefix_phase >= 0) begin
+      pick = -1;
+      for (int p = 0; p < 8; p++)
+        if (pick < 0 && pitch_offset_known[p] &&
+            wrap(longint'(p) + pitch_switch_offset[p] - longint'(target) - longint'(pitch_register_phase), 4) == 0)
+          pick = p;
+      for (int p = 0; p < 8; p++)
+        if (pick < 0 && !pitch_offset_known[p])
+          pick = p;
+      if (pick >= 0)
+        prefix = PITCH_PREFIX + wrap(longint'(pick - pitch_prefix_phase), 8);
+    end
+
+    // Restore pitch 4 and a zero predictor, and leave pitch 9 in the shadow
+    reg_write(A_REF_PITCH, 32'd4);
+    write_predictor(48'h0, 48'h0, 48'h0, 48'h0);
+    apply(1, 1);
+    reg_write(A_REF_PITCH, 32'd9);
+
+    // Queue a site whose second dwell takes the scan and whose third outlasts the fit
+    started = scans_started;
+    sites = sites_ended;
+    queue_word(make_word(16'h5000, 16'h3000, prefix, 0, 0, 0), 0);
+    queue_word(make_word(16'h5000, 16'h3000, 20, 0, 0, 1), 0);
+    queue_word(make_word(16'h5000, 16'h3000, int'(surface) + 600, 0, 1, 0), 1);
+    wait_scans_started(started + 1, 4000, "scan of the REF_PITCH sweep");
+    wait (scans_ended > started);
+    tail = scan_end_cycle;
+    phase = wrap(tail, 8);
+    pitch_prefix_phase = wrap(tail - longint'(prefix), 8);
+
+    // Request the APPLY on the clk_reg falling edge that gives the lead, and offer every outcome to the monitor
+    request = tail + (pitch_offset_known[phase] ? pitch_switch_offset[phase] : longint'(surface) + FINE_LATENCY + 1) -
+              longint'(target);
+    request -= longint'(wrap(request - longint'(pitch_register_phase), 4));
+    wait (dac_cycle >= request);
+    fork
+      apply(1, 0);
+      begin
+        @(posedge reg_req);
+        requested = dac_cycle;
+        v = latest_view();
+        pending_q.push_back(view_after_fit(v, old_fit));
+        pending_q.push_back(view_after_fit(v, new_fit));
+        mix = view_after_fit(v, old_fit);
+        mix.pos_y = pending_q[pending_q.size() - 1].pos_y;
+        mix.rate_y = pending_q[pending_q.size() - 1].rate_y;
+        pending_q.push_back(mix);
+        mix = view_after_fit(v, new_fit);
+        mix.pos_y = pending_q[pending_q.size() - 3].pos_y;
+        mix.rate_y = pending_q[pending_q.size() - 3].rate_y;
+        pending_q.push_back(mix);
+      end
+    join
+
+    // Measure the lead at the outputs and the move in LIVE
+    wait_sites_ended(sites + 1, 20000, "site of the REF_PITCH sweep");
+    pending_q.delete();
+    lead = -1;
+    if (scan_switch_cycle < 0) begin
+      fail("[Verification] the fit's update did not reach the outputs while the site played");
+    end else begin
+      lead = scan_switch_cycle - requested;
+      pitch_switch_offset[phase] = scan_switch_cycle - tail;
+      pitch_offset_known[phase] = 1'b1;
+    end
+    read_live(pos_x, pos_y, rate_x, rate_y);
+    moved_x = offset_code(pos_x);
+    moved_y = offset_code(pos_y);
+  endtask
+
   // rules: fit shift through pitch and warp, an update between sites, the return settle, a template request
   // during the raster and rst_pat_n during a scan
   task automatic test_rules();
@@ -2872,7 +2984,24 @@ module dpr_tb;
     int refused;
     int aborted_before;
     bit busy_seen;
+    fit_t shift;
+    fit_t old_fit;
+    fit_t new_fit;
+    logic [15:0] surface;
+    longint lead;
+    longint moved_x;
+    longint moved_y;
+    int target;
+    int old_last;
+    int new_first;
+    int low;
+    int high;
+    bit old_seen;
+    bit new_seen;
+    int outcome [longint];
+    int probes;
     note("run rules: bring-up");
+    watchdog_ns = 1.2e7;
     bring_up();
     case_ok = load_template_file();
     if (case_ok)
@@ -3110,6 +3239,92 @@ module dpr_tb;
     reg_expect_masked(A_STATUS, (32'h1 << ST_PAUSED) | (32'h1 << ST_SITE_ABORTED), 32'h0, "Resets");
     reg_expect_masked(A_COUNTS, 32'hFFFF_FF00, 32'h0505_0500, "Registers");
     note("run rules: rst_pat_n in a pause ... ok");
+
+    // APPLY of REF_PITCH 4 to 9 swept in clk_dac cycles across the fit's scaling step. A fit moves the position by
+    // pitch times e = (-256, +256), so by (-4, +4) or (-9, +9) codes, and each scan loads a zero predictor first.
+    note("run rules: APPLY of REF_PITCH 4 to 9 across a fit's scaling step");
+    fit_case_task("shift", shift, case_ok);
+    if (!case_ok)
+      return;
+    old_fit = at_pitch(shift, 8'd4);
+    new_fit = at_pitch(shift, 8'd9);
+    foreach (scan_data[i])
+      scan_data[i] = scan_file[i];
+    c = base_config(8'd4, 32'd1, shift.threshold, 0, 0, 63);
+    c.settle = 16'd4;
+    c.tail = 16'd8;
+    write_config(c);
+    apply(1, 0);
+    reg_read(A_SURFACE_CYCLES, data);
+    surface = data[15:0];
+    @(negedge clk_reg);
+    pitch_register_phase = wrap(dac_cycle, 4);
+    scans_allowed = 1'b1;
+    set_ctrl(CTRL_RUN | CTRL_REF_EN);
+
+    // Bracket the switch from the old pitch to the new, then fill every lead inside and one on each side
+    target = 100;
+    old_seen = 1'b0;
+    new_seen = 1'b0;
+    old_last = 0;
+    new_first = 0;
+    probes = 0;
+    while (probes < 24 && target > 0) begin
+      pitch_step(old_fit, new_fit, target, surface, lead, moved_x, moved_y);
+      probes++;
+      note($sformatf("run rules: APPLY %0d cycles ahead of the update (%0d asked), position moved by (%0d, %0d) codes",
+                     lead, target, moved_x, moved_y));
+      if (moved_x == -4 && moved_y == 4) begin
+        outcome[lead] = 0;
+        if (!old_seen || lead > old_last)
+          old_last = int'(lead);
+        old_seen = 1'b1;
+      end else if (moved_x == -9 && moved_y == 9) begin
+        outcome[lead] = 1;
+        if (!new_seen || lead < new_first)
+          new_first = int'(lead);
+        new_seen = 1'b1;
+      end else begin
+        outcome[lead] = 2;
+        fail($sformatf("[Fit] an APPLY of REF_PITCH 4 to 9 %0d cycles ahead of the fit's update moved the position by (%0d, %0d) codes, a mix of the two pitches; (-4, +4) or (-9, +9) expected",
+                       lead, moved_x, moved_y));
+      end
+
+      // Choose the next lead outside the bracket until both pitches are seen, then inside it, then at its edges
+      if (!new_seen || !old_seen) begin
+        target = new_seen ? int'(lead) - 16 : int'(lead) + 16;
+      end else if (old_last > new_first) begin
+        target = 0;
+      end else begin
+        target = 0;
+        low = old_last + 1;
+        high = new_first - 1;
+        while (low <= high && target == 0) begin
+          if (!outcome.exists(low + (high - low) / 2))
+            target = low + (high - low) / 2;
+          else if (!outcome.exists(low))
+            target = low;
+          else if (!outcome.exists(high))
+            target = high;
+          low++;
+          high--;
+        end
+        if (target == 0 && !outcome.exists(old_last - 1))
+          target = old_last - 1;
+        else if (target == 0 && !outcome.exists(new_first + 1))
+          target = new_first + 1;
+      end
+    end
+    set_ctrl(CTRL_RUN);
+    if (target > 0)
+      fail("[Verification] the REF_PITCH sweep did not close around the switch within 24 scans");
+    if (!old_seen || !new_seen)
+      fail($sformatf("[Verification] the REF_PITCH sweep saw %s", choose(old_seen, "only the new pitch", "only the old pitch")));
+    else if (old_last > new_first)
+      fail($sformatf("[Fit] an APPLY of REF_PITCH %0d cycles ahead of the update gave the new pitch and one %0d cycles ahead the old: one switch point expected",
+                     new_first, old_last));
+    note($sformatf("run rules: REF_PITCH kept up to %0d cycles ahead of the update, taken from %0d, %0d scans ... ok",
+                   old_last, new_first, probes));
   endtask
 
   // Wait until the outputs show an underrun that has lasted a while
