@@ -6,6 +6,7 @@
 #   clock    the clock repairs of flow/eco_clock.tcl, then hold repair
 #   timing   the clock repairs, then the design, setup and hold repair
 #   antenna  diodes on the antenna faults
+#   reroute  the nets of DPR_ECO_NETS, their wires taken off
 #   full     timing, then antenna
 # each followed by the detailed route of what changed. A round is kept only
 # if its detailed route ends with no violation and its figures are better
@@ -15,8 +16,14 @@
 # setup and hold repair) routed clean in 13 passes and took setup from
 # -0.102 to +0.043 ns and the slew and capacitance misses from 188 to 55, but
 # hold to -0.061 ns, since its session repairs hold before the changed nets
-# have parasitics (fin16e, runs/routed-eco.rst). No round has been kept, so
-# make final runs none unless asked, for example
+# have parasitics (fin16e, runs/routed-eco.rst). No repair round has been
+# kept, so make final runs only the reroute below; for the timing rounds, for
+# example
 #   make final DPR_ROUTED_ROUNDS="timing timing"
 # which lets the second round repair hold on the first's extraction.
-export DPR_ROUTED_ROUNDS ?=
+#
+# final-16's detailed route stopped at its 50-pass limit with one met1 short
+# between these two nets at (1,202.14, 833.10) um, which it had kept for 27
+# passes. A reroute round takes their wires off and routes them again.
+export DPR_ECO_NETS ?= _26854_ _26975_
+export DPR_ROUTED_ROUNDS ?= reroute

@@ -10,6 +10,8 @@
 #            detailed route of what changed
 #   antenna  diodes on the antenna faults, and the detailed route
 #   full     timing, then antenna, in one session
+#   reroute  the wires of the nets in DPR_ECO_NETS taken off, and those nets
+#            routed again from their guides
 # A round reads the parasitics that the session before extracted
 # (DPR_ECO_SPEF), writes DPR_ECO_OUT, and then extracts it into
 # DPR_ECO_OUT's .spef for the next. Each session prints a figures line:
@@ -248,14 +250,20 @@ if { $kind eq "figures" } {
   eco_figures after
   exit
 }
-if { $kind ni {clock timing antenna full} } {
-  error "eco: DPR_ECO_KIND is $kind, not figures, clock, timing, antenna or full"
+if { $kind ni {clock reroute timing antenna full} } {
+  error "eco: DPR_ECO_KIND is $kind, not figures, clock, reroute, timing, antenna or full"
 }
 read_spef $::env(DPR_ECO_SPEF)
 eco_figures before
 
 if { $kind eq "clock" } {
   eco_timing 0
+}
+if { $kind eq "reroute" } {
+  eco_unroute $::env(DPR_ECO_NETS)
+  puts "eco: wires taken off [llength $::env(DPR_ECO_NETS)] nets to route them again"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
+    -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
 }
 if { $kind in {timing full} } {
   eco_timing
