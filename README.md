@@ -59,10 +59,10 @@ It runs the judgement cases of the repair rounds (`scripts/eco_judge_test.sh`), 
 `.ci/run` calls it; a clean clone of commit 15ea5cf passed it (ci: PASS) in 29 min 28 s with HOME set to an empty folder on fourteen cores (`env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty folder> taskset -c 0-13 .ci/run`), half of them shared with a repair-round run for most of that time (later commits change documents only); commit 0bc9ed2 passed it in 35 min 46 s on seven cores and commit ee66fe3 in 22 min 37 s on fifteen.
 Run flows pinned to their cores from the start: OpenROAD links libgomp, whose default thread count is the number of cores that a process may use, and a run pinned in the middle of global placement gave a database with another hash (`runs/release-3.rst`). The Makefile therefore sets `OMP_NUM_THREADS` to the stage's thread count: 8 (`NUM_CORES`) up to the global route and 14 (`ROUTE_CORES`) for the detailed route and the stages after it, so `make signoff` runs on 14 cores (`taskset -c 0-13 make signoff`).
 
-`make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage repairs the antenna faults with layer jumpers and one round of diodes, `flow/route_post.tcl`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb` and runs no repair by default, `DPR_ECO_ROUNDS` and `DPR_ANTENNA_ROUNDS` in `flow/route.mk`; `make final` then runs the repair rounds on the routed database that `DPR_ROUTED_ROUNDS` in `flow/eco.mk` lists, two timing rounds, before the fill and the GDS), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
+`make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage repairs the antenna faults with layer jumpers and one round of diodes, `flow/route_post.tcl`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb` and runs no repair by default, `DPR_ECO_ROUNDS` and `DPR_ANTENNA_ROUNDS` in `flow/route.mk`; `make final` then runs the repair rounds on the routed database that `DPR_ROUTED_ROUNDS` in `flow/eco.mk` lists, none by default, before the fill and the GDS), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
 `make handoff` writes the hand-off views into `build/handoff/` (GDS, LEF, netlist with and without power pins, SPEF and, per mode and corner, Liberty and a stand-alone SDC) and runs the top-level load test on them, including its failing case.
 `make report` gathers the exit-criterion figures of a routed database.
-`make eco-rounds` runs the repair rounds on the routed database alone (`flow/eco.sh`, `flow/eco_round.tcl`, `flow/eco_clock.tcl`): each round reads the best database so far and the parasitics that the session before it extracted, makes the clock repairs, the design, setup and hold repair or the antenna diodes, routes what changed in one detailed route per session (a stop on `DRT-1231` ends the session, and the round runs again with the named nets' wires off), and is kept only if its detailed route ends with no violation and setup, hold, the slew and capacitance misses and the antenna faults come out better; a round that misses on hold alone is carried into the next round and judged with it (`DPR_ROUTED_ROUNDS=clock make eco-rounds` runs one clock round). No round has yet been kept on final-15's database (`runs/routed-eco.rst`).
+`make eco-rounds` runs the repair rounds on the routed database alone (`flow/eco.sh`, `flow/eco_round.tcl`, `flow/eco_clock.tcl`): each round reads the best database so far and the parasitics that the session before it extracted, makes the clock repairs, the design, setup and hold repair or the antenna diodes, routes what changed in one detailed route per session (a stop on `DRT-1231` ends the session, and the round runs again with the named nets' wires off), and is kept only if its detailed route ends with no violation and setup, hold, the slew and capacitance misses and the antenna faults come out better; a round that misses on hold alone is carried into the next round and judged with it (`DPR_ROUTED_ROUNDS=clock make eco-rounds` runs one clock round). No round has yet been kept (`runs/routed-eco.rst`); the rounds and their tests were written and run on final-15's database, at commits c860703 to 6b05af5, and have not been run on final-16's.
 Other targets: `make synth`, `make place`, `make cts`, `make grt` (global route only), `make route`, `make timing STAGE=3_place`, `make density`, `make images` and `make check-floorplan`.
 Flow settings sit in one file per stage (`flow/floorplan.mk`, `place.mk`, `cts.mk`, `route.mk`), and a stage is run again when the hash of its hook scripts or settings changes.
 Results go to `build/`.
@@ -85,7 +85,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 
 ## Known weaknesses
 
-- No repair round on the routed database has yet been kept, so the slew and capacitance misses (224 pins at ss on final-15), the antenna faults and the clock figures that the tree step sets stay as the detailed route leaves them. The rounds of `make eco-rounds` run one detailed route per session: earlier rounds routed again in the same session after each `DRT-1231` stop, and the router then counted faults of the stopped tries, so that pE6's 87 reported violations are not in the database it wrote (the router's own check of it, in a session of its own, finds only the 3 li1 notches that final-15's detailed route has too); with one route per session the clock round routes clean in six passes (`runs/routed-eco.rst`). But a round's session times the nets it changes without parasitics (`EST-0027`): the clock round's hold repair found one of its two hold misses (hold -0.050 ns after extraction, so `flow/eco.sh` now carries such a round into the next), and the timing round's design repair put a clkbuf_1 (fin16b) or, with that barred, a clkbuf_2 (fin16c) repeater into a 1,500 um address net, which took setup to -4.30 and -1.20 ns, while it took the rule misses from 188 to 59 on the flow's extraction. With every buffer under x4 barred from that repair and the leaf buffers fed from the net above (fin16e, one timing round, commit 6b05af5), the round routed clean in 13 passes and took setup from -0.102 to +0.043 ns and the rule misses from 188 to 55, but hold to -0.061 ns, so it was not kept; `flow/eco.mk` now lists two timing rounds, so that the second repairs hold on the first's extraction, which has not been run. On fin16c's clock round, clk_dac's insertion came to 3.443 ns and both window write ports inside their tolerance, but the leaf buffers beside far registers put clk_adc's and clk_reg's skew at 0.683 and 0.636 ns against 0.6.
+- No repair round on the routed database has yet been kept, so the slew and capacitance misses (224 pins at ss on final-15), the antenna faults and the clock figures that the tree step sets stay as the detailed route leaves them. The rounds of `make eco-rounds` run one detailed route per session: earlier rounds routed again in the same session after each `DRT-1231` stop, and the router then counted faults of the stopped tries, so that pE6's 87 reported violations are not in the database it wrote (the router's own check of it, in a session of its own, finds only the 3 li1 notches that final-15's detailed route has too); with one route per session the clock round routes clean in six passes (`runs/routed-eco.rst`). But a round's session times the nets it changes without parasitics (`EST-0027`): the clock round's hold repair found one of its two hold misses (hold -0.050 ns after extraction, so `flow/eco.sh` now carries such a round into the next), and the timing round's design repair put a clkbuf_1 (fin16b) or, with that barred, a clkbuf_2 (fin16c) repeater into a 1,500 um address net, which took setup to -4.30 and -1.20 ns, while it took the rule misses from 188 to 59 on the flow's extraction. With every buffer under x4 barred from that repair and the leaf buffers fed from the net above (fin16e, one timing round, commit 6b05af5), the round routed clean in 13 passes and took setup from -0.102 to +0.043 ns and the rule misses from 188 to 55, but hold to -0.061 ns, so it was not kept; a second timing round, which would repair hold on the first's extraction, has not been run, and `flow/eco.mk` lists no round by default. On fin16c's clock round, clk_dac's insertion came to 3.443 ns and both window write ports inside their tolerance, but the leaf buffers beside far registers put clk_adc's and clk_reg's skew at 0.683 and 0.636 ns against 0.6.
 - The antenna repair on the global route leaves faults that detailed routing makes again: 79 nets after the global route's repair came out as 174 after detailed routing on pD and final-15 (83 and 206 on final-9). The diodes also load their nets (657 slew misses at ss against final-8's 483), and no design repair can follow them in the stage: `repair_design` stops with `EST-0104` on global-route parasitics, and after a repair on placement parasitics the detailed placement crashed in the global router's callback (`runs/antenna.rst`). Of pD's 174 antenna nets, 108 were never over the rule on the global route, 164 fail on met3 side area and 65 stand more than twice over, so no margin on the global route's repair reaches them; three rounds of diodes there (probe pA1) leave 22 nets instead of 79 but more than triple the slew misses on global-route parasitics (`runs/final-15.rst`).
 - clk_dac's insertion is over its limit on the current flow (3.664 ns at ss on final-15, 3.654 ns on pD, against 3.471 ns on final-8 and 3.519 ns on final-9), whose tree has more branches and repeaters; every read port stands within its tolerance on final-15 (`runs/final-15.rst`). The clock round on the routed database, which takes 11 of the balancer's delay cells out of the late branches, brought it to 3.443 ns on fin16c, in a round not kept (`runs/routed-eco.rst`).
 - clk_dac's latest arrivals are on branches that the balancer (`flow/clock_balance.tcl`) padded with delay cells, under the one tap whose routed net is slow (`ctree_clk_dac_tap1_5`, 12 loads, 0.18 ns of routed wire delay against 0.02 ns estimated): the balancer aims each branch's mean at the target, so a padded branch's latest register ends past it. Six tree-step changes (a hub buffer, a second tap level, shared pin buffers, smaller taps, leaf buffers at their registers, a take-back of delay cells on the means) each left clk_dac's latest arrival as late or later (`runs/final-15.rst`).
