@@ -23,7 +23,11 @@
 # which lets the second round repair hold on the first's extraction.
 #
 # final-16's detailed route stopped at its 50-pass limit with one met1 short
-# between these two nets at (1,202.14, 833.10) um, which it had kept for 27
-# passes. A reroute round takes their wires off and routes them again.
+# between these two nets at (1,202.14, 833.10) um, over the B pin of the
+# nand2 _67313_, which it had kept over its last 24 passes. Routed again alone, the two
+# nets gave the same short, so the reroute round moves that cell to the
+# nearest free site 5 um to its right and routes its nets again with them.
 export DPR_ECO_NETS ?= _26854_ _26975_
+export DPR_ECO_CELLS ?= _67313_
+export DPR_ECO_SHIFT ?= 5
 export DPR_ROUTED_ROUNDS ?= reroute

@@ -10,8 +10,9 @@
 #            detailed route of what changed
 #   antenna  diodes on the antenna faults, and the detailed route
 #   full     timing, then antenna, in one session
-#   reroute  the wires of the nets in DPR_ECO_NETS taken off, and those nets
-#            routed again from their guides
+#   reroute  the cells in DPR_ECO_CELLS moved to the nearest free sites
+#            DPR_ECO_SHIFT um to their right, and the wires of their nets and
+#            of the nets in DPR_ECO_NETS taken off and routed again
 # A round reads the parasitics that the session before extracted
 # (DPR_ECO_SPEF), writes DPR_ECO_OUT, and then extracts it into
 # DPR_ECO_OUT's .spef for the next. Each session prints a figures line:
@@ -260,8 +261,36 @@ if { $kind eq "clock" } {
   eco_timing 0
 }
 if { $kind eq "reroute" } {
-  eco_unroute $::env(DPR_ECO_NETS)
-  puts "eco: wires taken off [llength $::env(DPR_ECO_NETS)] nets to route them again"
+  set reroute $::env(DPR_ECO_NETS)
+  set moved {}
+  foreach name $::env(DPR_ECO_CELLS) {
+    set inst [[ord::get_db_block] findInst $name]
+    if { $inst eq "NULL" } {
+      error "eco: no cell $name to move"
+    }
+    lappend moved $inst
+  }
+  if { [llength $moved] } {
+    set locked [lock_cells [[ord::get_db_block] getInsts]]
+    foreach inst $moved {
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr { $x + [ord::microns_to_dbu $::env(DPR_ECO_SHIFT)] }] $y
+    }
+    detailed_placement
+    unlock_cells $locked
+    foreach inst $moved {
+      puts "eco: [$inst getName] moved to [$inst getLocation]"
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+          lappend reroute [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  set reroute [lsort -unique $reroute]
+  eco_unroute $reroute
+  puts "eco: wires taken off [llength $reroute] nets to route them again"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
     -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
 }
