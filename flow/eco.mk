@@ -16,18 +16,21 @@
 # setup and hold repair) routed clean in 13 passes and took setup from
 # -0.102 to +0.043 ns and the slew and capacitance misses from 188 to 55, but
 # hold to -0.061 ns, since its session repairs hold before the changed nets
-# have parasitics (fin16e, runs/routed-eco.rst). No repair round has been
-# kept, so make final runs only the reroute below; for the timing rounds, for
-# example
+# have parasitics (fin16e, runs/routed-eco.rst). No timing round has been
+# kept, so make final runs none unless asked, for example
 #   make final DPR_ROUTED_ROUNDS="timing timing"
 # which lets the second round repair hold on the first's extraction.
 #
-# final-16's detailed route stopped at its 50-pass limit with one met1 short
-# between these two nets at (1,202.14, 833.10) um, over the B pin of the
-# nand2 _67313_, which it had kept over its last 24 passes. Routed again alone, the two
-# nets gave the same short, so the reroute round moves that cell to the
-# nearest free site 5 um to its right and routes its nets again with them.
-export DPR_ECO_NETS ?= _26854_ _26975_
-export DPR_ECO_CELLS ?= _67313_
+# A reroute round takes the wires off the nets of DPR_ECO_NETS and of the
+# cells of DPR_ECO_CELLS, which it first moves to the nearest free site
+# DPR_ECO_SHIFT um to their right, and routes them again. final-16's
+# detailed route stopped at its 50-pass limit with one met1 short between
+# _26854_ and _26975_ over the B pin of the nand2 _67313_; the two nets
+# routed again alone gave the same short, and with _67313_ moved 5 um the
+# round routed clean. make final at commit 5db8df2 runs that round, with
+#   DPR_ECO_NETS = _26854_ _26975_, DPR_ECO_CELLS = _67313_, DPR_ECO_SHIFT = 5
+# A later placement gives other nets, so none is named here.
+export DPR_ECO_NETS ?=
+export DPR_ECO_CELLS ?=
 export DPR_ECO_SHIFT ?= 5
-export DPR_ROUTED_ROUNDS ?= reroute
+export DPR_ROUTED_ROUNDS ?=
