@@ -9,14 +9,14 @@ set first_stages {}
 set toggle_stages {}
 set reset_stages {}
 foreach pin [get_pins *.sync_meta*/D] {
-  set name [get_full_name $pin]
-  if { [string match *u_shadow_reset_sync* $name] } {
+  set stage_name [get_full_name $pin]
+  if { [string match *u_shadow_reset_sync* $stage_name] } {
     continue
   }
   lappend first_stages $pin
-  if { [regexp {u_(arm|end|done|drain|fill|player_done|player_request|template_grant|template_answer|template_request)_sync} $name] } {
+  if { [regexp {u_(arm|end|done|drain|fill|player_done|player_request|template_grant|template_answer|template_request)_sync} $stage_name] } {
     lappend toggle_stages $pin
-  } elseif { [regexp {u_(dac|adc|pat|reg)_reset_(dac|adc|pat|reg)_sync} $name] } {
+  } elseif { [regexp {u_(dac|adc|pat|reg)_reset_(dac|adc|pat|reg)_sync} $stage_name] } {
     lappend reset_stages $pin
   }
 }
