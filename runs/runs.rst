@@ -415,8 +415,26 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 0
      - not run
      - not read
+   * - final-16 attempts 1 and 2
+     - 9eccd86 and 5f43efc, the repaired RTL (8 threads)
+     - global route only: 81 over after 60 iterations (attempt 1), then no overflow with the whole gap between window B and the template blocked, where the reset pins' bound failed on the hold repair's delay cells (``final-16.rst``)
+     - +0.006 (attempt 2, after the antenna repair)
+     - 0
+     - +0.002
+     - 81, then 0
+     - not run
+     - not read
+   * - final-16
+     - 32f6640 to the detailed route (8 threads to the global route, 14 after), the reroute round of 5db8df2
+     - detailed route 1 violation after 50 passes in 1 h 58 min, clean after the reroute round; sign-off: routing, DRC and LVS clean, setup -0.074 ns at 6 endpoints; 169 antenna nets, 106 slew pins, 17 clock slew pins at tt, port buffers missing at the reset pins, clk_dac insertion 3.634 ns (``final-16.rst``)
+     - -0.074 (sign-off, ss)
+     - -0.246
+     - +0.098 (sign-off)
+     - 0
+     - clean, fill in the GDS
+     - 537,950 um2 (sign-off cell area)
 
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.
 Routed figures of final-1 are from ``signoff run`` on the routed database with extracted parasitics; its TNS is the sum over the 58 failing endpoints.
 The grt rows are global routes of the clocked database made to judge a floorplan change, with their tree-step slack; ``routability.rst`` gives each change.
-The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst``, ``release-1.rst``, ``release-3.rst``, ``final-6.rst``, ``antenna.rst`` (the antenna probes), ``final-9.rst`` (final-8 and final-9 routed), ``final-12.rst`` (final-10 to final-13 and their probes), ``final-14.rst`` (final-14 and pD, the first routed databases of the current flow) ``final-15.rst`` (final-15, the current flow routed to its end, and the probes beside it) and ``routed-eco.rst`` (the repair rounds on final-15's detailed route).
+The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst``, ``release-1.rst``, ``release-3.rst``, ``final-6.rst``, ``antenna.rst`` (the antenna probes), ``final-9.rst`` (final-8 and final-9 routed), ``final-12.rst`` (final-10 to final-13 and their probes), ``final-14.rst`` (final-14 and pD, the first routed databases of the current flow) ``final-15.rst`` (final-15, the current flow routed to its end, and the probes beside it) ``routed-eco.rst`` (the repair rounds on final-15's detailed route) and ``final-16.rst`` (the layout of the repaired RTL).

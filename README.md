@@ -5,50 +5,53 @@ It plays a repair site as a serpentine list of dwells, one per 80 MHz clk_dac cy
 Every few milliseconds it rasters a 40x40 reference-mark window, correlates it against a 32x32 template over 9x9 lags, fits the subpixel peak and updates a position-and-rate drift predictor while the site goes on.
 It is one flat sky130hd block with four asynchronous clocks, eight OpenRAM SRAM macros and 51,214 synthesized cells, taken through OpenROAD-flow-scripts with the project's own floorplan, pin, power-grid, scan and placement hooks.
 
-![Layout of final-15, the current flow routed to its end (cells and macros; made by `make images` from its 6_final.odb and scaled to 800 px)](runs/final15_layout.png)
+![Layout of final-16, the repaired RTL routed to its end (cells and macros; made by `make images` from its 6_final.odb and scaled to 800 px)](runs/final16_layout.png)
 
 ## Status
 
-The RTL is frozen at commit dc8db38 (12 bench runs, coverage 99.86% of lines and 98.36% of branches, mutant bars met with 3 survivors, listed in `signoff/pending`).
+The RTL is at commit cb7a328, the RTL frozen at dc8db38 with six functional repairs (commit afe66e5): a pause wins against a due scan and holds the dwell, the dwell held back by a scan plays right after it, `COUNTS` counts every scan that reaches the DAC outputs, the capture's sample count survives a capture reset until it is read, a fit update lands together with that cycle's rate step, and one `REF_PITCH` serves both axes of a fit.
+Each repair has a testbench case that fails on the RTL before it and passes after (commits 7b514fa to 30a2e42, `runs/final-16.rst`).
+On commit 30a2e42 `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants` passes: 12 bench runs in 25.4 s of simulation, coverage 100% of lines and 98.55% of branches, mutant bars met with the 3 survivors listed in `signoff/pending`.
 
 The block is **not signed off**: no routed database has had SIGNOFF PASS.
 Release 1.0 (tag `v1.0`) is release-3, `make signoff` on a clean clone of commit 42f7dd0 (`runs/release-3.rst`); its figures stay in that record.
 
-The routed figures below come from final-15 (`runs/final-15.rst`), `make signoff` of commit fd1093f from a clean clone, unless the run column says otherwise.
-Its detailed route ended with no violation after 28 passes (3 h 28 min at 14 threads), the first of the current flow to do so; its global route and its first 15 detailed-route passes give pD's figures exactly (`runs/final-14.rst`).
+The routed figures below come from final-16 (`runs/final-16.rst`), the layout of the repaired RTL: `make grt` and `make final` at commit 32f6640, whose detailed route stopped after 50 passes with one met1 short, mended by the reroute round that `make final` runs at commit 5db8df2 (one cell moved 5 um and its nets routed again, clean), then `signoff run signoff/dpr.toml --record`, `make project-checks` and `make handoff` on that database.
+The commits after 5db8df2 change documents, the SDC's variable names and two flow settings that no layout has used yet: the foreign reset stages fed through a buffer of their own (`flow/place.tcl`, a2a15e7) and no reroute round by default (`flow/eco.mk`, 22e6f79).
+final-15's figures (commit fd1093f, the RTL before the repairs) stay in `runs/final-15.rst`.
 
-- **final-15**: `SIGNOFF FAIL dpr (not signed off): 23 passed; failed: routing, drc, lvs, record; open: antenna, clocks, electrical`. Routing, DRC, LVS and the record pass every item of their own and fail only on their pending rows, which said they would fail; with those rows taken out, a second run of the command on the same database (commit bd8a28f) gave `SIGNOFF OPEN dpr (not signed off): 27 passed; open: antenna, clocks, electrical`. **Every timing item passes in both modes at ss, tt and ff** (setup +0.035 ns, hold +0.120 ns). Open: 174 antenna nets, 224 slew and 3 capacitance pins, 3 clock pins over 150 ps at tt.
-- The project checks on final-15, run beside the sign-off command on the same database: SCAN SHIFT PASS (all eight chains), XSIM PASS, HOLD BUFFERS PASS (0.56%), POWER RATIO PASS (13.4% tt, 15.0% ss), `scripts/check_floorplan.tcl` PASS, `scripts/clock_report.tcl` PASS at ff and FAIL at ss (clk_dac insertion 3.664 ns, and the clk_adc write ports of both windows 0.30 and 0.35 ns early). Its `make handoff` passed: every view written and the top-level load test passing at ss and ff in both modes, with its moved-pin case failing as it must.
-
-The repair rounds on the routed database, which would take the open classes on, route clean on final-15's detailed route once each session runs one detailed route (commit c860703), but no round has yet been kept with figures as good as final-15's, so no database after final-15's has been signed off or measured by sign-off (`runs/routed-eco.rst`: fin16 to fin16e, commits c860703 to 6b05af5; fin16e's timing round took setup to +0.043 ns and the rule misses from 188 to 55 on the flow's extraction, but hold to -0.061 ns).
-
-The open items, each with its figure, are in `signoff/pending` and below.
+- **final-16**: `SIGNOFF FAIL dpr (not signed off): 25 passed; failed: slack; open: antenna, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record`. Routing, DRC, LVS, crossings, equivalence with the RTL, gate-level simulation, IR drop and power pass. Setup misses by 0.074 ns at ss at 6 endpoints (the SRAM read data into the sequencer's dwell registers, +0.035 ns on final-15), and four reset ports meet registers without a buffer, a fault of this placement that the flow now mends. Open: 169 antenna nets, 106 slew and 2 capacitance pins at ss, 17 clock pins over 150 ps at tt. All of these stand in `signoff/pending` (`dpr:slack` added).
+- The project checks on final-16: SCAN SHIFT PASS (all eight chains), XSIM PASS, HOLD BUFFERS PASS (0.66%), `scripts/clock_report.tcl` PASS at ff and FAIL at ss on clk_dac's insertion alone (3.634 ns; every skew and scheduled port within its limit), POWER RATIO FAIL (15.8% at tt and 17.4% at ss against 15%; final-15: 13.4% and 15.0%), `scripts/check_floorplan.tcl` FAIL on placed utilization alone (60.3% against 60%).
+- The reset order of the crossings is now a constraint that sign-off checks at every corner (`constraints/crossings.sdc`): on final-16, with the flow's extraction, the reset pins reach the six foreign reset stages in 0.06 to 0.08 ns at ss (0.83 to 0.90 ns allowed under the 1.5 ns bound) and every handshake toggle takes 2.14 ns or more at ff to its first stage (1.84 to 1.95 ns required under the 2.0 ns floor).
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| global route on met1 to met4 | no overflow | 0 | final-15 | met |
-| routing, DRC, LVS | clean | 0 routing violations after 28 passes, DRC clean with fill in the GDS (236 rules), LVS clean (131,898 instances) | final-15 | met |
-| setup, ss 1.60 V 100 C, 5% OCV, both modes | met | func +0.035 ns (`u_bank0_lo` read data to `u_sequencer.dwell_x[0]`), shift +4.96 ns | final-15 | met |
-| hold, ss, tt and ff | met | +0.120 ns (ff), +0.144 ns (ss), both modes | final-15 | met |
-| insertion delay at ss | at most 3.5 ns | clk_dac 3.664 ns (`scripts/clock_report.tcl`, latest derated arrival; final-9: 3.519), clk_adc 2.191, clk_pat 1.510, clk_reg 2.515 ns | final-15 | open |
-| skew among unscheduled flops at ss | at most 0.6 ns | clk_dac 0.523, clk_adc 0.287, clk_pat 0.148, clk_reg 0.294 ns | final-15 | met |
-| scheduled arrivals at ss | within 0.2 ns | every read port within 0.17 ns; the clk_adc write ports of `u_window_a` and `u_window_b` 0.304 and 0.345 ns early; every other write port within 0.17 ns | final-15 | open |
-| R1 read-data hold window | positive | 0.020 ns or more at ss (`u_template` `dout1`), 0.608 ns or more at ff | final-15 | met |
-| clock slew at tt | at most 150 ps (sign-off) | 3 of 7,645 clock pins over, worst 207.5 ps (final-9: 74, worst 417 ps) | final-15 | open |
-| hold buffers | under 8% of cell area | 0.56% | final-15 | met |
-| slew and capacitance | no misses | 224 pins over the slew limit at ss (worst `u_surface.u_macro/din0[6]` 1.036 ns); 3 SRAM read-data pins over capacitance at ss and tt (final-9: 657 and 4) | final-15 | open |
-| antenna | none | 174 nets (79 after the global route's repair); final-14, with the antenna round: 48 | final-15; final-14 | open |
-| clock domain crossings | pass | pass | final-15 | met |
-| idle over sustained standard-cell power | at most 15% | 13.4% at tt, 15.0% at ss; the clock tree is 82.6% of idle power at tt; final-14: 15.1% at ss | final-15; final-14 | met on final-15, at the limit at ss |
-| static IR drop per rail | at most 3% | 0.18% (3.3 mV) worst rail, macros at 5 mW each (estimate) | final-15 | met |
-| die area | at most 3,080,000 um2 | 3,065,880 um2 (1,955.68 x 1,567.68 um) | final-15 | met |
+| global route on met1 to met4 | no overflow | 0 after 19 iterations | final-16 | met |
+| routing, DRC, LVS | clean | 0 routing violations (50 passes and the reroute round), DRC clean with fill in the GDS, LVS clean | final-16 | met |
+| setup, ss 1.60 V 100 C, 5% OCV, both modes | met | func -0.074 ns (`u_bank0_lo` read data to `u_sequencer.dwell_x[4]`, 6 endpoints); every other mode and corner passes | final-16 | open |
+| hold, ss, tt and ff | met | +0.098 ns, both modes | final-16 | met |
+| reset port ahead of the toggles it clears | constrained and met | pins to foreign reset stages 0.08 ns at most at ss; toggles to their first stages 2.14 ns at least at ff | final-16 | met |
+| insertion delay at ss | at most 3.5 ns | clk_dac 3.634 ns (`scripts/clock_report.tcl`, latest derated arrival), clk_adc 2.575, clk_pat 2.196, clk_reg 2.720 ns | final-16 | open |
+| skew among unscheduled flops at ss | at most 0.6 ns | clk_dac 0.370, clk_adc 0.390, clk_pat 0.237, clk_reg 0.244 ns | final-16 | met |
+| scheduled arrivals at ss | within 0.2 ns | every read and write port within 0.13 ns | final-16 | met |
+| R1 read-data hold window | positive | 0.295 ns or more at ss (`u_window_a` `dout1`), 0.690 ns or more at ff | final-16 | met |
+| clock slew at tt | at most 150 ps (sign-off) | 17 of 7,656 clock pins over, worst 358.86 ps (final-15: 3, worst 207.5 ps) | final-16 | open |
+| hold buffers | under 8% of cell area | 0.66% | final-16 | met |
+| slew and capacitance | no misses | 106 pins over the slew limit at ss (worst `u_bank0_lo.u_macro/addr1[4]` 1.201 ns), 2 SRAM read-data pins over capacitance at ss, 1 of each at tt | final-16 | open |
+| buffer at each port | every port | the four reset ports meet the foreign reset stages directly | final-16 | open |
+| antenna | none | 169 nets (68 after the global route's repair) | final-16 | open |
+| clock domain crossings | pass | pass | final-16 | met |
+| idle over sustained standard-cell power | at most 15% | 15.8% at tt, 17.4% at ss; the clock tree is 85.9% of idle power at tt | final-16 | open |
+| static IR drop per rail | at most 3% | 0.18% (3.3 mV) worst rail, macros at 5 mW each (estimate) | final-16 | met |
+| die area | at most 3,080,000 um2 | 3,066,602 um2 (sign-off's figure) | final-16 | met |
 | starting standard-cell utilization | 45% | 45.4% | final-2 (same floorplan) | met |
+| placed utilization | at most 60% (`scripts/check_floorplan.tcl`) | 60.3% | final-16 | open |
 | surface cycles x lanes | at most 95,999 | 6,961 x 12 = 83,532 | bench | met |
 | correction time at 12 lanes | at most 110 us | 89.8 us | bench | met |
-| cells | about 37,000 planned | 51,214 synthesized (see the plan's Size section) | synthesis | over the plan |
-| scan shift, four-state simulation | pass | SCAN SHIFT PASS, XSIM PASS | final-15 | met |
-| port registers within 100 um of their pins | pass | every port register within 100 um (`scripts/check_floorplan.tcl` PASS) | final-15 | met |
-| top-level load test on the hand-off views | pass | TOP LOAD PASS at ss and ff in both modes (`scan_out` hold at the top +0.040 ns at ff), and the moved-pin case fails as it must; every view written, with fill in the GDS | final-15 | met |
+| cells | about 37,000 planned | 51,055 synthesized (see the plan's Size section) | synthesis | over the plan |
+| scan shift, four-state simulation | pass | SCAN SHIFT PASS, XSIM PASS | final-16 | met |
+| port registers within 100 um of their pins | pass | every port register within 100 um | final-16 | met |
+| top-level load test on the hand-off views | pass | HANDOFF_RESULT | final-16 | HANDOFF_STATE |
 
 ## Using it
 
@@ -62,7 +65,7 @@ Run flows pinned to their cores from the start: OpenROAD links libgomp, whose de
 `make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage repairs the antenna faults with layer jumpers and one round of diodes, `flow/route_post.tcl`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb` and runs no repair by default, `DPR_ECO_ROUNDS` and `DPR_ANTENNA_ROUNDS` in `flow/route.mk`; `make final` then runs the repair rounds on the routed database that `DPR_ROUTED_ROUNDS` in `flow/eco.mk` lists, none by default, before the fill and the GDS), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
 `make handoff` writes the hand-off views into `build/handoff/` (GDS, LEF, netlist with and without power pins, SPEF and, per mode and corner, Liberty and a stand-alone SDC) and runs the top-level load test on them, including its failing case.
 `make report` gathers the exit-criterion figures of a routed database.
-`make eco-rounds` runs the repair rounds on the routed database alone (`flow/eco.sh`, `flow/eco_round.tcl`, `flow/eco_clock.tcl`): each round reads the best database so far and the parasitics that the session before it extracted, makes the clock repairs, the design, setup and hold repair or the antenna diodes, routes what changed in one detailed route per session (a stop on `DRT-1231` ends the session, and the round runs again with the named nets' wires off), and is kept only if its detailed route ends with no violation and setup, hold, the slew and capacitance misses and the antenna faults come out better; a round that misses on hold alone is carried into the next round and judged with it (`DPR_ROUTED_ROUNDS=clock make eco-rounds` runs one clock round). No round has yet been kept (`runs/routed-eco.rst`); the rounds and their tests were written and run on final-15's database, at commits c860703 to 6b05af5, and have not been run on final-16's.
+`make eco-rounds` runs the repair rounds on the routed database alone (`flow/eco.sh`, `flow/eco_round.tcl`, `flow/eco_clock.tcl`): each round reads the best database so far and the parasitics that the session before it extracted, makes the clock repairs, the design, setup and hold repair or the antenna diodes, routes what changed in one detailed route per session (a stop on `DRT-1231` ends the session, and the round runs again with the named nets' wires off), and is kept only if its detailed route ends with no violation and setup, hold, the slew and capacitance misses and the antenna faults come out better; a round that misses on hold alone is carried into the next round and judged with it (`DPR_ROUTED_ROUNDS=clock make eco-rounds` runs one clock round); a reroute round moves the cells of `DPR_ECO_CELLS` and routes their nets and those of `DPR_ECO_NETS` again, to mend a detailed route's last violations (final-16's, at commit 5db8df2). No round has yet been kept (`runs/routed-eco.rst`); the rounds and their tests were written and run on final-15's database, at commits c860703 to 6b05af5, and have not been run on final-16's.
 Other targets: `make synth`, `make place`, `make cts`, `make grt` (global route only), `make route`, `make timing STAGE=3_place`, `make density`, `make images` and `make check-floorplan`.
 Flow settings sit in one file per stage (`flow/floorplan.mk`, `place.mk`, `cts.mk`, `route.mk`), and a stage is run again when the hash of its hook scripts or settings changes.
 Results go to `build/`.
@@ -85,7 +88,12 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 
 ## Known weaknesses
 
-- No repair round on the routed database has yet been kept, so the slew and capacitance misses (224 pins at ss on final-15), the antenna faults and the clock figures that the tree step sets stay as the detailed route leaves them. The rounds of `make eco-rounds` run one detailed route per session: earlier rounds routed again in the same session after each `DRT-1231` stop, and the router then counted faults of the stopped tries, so that pE6's 87 reported violations are not in the database it wrote (the router's own check of it, in a session of its own, finds only the 3 li1 notches that final-15's detailed route has too); with one route per session the clock round routes clean in six passes (`runs/routed-eco.rst`). But a round's session times the nets it changes without parasitics (`EST-0027`): the clock round's hold repair found one of its two hold misses (hold -0.050 ns after extraction, so `flow/eco.sh` now carries such a round into the next), and the timing round's design repair put a clkbuf_1 (fin16b) or, with that barred, a clkbuf_2 (fin16c) repeater into a 1,500 um address net, which took setup to -4.30 and -1.20 ns, while it took the rule misses from 188 to 59 on the flow's extraction. With every buffer under x4 barred from that repair and the leaf buffers fed from the net above (fin16e, one timing round, commit 6b05af5), the round routed clean in 13 passes and took setup from -0.102 to +0.043 ns and the rule misses from 188 to 55, but hold to -0.061 ns, so it was not kept; a second timing round, which would repair hold on the first's extraction, has not been run, and `flow/eco.mk` lists no round by default. On fin16c's clock round, clk_dac's insertion came to 3.443 ns and both window write ports inside their tolerance, but the leaf buffers beside far registers put clk_adc's and clk_reg's skew at 0.683 and 0.636 ns against 0.6.
+- final-16 misses setup by 0.074 ns at ss on 6 paths from the SRAM read data into the sequencer's dwell registers, which bound final-15 at +0.035 ns; the flow's extraction after the detailed route read -0.129 ns, and no timing repair has been run on this database.
+- final-16's placement fed the six foreign reset stages from the reset pins' own nets, ahead of the hold repair's delay cells, and sign-off's port-buffer item then finds the four reset ports meeting registers with no buffer. `flow/place.tcl` now puts one buffer per pin in front of them (commit a2a15e7); that was checked on final-16's resized placement alone, and no layout has used it.
+- On final-16 idle over sustained power rose to 15.8% at tt and 17.4% at ss (final-15: 13.4% and 15.0%), the clock pins over 150 ps at tt from 3 to 17, and the placed utilization to 60.3% against the floorplan check's 60% (354 hold cells); none of these has been traced to its cause.
+- The global route depends on the placement: the first placement of the repaired RTL left it 81 over along window B's top edge, with 766 cells in the east half of the gap between window B and the template, and keeping logic out of the whole gap routed it with no overflow (`runs/final-16.rst`). The detailed route of final-16 kept one met1 short for its last 24 passes; rerouting the two nets alone left it, and moving the nand2 under it by 5 um mended it. That reroute round names final-16's own nets and cell, so `flow/eco.mk` runs no round by default after commit 5db8df2.
+- The testbench's case for a pause against a due scan catches the fault only when a fit ends in the first cycle of a dwell, about two fits in three (fit 2 of 5 with seed 1). The case for `REF_PITCH` checks that no fit mixes two pitches and that both are seen across a sweep of the `APPLY`, not the 75-cycle figure of Interface, Fit, which follows from the RTL (the copy in the first of the three scaling cycles) and is not measured. With the bench's clock phases the old RTL's false sample_bad showed only for `rst_adc_n` 5 to 7 cycles after the tail. The bench's reference monitor still accepts a scan right after a tail, which the repaired rule no longer allows; no case reaches it.
+- No timing, clock or antenna round on the routed database has yet been kept, so the slew and capacitance misses (224 pins at ss on final-15), the antenna faults and the clock figures that the tree step sets stay as the detailed route leaves them. The rounds of `make eco-rounds` run one detailed route per session: earlier rounds routed again in the same session after each `DRT-1231` stop, and the router then counted faults of the stopped tries, so that pE6's 87 reported violations are not in the database it wrote (the router's own check of it, in a session of its own, finds only the 3 li1 notches that final-15's detailed route has too); with one route per session the clock round routes clean in six passes (`runs/routed-eco.rst`). But a round's session times the nets it changes without parasitics (`EST-0027`): the clock round's hold repair found one of its two hold misses (hold -0.050 ns after extraction, so `flow/eco.sh` now carries such a round into the next), and the timing round's design repair put a clkbuf_1 (fin16b) or, with that barred, a clkbuf_2 (fin16c) repeater into a 1,500 um address net, which took setup to -4.30 and -1.20 ns, while it took the rule misses from 188 to 59 on the flow's extraction. With every buffer under x4 barred from that repair and the leaf buffers fed from the net above (fin16e, one timing round, commit 6b05af5), the round routed clean in 13 passes and took setup from -0.102 to +0.043 ns and the rule misses from 188 to 55, but hold to -0.061 ns, so it was not kept; a second timing round, which would repair hold on the first's extraction, has not been run, and `flow/eco.mk` lists no round by default. On fin16c's clock round, clk_dac's insertion came to 3.443 ns and both window write ports inside their tolerance, but the leaf buffers beside far registers put clk_adc's and clk_reg's skew at 0.683 and 0.636 ns against 0.6.
 - The antenna repair on the global route leaves faults that detailed routing makes again: 79 nets after the global route's repair came out as 174 after detailed routing on pD and final-15 (83 and 206 on final-9). The diodes also load their nets (657 slew misses at ss against final-8's 483), and no design repair can follow them in the stage: `repair_design` stops with `EST-0104` on global-route parasitics, and after a repair on placement parasitics the detailed placement crashed in the global router's callback (`runs/antenna.rst`). Of pD's 174 antenna nets, 108 were never over the rule on the global route, 164 fail on met3 side area and 65 stand more than twice over, so no margin on the global route's repair reaches them; three rounds of diodes there (probe pA1) leave 22 nets instead of 79 but more than triple the slew misses on global-route parasitics (`runs/final-15.rst`).
 - clk_dac's insertion is over its limit on the current flow (3.664 ns at ss on final-15, 3.654 ns on pD, against 3.471 ns on final-8 and 3.519 ns on final-9), whose tree has more branches and repeaters; every read port stands within its tolerance on final-15 (`runs/final-15.rst`). The clock round on the routed database, which takes 11 of the balancer's delay cells out of the late branches, brought it to 3.443 ns on fin16c, in a round not kept (`runs/routed-eco.rst`).
 - clk_dac's latest arrivals are on branches that the balancer (`flow/clock_balance.tcl`) padded with delay cells, under the one tap whose routed net is slow (`ctree_clk_dac_tap1_5`, 12 loads, 0.18 ns of routed wire delay against 0.02 ns estimated): the balancer aims each branch's mean at the target, so a padded branch's latest register ends past it. Six tree-step changes (a hub buffer, a second tap level, shared pin buffers, smaller taps, leaf buffers at their registers, a take-back of delay cells on the means) each left clk_dac's latest arrival as late or later (`runs/final-15.rst`).
@@ -95,7 +103,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 - The tree changes add global-route demand: on final-12's placement (no placement margins) they left the global route with 63 overflow after 60 iterations (probe pH2), while final-13's placement routed with none (pB2, pH3). Which difference between the two placements decides was not found (`runs/final-12.rst`).
 - The repair margins are on for the design repair after placement only: with them after global routing too, final-13's global route stopped with `GRT-0232` in the reroute after the antenna diodes (`flow/resize.tcl`).
 - The antenna round after detailed routing is off (`DPR_ANTENNA_ROUNDS` 0, `flow/route.mk`): on final-14 its 572 diodes took the antenna nets from 177 to 48 but its detailed route from 909 violations to 3,288 after 5 passes, as on release-3.
-- The detailed route is the longest stage: final-15's took 3 h 28 min for 28 passes to no violation at 14 threads (`ROUTE_CORES`), with the same counts as pD's at 7 threads pass for pass; only its first passes ran about twice as fast (2 h 29 min for the first 15 passes against pD's 3 h 16 min), since a few large workers hold each later pass. A clean `make signoff` reaches the detailed route 46 minutes in and sign-off about 4 h 30 min in (`runs/final-15.rst`).
+- The detailed route is the longest stage: final-16's took 1 h 58 min for 50 passes at 14 threads and ended on one short (50,308 violations after the first pass against final-15's 51,974), final-15's 3 h 28 min for 28 passes to no violation at 14 threads (`ROUTE_CORES`), with the same counts as pD's at 7 threads pass for pass; only its first passes ran about twice as fast (2 h 29 min for the first 15 passes against pD's 3 h 16 min), since a few large workers hold each later pass. A clean `make signoff` reaches the detailed route 46 minutes in and sign-off about 4 h 30 min in (`runs/final-15.rst`).
 - A wide-spacing rule on the clock trunks could not be kept: three placings of it each left the global route with overflow on final-4's floorplan (plan, Clocking); it has not been tried on the current one.
 - Global placement on this machine gave databases with different hashes for the same commit when the run's cores were pinned in the middle of the stage (release-2 against release-3), though every later figure matched; runs are pinned to their cores from the start.
 - The sequencer gate-enable mutant is caught only by the power ratio, since the bench may not see inside the design (see `signoff/pending`).
