@@ -67,6 +67,7 @@ done
 nets=${DPR_ECO_NETS-$(sed -n 's/^export DPR_ECO_NETS ?= *//p' "$project/flow/eco.mk")}
 cells=${DPR_ECO_CELLS-$(sed -n 's/^export DPR_ECO_CELLS ?= *//p' "$project/flow/eco.mk")}
 shift=${DPR_ECO_SHIFT-$(sed -n 's/^export DPR_ECO_SHIFT ?= *//p' "$project/flow/eco.mk")}
+reset_stages=${DPR_ECO_RESET_STAGES-$(sed -n 's/^export DPR_ECO_RESET_STAGES ?= *//p' "$project/flow/eco.mk")}
 case " $rounds " in *" reroute "*) [ -n "${nets// /}" ] || fail "a reroute round needs nets in DPR_ECO_NETS" ;; esac
 routed=$results/5_2_route.odb
 drt=$results/5_2_route_drt.odb
@@ -75,7 +76,7 @@ mark=$results/eco.done
 
 # Start from the detailed route unless its rounds are already done
 inputs=$( (cat "$project/flow/eco_round.tcl" "$project/flow/eco_procs.tcl" "$project/flow/eco_clock.tcl" \
-  "$project/flow/schedule.tcl" "$project/flow/eco.sh"; echo "$rounds"; echo "$nets $cells $shift"; sha256sum < "$drt") | sha256sum | cut -c1-16)
+  "$project/flow/schedule.tcl" "$project/flow/eco.sh"; echo "$rounds"; echo "$nets $cells $shift $reset_stages"; cat "$project/flow/reset_stages.tcl"; sha256sum < "$drt") | sha256sum | cut -c1-16)
 if [ -f "$mark" ] && [ -s "$routed" ] && [ "$(cat "$mark")" = "$inputs $(sha256sum "$routed" | cut -c1-16)" ]; then
   echo "eco: up to date ($routed)"
   exit 0
@@ -128,7 +129,7 @@ for kind in $rounds; do
   for try in 1 2 3 4 5 6; do
     rm -f "${out%.odb}.access"
     "$@" RUN_LOG_NAME_STEM=$log DPR_ECO_IN="$input" DPR_ECO_SPEF="${input%.odb}.spef" DPR_ECO_OUT="$out" \
-      DPR_ECO_KIND=$kind DPR_ECO_UNROUTE="$unroute" DPR_ECO_NETS="$nets" DPR_ECO_CELLS="$cells" DPR_ECO_SHIFT="${shift:-0}" > "$results/$log.out" 2>&1
+      DPR_ECO_KIND=$kind DPR_ECO_UNROUTE="$unroute" DPR_ECO_NETS="$nets" DPR_ECO_CELLS="$cells" DPR_ECO_SHIFT="${shift:-0}" DPR_ECO_RESET_STAGES="${reset_stages:-0}" > "$results/$log.out" 2>&1
     code=$?
     [ $code -ne 0 ] && [ -s "${out%.odb}.access" ] || break
     new=$(grep -vxF -f <(echo "$unroute" | tr ' ' '\n' | grep .) "${out%.odb}.access" | tr '\n' ' ')

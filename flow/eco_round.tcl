@@ -11,8 +11,10 @@
 #   antenna  diodes on the antenna faults, and the detailed route
 #   full     timing, then antenna, in one session
 #   reroute  the cells in DPR_ECO_CELLS moved to the nearest free sites
-#            DPR_ECO_SHIFT um to their right, and the wires of their nets and
-#            of the nets in DPR_ECO_NETS taken off and routed again
+#            DPR_ECO_SHIFT um to their right, with DPR_ECO_RESET_STAGES 1 the
+#            foreign reset stages given their buffers (flow/reset_stages.tcl),
+#            and the wires of the nets these touch and of the nets in
+#            DPR_ECO_NETS taken off and routed again
 # A round reads the parasitics that the session before extracted
 # (DPR_ECO_SPEF), writes DPR_ECO_OUT, and then extracts it into
 # DPR_ECO_OUT's .spef for the next. Each session prints a figures line:
@@ -262,6 +264,25 @@ if { $kind eq "clock" } {
 }
 if { $kind eq "reroute" } {
   set reroute $::env(DPR_ECO_NETS)
+  set before [cell_states]
+  if { [info exists ::env(DPR_ECO_RESET_STAGES)] && $::env(DPR_ECO_RESET_STAGES) } {
+    set locked [lock_cells [[ord::get_db_block] getInsts]]
+    source $::env(DPR_FLOW_DIR)/reset_stages.tcl
+    detailed_placement
+    unlock_cells $locked
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { ![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+        foreach iterm [$inst getITerms] {
+          if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+            lappend reroute [[$iterm getNet] getName]
+          }
+        }
+      }
+    }
+    foreach name {rst_dac_n rst_adc_n rst_pat_n rst_reg_n} {
+      lappend reroute [[[ord::get_db_block] findBTerm $name] getNet] getName]
+    }
+  }
   set moved {}
   foreach name $::env(DPR_ECO_CELLS) {
     set inst [[ord::get_db_block] findInst $name]
@@ -291,6 +312,7 @@ if { $kind eq "reroute" } {
   set reroute [lsort -unique $reroute]
   eco_unroute $reroute
   puts "eco: wires taken off [llength $reroute] nets to route them again"
+  eco_inherit_guides
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
     -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
 }
