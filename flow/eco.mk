@@ -23,14 +23,20 @@
 #
 # A reroute round takes the wires off the nets of DPR_ECO_NETS and of the
 # cells of DPR_ECO_CELLS, which it first moves to the nearest free site
-# DPR_ECO_SHIFT um to their right, and routes them again. final-16's
-# detailed route stopped at its 50-pass limit with one met1 short between
-# _26854_ and _26975_ over the B pin of the nand2 _67313_; the two nets
-# routed again alone gave the same short, and with _67313_ moved 5 um the
-# round routed clean. make final at commit 5db8df2 runs that round, with
-#   DPR_ECO_NETS = _26854_ _26975_, DPR_ECO_CELLS = _67313_, DPR_ECO_SHIFT = 5
-# A later placement gives other nets, so none is named here.
+# DPR_ECO_SHIFT um to their right, and routes them again; with
+# DPR_ECO_RESET_STAGES 1 it also gives the foreign reset stages their
+# buffers (flow/reset_stages.tcl) and routes the nets these touch.
+# final-16's detailed route stopped at its 50-pass limit with one met1 short
+# between _26854_ and _26975_ over the B pin of the nand2 _67313_; the two
+# nets routed again alone gave the same short, and with _67313_ moved 5 um
+# the round routed clean. final-16 is the detailed route of commit 32f6640
+# with the round of commit d3bafeb:
+#   DPR_ROUTED_ROUNDS=reroute DPR_ECO_NETS="_26854_ _26975_" \
+#   DPR_ECO_CELLS=_67313_ DPR_ECO_SHIFT=5 DPR_ECO_RESET_STAGES=1 make eco-rounds
+# A later placement gives other nets, and places the reset stages' buffers
+# itself, so no round is named here.
 export DPR_ECO_NETS ?=
 export DPR_ECO_CELLS ?=
 export DPR_ECO_SHIFT ?= 5
+export DPR_ECO_RESET_STAGES ?= 0
 export DPR_ROUTED_ROUNDS ?=
