@@ -240,7 +240,7 @@ In scan mode the crossing resets follow the receiving domain's own reset port.
 A foreign reset reaches the crossing side at the third edge of the receiving clock after the port changes, or the fourth when the first stage resolves late.
 The handshake synchronizers (``dpr_sync`` with ``STAGES`` 3) have three stages, so a toggle that the reset clears on its own side reaches the last stage at the third edge at the earliest and is acted on at the fourth.
 The crossing reset comes one edge first only if the reset port reaches the far side's first synchronizer stage no later than the cleared toggle reaches its own first stage, an order that two timing bounds hold and sign-off checks at every corner.
-Each reset port's path to the first stages of the foreign reset synchronizers (``u_dac_reset_reg_sync``, ``u_dac_reset_adc_sync``, ``u_dac_reset_pat_sync``, ``u_adc_reset_dac_sync``, ``u_pat_reset_dac_sync`` and ``u_reg_reset_dac_sync``) has a maximum delay of 1.5 ns, and those stages are placed beside the reset pin and fed from the pin's own net, ahead of the delay cells that hold repair puts on the ports' paths into their own domains.
+Each reset port's path to the first stages of the foreign reset synchronizers (``u_dac_reset_reg_sync``, ``u_dac_reset_adc_sync``, ``u_dac_reset_pat_sync``, ``u_adc_reset_dac_sync``, ``u_pat_reset_dac_sync`` and ``u_reg_reset_dac_sync``) has a maximum delay of 1.5 ns, and those stages are placed beside the reset pin and fed through a buffer of their own, ahead of the delay cells that hold repair puts on the ports' paths into their own domains.
 Each handshake toggle's path to its receiving first stage has a minimum delay of 2.0 ns.
 The toggle changes only after the same port edge has passed the sending domain's reset synchronizer, its reset tree and the register's clear.
 The minimum-delay path counts the register's clock-to-output in place of that clear, and the 0.5 ns between the two bounds covers that clock-to-output.

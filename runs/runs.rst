@@ -425,14 +425,14 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - not run
      - not read
    * - final-16
-     - 32f6640 to the detailed route (8 threads to the global route, 14 after), the reroute round of 5db8df2
-     - detailed route 1 violation after 50 passes in 1 h 58 min, clean after the reroute round; sign-off: routing, DRC and LVS clean, setup -0.074 ns at 6 endpoints; 169 antenna nets, 106 slew pins, 17 clock slew pins at tt, port buffers missing at the reset pins, clk_dac insertion 3.634 ns (``final-16.rst``)
+     - 32f6640 to the detailed route (8 threads to the global route, 14 after), the reroute round of d3bafeb
+     - detailed route 1 violation after 50 passes in 1 h 58 min, clean after the reroute round; sign-off: routing, DRC and LVS clean, setup -0.074 ns at 6 endpoints; 169 antenna nets, 116 slew pins, 17 clock slew pins at tt, clk_dac insertion 3.634 ns (``final-16.rst``)
      - -0.074 (sign-off, ss)
      - -0.246
      - +0.098 (sign-off)
      - 0
      - clean, fill in the GDS
-     - 537,950 um2 (sign-off cell area)
+     - 537,970 um2 (sign-off cell area)
 
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.
 Routed figures of final-1 are from ``signoff run`` on the routed database with extracted parasitics; its TNS is the sum over the 58 failing endpoints.
