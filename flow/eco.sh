@@ -57,17 +57,24 @@ fi
 results=$(cd "$1" 2> /dev/null && pwd) || fail "no results folder $1"
 shift
 project=$(cd "$(dirname "$0")/.." && pwd)
-# Take the rounds from the environment, or else from flow/eco.mk: a list of
-# kinds, each one round
-rounds=${DPR_ROUTED_ROUNDS-$(sed -n 's/^export DPR_ROUTED_ROUNDS ?= *//p' "$project/flow/eco.mk")}
+# A setting from the environment, or else from flow/eco.mk
+setting() {
+  if [ -n "${!1+set}" ]; then
+    echo "${!1}"
+  else
+    sed -n "s/^export $1 ?= *//p" "$project/flow/eco.mk"
+  fi
+}
+# The rounds: a list of kinds, each one round
+rounds=$(setting DPR_ROUTED_ROUNDS)
 for kind in $rounds; do
   case $kind in clock|reroute|timing|antenna|full) ;; *) fail "DPR_ROUTED_ROUNDS holds '$kind', not clock, reroute, timing, antenna or full" ;; esac
 done
 # The nets that a reroute round routes again
-nets=${DPR_ECO_NETS-$(sed -n 's/^export DPR_ECO_NETS ?= *//p' "$project/flow/eco.mk")}
-cells=${DPR_ECO_CELLS-$(sed -n 's/^export DPR_ECO_CELLS ?= *//p' "$project/flow/eco.mk")}
-shift=${DPR_ECO_SHIFT-$(sed -n 's/^export DPR_ECO_SHIFT ?= *//p' "$project/flow/eco.mk")}
-reset_stages=${DPR_ECO_RESET_STAGES-$(sed -n 's/^export DPR_ECO_RESET_STAGES ?= *//p' "$project/flow/eco.mk")}
+nets=$(setting DPR_ECO_NETS)
+cells=$(setting DPR_ECO_CELLS)
+shift=$(setting DPR_ECO_SHIFT)
+reset_stages=$(setting DPR_ECO_RESET_STAGES)
 case " $rounds " in *" reroute "*) [ -n "${nets// /}" ] || fail "a reroute round needs nets in DPR_ECO_NETS" ;; esac
 routed=$results/5_2_route.odb
 drt=$results/5_2_route_drt.odb

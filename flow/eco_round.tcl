@@ -131,6 +131,25 @@ proc eco_unroute { names } {
   }
 }
 
+# Names of the signal nets on cells that are new or whose master, place or
+# orientation differ from the cell_states taken before
+proc changed_nets { before } {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name]
+         && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  return $nets
+}
+
 # Copy one net's guides onto another
 proc eco_copy_guides { from to } {
   foreach guide [$from getGuides] {
@@ -212,18 +231,7 @@ proc eco_timing { {repairs 1} } {
   set locked [lock_cells $kept]
   detailed_placement
   unlock_cells $locked
-  set after [cell_states]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
-        lappend reroute [[$iterm getNet] getName]
-      }
-    }
-  }
+  lappend reroute {*}[changed_nets $before]
   set reroute [lsort -unique $reroute]
   eco_unroute $reroute
   puts "eco: wires taken off [llength $reroute] nets"
@@ -270,18 +278,6 @@ if { $kind eq "reroute" } {
     source $::env(DPR_FLOW_DIR)/reset_stages.tcl
     detailed_placement
     unlock_cells $locked
-    foreach inst [[ord::get_db_block] getInsts] {
-      if { ![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
-        foreach iterm [$inst getITerms] {
-          if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
-            lappend reroute [[$iterm getNet] getName]
-          }
-        }
-      }
-    }
-    foreach name {rst_dac_n rst_adc_n rst_pat_n rst_reg_n} {
-      lappend reroute [[[ord::get_db_block] findBTerm $name] getNet] getName]
-    }
   }
   set moved {}
   foreach name $::env(DPR_ECO_CELLS) {
@@ -302,13 +298,9 @@ if { $kind eq "reroute" } {
     unlock_cells $locked
     foreach inst $moved {
       puts "eco: [$inst getName] moved to [$inst getLocation]"
-      foreach iterm [$inst getITerms] {
-        if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
-          lappend reroute [[$iterm getNet] getName]
-        }
-      }
     }
   }
+  lappend reroute {*}[changed_nets $before]
   set reroute [lsort -unique $reroute]
   eco_unroute $reroute
   puts "eco: wires taken off [llength $reroute] nets to route them again"
