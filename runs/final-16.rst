@@ -94,7 +94,7 @@ The round of commit d3bafeb, run on the same detailed route::
     DPR_ROUTED_ROUNDS=reroute DPR_ECO_NETS="_26854_ _26975_" DPR_ECO_CELLS=_67313_ \
       DPR_ECO_SHIFT=5 DPR_ECO_RESET_STAGES=1 make eco-rounds
 
-moved ``_67313_`` as before, put a ``buf_2`` between each reset pin and its foreign reset stages (``flow/reset_stages.tcl``, four buffers legalized with every other cell locked), took the wires off 17 nets and routed them again: 1 violation after the 3rd pass, 0 after the 12th.
+moved ``_67313_`` as before, put a ``buf_2`` between each reset pin and its foreign reset stages (``flow/reset_stages.tcl``, four buffers legalized with every other cell locked), took the wires off 12 nets and routed them again (its log counts 17: the line that added the reset pins' nets had a bracket slip and added 5 names that match no net, so nothing else was taken off; commit f577716 fixes the code): 1 violation after the 3rd pass, 0 after the 12th.
 The round was kept with the figures of the detailed route unchanged on the flow's extraction: setup -0.129 ns, hold +0.106 ns, 92 slew and capacitance misses, 169 antenna nets.
 The flow's finish (fill, GDS) and the name ECO (no net renamed) followed, with the ORFS ``finish`` target called directly, since the project's ``make final`` would have placed the design again after the change to ``flow/place.tcl``.
 

@@ -16,7 +16,7 @@ On commit 30a2e42 `signoff run signoff/dpr.toml --only lock,design,bench,coverag
 The block is **not signed off**: no routed database has had SIGNOFF PASS.
 Release 1.0 (tag `v1.0`) is release-3, `make signoff` on a clean clone of commit 42f7dd0 (`runs/release-3.rst`); its figures stay in that record.
 
-The routed figures below come from final-16 (`runs/final-16.rst`), the layout of the repaired RTL: `make grt` and `make final` at commit 32f6640, whose detailed route stopped after 50 passes with one met1 short, then the reroute round of commit d3bafeb on it (`DPR_ROUTED_ROUNDS=reroute DPR_ECO_NETS="_26854_ _26975_" DPR_ECO_CELLS=_67313_ DPR_ECO_SHIFT=5 DPR_ECO_RESET_STAGES=1 make eco-rounds`: one cell moved 5 um, a buffer put in front of the foreign reset stages of each reset pin, 17 nets routed again, clean), the flow's finish, and `signoff run signoff/dpr.toml --record`, `make project-checks` and the three hand-off targets on that database.
+The routed figures below come from final-16 (`runs/final-16.rst`), the layout of the repaired RTL: `make grt` and `make final` at commit 32f6640, whose detailed route stopped after 50 passes with one met1 short, then the reroute round of commit d3bafeb on it (`DPR_ROUTED_ROUNDS=reroute DPR_ECO_NETS="_26854_ _26975_" DPR_ECO_CELLS=_67313_ DPR_ECO_SHIFT=5 DPR_ECO_RESET_STAGES=1 make eco-rounds`: one cell moved 5 um, a buffer put in front of the foreign reset stages of each reset pin, 12 nets routed again, clean), the flow's finish, and `signoff run signoff/dpr.toml --record`, `make project-checks` and the three hand-off targets on that database.
 At later commits the flow places those buffers itself (`flow/reset_stages.tcl`, sourced by `flow/place.tcl`) and `flow/eco.mk` names no round, so `make final` at this commit gives a new placement that no run has made yet.
 final-15's figures (commit fd1093f, the RTL before the repairs) stay in `runs/final-15.rst`.
 
