@@ -3517,6 +3517,11 @@ module dpr_tb;
     logic [47:0] live [0:3];
     logic [47:0] live_after [0:3];
     config_t c_other;
+    config_t c_due;
+    logic [31:0] result;
+    logic [31:0] samples;
+    logic [31:0] status;
+    longint next_scan_gap;
     note("run reset_alone: bring-up");
     bring_up();
     case_ok = load_template_file();
@@ -3667,6 +3672,84 @@ module dpr_tb;
     if (pending_q.size() != 0)
       fail("[Fit] the update never reached the outputs");
     note("run reset_alone: rst_adc_n at the end of a scan, no correlation, next scan ok ... ok");
+
+    // rst_adc_n during a raster with the next scan due at once
+    note("run reset_alone: rst_adc_n during a scan, next scan due at once");
+
+    // Apply REF_SETTLE 0 and REF_TAIL 4 between sites. The monitor takes on a change that leaves the positions
+    // alone only while no site plays.
+    finish_feed(100000, "site before REF_SETTLE 0");
+    wait_clk_dac(40);
+    c_due = c;
+    c_due.dwell = 16'd2;
+    c_due.settle = 16'd0;
+    c_due.tail = 16'd4;
+    c_due.interval = 32'd60;
+    write_config(c_due);
+    apply(1, 0);
+    feed_count_min = 1;
+    feed_count_max = 3;
+    feed_on = 1'b1;
+    wait_dwells(100);
+
+    // Start a scan with all its samples and reset the capture in its raster
+    foreach (scan_data[i])
+      scan_data[i] = scan_file[i];
+    reg_write(A_CLEAR, (32'h1 << ST_SAMPLE_BAD) | (32'h1 << ST_FIT_FAILED));
+    reg_read(A_COUNTS, counts);
+    reg_read(A_FIT_RESULT, result);
+    started = scans_started;
+    scans_allowed = 1'b1;
+    set_ctrl(CTRL_RUN | CTRL_REF_EN);
+    wait_scans_started(started + 1, 20000, "scan before rst_adc_n with the next scan due");
+    while (!(monitor_state == M_RASTER && raster_index >= 600))
+      @(negedge clk_dac);
+    raster_at_reset = raster_index;
+    pulse_resets(0, 1, 0, 0, 0.0, RST_ADC_MIN, 0.0, 0.0, 0);
+
+    // Wait for the next scan, which must follow the held-back dwell
+    while (scans_ended < started + 1)
+      @(negedge clk_dac);
+    while (scans_started < started + 2 && dac_cycle < scan_end_cycle + 20)
+      @(negedge clk_dac);
+    next_scan_gap = dac_cycle - scan_end_cycle;
+    if (scans_started < started + 2)
+      fail("[Resets] no scan within 20 cycles of the end of a scan whose raster met rst_adc_n, with the next scan due");
+    set_ctrl(CTRL_RUN);
+    expect_update(view_after_fit(latest_view(), f));
+
+    // Expect nothing from the scan that met the reset while the next one plays
+    wait_clk_dac(100);
+    reg_read(A_FIT_RESULT, data);
+    reg_read(A_SAMPLE_COUNT, samples);
+    reg_read(A_STATUS, status);
+    if (data != result || samples != 32'd1600 || status[ST_SAMPLE_BAD] || status[ST_FIT_FAILED])
+      fail($sformatf("[Resets] rst_adc_n at raster dwell %0d gave FIT_RESULT 0x%08h, SAMPLE_COUNT %0d, STATUS.sample_bad %0d and fit_failed %0d while the next scan played: no result for that scan expected (FIT_RESULT 0x%08h, SAMPLE_COUNT 1600)",
+                     raster_at_reset, data, samples, status[ST_SAMPLE_BAD], status[ST_FIT_FAILED], result));
+    reg_expect_masked(A_COUNTS, 32'hFFFF_0000, counts & 32'hFFFF_0000, "Resets");
+
+    // Expect the next scan's own correlation and fit
+    while (scans_ended < started + 2)
+      @(negedge clk_dac);
+    wait_fit_done(int'(counts[23:16]) + 1, 400);
+    reg_read(A_FIT_RESULT, data);
+    reg_read(A_SAMPLE_COUNT, samples);
+    reg_read(A_STATUS, status);
+    if (data != {20'h0, 4'h0, 3'h0, f.flags} || samples != 32'd1600 || status[ST_SAMPLE_BAD] ||
+        status[ST_FIT_FAILED])
+      fail($sformatf("[Resets] the scan after one whose raster met rst_adc_n gave FIT_RESULT 0x%08h, SAMPLE_COUNT %0d, STATUS.sample_bad %0d and fit_failed %0d: its own fit expected (FIT_RESULT 0x%08h, SAMPLE_COUNT 1600)",
+                     data, samples, status[ST_SAMPLE_BAD], status[ST_FIT_FAILED], {20'h0, 4'h0, 3'h0, f.flags}));
+    reg_expect(A_FIT_PEAK, f.peak, "Resets");
+    reg_expect_masked(A_COUNTS, 32'hFFFF_FF00,
+                      {counts[31:24] + 8'd1, counts[23:16] + 8'd1, counts[15:8] + 8'd2, 8'h0}, "Resets");
+    wait_dwells(100);
+    if (pending_q.size() != 0)
+      fail("[Resets] the fit of the scan after one whose raster met rst_adc_n never reached the outputs");
+    note($sformatf("run reset_alone: rst_adc_n at raster dwell %0d, next scan %0d cycles after its end, own fit ... ok",
+                   raster_at_reset, next_scan_gap));
+    write_config(c);
+    feed_count_min = 2;
+    feed_count_max = 8;
 
     // rst_dac_n alone: the player side restarts, APPLY in the first cycle after
     note("run reset_alone: rst_dac_n alone");
