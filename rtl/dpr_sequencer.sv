@@ -579,7 +579,9 @@ module dpr_sequencer (
       site_done <= site_stop;
       site_aborted <= abort_end;
       cap_arm <= scan_go;
-      cap_end <= tail_end;
+      // No end once a capture reset has dropped the wait, or its late answer
+      // would be taken as the next scan's
+      cap_end <= tail_end && cap_wait;
       scan_done <= scan_end;
     end
   end
