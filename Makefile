@@ -68,7 +68,7 @@ STAGE_INPUTS = \
   2_3_floorplan_tapcell:flow/tapcell.tcl \
   2_4_floorplan_pdn:flow/pdn.tcl \
   3_2_place_iop:flow/pins.tcl \
-  3_3_place_gp:flow/place.mk,flow/place_global.tcl,flow/place.tcl,flow/reset_stages.tcl,flow/scan_chains.tcl \
+  3_3_place_gp:flow/place.mk,flow/place_global.tcl,flow/read_paths.tcl,flow/place.tcl,flow/reset_stages.tcl,flow/scan_chains.tcl \
   3_4_place_resized:flow/resize.tcl \
   3_5_place_dp:flow/place.tcl,flow/reset_stages.tcl \
   4_1_cts:flow/cts.mk,flow/cts.tcl,flow/clock_tree.tcl,flow/clock_balance.tcl,flow/cts_post.tcl,flow/schedule.tcl \
