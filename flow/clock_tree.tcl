@@ -35,13 +35,27 @@ set ::ctree_sparse_min_sinks 2
 # correlator clone of 261 registers round the north-east corner of window A,
 # whose gate stood on the corner and ran its net round it.
 set ::ctree_wrap_min_sinks 8
+# A free register this far from every other free register of its clock takes
+# a small buffer of its own beside it, and no builder tree. The port pull takes
+# the foreign reset first stages to the die edge, 600 to 800 um from the rest:
+# on final-16 they split clk_dac's free registers into 7 groups (4 on
+# final-15) and clk_pat's into 4 (1), each with three clkbuf_16 of the
+# builder's running in idle, and the groups that kept them had leaf nets that
+# put 15 register clock pins over 150 ps at tt.
+set ::ctree_lone_distance 300
+set ::ctree_lone_buffer sky130_fd_sc_hd__clkbuf_4
 # Trunk buffers stand at most this far apart, in um of Manhattan wire
 set ::ctree_trunk_step 1200
-# Branch roots under one tap, and taps under one buffer of the level above
+# Branch roots under one tap, and taps under one buffer of the level above.
+# A tap takes up to the larger count before a second tap level is built: on
+# final-16, clk_dac's 60 branches took a second level of two taps (54 on
+# final-15, one level), which added 0.19 mW of idle power at tt.
 set ::ctree_tap_roots 11
+set ::ctree_tap_roots_max 14
 set ::ctree_hub_fanout 5
 # Branches of each clock, as {clock kind name input_pin net}, for the balancer
 set ::ctree_branches {}
+set ::ctree_direct_nets {}
 set ::ctree_taps 0
 
 proc ctree_um {dbu} {
@@ -350,6 +364,37 @@ proc ctree_build {clock} {
     }
   }
 
+  # Give each free register that stands alone a buffer of its own
+  set lone_reach [ord::microns_to_dbu $::ctree_lone_distance]
+  set grouped {}
+  set index 0
+  foreach point $free {
+    lassign $point x y iterm
+    set alone 1
+    foreach other $free {
+      lassign $other other_x other_y other_iterm
+      if {$other_iterm ne $iterm && abs($other_x - $x) + abs($other_y - $y) <= $lone_reach} {
+        set alone 0
+        break
+      }
+    }
+    if {!$alone} {
+      lappend grouped $point
+      continue
+    }
+    set name ctree_${clock}_lone$index
+    set net [ctree_buffer $name $::ctree_lone_buffer $x $y ""]
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    $iterm disconnect
+    $iterm connect $net
+    lappend roots [list $x $y free $inst [$inst findITerm A] $net]
+    lappend ::ctree_direct_nets [$net getName]
+    incr index
+  }
+  set lone_count $index
+  set free $grouped
+
   # Give each region of free registers a buffer of its own, as for the gates
   set index 0
   lassign [ctree_limits $clock] extent gate_min free_min
@@ -376,7 +421,8 @@ proc ctree_build {clock} {
   set level [lmap root $roots {list {*}[lrange $root 0 1] $root}]
   set levels {}
   while {[llength $level] > $::ctree_hub_fanout} {
-    set fanout [expr {[llength $levels] ? $::ctree_hub_fanout : $::ctree_tap_roots}]
+    set fanout [expr {[llength $levels] ? $::ctree_hub_fanout : max($::ctree_tap_roots,
+      min($::ctree_tap_roots_max, int(ceil(double([llength $level]) / $::ctree_hub_fanout))))}]
     set next {}
     set groups [expr {int(ceil(double([llength $level]) / $fanout))}]
     if {$groups == 1} {
@@ -423,15 +469,22 @@ proc ctree_build {clock} {
   foreach node $level {
     ctree_hang $clock $node $hub_net [llength $levels]
   }
-  puts [format "clock_tree: %s pin (%.0f %.0f) to hub (%.0f %.0f), %.0f um with %d trunk buffers, %d tap levels, %d branches, %d free registers" \
+  puts [format "clock_tree: %s pin (%.0f %.0f) to hub (%.0f %.0f), %.0f um with %d trunk buffers, %d tap levels, %d branches, %d free registers, %d alone" \
     $clock [ctree_um $pin_x] [ctree_um $pin_y] [ctree_um $hub_x] [ctree_um $hub_y] [ctree_um $length] \
-    [expr {$steps - 1}] [llength $levels] [llength $roots] [llength $free]]
+    [expr {$steps - 1}] [llength $levels] [llength $roots] [llength $free] $lone_count]
 }
 
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   ctree_build $clock
 }
 
-# The tree builder builds the local trees under the branch roots only
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[lsort -unique [lmap branch $::ctree_branches {lindex $branch 4}]]}"
-puts "clock_tree: [llength $::ctree_branches] branches handed to the tree builder"
+# The tree builder builds the local trees under the branch roots only, and
+# none under a lone register's buffer
+set builder_nets {}
+foreach branch $::ctree_branches {
+  if {[lindex $branch 4] ni $::ctree_direct_nets} {
+    lappend builder_nets [lindex $branch 4]
+  }
+}
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[lsort -unique $builder_nets]}"
+puts "clock_tree: [llength $::ctree_branches] branches, [llength $builder_nets] of them handed to the tree builder"
