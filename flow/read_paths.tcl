@@ -5,8 +5,8 @@
 # anywhere between the two pins, so the placer may leave it at one of them.
 # final-16's dwell_x[4] stood beside u_bank1_lo's pin, 700 um from
 # u_bank0_lo's, whose half-cycle read path then took seven repeaters and
-# missed setup by 0.074 ns at ss. Each such register, with the gates that
-# merge the two macros' data, is moved to the midpoint of the pins.
+# missed setup by 0.074 ns at ss. Each such register, with the gates of its
+# data cone that carry the macros' data, is moved to the midpoint of the pins.
 set block [ord::get_db_block]
 set read_paths_depth 6
 array unset ::read_paths_memo
@@ -55,8 +55,8 @@ proc read_paths_macros { sources } {
   return [lsort -unique [lmap source $sources { lindex $source 0 }]]
 }
 
-# Collect the gates in a register's data cone that see two macros
-proc read_paths_merge_gates { inst depth } {
+# Collect the gates in a register's data cone that carry macro read data
+proc read_paths_cone_gates { inst depth } {
   set gates {}
   if { $depth == 0 } {
     return $gates
@@ -74,8 +74,8 @@ proc read_paths_merge_gates { inst depth } {
       if { ![$driver isOutputSignal] || [[$source getMaster] isBlock] || [read_paths_is_register $source] } {
         continue
       }
-      if { [llength [read_paths_macros [read_paths_sources $source $depth]]] >= 2 } {
-        lappend gates $source {*}[read_paths_merge_gates $source [expr { $depth - 1 }]]
+      if { [llength [read_paths_sources $source $depth]] } {
+        lappend gates $source {*}[read_paths_cone_gates $source [expr { $depth - 1 }]]
       }
     }
   }
@@ -103,7 +103,7 @@ proc read_paths_in_halo { x y halos } {
   return 0
 }
 
-# Move each register and its merge gates to the midpoint of the macros' pins
+# Move each register and its data gates to the midpoint of the macros' pins
 set read_paths_moved 0
 set read_paths_gates 0
 foreach inst [$block getInsts] {
@@ -162,7 +162,7 @@ foreach inst [$block getInsts] {
     }
   }
 
-  set gates [read_paths_merge_gates $inst $read_paths_depth]
+  set gates [read_paths_cone_gates $inst $read_paths_depth]
   foreach cell [list $inst {*}$gates] {
     $cell setLocation $target_x $target_y
   }
