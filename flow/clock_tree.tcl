@@ -44,6 +44,11 @@ set ::ctree_wrap_min_sinks 8
 # put 15 register clock pins over 150 ps at tt.
 set ::ctree_lone_distance 300
 set ::ctree_lone_buffer sky130_fd_sc_hd__clkbuf_4
+# A small, close group of free registers is driven by its free buffer alone.
+# The builder gave each free group three clkbuf_16, which run in idle: on
+# final-16's tree step the free groups of two to five registers of clk_pat,
+# clk_adc and clk_reg took 0.02 to 0.06 mW each at tt.
+set ::ctree_direct_sinks 16
 # Trunk buffers stand at most this far apart, in um of Manhattan wire
 set ::ctree_trunk_step 1200
 # Branch roots under one tap, and taps under one buffer of the level above.
@@ -411,6 +416,10 @@ proc ctree_build {clock} {
       $iterm connect $net
     }
     lappend roots [list $x $y free $inst [$inst findITerm A] $net]
+    if {[llength $group] <= $::ctree_direct_sinks
+        && [lindex [ctree_extent $group] 0] <= [ord::microns_to_dbu $::ctree_sparse_extent]} {
+      lappend ::ctree_direct_nets [$net getName]
+    }
     incr index
   }
 
@@ -479,7 +488,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 }
 
 # The tree builder builds the local trees under the branch roots only, and
-# none under a lone register's buffer
+# none under the buffers that drive their registers alone
 set builder_nets {}
 foreach branch $::ctree_branches {
   if {[lindex $branch 4] ni $::ctree_direct_nets} {
