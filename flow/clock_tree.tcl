@@ -44,11 +44,13 @@ set ::ctree_wrap_min_sinks 8
 # put 15 register clock pins over 150 ps at tt.
 set ::ctree_lone_distance 300
 set ::ctree_lone_buffer sky130_fd_sc_hd__clkbuf_4
-# A small, close group of free registers is driven by its free buffer alone.
-# The builder gave each free group three clkbuf_16, which run in idle: on
-# final-16's tree step the free groups of two to five registers of clk_pat,
-# clk_adc and clk_reg took 0.02 to 0.06 mW each at tt.
-set ::ctree_direct_sinks 16
+# A free group of up to this many registers is driven by its free buffer
+# alone, a clkbuf_16 above the smaller count. The builder gave each free group
+# three to five clkbuf_16, which run in idle: on final-16's tree step the free
+# groups of two to five registers of clk_pat, clk_adc and clk_reg took 0.02 to
+# 0.06 mW each at tt, and clk_dac's groups of about 25 registers 0.09 to 0.17.
+set ::ctree_direct_sinks 32
+set ::ctree_direct_small 12
 # Trunk buffers stand at most this far apart, in um of Manhattan wire
 set ::ctree_trunk_step 1200
 # Branch roots under one tap, and taps under one buffer of the level above.
@@ -407,7 +409,10 @@ proc ctree_build {clock} {
       [ord::microns_to_dbu $extent] $free_min] : {}}] {
     lassign [ctree_mean $group] x y
     set name ctree_${clock}_free$index
-    set net [ctree_buffer $name $::ctree_free_buffer $x $y ""]
+    set direct [expr {[llength $group] <= $::ctree_direct_sinks
+      && [lindex [ctree_extent $group] 0] <= [ord::microns_to_dbu $extent]}]
+    set master [expr {$direct && [llength $group] > $::ctree_direct_small ? $::ctree_buffer : $::ctree_free_buffer}]
+    set net [ctree_buffer $name $master $x $y ""]
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
     foreach point $group {
@@ -416,8 +421,7 @@ proc ctree_build {clock} {
       $iterm connect $net
     }
     lappend roots [list $x $y free $inst [$inst findITerm A] $net]
-    if {[llength $group] <= $::ctree_direct_sinks
-        && [lindex [ctree_extent $group] 0] <= [ord::microns_to_dbu $::ctree_sparse_extent]} {
+    if {$direct} {
       lappend ::ctree_direct_nets [$net getName]
     }
     incr index
