@@ -82,8 +82,11 @@ proc read_paths_cone_gates { inst depth } {
   return [lsort -unique $gates]
 }
 
-# Macro boxes with their halos and a row to spare
-set read_paths_margin [ord::microns_to_dbu [expr { $::env(DPR_MACRO_HALO) + 3 }]]
+# Macro boxes with their halos and a band for the pins' escape
+# At the halo's edge the moved cells sat over the banks' read pins, where the
+# first global route of final-17 was short of tracks at its tenth iteration.
+set read_paths_clearance 30
+set read_paths_margin [ord::microns_to_dbu [expr { $::env(DPR_MACRO_HALO) + $read_paths_clearance }]]
 set read_paths_halos {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
