@@ -892,7 +892,7 @@ Changes since that table, each with its run in ``runs/clock-tree.rst`` and ``run
 - each hang wire gets a ``clkbuf_16`` repeater for every 900 um of its length, on the L from the hang buffer to the pin: alone, a hang buffer drove up to 1.9 mm with 0.9 ns of slew at ss, against the SDC's 0.75 ns;
 - a write port early by 0.15 ns or more gets a delay cell (0.2 ns before), since an early write port buys nothing;
 - the clock pin's own net is a hang candidate, with the hang buffer beside the pin buffer: once clk_adc's branches were cut small, the mean arrival of its flops came 0.49 ns earlier, and ``u_window_a``'s write port, about 1.4 mm from clk_adc's tree, stood 0.501 ns late from every tree net; from the pin's net it stood 0.115 ns early (probe pH3);
-- the branches of clk_adc, clk_pat and clk_reg are cut down to 200 um and 2 registers, gates and free groups alike, so that the builder's leaf nets stay short enough for 150 ps of clock slew at tt; clk_dac keeps 400 um and 40 registers, since a branch more there costs a tap level.
+- the branches of clk_adc, clk_pat and clk_reg are cut down to 200 um and 2 registers, gates and free groups alike, so that the builder's leaf nets stay short enough for 150 ps of clock slew at tt; clk_dac keeps 400 um and 40 registers, since one tap level takes at most 70 branches (five taps of 14) and a second level adds idle power.
 
 Tree structure
 ~~~~~~~~~~~~~~
@@ -913,17 +913,20 @@ The trees are built in two parts.
    * - trunk buffers
      - a ``clkbuf_16`` every 1.2 mm of trunk, none on this floorplan, where the longest trunk (clk_dac) is 0.96 mm
    * - taps
-     - ``clkbuf_16`` at the centre of up to 11 branch roots each, cut into equal groups along the wider axis, with a level of ``clkbuf_16`` above them wherever more than five taps remain
+     - ``clkbuf_16`` at the centre of up to 11 branch roots each, or up to 14 where that keeps the pin buffer at five taps, cut into equal groups along the wider axis, with a level of ``clkbuf_16`` above them wherever more than five taps remain
    * - branch roots
-     - the units' root clock gates (``sdlclkp_4``) and a ``clkbuf_8`` for the free registers, each cloned by region
+     - the units' root clock gates (``sdlclkp_4``), each cloned by region, a ``clkbuf_8`` for each group of free registers (``clkbuf_16`` for a group of 13 to 32 driven alone), and a ``clkbuf_4`` beside each free register that stands alone
    * - local trees
-     - the tree builder's, one under each branch root
+     - the tree builder's, one under each gate and under each free group of more than 32 registers or wider than its clock's extent; the other free groups and the lone registers are driven by their root buffer alone
 
 A root gate is cloned wherever its registers are more than 300 or spread wider than 400 um.
 The registers are cut along their wider axis, at their widest gap where that gap is 60 um or more and leaves 8 registers on each side, and else at their median while each half keeps 40.
 A group of fewer than 80 registers is therefore cut only at such a gap, however far it spreads.
 A cloned gate shares the enable, test enable and clock of its original, so every register keeps its own gate term, and the sign-off equivalence check passes on the clocked netlist of probe tree-7 with 18 clones of the correlator gate.
 The free registers of each clock, mostly synchronizer stages, are grouped in the same way under ``clkbuf_8`` roots.
+A free register more than 300 um from every other free register of its clock, such as a foreign reset first stage pulled beside its reset pin, takes a ``clkbuf_4`` of its own instead.
+Such a register in a group gave the group a leaf net across the die, and split the others into more groups, each with a local tree of ``clkbuf_16`` that runs in idle.
+The small groups go without a local tree for the same reason: the builder put three ``clkbuf_16`` under a group of two registers.
 
 A rule of twice the minimum spacing on met3 and met4 was tried on the trunks and taps against coupling, and taken off before global routing.
 On every trunk and tap the router dropped it net by net in the crowded north corner and restarted its overflow iterations after each, on clk_dac's trunk and taps the route overflowed by one track in the gap before the template, and on clk_dac's trunk alone a net was left crossing a bank.
