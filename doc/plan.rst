@@ -421,6 +421,10 @@ No stage of the dwell path can stall, so its latency is the same for all dwells.
      - DAC output registers (``dac_x``, ``dac_y``, ``dac_blank``, ``dac_strobe``)
 
 The planned latency is therefore 6 cycles, within the limit of 8 that Interface gives.
+
+The registers of cycle 0 take their data from either bank of a pair, whose read pins stand about 700 um apart, and the read has only the half cycle after the falling edge.
+Their wire length is the same anywhere between the two pins, so the placer may leave them beside one bank: on final-16 the read from the other bank took seven repeaters and missed setup.
+After global placement ``flow/read_paths.tcl`` moves each of them, with the gates of its data cone, to the midpoint of its two pins, 40 um clear of the banks.
 ``dac_blank`` and ``dac_strobe`` are delayed alongside x and y, so they stay aligned with them.
 
 Link limit
