@@ -8,6 +8,8 @@
 #   antenna  diodes on the antenna faults
 #   reroute  the nets of DPR_ECO_NETS, their wires taken off
 #   full     timing, then antenna
+#   area     buffers that neither timing nor the design rules need taken out,
+#            up to DPR_ECO_AREA um2
 # each followed by the detailed route of what changed. A round is kept only
 # if its detailed route ends with no violation and its figures are better
 # (flow/eco.sh). The rounds stop early once nothing is left to repair, or at
@@ -34,9 +36,14 @@
 #   DPR_ROUTED_ROUNDS=reroute DPR_ECO_NETS="_26854_ _26975_" \
 #   DPR_ECO_CELLS=_67313_ DPR_ECO_SHIFT=5 DPR_ECO_RESET_STAGES=1 make eco-rounds
 # A later placement gives other nets, and places the reset stages' buffers
-# itself, so no round is named here.
+# itself, so no reroute round is named here.
+#
+# An area round takes out buffers that neither timing nor the design rules
+# need (flow/eco_round.tcl): final-17's global route held 531,430 um2 of
+# cells, 60.1% of the free core against the floorplan check's 60%.
 export DPR_ECO_NETS ?=
 export DPR_ECO_CELLS ?=
 export DPR_ECO_SHIFT ?= 5
 export DPR_ECO_RESET_STAGES ?= 0
-export DPR_ROUTED_ROUNDS ?=
+export DPR_ECO_AREA ?= 2500
+export DPR_ROUTED_ROUNDS ?= area

@@ -20,20 +20,21 @@ fail() { echo "eco: FAIL, $*"; exit 1; }
 # setup and hold at most 50 ps worse and neither below zero if it was not;
 # a full round (timing, then antenna) must leave the rule misses and faults
 # no more, and improve one of the four; a clock round, whose gains are in
-# the clock report, and a reroute round, whose gain is a clean route, must
-# keep setup and hold as above and leave the rule misses and faults no more.
+# the clock report, a reroute round, whose gain is a clean route, and an area
+# round, whose gain is the cell area, must keep setup and hold as above and
+# leave the rule misses and faults no more.
 # Figures that are not four numbers, or another kind, give 2.
 better() {
   awk -v kind="$1" -v best="$2" -v after="$3" 'BEGIN {
     number = "^-?[0-9]+([.][0-9]+)?$"
-    if (split(best, b, " ") != 4 || split(after, a, " ") != 4 || (kind != "clock" && kind != "reroute" && kind != "timing" && kind != "antenna" && kind != "full")) exit 2
+    if (split(best, b, " ") != 4 || split(after, a, " ") != 4 || (kind != "clock" && kind != "reroute" && kind != "area" && kind != "timing" && kind != "antenna" && kind != "full")) exit 2
     for (i = 1; i <= 4; i++) if (b[i] !~ number || a[i] !~ number) exit 2
     setup_floor = (b[1] < 0 ? b[1] : 0)
     hold_floor = (b[2] < 0 ? b[2] : 0)
     met = a[1] >= setup_floor - 0.005 && a[2] >= hold_floor - 0.005 && a[3] <= b[3]
     setup_up = a[1] > b[1] + 0.005
     hold_up = b[2] < 0 && a[2] > b[2] + 0.005
-    if (kind == "clock" || kind == "reroute") {
+    if (kind == "clock" || kind == "reroute" || kind == "area") {
       ok = met && a[4] <= b[4]
     } else if (kind == "timing") {
       ok = met && (setup_up || a[3] < b[3] || hold_up)
@@ -49,7 +50,7 @@ better() {
 
 # flow/eco.sh --judge KIND BEST AFTER: the judgement alone, for tests/cases/eco_judge.txt
 if [ "${1:-}" = --judge ]; then
-  [ $# -eq 4 ] || fail "usage: flow/eco.sh --judge clock|reroute|timing|antenna|full 'SETUP HOLD RULES ANTENNAS' 'SETUP HOLD RULES ANTENNAS'"
+  [ $# -eq 4 ] || fail "usage: flow/eco.sh --judge clock|reroute|area|timing|antenna|full 'SETUP HOLD RULES ANTENNAS' 'SETUP HOLD RULES ANTENNAS'"
   better "$2" "$3" "$4"
   exit
 fi
@@ -68,14 +69,17 @@ setting() {
 # The rounds: a list of kinds, each one round
 rounds=$(setting DPR_ROUTED_ROUNDS)
 for kind in $rounds; do
-  case $kind in clock|reroute|timing|antenna|full) ;; *) fail "DPR_ROUTED_ROUNDS holds '$kind', not clock, reroute, timing, antenna or full" ;; esac
+  case $kind in clock|reroute|area|timing|antenna|full) ;; *) fail "DPR_ROUTED_ROUNDS holds '$kind', not clock, reroute, area, timing, antenna or full" ;; esac
 done
 # The nets that a reroute round routes again
 nets=$(setting DPR_ECO_NETS)
 cells=$(setting DPR_ECO_CELLS)
 shift=$(setting DPR_ECO_SHIFT)
 reset_stages=$(setting DPR_ECO_RESET_STAGES)
+area=$(setting DPR_ECO_AREA)
 case " $rounds " in *" reroute "*) [ -n "${nets// /}" ] || fail "a reroute round needs nets in DPR_ECO_NETS" ;; esac
+case " $rounds " in *" area "*) awk -v a="$area" 'BEGIN { exit !(a ~ /^[0-9]+([.][0-9]+)?$/ && a > 0) }' ||
+  fail "an area round needs an area in um2 in DPR_ECO_AREA, not '$area'" ;; esac
 routed=$results/5_2_route.odb
 drt=$results/5_2_route_drt.odb
 mark=$results/eco.done
@@ -83,7 +87,7 @@ mark=$results/eco.done
 
 # Start from the detailed route unless its rounds are already done
 inputs=$( (cat "$project/flow/eco_round.tcl" "$project/flow/eco_procs.tcl" "$project/flow/eco_clock.tcl" \
-  "$project/flow/schedule.tcl" "$project/flow/eco.sh"; echo "$rounds"; echo "$nets $cells $shift $reset_stages"; cat "$project/flow/reset_stages.tcl"; sha256sum < "$drt") | sha256sum | cut -c1-16)
+  "$project/flow/schedule.tcl" "$project/flow/eco.sh"; echo "$rounds"; echo "$nets $cells $shift $reset_stages $area"; cat "$project/flow/reset_stages.tcl"; sha256sum < "$drt") | sha256sum | cut -c1-16)
 if [ -f "$mark" ] && [ -s "$routed" ] && [ "$(cat "$mark")" = "$inputs $(sha256sum "$routed" | cut -c1-16)" ]; then
   echo "eco: up to date ($routed)"
   exit 0
@@ -121,7 +125,7 @@ total=$(echo $rounds | wc -w)
 # Nets whose pins a detailed route could not reach
 unroute=""
 for kind in $rounds; do
-  if [ "$kind" != reroute ] && [ "$(echo "$best_figures" | cut -d' ' -f3,4)" = "0 0" ] && [ "$(echo "$best_figures" | awk '{ print ($1 >= 0 && $2 >= 0) }')" = 1 ]; then
+  if [ "$kind" != reroute ] && [ "$kind" != area ] && [ "$(echo "$best_figures" | cut -d' ' -f3,4)" = "0 0" ] && [ "$(echo "$best_figures" | awk '{ print ($1 >= 0 && $2 >= 0) }')" = 1 ]; then
     echo "eco: nothing left to repair"
     break
   fi
@@ -136,7 +140,7 @@ for kind in $rounds; do
   for try in 1 2 3 4 5 6; do
     rm -f "${out%.odb}.access"
     "$@" RUN_LOG_NAME_STEM=$log DPR_ECO_IN="$input" DPR_ECO_SPEF="${input%.odb}.spef" DPR_ECO_OUT="$out" \
-      DPR_ECO_KIND=$kind DPR_ECO_UNROUTE="$unroute" DPR_ECO_NETS="$nets" DPR_ECO_CELLS="$cells" DPR_ECO_SHIFT="${shift:-0}" DPR_ECO_RESET_STAGES="${reset_stages:-0}" > "$results/$log.out" 2>&1
+      DPR_ECO_KIND=$kind DPR_ECO_UNROUTE="$unroute" DPR_ECO_NETS="$nets" DPR_ECO_CELLS="$cells" DPR_ECO_SHIFT="${shift:-0}" DPR_ECO_RESET_STAGES="${reset_stages:-0}" DPR_ECO_AREA="${area:-0}" > "$results/$log.out" 2>&1
     code=$?
     [ $code -ne 0 ] && [ -s "${out%.odb}.access" ] || break
     new=$(grep -vxF -f <(echo "$unroute" | tr ' ' '\n' | grep .) "${out%.odb}.access" | tr '\n' ' ')

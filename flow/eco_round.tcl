@@ -10,6 +10,9 @@
 #            detailed route of what changed
 #   antenna  diodes on the antenna faults, and the detailed route
 #   full     timing, then antenna, in one session
+#   area     buffers that neither timing nor the design rules need taken
+#            out, up to DPR_ECO_AREA um2, and the nets they joined routed
+#            again
 #   reroute  the cells in DPR_ECO_CELLS moved to the nearest free sites
 #            DPR_ECO_SHIFT um to their right, with DPR_ECO_RESET_STAGES 1 the
 #            foreign reset stages given their buffers (flow/reset_stages.tcl),
@@ -255,14 +258,88 @@ proc eco_antenna { } {
   }
 }
 
+# The area part: buffers that the design does not need, taken out
+# A candidate drives one sink, its two nets span 80 um at most, and the
+# worst setup slack through it is at least 1 ns and the worst hold slack
+# 0.5 ns on the extracted parasitics. The largest margins go first until
+# DPR_ECO_AREA um2 are out. Each pair of nets keeps the guides of both, and
+# loses its wires.
+proc eco_area { } {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if { ![regexp {__buf_[0-9]+$} [$master getName]] || [regexp {^(input|output|hold|reset_stages|ctree|clk|scan_)} $name]
+         || [$inst isDoNotTouch] } {
+      continue
+    }
+    set in NULL
+    set out NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set in [$iterm getNet]
+      } elseif { [$iterm isOutputSignal] } {
+        set out [$iterm getNet]
+      }
+    }
+    if { $in eq "NULL" || $out eq "NULL" || [$out getSigType] ne "SIGNAL" || [$in getSigType] ne "SIGNAL"
+         || [llength [$in getBTerms]] || [llength [$out getBTerms]] || [$out getITermCount] != 2 } {
+      continue
+    }
+    set span 0
+    foreach net [list $in $out] {
+      set box [$net getTermBBox]
+      set span [expr { $span + [ord::dbu_to_microns [expr { [$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] }]] }]
+    }
+    set pin [get_pins $name/X]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if { $span > 80 || ![string is double -strict $setup] || ![string is double -strict $hold] || $setup < 1.0 || $hold < 0.5 } {
+      continue
+    }
+    lappend candidates [list [expr { min($setup - 1.0, 3.0 * ($hold - 0.5)) }] $inst $in $out]
+  }
+  set area 0.0
+  set names {}
+  set nets {}
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if { $area >= $::env(DPR_ECO_AREA) } {
+      break
+    }
+    lassign $candidate margin inst in out
+    eco_copy_guides $in $out
+    eco_copy_guides $out $in
+    lappend names [$inst getName]
+    lappend nets [$in getName] [$out getName]
+    set master [$inst getMaster]
+    set area [expr { $area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+  }
+  puts [format "eco: %d of %d candidate buffers taken out, %.1f um2" [llength $names] [llength $candidates] $area]
+  # An empty list would take out every buffer, the clock trees too
+  if { ![llength $names] } {
+    error "eco: no buffer to take out"
+  }
+  remove_buffers {*}$names
+  foreach name $names {
+    if { [$block findInst $name] ne "NULL" } {
+      error "eco: buffer $name is still in the design"
+    }
+  }
+  eco_unroute $nets
+  puts "eco: wires taken off [llength [lsort -unique $nets]] nets"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
+    -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
+}
+
 set kind $::env(DPR_ECO_KIND)
 if { $kind eq "figures" } {
   eco_extract [file rootname $::env(DPR_ECO_IN)].spef
   eco_figures after
   exit
 }
-if { $kind ni {clock reroute timing antenna full} } {
-  error "eco: DPR_ECO_KIND is $kind, not figures, clock, reroute, timing, antenna or full"
+if { $kind ni {clock reroute timing antenna full area} } {
+  error "eco: DPR_ECO_KIND is $kind, not figures, clock, reroute, timing, antenna, full or area"
 }
 read_spef $::env(DPR_ECO_SPEF)
 eco_figures before
@@ -310,6 +387,9 @@ if { $kind eq "reroute" } {
 }
 if { $kind in {timing full} } {
   eco_timing
+}
+if { $kind eq "area" } {
+  eco_area
 }
 if { $kind in {antenna full} } {
   eco_antenna
