@@ -15,7 +15,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # iterations but then stalled in the incremental route after the design repair;
 # any derating of met3 and met4 overflowed (runs/routability.rst, grt-adjust).
 export DPR_GRT_MET1 ?= 0.2
-export DPR_GRT_MET2 ?= 0.15
+# met2 at 0.05: with 0.15, the reroute after the global route's design repair
+# stopped the stage (GRT-0232, final-17 attempts 1 and 2) on gcells in the gap
+# before the template and over the banks' read pins, and the router's own hint
+# (GRT-0704) was an adjustment of 6% at most
+export DPR_GRT_MET2 ?= 0.05
 export DPR_GRT_MET3 ?= 0.0
 export DPR_GRT_MET4 ?= 0.0
 
