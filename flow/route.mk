@@ -6,8 +6,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 # met3 and met4 carry no cell pins, and the straps and the macro obstructions
-# are already blockages, so they are not derated; met1 and met2 lose a fifth
-# and a seventh to cell pins and their vias. At these settings release-1's
+# are already blockages, so they are not derated; met1 loses a fifth to cell
+# pins and their vias, and met2 a twentieth (below). At 0.2 and 0.15 release-1's
 # global route left met1 46% used and met4 15%, and its detailed route began
 # with 28,020 met1 shorts of 50,013 violations. More derating of met1 and met2
 # was tried on the current flow's clocked database: 0.35 and 0.15 overflowed
