@@ -40,10 +40,14 @@
 #
 # An area round takes out buffers that neither timing nor the design rules
 # need (flow/eco_round.tcl): final-17's global route held 531,430 um2 of
-# cells, 60.1% of the free core against the floorplan check's 60%.
+# cells, 60.1% of the free core against the floorplan check's 60%. Its
+# selection and removal were run on that global route (355 buffers,
+# 1,847 um2 on placement parasitics), but no round has run on a detailed
+# route yet, so make final runs it only when asked:
+#   make final DPR_ROUTED_ROUNDS=area
 export DPR_ECO_NETS ?=
 export DPR_ECO_CELLS ?=
 export DPR_ECO_SHIFT ?= 5
 export DPR_ECO_RESET_STAGES ?= 0
 export DPR_ECO_AREA ?= 2500
-export DPR_ROUTED_ROUNDS ?= area
+export DPR_ROUTED_ROUNDS ?=
