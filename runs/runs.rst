@@ -433,6 +433,33 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 0
      - clean, fill in the GDS
      - 537,970 um2 (sign-off cell area)
+   * - final-15 tree step again
+     - fd1093f (7 threads), for comparison with final-16's
+     - tree step only: idle over sustained 13.3% tt and 14.9% ss on placement parasitics (final-16's tree step: 15.6% and 17.2%); clk_dac 54 branches under one tap level (final-16: 60 under two) (``final-17.rst``)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 530,284 um2 after the tree
+   * - final-17 attempts 1 to 3, probe
+     - b2f7e4f, f76e960 (8 threads), the stale-end repair with the read-path move and the tree changes
+     - global route: no overflow after 15 to 18 iterations, then the reroute after the stage's design repair stopped with ``GRT-0232`` (also with ``-allow_congestion``); without the read-path move the first route left 40 over (``final-17.rst``)
+     - +0.104 (flow, tree step)
+     - 0
+     - +0.150 (flow, tree step)
+     - 0, then the stop
+     - not run
+     - 528,750 um2 after the tree
+   * - final-17
+     - f76e960 with met2 derated by 5% (40f3502), 8 threads to the global route, 14 after
+     - global route: no overflow after 15 iterations, 49 antenna nets after the repair, placed utilization 60.1%; detailed route 3,441 violations after 10 passes in 2 h 18 min, against final-16's 886, and no result (``final-17.rst``)
+     - +0.039 (flow, global route)
+     - 0
+     - +0.108 (flow, global route)
+     - 0
+     - no result
+     - 531,430 um2 after the global route
 
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.
 Routed figures of final-1 are from ``signoff run`` on the routed database with extracted parasitics; its TNS is the sum over the 58 failing endpoints.

@@ -3,26 +3,29 @@
 Missouri-DPR (`dpr`) is the drift-corrected dwell-point rasterizer of an electron-beam mask repair tool's beam controller.
 It plays a repair site as a serpentine list of dwells, one per 80 MHz clk_dac cycle at most, through a 2x2 warp and a drift offset to the deflection DAC.
 Every few milliseconds it rasters a 40x40 reference-mark window, correlates it against a 32x32 template over 9x9 lags, fits the subpixel peak and updates a position-and-rate drift predictor while the site goes on.
-It is one flat sky130hd block with four asynchronous clocks, eight OpenRAM SRAM macros and 51,214 synthesized cells, taken through OpenROAD-flow-scripts with the project's own floorplan, pin, power-grid, scan and placement hooks.
+It is one flat sky130hd block with four asynchronous clocks, eight OpenRAM SRAM macros and 50,029 synthesized cells, taken through OpenROAD-flow-scripts with the project's own floorplan, pin, power-grid, scan and placement hooks.
 
 ![Layout of final-16, the repaired RTL routed to its end (cells and macros; made by `make images` from its 6_final.odb and scaled to 800 px)](runs/final16_layout.png)
 
 ## Status
 
-The RTL is at commit cb7a328, the RTL frozen at dc8db38 with six functional repairs (commit afe66e5): a pause wins against a due scan and holds the dwell, the dwell held back by a scan plays right after it, `COUNTS` counts every scan that reaches the DAC outputs, the capture's sample count survives a capture reset until it is read, a fit update lands together with that cycle's rate step, and one `REF_PITCH` serves both axes of a fit.
-Each repair has a testbench case that fails on the RTL before it and passes after (commits 7b514fa to 30a2e42, `runs/final-16.rst`).
-On commit 30a2e42 `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants` passes: 12 bench runs in 25.4 s of simulation, coverage 100% of lines and 98.55% of branches, mutant bars met with the 3 survivors listed in `signoff/pending`.
+The RTL is at commit 6767be1: the RTL frozen at dc8db38 with six functional repairs (commit afe66e5: a pause wins against a due scan and holds the dwell, the dwell held back by a scan plays right after it, `COUNTS` counts every scan that reaches the DAC outputs, the capture's sample count survives a capture reset until it is read, a fit update lands together with that cycle's rate step, and one `REF_PITCH` serves both axes of a fit) and one more: the sequencer sends the capture no end for a scan whose wait a capture reset has dropped, so that the late answer is not taken as the next scan's.
+Each repair has a testbench case that fails on the RTL before it and passes after (commits 7b514fa to 30a2e42, `runs/final-16.rst`, and 96c720f, `runs/final-17.rst`).
+On commit bca0349 (RTL and testbench unchanged since) `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants` passes: 12 bench runs in 36.3 s of simulation beside two flow runs, coverage 100% of lines and 98.55% of branches, mutant bars met with the 3 survivors listed in `signoff/pending`.
 
 The block is **not signed off**: no routed database has had SIGNOFF PASS.
 Release 1.0 (tag `v1.0`) is release-3, `make signoff` on a clean clone of commit 42f7dd0 (`runs/release-3.rst`); its figures stay in that record.
 
-The routed figures below come from final-16 (`runs/final-16.rst`), the layout of the repaired RTL: `make grt` and `make final` at commit 32f6640, whose detailed route stopped after 50 passes with one met1 short, then the reroute round of commit d3bafeb on it (`DPR_ROUTED_ROUNDS=reroute DPR_ECO_NETS="_26854_ _26975_" DPR_ECO_CELLS=_67313_ DPR_ECO_SHIFT=5 DPR_ECO_RESET_STAGES=1 make eco-rounds`: one cell moved 5 um, a buffer put in front of the foreign reset stages of each reset pin, 12 nets routed again, clean), the flow's finish, and `signoff run signoff/dpr.toml --record`, `make project-checks` and the three hand-off targets on that database.
-At later commits the flow places those buffers itself (`flow/reset_stages.tcl`, sourced by `flow/place.tcl`) and `flow/eco.mk` names no round, so `make final` at this commit gives a new placement that no run has made yet.
-final-15's figures (commit fd1093f, the RTL before the repairs) stay in `runs/final-15.rst`.
+The routed figures below come from final-16 (`runs/final-16.rst`): `make grt` and `make final` at commit 32f6640, the reroute round of commit d3bafeb, the flow's finish, and `signoff run signoff/dpr.toml --record`, `make project-checks` and the three hand-off targets on that database.
+final-17 (`runs/final-17.rst`) traced the figures that final-16 lost against final-15 and mended their causes in the flow at commits d29ead8 to 40f3502; it has reached the global route and not yet the end of the detailed route, so none of its figures is routed or signed off:
 
-- **final-16**: `SIGNOFF OPEN dpr (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record` (the first run, before `dpr:slack` was listed and before the round's port buffers, ended `SIGNOFF FAIL` on slack). Routing, DRC, LVS, crossings, equivalence with the RTL, gate-level simulation, IR drop and power pass. Setup misses by 0.074 ns at ss at 6 endpoints (the SRAM read data into the sequencer's dwell registers, +0.035 ns on final-15). Open: 169 antenna nets, 116 slew and 2 capacitance pins at ss, 17 clock pins over 150 ps at tt. All of these stand in `signoff/pending` (`dpr:slack` added).
-- The project checks on final-16: SCAN SHIFT PASS (all eight chains), XSIM PASS, HOLD BUFFERS PASS (0.66%), `scripts/clock_report.tcl` PASS at ff and FAIL at ss on clk_dac's insertion alone (3.634 ns; every skew and scheduled port within its limit), POWER RATIO FAIL (15.8% at tt and 17.4% at ss against 15%; final-15: 13.4% and 15.0%), `scripts/check_floorplan.tcl` FAIL on placed utilization alone (60.3% against 60%).
-- The reset order of the crossings is now a constraint that sign-off checks at every corner (`constraints/crossings.sdc`): on final-16, with the flow's extraction, the reset pins reach the six foreign reset stages through their buffers in 0.41 ns or less at ss (0.85 to 0.91 ns allowed under the 1.5 ns bound) and every handshake toggle takes 2.14 ns or more at ff to its first stage (1.84 to 1.95 ns required under the 2.0 ns floor).
+- idle over sustained power: the foreign reset stages pulled to the die edge split the free registers into more groups, each with the tree builder's `clkbuf_16` running in idle, and took clk_dac to a second tap level. Lone free registers now take a `clkbuf_4` of their own, small free groups are driven by their root buffer alone, and a tap takes up to 14 roots. At the tree step on placement parasitics the ratio is 13.1% at tt and 14.7% at ss (final-16 15.6% and 17.2%, final-15 13.3% and 14.9%, on the same footing).
+- clock slew at tt: 15 of final-16's 17 pins were on leaf nets that held such a pulled stage; at final-17's tree step no register clock pin is over 150 ps on placement parasitics.
+- setup: the dwell registers take data from either bank of a pair 700 um apart, and final-16's placer left them beside one bank. `flow/read_paths.tcl` moves them to the midpoint of the pins; the worst bank read path then has 0.211 ns of slack at the tree step (ss, placement parasitics), and the flow's repairs aim setup at 0.1 ns.
+- placed utilization: more repeaters, hold cells and tree than final-15. The tree takes 2,084 um2 less; final-17's global route holds 60.1% against 60%, and an area round on the routed database (`make eco-rounds DPR_ROUTED_ROUNDS=area`) is written for the rest but has not run on a detailed route.
+- The global route stopped in its reroute after the design repair (`GRT-0232`) with met2 derated by 15%; at 5% (`flow/route.mk`) it routes with no overflow, setup +0.039 ns and hold +0.108 ns on the flow's parasitics and 49 antenna nets after the repair (final-16: 68). The detailed route then converged far more slowly than final-16's (3,441 violations after 10 passes in 2 h 18 min, against final-16's 886, and no result).
+
+The table holds final-16's routed figures, the last routed database; final-17's figures above are from its tree step and global route.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
@@ -45,10 +48,10 @@ final-15's figures (commit fd1093f, the RTL before the repairs) stay in `runs/fi
 | static IR drop per rail | at most 3% | 0.18% (3.3 mV) worst rail, macros at 5 mW each (estimate) | final-16 | met |
 | die area | at most 3,080,000 um2 | 3,066,602 um2 (sign-off's figure) | final-16 | met |
 | starting standard-cell utilization | 45% | 45.4% | final-2 (same floorplan) | met |
-| placed utilization | at most 60% (`scripts/check_floorplan.tcl`) | 60.3% | final-16 | open |
+| placed utilization | at most 60% (`scripts/check_floorplan.tcl`) | 60.3% (final-17's global route: 60.1%) | final-16 | open |
 | surface cycles x lanes | at most 95,999 | 6,961 x 12 = 83,532 | bench | met |
 | correction time at 12 lanes | at most 110 us | 89.8 us | bench | met |
-| cells | about 37,000 planned | 51,055 synthesized (see the plan's Size section) | synthesis | over the plan |
+| cells | about 37,000 planned | 50,029 synthesized at commit 6767be1 (see the plan's Size section) | synthesis | over the plan |
 | scan shift, four-state simulation | pass | SCAN SHIFT PASS, XSIM PASS | final-16 | met |
 | port registers within 100 um of their pins | pass | every port register within 100 um | final-16 | met |
 | top-level load test on the hand-off views | pass | TOP LOAD PASS at ss and ff in both modes, and the moved-pin case fails as it must; every view written (HANDOFF PASS) | final-16 | met |
@@ -59,13 +62,13 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 The test command is `make ci`.
 It runs the judgement cases of the repair rounds (`scripts/eco_judge_test.sh`), `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and `scripts/check_floorplan.tcl`, and fails if any of them fails.
-`.ci/run` calls it; a clean clone of commit 58ecc5b passed it (ci: PASS) in 16 min 39 s with HOME set to an empty folder on fourteen cores (`env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty folder> taskset -c 0-13 .ci/run`), shared for most of that time with a sign-off run and the project checks (later commits change documents and records, and tidy `flow/eco.sh` and `flow/eco_round.tcl`, whose judgement cases `scripts/eco_judge_test.sh` passes, 26 cases); the landing CI of commit 408de5a passed in 1,458 s, and commit 0bc9ed2 in 35 min 46 s on seven cores.
+`.ci/run` calls it; a clean clone of commit f8db3cb passed it (ci: PASS) in 79 min with HOME set to an empty folder on one core (`env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty folder> taskset -c 14 .ci/run`), beside a detailed route on the other fourteen (later commits change documents, records and `flow/eco.mk`'s default rounds); a clean clone of commit 58ecc5b passed it in 16 min 39 s on fourteen cores shared with a sign-off run, and the landing CI of commit e5af9df in 960 s.
 Run flows pinned to their cores from the start: OpenROAD links libgomp, whose default thread count is the number of cores that a process may use, and a run pinned in the middle of global placement gave a database with another hash (`runs/release-3.rst`). The Makefile therefore sets `OMP_NUM_THREADS` to the stage's thread count: 8 (`NUM_CORES`) up to the global route and 14 (`ROUTE_CORES`) for the detailed route and the stages after it, so `make signoff` runs on 14 cores (`taskset -c 0-13 make signoff`).
 
 `make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage repairs the antenna faults with layer jumpers and one round of diodes, `flow/route_post.tcl`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb` and runs no repair by default, `DPR_ECO_ROUNDS` and `DPR_ANTENNA_ROUNDS` in `flow/route.mk`; `make final` then runs the repair rounds on the routed database that `DPR_ROUTED_ROUNDS` in `flow/eco.mk` lists, none by default, before the fill and the GDS), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
 `make handoff` writes the hand-off views into `build/handoff/` (GDS, LEF, netlist with and without power pins, SPEF and, per mode and corner, Liberty and a stand-alone SDC) and runs the top-level load test on them, including its failing case.
 `make report` gathers the exit-criterion figures of a routed database.
-`make eco-rounds` runs the repair rounds on the routed database alone (`flow/eco.sh`, `flow/eco_round.tcl`, `flow/eco_clock.tcl`): each round reads the best database so far and the parasitics that the session before it extracted, makes the clock repairs, the design, setup and hold repair or the antenna diodes, routes what changed in one detailed route per session (a stop on `DRT-1231` ends the session, and the round runs again with the named nets' wires off), and is kept only if its detailed route ends with no violation and setup, hold, the slew and capacitance misses and the antenna faults come out better; a round that misses on hold alone is carried into the next round and judged with it (`DPR_ROUTED_ROUNDS=clock make eco-rounds` runs one clock round); a reroute round moves the cells of `DPR_ECO_CELLS` and routes their nets and those of `DPR_ECO_NETS` again, to mend a detailed route's last violations, and with `DPR_ECO_RESET_STAGES` 1 puts the foreign reset stages' buffers in (final-16's, at commit d3bafeb, `flow/eco.mk`). No clock, timing or antenna round has yet been kept (`runs/routed-eco.rst`); those rounds and their tests were written and run on final-15's database, at commits c860703 to 6b05af5, and have not been run on final-16's.
+`make eco-rounds` runs the repair rounds on the routed database alone (`flow/eco.sh`, `flow/eco_round.tcl`, `flow/eco_clock.tcl`): each round reads the best database so far and the parasitics that the session before it extracted, makes the clock repairs, the design, setup and hold repair or the antenna diodes, routes what changed in one detailed route per session (a stop on `DRT-1231` ends the session, and the round runs again with the named nets' wires off), and is kept only if its detailed route ends with no violation and setup, hold, the slew and capacitance misses and the antenna faults come out better; a round that misses on hold alone is carried into the next round and judged with it (`DPR_ROUTED_ROUNDS=clock make eco-rounds` runs one clock round); a reroute round moves the cells of `DPR_ECO_CELLS` and routes their nets and those of `DPR_ECO_NETS` again, to mend a detailed route's last violations, and with `DPR_ECO_RESET_STAGES` 1 puts the foreign reset stages' buffers in (final-16's, at commit d3bafeb, `flow/eco.mk`); an area round takes out up to `DPR_ECO_AREA` um2 of buffers that neither timing nor the design rules need and routes their nets again (`make eco-rounds DPR_ROUTED_ROUNDS=area`). No clock, timing or antenna round has yet been kept (`runs/routed-eco.rst`); those rounds and their tests were written and run on final-15's database, at commits c860703 to 6b05af5, and have not been run on final-16's.
 Other targets: `make synth`, `make place`, `make cts`, `make grt` (global route only), `make route`, `make timing STAGE=3_place`, `make density`, `make images` and `make check-floorplan`.
 Flow settings sit in one file per stage (`flow/floorplan.mk`, `place.mk`, `cts.mk`, `route.mk`), and a stage is run again when the hash of its hook scripts or settings changes.
 Results go to `build/`.
@@ -88,12 +91,12 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 
 ## Known weaknesses
 
-- final-16 misses setup by 0.074 ns at ss on 6 paths from the SRAM read data into the sequencer's dwell registers, which bound final-15 at +0.035 ns; the flow's extraction after the detailed route read -0.129 ns, and no timing repair has been run on this database.
-- final-16's placement fed the six foreign reset stages from the reset pins' own nets, ahead of the hold repair's delay cells, and sign-off's port-buffer item found the four reset ports meeting registers with no buffer (first sign-off run, before the round). The reroute round put one buffer per pin in front of them on the routed database, and the flow now places them itself (`flow/reset_stages.tcl`); that placement step was checked on final-16's resized placement alone, and no full layout has used it.
-- `make handoff` depends on `make final`, whose stage check reruns every stage whose hook scripts changed: run during this work after a change to `flow/place.tcl`, it placed the design again in the build folder (the routed databases were not touched), and final-16's hand-off was run through `make handoff-views top-load top-load-bad`.
-- On final-16 idle over sustained power rose to 15.8% at tt and 17.4% at ss (final-15: 13.4% and 15.0%), the clock pins over 150 ps at tt from 3 to 17, and the placed utilization to 60.3% against the floorplan check's 60% (354 hold cells); none of these has been traced to its cause.
+- final-17's fixes for final-16's setup miss, idle power, clock slew and utilization were judged at the tree step and the global route, on placement and global-route parasitics, and no routed database carries them yet (`runs/final-17.rst`).
+- final-17's detailed route, on a global route with met2 derated by 5%, converged far more slowly than final-16's at 15% (3,441 violations after 10 passes in 2 h 18 min, against final-16's 886, and no result). At 15% the global route's reroute after its design repair stopped the stage (`GRT-0232`) on 1-track overflows at the mouth of the gap before the template, where the register port's nets and clk_reg's taps pass, and over bank and window read pins; that congestion has not been mended where it arises.
+- The area round (`flow/eco_round.tcl`, kind `area`) has run on a global route only (355 buffers, 1,847 um2 selected on placement parasitics), not on a detailed route, so `make final` runs it only when asked.
+- `make handoff` depends on `make final`, whose stage check reruns every stage whose hook scripts changed: final-16's hand-off was run through `make handoff-views top-load top-load-bad`.
 - The global route depends on the placement: the first placement of the repaired RTL left it 81 over along window B's top edge, with 766 cells in the east half of the gap between window B and the template, and keeping logic out of the whole gap routed it with no overflow (`runs/final-16.rst`). The detailed route of final-16 kept one met1 short for its last 24 passes; rerouting the two nets alone left it, and moving the nand2 under it by 5 um mended it. That reroute round names final-16's own nets and cell, so `flow/eco.mk` runs no round by default.
-- The testbench's case for a pause against a due scan catches the fault only when a fit ends in the first cycle of a dwell, about two fits in three (fit 2 of 5 with seed 1). The case for `REF_PITCH` checks that no fit mixes two pitches and that both are seen across a sweep of the `APPLY`, not the 75-cycle figure of Interface, Fit, which follows from the RTL (the copy in the first of the three scaling cycles) and is not measured. With the bench's clock phases the old RTL's false sample_bad showed only for `rst_adc_n` 5 to 7 cycles after the tail. The bench's reference monitor still accepts a scan right after a tail, which the repaired rule no longer allows; no case reaches it.
+- The testbench's case for the capture's stale end catches the fault only while the next scan starts before the stale answer arrives, about 11 cycles after the tail, which its short dwells ensure; with long dwells it would pass on the faulty RTL. The case for a pause against a due scan catches the fault only when a fit ends in the first cycle of a dwell, about two fits in three (fit 2 of 5 with seed 1). The case for `REF_PITCH` checks that no fit mixes two pitches and that both are seen across a sweep of the `APPLY`, not the 75-cycle figure of Interface, Fit, which follows from the RTL (the copy in the first of the three scaling cycles) and is not measured. With the bench's clock phases the old RTL's false sample_bad showed only for `rst_adc_n` 5 to 7 cycles after the tail. The bench's reference monitor still accepts a scan right after a tail, which the repaired rule no longer allows; no case reaches it.
 - No timing, clock or antenna round on the routed database has yet been kept, so the slew and capacitance misses (224 pins at ss on final-15), the antenna faults and the clock figures that the tree step sets stay as the detailed route leaves them. The rounds of `make eco-rounds` run one detailed route per session: earlier rounds routed again in the same session after each `DRT-1231` stop, and the router then counted faults of the stopped tries, so that pE6's 87 reported violations are not in the database it wrote (the router's own check of it, in a session of its own, finds only the 3 li1 notches that final-15's detailed route has too); with one route per session the clock round routes clean in six passes (`runs/routed-eco.rst`). But a round's session times the nets it changes without parasitics (`EST-0027`): the clock round's hold repair found one of its two hold misses (hold -0.050 ns after extraction, so `flow/eco.sh` now carries such a round into the next), and the timing round's design repair put a clkbuf_1 (fin16b) or, with that barred, a clkbuf_2 (fin16c) repeater into a 1,500 um address net, which took setup to -4.30 and -1.20 ns, while it took the rule misses from 188 to 59 on the flow's extraction. With every buffer under x4 barred from that repair and the leaf buffers fed from the net above (fin16e, one timing round, commit 6b05af5), the round routed clean in 13 passes and took setup from -0.102 to +0.043 ns and the rule misses from 188 to 55, but hold to -0.061 ns, so it was not kept; a second timing round, which would repair hold on the first's extraction, has not been run, and `flow/eco.mk` lists no round by default. On fin16c's clock round, clk_dac's insertion came to 3.443 ns and both window write ports inside their tolerance, but the leaf buffers beside far registers put clk_adc's and clk_reg's skew at 0.683 and 0.636 ns against 0.6.
 - The antenna repair on the global route leaves faults that detailed routing makes again: 79 nets after the global route's repair came out as 174 after detailed routing on pD and final-15 (83 and 206 on final-9). The diodes also load their nets (657 slew misses at ss against final-8's 483), and no design repair can follow them in the stage: `repair_design` stops with `EST-0104` on global-route parasitics, and after a repair on placement parasitics the detailed placement crashed in the global router's callback (`runs/antenna.rst`). Of pD's 174 antenna nets, 108 were never over the rule on the global route, 164 fail on met3 side area and 65 stand more than twice over, so no margin on the global route's repair reaches them; three rounds of diodes there (probe pA1) leave 22 nets instead of 79 but more than triple the slew misses on global-route parasitics (`runs/final-15.rst`).
 - clk_dac's insertion is over its limit on the current flow (3.664 ns at ss on final-15, 3.654 ns on pD, against 3.471 ns on final-8 and 3.519 ns on final-9), whose tree has more branches and repeaters; every read port stands within its tolerance on final-15 (`runs/final-15.rst`). The clock round on the routed database, which takes 11 of the balancer's delay cells out of the late branches, brought it to 3.443 ns on fin16c, in a round not kept (`runs/routed-eco.rst`).
