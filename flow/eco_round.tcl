@@ -109,6 +109,12 @@ proc detailed_route { args } {
   exit 3
 }
 
+# The round's one detailed route, of what it changed
+proc eco_route { } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
+    -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
+}
+
 # Print a figures line from the parasitics loaded
 proc eco_figures { label } {
   set rules [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
@@ -239,8 +245,7 @@ proc eco_timing { {repairs 1} } {
   eco_unroute $reroute
   puts "eco: wires taken off [llength $reroute] nets"
   eco_inherit_guides
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
-    -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
+  eco_route
 }
 
 # The antenna part: diodes at free sites, every other cell held
@@ -253,8 +258,7 @@ proc eco_antenna { } {
   set repaired [repair_antennas]
   unlock_cells $locked
   if { $repaired } {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
-      -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
+    eco_route
   }
 }
 
@@ -328,8 +332,7 @@ proc eco_area { } {
   }
   eco_unroute $nets
   puts "eco: wires taken off [llength [lsort -unique $nets]] nets"
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
-    -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
+  eco_route
 }
 
 set kind $::env(DPR_ECO_KIND)
@@ -382,8 +385,7 @@ if { $kind eq "reroute" } {
   eco_unroute $reroute
   puts "eco: wires taken off [llength $reroute] nets to route them again"
   eco_inherit_guides
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
-    -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
+  eco_route
 }
 if { $kind in {timing full} } {
   eco_timing
