@@ -138,7 +138,7 @@ It converges far more slowly than final-16's and final-15's, which had met2 dera
    * - final-15
      - 51,974, 38,159, 35,715, 12,649, 5,723, 3,347, 2,486, 1,837, 1,643, 1,283, ... 0 (pass 27)
 
-After ten passes it stood at 3,441 violations against final-16's 886 and final-15's 1,283, and a pass took about 25 minutes. At that pace neither its end nor a sign-off could follow within the working period, so final-17 has no routed database; the route was left running and no later figure is recorded. The likely cause is met2's lighter derating, which takes away the pin-access room that 15% kept free for the detailed route; it was not traced to a place, since the router writes its violation report only at its end.
+After ten passes it stood at 3,441 violations against final-16's 886 and final-15's 1,283, and a pass took about 25 minutes. At that pace neither its end nor a sign-off could follow within the working period, so final-17 has no routed database; the route was stopped at 04:08 UTC in its eleventh pass. The likely cause is met2's lighter derating, which takes away the pin-access room that 15% kept free for the detailed route; it was not traced to a place, since the router writes its violation report only at its end.
 
 Area round
 ----------
