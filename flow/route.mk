@@ -1,7 +1,7 @@
 # Routing settings
 
 # Global routing
-# Every repair after global routing runs, and the stage stops on any overflow
+# The first global route stops the stage on any overflow
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
@@ -15,11 +15,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # iterations but then stalled in the incremental route after the design repair;
 # any derating of met3 and met4 overflowed (runs/routability.rst, grt-adjust).
 export DPR_GRT_MET1 ?= 0.2
-# met2 at 0.05: with 0.15, the reroute after the global route's design repair
-# stopped the stage (GRT-0232, final-17 attempts 1 and 2) on gcells in the gap
-# before the template and over the banks' read pins, and the router's own hint
-# (GRT-0704) was an adjustment of 6% at most
-export DPR_GRT_MET2 ?= 0.05
+export DPR_GRT_MET2 ?= 0.15
+# The flow's repairs on the global route run in flow/route_post.tcl, whose
+# reroutes after them may end with overflow for the detailed route to take:
+# with met2 at 0.15, the stage's own reroute after its design repair stopped
+# final-17's first two attempts (GRT-0232) on one track over in two gcells at
+# the mouth of the gap before the template, which every register-port net
+# passes, and met2 at 0.05, which let it finish, left the detailed route far
+# more to do (3,441 violations after ten passes against final-16's 886)
+export SKIP_INCREMENTAL_REPAIR = 1
 export DPR_GRT_MET3 ?= 0.0
 export DPR_GRT_MET4 ?= 0.0
 

@@ -1,5 +1,30 @@
 # After global routing
 
+# The design and timing repairs on the global route, as the flow runs them,
+# but each reroute after them ends even with overflow, which it reports and
+# the detailed route resolves: at met2's 15% derating the flow's own reroute
+# stopped final-17 (GRT-0232) on one track over in two gcells at the mouth of
+# the gap before the template.
+proc route_reroute { step } {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$step.rpt
+  set overflow 0
+  if { [file exists $::env(REPORTS_DIR)/congestion_post_$step.rpt] } {
+    set channel [open $::env(REPORTS_DIR)/congestion_post_$step.rpt r]
+    set overflow [regexp -all {violation type} [read $channel]]
+    close $channel
+  }
+  puts "route: $overflow congested gcells after the reroute of $step"
+}
+repair_design_helper
+route_reroute repair_design
+estimate_parasitics -global_routing
+repair_timing_helper
+route_reroute repair_timing
+estimate_parasitics -global_routing
+
 # Repair the antenna faults on the global route
 # Layer jumpers first, since they add no cell: on final-8's global route they
 # took the faults from 454 nets to 353 and left setup unchanged. Then one
