@@ -72,7 +72,7 @@ STAGE_INPUTS = \
   3_4_place_resized:flow/resize.tcl \
   3_5_place_dp:flow/place.tcl,flow/reset_stages.tcl \
   4_1_cts:flow/cts.mk,flow/cts.tcl,flow/clock_tree.tcl,flow/clock_balance.tcl,flow/cts_post.tcl,flow/schedule.tcl \
-  5_1_grt:flow/route.mk,flow/route.tcl,flow/route_post.tcl \
+  5_1_grt:flow/route.mk,flow/route.tcl,flow/route_post.tcl,flow/spare_buffers.tcl \
   5_2_route:flow/eco.tcl,flow/eco_procs.tcl
 .PHONY: stale
 stale:

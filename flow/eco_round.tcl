@@ -39,6 +39,7 @@ define_process_corner -ext_model_index 0 X
 
 source $::env(DPR_FLOW_DIR)/eco_procs.tcl
 source $::env(DPR_FLOW_DIR)/eco_clock.tcl
+source $::env(DPR_FLOW_DIR)/spare_buffers.tcl
 
 # The global route's settings, for the antenna repair's global route of the
 # nets it changes
@@ -263,63 +264,21 @@ proc eco_antenna { } {
 }
 
 # The area part: buffers that the design does not need, taken out
-# A candidate drives one sink, its two nets span 80 um at most, and the
-# worst setup slack through it is at least 1 ns and the worst hold slack
-# 0.5 ns on the extracted parasitics. The largest margins go first until
-# DPR_ECO_AREA um2 are out. Each pair of nets keeps the guides of both, and
-# loses its wires.
+# The buffers are chosen by flow/spare_buffers.tcl on the extracted
+# parasitics, up to DPR_ECO_AREA um2. Each pair of nets keeps the guides of
+# both, and loses its wires.
 proc eco_area { } {
   set block [ord::get_db_block]
-  set candidates {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name [$inst getName]
-    if { ![regexp {__buf_[0-9]+$} [$master getName]] || [regexp {^(input|output|hold|reset_stages|ctree|clk|scan_)} $name]
-         || [$inst isDoNotTouch] } {
-      continue
-    }
-    set in NULL
-    set out NULL
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] } {
-        set in [$iterm getNet]
-      } elseif { [$iterm isOutputSignal] } {
-        set out [$iterm getNet]
-      }
-    }
-    if { $in eq "NULL" || $out eq "NULL" || [$out getSigType] ne "SIGNAL" || [$in getSigType] ne "SIGNAL"
-         || [llength [$in getBTerms]] || [llength [$out getBTerms]] || [$out getITermCount] != 2 } {
-      continue
-    }
-    set span 0
-    foreach net [list $in $out] {
-      set box [$net getTermBBox]
-      set span [expr { $span + [ord::dbu_to_microns [expr { [$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] }]] }]
-    }
-    set pin [get_pins $name/X]
-    set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
-    if { $span > 80 || ![string is double -strict $setup] || ![string is double -strict $hold] || $setup < 1.0 || $hold < 0.5 } {
-      continue
-    }
-    lappend candidates [list [expr { min($setup - 1.0, 3.0 * ($hold - 0.5)) }] $inst $in $out]
-  }
-  set area 0.0
+  lassign [spare_buffers $::env(DPR_ECO_AREA)] chosen area
   set names {}
   set nets {}
-  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-    if { $area >= $::env(DPR_ECO_AREA) } {
-      break
-    }
-    lassign $candidate margin inst in out
+  foreach buffer $chosen {
+    lassign $buffer inst in out
     eco_copy_guides $in $out
     eco_copy_guides $out $in
     lappend names [$inst getName]
     lappend nets [$in getName] [$out getName]
-    set master [$inst getMaster]
-    set area [expr { $area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
   }
-  puts [format "eco: %d of %d candidate buffers taken out, %.1f um2" [llength $names] [llength $candidates] $area]
   # An empty list would take out every buffer, the clock trees too
   if { ![llength $names] } {
     error "eco: no buffer to take out"

@@ -24,6 +24,9 @@ export DPR_GRT_MET2 ?= 0.15
 # passes, and met2 at 0.05, which let it finish, left the detailed route far
 # more to do (3,441 violations after ten passes against final-16's 886)
 export SKIP_INCREMENTAL_REPAIR = 1
+# Area of the buffers that the global route's area step may take out
+# (flow/route_post.tcl, flow/spare_buffers.tcl)
+export DPR_GRT_SPARE_AREA ?= 2500
 export DPR_GRT_MET3 ?= 0.0
 export DPR_GRT_MET4 ?= 0.0
 

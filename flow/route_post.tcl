@@ -18,6 +18,22 @@ proc route_reroute { step } {
   }
   puts "route: $overflow congested gcells after the reroute of $step"
 }
+
+# Buffers that neither timing nor the design rules need come out first, and
+# the design repair then puts back any that a rule needs. final-17's global
+# route held 531,430 um2 of logic cells, 60.1% of the free core against the
+# floorplan check's 60%; on it 355 such buffers held 1,847 um2.
+source $::env(DPR_FLOW_DIR)/spare_buffers.tcl
+lassign [spare_buffers $::env(DPR_GRT_SPARE_AREA)] chosen area
+set names [lmap buffer $chosen { [lindex $buffer 0] getName }]
+if { [llength $names] } {
+  remove_buffers {*}$names
+  foreach name $names {
+    if { [[ord::get_db_block] findInst $name] ne "NULL" } {
+      error "route: buffer $name is still in the design"
+    }
+  }
+}
 repair_design_helper
 route_reroute repair_design
 estimate_parasitics -global_routing
