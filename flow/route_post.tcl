@@ -1,22 +1,15 @@
 # After global routing
 
 # The design and timing repairs on the global route, as the flow runs them,
-# but each reroute after them ends even with overflow, which it reports and
-# the detailed route resolves: at met2's 15% derating the flow's own reroute
-# stopped final-17 (GRT-0232) on one track over in two gcells at the mouth of
-# the gap before the template.
-proc route_reroute { step } {
+# but each reroute after them may end with overflow, since the whole design
+# is routed again after them (below): at met2's 15% derating the flow's own
+# reroute stopped final-17 (GRT-0232) on one track over in two gcells at the
+# mouth of the gap before the template, and at 10% it sent a bank address net
+# round the template (1,880 um of guides, setup -0.529 ns).
+proc route_reroute { } {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$step.rpt
-  set overflow 0
-  if { [file exists $::env(REPORTS_DIR)/congestion_post_$step.rpt] } {
-    set channel [open $::env(REPORTS_DIR)/congestion_post_$step.rpt r]
-    set overflow [regexp -all {violation type} [read $channel]]
-    close $channel
-  }
-  puts "route: $overflow congested gcells after the reroute of $step"
+  global_route -end_incremental -allow_congestion
 }
 
 # Buffers that neither timing nor the design rules need come out first, and
@@ -35,11 +28,18 @@ if { [llength $names] } {
   }
 }
 repair_design_helper
-route_reroute repair_design
+route_reroute
 estimate_parasitics -global_routing
 repair_timing_helper
-route_reroute repair_timing
+route_reroute
+
+# Route the whole design again, with the stage's congestion iterations
+# The incremental reroutes above may leave a track over at the gap's mouth,
+# and the antenna repair refuses a route with overflow (GRT-0045). This
+# route stops the stage on any overflow, as the first one does.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repairs.rpt
 estimate_parasitics -global_routing
+puts "route: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns after the repairs"
 
 # Repair the antenna faults on the global route
 # Layer jumpers first, since they add no cell: on final-8's global route they
