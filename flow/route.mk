@@ -15,7 +15,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # iterations but then stalled in the incremental route after the design repair;
 # any derating of met3 and met4 overflowed (runs/routability.rst, grt-adjust).
 export DPR_GRT_MET1 ?= 0.2
-export DPR_GRT_MET2 ?= 0.15
+export DPR_GRT_MET2 ?= 0.10
 # The flow's repairs on the global route run in flow/route_post.tcl, whose
 # reroutes after them may end with overflow for the detailed route to take:
 # with met2 at 0.15, the stage's own reroute after its design repair stopped

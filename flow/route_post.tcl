@@ -39,6 +39,14 @@ route_reroute
 # route stops the stage on any overflow, as the first one does.
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repairs.rpt
 estimate_parasitics -global_routing
+puts "route: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns after the whole route"
+
+# The whole route moves nets that the timing repair had judged, so it runs
+# again on this route (at met2's 10%, setup went from the repair's +0.07 to
+# -0.295 ns after the whole route, probe t5)
+repair_timing_helper
+route_reroute
+estimate_parasitics -global_routing
 puts "route: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns after the repairs"
 
 # Repair the antenna faults on the global route
