@@ -7,7 +7,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 # met3 and met4 carry no cell pins, and the straps and the macro obstructions
 # are already blockages, so they are not derated; met1 loses a fifth to cell
-# pins and their vias, and met2 a twentieth (below). At 0.2 and 0.15 release-1's
+# pins and their vias, and met2 an eighth (below). At 0.2 and 0.15 release-1's
 # global route left met1 46% used and met4 15%, and its detailed route began
 # with 28,020 met1 shorts of 50,013 violations. More derating of met1 and met2
 # was tried on the current flow's clocked database: 0.35 and 0.15 overflowed
@@ -15,14 +15,18 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # iterations but then stalled in the incremental route after the design repair;
 # any derating of met3 and met4 overflowed (runs/routability.rst, grt-adjust).
 export DPR_GRT_MET1 ?= 0.2
-export DPR_GRT_MET2 ?= 0.10
-# The flow's repairs on the global route run in flow/route_post.tcl, whose
-# reroutes after them may end with overflow for the detailed route to take:
-# with met2 at 0.15, the stage's own reroute after its design repair stopped
-# final-17's first two attempts (GRT-0232) on one track over in two gcells at
-# the mouth of the gap before the template, which every register-port net
-# passes, and met2 at 0.05, which let it finish, left the detailed route far
-# more to do (3,441 violations after ten passes against final-16's 886)
+# met2 at 0.12: the gap before the template carries the register port's
+# nets and the north banks' and the template's write ports, and decides.
+# With 0.15 the reroutes after the repairs left one track over at its mouth
+# (GRT-0232 in final-17's first attempts), and after a whole second route the
+# diodes' reroute did not end (probe t4); with 0.10 a reroute sent a bank
+# address net round the template (setup -0.529 ns, probe t2); 0.05 routed,
+# but left the detailed route far more to do (final-17: 3,441 violations
+# after ten passes against final-16's 886 at 0.15).
+export DPR_GRT_MET2 ?= 0.12
+# The flow's own repairs on the global route are left out: they run in
+# flow/route_post.tcl, whose reroutes after them may end with overflow, and a
+# whole second route follows them.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Area of the buffers that the global route's area step may take out
 # (flow/route_post.tcl, flow/spare_buffers.tcl)
