@@ -20,6 +20,9 @@ export DPR_PORT_CHANNEL_REACH ?= 60
 # Height of the band along the north edge where the port registers may stand;
 # the rest of the north channel is kept for the wires that cross the north row
 export DPR_NORTH_PORT_BAND ?= 12
+# Width of the band along the east edge between the surface and window B that
+# is kept free of logic other than the port registers and buffers
+export DPR_EAST_PIN_BAND ?= 60
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export TIE_SEPARATION = 5

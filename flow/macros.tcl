@@ -158,6 +158,16 @@ block_cells $bank_right $south_y $surface_left [expr { $south_y + $surface_heigh
 # buffers, in 230 x 70 um), where the global route then stayed 81 over.
 block_cells [expr { $template_left - 150 }] [expr { $middle_y + $window_height }] $core_right $north_y
 
+# Keep logic out of the east end of the channel between the surface and
+# window B, where the scan and DAC-y pins stand. Only the port registers, which
+# the placement pulls to their pins, and the port and repair buffers are
+# legalized there. With it open the placer filled it with the fit's divider
+# and warp logic besides them: 81% of the area was cells on final-18's global
+# route (final-16: 71%), and after five passes of the detailed route 2,142 of
+# its 5,994 violations lay there.
+block_cells [expr { $core_right - $::env(DPR_EAST_PIN_BAND) }] [expr { $south_y + $surface_height }] \
+  $core_right $middle_y
+
 # Report
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
