@@ -21,8 +21,11 @@ export DPR_PORT_CHANNEL_REACH ?= 60
 # the rest of the north channel is kept for the wires that cross the north row
 export DPR_NORTH_PORT_BAND ?= 12
 # Width of the band along the east edge between the surface and window B that
-# is kept free of logic other than the port registers and buffers
-export DPR_EAST_PIN_BAND ?= 60
+# is kept free of logic other than the port registers and buffers. At 60 um
+# (probe 19a) the tree step left 26 register clock pins over 150 ps at tt on
+# placement parasitics (0 at 100 um), and the area step's buffer removal
+# crashed in the global router's callback (signal 11 in removeNet).
+export DPR_EAST_PIN_BAND ?= 100
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export TIE_SEPARATION = 5
