@@ -460,8 +460,44 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 0
      - no result
      - 531,430 um2 after the global route
+   * - final-18 probes t1 to t6
+     - 8e1de8b to 570afa0 (8 threads), final-17's tree step
+     - global route at met2 0.15 and 0.10 with the repairs in the hook: overflow left by the reroutes refused by the antenna repair (t1), a bank address net round the template (t2, setup -0.529 ns), the diodes' reroute not ending (t4), setup -0.298 ns (t5), +0.086 ns with a second timing repair (t6) (``final-18.rst``)
+     - see record
+     - not read
+     - see record
+     - 0 to 1
+     - not run
+     - not read
+   * - final-18
+     - e2bbda4 (met2 0.12), final-17's tree step, 8 threads to the global route, 14 after
+     - global route: no overflow, 71 antenna nets after the repair, placed utilization 60.0%; detailed route 4,302 violations after 7 passes, 2,541 of 5,994 after five in the pocket at the east pins, stopped (``final-18.rst``)
+     - +0.058 (flow, global route)
+     - 0
+     - +0.124 (flow, global route)
+     - 0
+     - no result
+     - 530,759 um2 after the global route
+   * - final-19 probe 19a
+     - 429a618 with ``DPR_EAST_PIN_BAND=60`` (8 threads)
+     - tree step: 26 register clock pins over 150 ps at tt; global route: the area step stopped OpenROAD (signal 11) (``final-19.rst``)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - final-19
+     - 429a618 (8 threads to the global route, 14 after)
+     - global route: no overflow, 72 antenna nets after the repair, placed utilization 60.0%; detailed route 967 violations after 10 passes, not yet ended (``final-19.rst``)
+     - -0.061 (flow, global route)
+     - not read
+     - +0.146 (flow, global route)
+     - 0
+     - not ended
+     - 530,434 um2 after the global route
 
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.
 Routed figures of final-1 are from ``signoff run`` on the routed database with extracted parasitics; its TNS is the sum over the 58 failing endpoints.
 The grt rows are global routes of the clocked database made to judge a floorplan change, with their tree-step slack; ``routability.rst`` gives each change.
-The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst``, ``release-1.rst``, ``release-3.rst``, ``final-6.rst``, ``antenna.rst`` (the antenna probes), ``final-9.rst`` (final-8 and final-9 routed), ``final-12.rst`` (final-10 to final-13 and their probes), ``final-14.rst`` (final-14 and pD, the first routed databases of the current flow) ``final-15.rst`` (final-15, the current flow routed to its end, and the probes beside it) ``routed-eco.rst`` (the repair rounds on final-15's detailed route) and ``final-16.rst`` (the layout of the repaired RTL).
+The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst``, ``release-1.rst``, ``release-3.rst``, ``final-6.rst``, ``antenna.rst`` (the antenna probes), ``final-9.rst`` (final-8 and final-9 routed), ``final-12.rst`` (final-10 to final-13 and their probes), ``final-14.rst`` (final-14 and pD, the first routed databases of the current flow) ``final-15.rst`` (final-15, the current flow routed to its end, and the probes beside it) ``routed-eco.rst`` (the repair rounds on final-15's detailed route) ``final-16.rst`` (the layout of the repaired RTL), ``final-17.rst`` (the stale capture end, and final-16's losses traced), ``final-18.rst`` (the global route's repairs and met2's derating) and ``final-19.rst`` (the east pin band).

@@ -17,15 +17,16 @@ The block is **not signed off**: no routed database has had SIGNOFF PASS.
 Release 1.0 (tag `v1.0`) is release-3, `make signoff` on a clean clone of commit 42f7dd0 (`runs/release-3.rst`); its figures stay in that record.
 
 The routed figures below come from final-16 (`runs/final-16.rst`): `make grt` and `make final` at commit 32f6640, the reroute round of commit d3bafeb, the flow's finish, and `signoff run signoff/dpr.toml --record`, `make project-checks` and the three hand-off targets on that database.
-final-17 (`runs/final-17.rst`) traced the figures that final-16 lost against final-15 and mended their causes in the flow at commits d29ead8 to 40f3502; it has reached the global route and not yet the end of the detailed route, so none of its figures is routed or signed off:
+final-17 to final-19 trace the figures that final-16 lost against final-15 and mend their causes in the flow; none of them has yet given a routed database:
 
-- idle over sustained power: the foreign reset stages pulled to the die edge split the free registers into more groups, each with the tree builder's `clkbuf_16` running in idle, and took clk_dac to a second tap level. Lone free registers now take a `clkbuf_4` of their own, small free groups are driven by their root buffer alone, and a tap takes up to 14 roots. At the tree step on placement parasitics the ratio is 13.1% at tt and 14.7% at ss (final-16 15.6% and 17.2%, final-15 13.3% and 14.9%, on the same footing).
-- clock slew at tt: 15 of final-16's 17 pins were on leaf nets that held such a pulled stage; at final-17's tree step no register clock pin is over 150 ps on placement parasitics.
-- setup: the dwell registers take data from either bank of a pair 700 um apart, and final-16's placer left them beside one bank. `flow/read_paths.tcl` moves them to the midpoint of the pins; the worst bank read path then has 0.211 ns of slack at the tree step (ss, placement parasitics), and the flow's repairs aim setup at 0.1 ns.
-- placed utilization: more repeaters, hold cells and tree than final-15. The tree takes 2,084 um2 less; final-17's global route holds 60.1% against 60%, and an area round on the routed database (`make eco-rounds DPR_ROUTED_ROUNDS=area`) is written for the rest but has not run on a detailed route.
-- The global route stopped in its reroute after the design repair (`GRT-0232`) with met2 derated by 15%; at 5% (`flow/route.mk`) it routes with no overflow, setup +0.039 ns and hold +0.108 ns on the flow's parasitics and 49 antenna nets after the repair (final-16: 68). The detailed route then converged far more slowly than final-16's (3,441 violations after 10 passes in 2 h 18 min, against final-16's 886, and no result).
+- idle over sustained power: the foreign reset stages pulled to the die edge split the free registers into more groups, each with the tree builder's `clkbuf_16` running in idle, and took clk_dac to a second tap level. Lone free registers now take a `clkbuf_4` of their own, small free groups are driven by their root buffer alone, and a tap takes up to 14 roots (`runs/final-17.rst`). At final-19's tree step on placement parasitics the ratio is 13.1% at tt and 14.6% at ss (final-16 15.6% and 17.2%, final-15 13.3% and 14.9%, on the same footing).
+- clock slew at tt: 15 of final-16's 17 pins were on leaf nets that held such a pulled stage; at final-19's tree step no register clock pin is over 150 ps on placement parasitics (worst 139 ps).
+- setup: the dwell registers take data from either bank of a pair 700 um apart, and final-16's placer left them beside one bank. `flow/read_paths.tcl` moves them to the midpoint of the pins (`runs/final-17.rst`). The flow's repairs aim setup at 0.1 ns; on final-19's global route setup stood at +0.122 ns after the timing repair and at -0.061 ns after the antenna diodes, on the flow's parasitics.
+- placed utilization: more repeaters, hold cells and tree than final-15. The global route now first takes out the buffers that neither timing nor the design rules need (`flow/spare_buffers.tcl`), and the design repair puts back what a rule needs: 530,434 um2 of logic on final-19's global route, 60.0% (PASS; final-17 60.1%).
+- the global route: the gap between `u_bank1_hi` and the template, through which the register port's nets and the north banks' and the template's write ports reach the north channel, decides how far met2 may be derated. At 15% the reroutes after the repairs ran out of tracks there, at 5% (final-17) the detailed route converged slowly, and at 10% a reroute sent a bank address net round the template. The stage now runs the repairs in `flow/route_post.tcl`, routes the whole design again after them, repairs timing again and then the antennas, with met2 at 12% (`runs/final-18.rst`).
+- the detailed route: final-17's and final-18's stalled on a pocket at the east edge between the surface and window B, where the scan and DAC-y pins stand and the placer had packed the fit's divider logic beside the port registers (2,541 of final-18's 5,994 violations after five passes; final-16: 1). final-19 keeps a band 100 um wide along those pins free of logic (`flow/macros.tcl`); its detailed route converged as final-16's did (2,645 violations after five passes, none in the pocket; 967 after ten, against final-16's 886) and had not ended when this was written (`runs/final-19.rst`).
 
-The table holds final-16's routed figures, the last routed database; final-17's figures above are from its tree step and global route.
+The table holds final-16's routed figures, the last routed database; the figures above are from final-17's to final-19's tree steps and global routes.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
@@ -62,13 +63,13 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 The test command is `make ci`.
 It runs the judgement cases of the repair rounds (`scripts/eco_judge_test.sh`), `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and `scripts/check_floorplan.tcl`, and fails if any of them fails.
-`.ci/run` calls it; a clean clone of commit f8db3cb passed it (ci: PASS) in 79 min with HOME set to an empty folder on one core (`env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty folder> taskset -c 14 .ci/run`), beside a detailed route on the other fourteen (later commits change documents, records and `flow/eco.mk`'s default rounds); a clean clone of commit 58ecc5b passed it in 16 min 39 s on fourteen cores shared with a sign-off run, and the landing CI of commit e5af9df in 960 s.
+`.ci/run` calls it; a clean clone of commit 429a618 passed it (ci: PASS) in 67 min 55 s with HOME set to an empty folder on one core (`env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty folder> taskset -c 14 .ci/run`), beside a detailed route on the other fourteen (later commits change documents and records), and a clean clone of commit e2bbda4 in 66 min 39 s the same way.
 Run flows pinned to their cores from the start: OpenROAD links libgomp, whose default thread count is the number of cores that a process may use, and a run pinned in the middle of global placement gave a database with another hash (`runs/release-3.rst`). The Makefile therefore sets `OMP_NUM_THREADS` to the stage's thread count: 8 (`NUM_CORES`) up to the global route and 14 (`ROUTE_CORES`) for the detailed route and the stages after it, so `make signoff` runs on 14 cores (`taskset -c 0-13 make signoff`).
 
-`make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage repairs the antenna faults with layer jumpers and one round of diodes, `flow/route_post.tcl`; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb` and runs no repair by default, `DPR_ECO_ROUNDS` and `DPR_ANTENNA_ROUNDS` in `flow/route.mk`; `make final` then runs the repair rounds on the routed database that `DPR_ROUTED_ROUNDS` in `flow/eco.mk` lists, none by default, before the fill and the GDS), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
+`make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage, `flow/route_post.tcl`, takes out the buffers that neither timing nor the design rules need, runs the design and timing repairs, routes the whole design again, repairs timing again and then the antenna faults with layer jumpers and one round of diodes; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb` and runs no repair by default, `DPR_ECO_ROUNDS` and `DPR_ANTENNA_ROUNDS` in `flow/route.mk`; `make final` then runs the repair rounds on the routed database that `DPR_ROUTED_ROUNDS` in `flow/eco.mk` lists, none by default, before the fill and the GDS), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
 `make handoff` writes the hand-off views into `build/handoff/` (GDS, LEF, netlist with and without power pins, SPEF and, per mode and corner, Liberty and a stand-alone SDC) and runs the top-level load test on them, including its failing case.
 `make report` gathers the exit-criterion figures of a routed database.
-`make eco-rounds` runs the repair rounds on the routed database alone (`flow/eco.sh`, `flow/eco_round.tcl`, `flow/eco_clock.tcl`): each round reads the best database so far and the parasitics that the session before it extracted, makes the clock repairs, the design, setup and hold repair or the antenna diodes, routes what changed in one detailed route per session (a stop on `DRT-1231` ends the session, and the round runs again with the named nets' wires off), and is kept only if its detailed route ends with no violation and setup, hold, the slew and capacitance misses and the antenna faults come out better; a round that misses on hold alone is carried into the next round and judged with it (`DPR_ROUTED_ROUNDS=clock make eco-rounds` runs one clock round); a reroute round moves the cells of `DPR_ECO_CELLS` and routes their nets and those of `DPR_ECO_NETS` again, to mend a detailed route's last violations, and with `DPR_ECO_RESET_STAGES` 1 puts the foreign reset stages' buffers in (final-16's, at commit d3bafeb, `flow/eco.mk`); an area round takes out up to `DPR_ECO_AREA` um2 of buffers that neither timing nor the design rules need and routes their nets again (`make eco-rounds DPR_ROUTED_ROUNDS=area`). No clock, timing or antenna round has yet been kept (`runs/routed-eco.rst`); those rounds and their tests were written and run on final-15's database, at commits c860703 to 6b05af5, and have not been run on final-16's.
+`make eco-rounds` runs the repair rounds on the routed database alone (`flow/eco.sh`, `flow/eco_round.tcl`, `flow/eco_clock.tcl`): each round reads the best database so far and the parasitics that the session before it extracted, makes the clock repairs, the design, setup and hold repair or the antenna diodes, routes what changed in one detailed route per session (a stop on `DRT-1231` ends the session, and the round runs again with the named nets' wires off), and is kept only if its detailed route ends with no violation and setup, hold, the slew and capacitance misses and the antenna faults come out better; a round that misses on hold alone is carried into the next round and judged with it (`DPR_ROUTED_ROUNDS=clock make eco-rounds` runs one clock round); a reroute round moves the cells of `DPR_ECO_CELLS` and routes their nets and those of `DPR_ECO_NETS` again, to mend a detailed route's last violations, and with `DPR_ECO_RESET_STAGES` 1 puts the foreign reset stages' buffers in (final-16's, at commit d3bafeb, `flow/eco.mk`); an area round takes out up to `DPR_ECO_AREA` um2 of buffers that neither timing nor the design rules need, chosen as the global route's area step chooses them (`flow/spare_buffers.tcl`), and routes their nets again (`make eco-rounds DPR_ROUTED_ROUNDS=area`; it has not run on a detailed route). No clock, timing or antenna round has yet been kept (`runs/routed-eco.rst`); those rounds and their tests were written and run on final-15's database, at commits c860703 to 6b05af5, and have not been run on final-16's.
 Other targets: `make synth`, `make place`, `make cts`, `make grt` (global route only), `make route`, `make timing STAGE=3_place`, `make density`, `make images` and `make check-floorplan`.
 Flow settings sit in one file per stage (`flow/floorplan.mk`, `place.mk`, `cts.mk`, `route.mk`), and a stage is run again when the hash of its hook scripts or settings changes.
 Results go to `build/`.
@@ -91,9 +92,12 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 
 ## Known weaknesses
 
-- final-17's fixes for final-16's setup miss, idle power, clock slew and utilization were judged at the tree step and the global route, on placement and global-route parasitics, and no routed database carries them yet (`runs/final-17.rst`).
-- final-17's detailed route, on a global route with met2 derated by 5%, converged far more slowly than final-16's at 15% (3,441 violations after 10 passes in 2 h 18 min, against final-16's 886, and no result). At 15% the global route's reroute after its design repair stopped the stage (`GRT-0232`) on 1-track overflows at the mouth of the gap before the template, where the register port's nets and clk_reg's taps pass, and over bank and window read pins; that congestion has not been mended where it arises.
-- The area round (`flow/eco_round.tcl`, kind `area`) has run on a global route only (355 buffers, 1,847 um2 selected on placement parasitics), not on a detailed route, so `make final` runs it only when asked.
+- The fixes for final-16's setup miss, idle power, clock slew and utilization were judged at the tree step and the global route, on placement and global-route parasitics (`runs/final-17.rst` to `runs/final-19.rst`); no routed database carries them yet.
+- The gap between `u_bank1_hi` and the template holds the global route to met2 at 12%: at 15% the reroutes after the repairs overflow there and after a second route the reroute of the antenna diodes did not end (probe t4), and the router's region adjustment, which would derate the gap alone, gave met2 a capacity eighteen times too large on this database and is not used (`runs/final-18.rst`). The stage routes the whole design twice, and the second route costs setup that a second timing repair wins back (final-19: -0.461 ns after it, +0.122 ns after the repair).
+- The antenna diodes on the global route cost final-19 0.18 ns of setup on the flow's parasitics (-0.061 ns after them), and no repair can follow them in the stage (`runs/antenna.rst`).
+- The global route's area step calls `remove_buffers`, which stopped OpenROAD with signal 11 in the global router's callback on one placement (probe 19a, 60 um band) and not on three others.
+- The dwell registers' move to the midpoint of their pins (`flow/read_paths.tcl`) puts 51 registers and 186 gates on a few points, and the legalized cluster held 234 of final-18's 5,994 violations after five passes of the detailed route.
+- A rebuild from synthesis of final-17's stages at commit 7ba3c79 gave the same placed databases and a tree-step database with the same cells, masters and locations in another order, so its hash differs.
 - `make handoff` depends on `make final`, whose stage check reruns every stage whose hook scripts changed: final-16's hand-off was run through `make handoff-views top-load top-load-bad`.
 - The global route depends on the placement: the first placement of the repaired RTL left it 81 over along window B's top edge, with 766 cells in the east half of the gap between window B and the template, and keeping logic out of the whole gap routed it with no overflow (`runs/final-16.rst`). The detailed route of final-16 kept one met1 short for its last 24 passes; rerouting the two nets alone left it, and moving the nand2 under it by 5 um mended it. That reroute round names final-16's own nets and cell, so `flow/eco.mk` runs no round by default.
 - The testbench's case for the capture's stale end catches the fault only while the next scan starts before the stale answer arrives, about 11 cycles after the tail, which its short dwells ensure; with long dwells it would pass on the faulty RTL. The case for a pause against a due scan catches the fault only when a fit ends in the first cycle of a dwell, about two fits in three (fit 2 of 5 with seed 1). The case for `REF_PITCH` checks that no fit mixes two pitches and that both are seen across a sweep of the `APPLY`, not the 75-cycle figure of Interface, Fit, which follows from the RTL (the copy in the first of the three scaling cycles) and is not measured. With the bench's clock phases the old RTL's false sample_bad showed only for `rst_adc_n` 5 to 7 cycles after the tail. The bench's reference monitor still accepts a scan right after a tail, which the repaired rule no longer allows; no case reaches it.
