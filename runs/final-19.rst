@@ -49,7 +49,7 @@ The setup lost in the antenna repair (0.18 ns) is on the flow's global-route par
 Detailed route
 --------------
 
-The detailed route started at 08:35 UTC at 14 threads.
+The detailed route ran from 08:35 to 11:42 UTC at 14 threads (11,228 s) and ended with no violation after pass 43.
 
 .. list-table::
    :header-rows: 1
@@ -58,16 +58,67 @@ The detailed route started at 08:35 UTC at 14 threads.
    * - run
      - violations after each pass
    * - final-19
-     - 53,464, 38,298, 37,382, 13,975, 5,572, 2,645, 1,979, 1,534, 1,212, 967 (pass 9, 09:50 UTC)
+     - 53,464, 38,298, 37,382, 13,975, 5,572, 2,645, 1,979, 1,534, 1,212, 967, 455, 391, 282, 198, 148, 107, 107, 207, 116, 74, 16, 12, 9, 9, 9, 9, 8, 8, then 6 to 5 until pass 42, 0 (pass 43)
    * - final-18
      - 54,862, 41,679, 38,776, 15,691, 8,461, 5,994, 4,302 (stopped)
    * - final-16
      - 50,308, 37,250, 35,401, 11,647, 4,204, 2,648, 1,655, 1,205, 1,039, 886, ... 1 (pass 49)
 
-The router's report after pass 5 holds 2,645 violations: 1,611 in the central region (x 1,000 to 1,400 um, y 700 to 1,000 um), none in the pocket at the east pins (final-18: 2,541), 88 at the dwell registers' midpoint and 946 elsewhere.
+The router's report after pass 5 holds 2,645 violations: 1,611 in the central region (x 1,000 to 1,400 um, y 700 to 1,000 um), none in the pocket at the east pins (final-18: 2,541), 88 at the dwell registers' midpoint and 946 elsewhere; the last five (pass 40) were met1 shorts at x 1,205 to 1,231 um, y 856 to 882 um.
+The flow's finish (fill, GDS), the name ECO (no net renamed), ``signoff run signoff/dpr.toml --record``, ``make project-checks``, ``make handoff-views top-load top-load-bad`` and ``make images`` followed on commit 429a618's files, the last three side by side with the sign-off.
+
+Sign-off
+--------
+
+``signoff run signoff/dpr.toml --record`` (11:46 to 12:28 UTC)::
+
+    SIGNOFF FAIL dpr (not signed off): 24 passed; failed: ir; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - class
+     - final-19
+     - final-16
+   * - routing, DRC, LVS
+     - clean
+     - clean
+   * - slack
+     - setup -0.310 ns at ss in func mode, 2 of 19,938 endpoints (``u_bank0_hi.u_macro/dout1[10]`` to ``u_sequencer.dwell_count[10]``, 0.386 ns in all); hold +0.116 ns; every other item passes
+     - setup -0.074 ns, 6 endpoints; hold +0.098 ns
+   * - ir
+     - error: the power sources of ``signoff/dpr.power.toml`` at (1,954.88, 1,534.08) and (1,954.88, 1,547.68) um on met5 lie on no wire of VDD and VSS; not traced (the grid's stage gave another database than final-16's)
+     - 0.18%
+   * - antenna
+     - 170 nets
+     - 169 nets
+   * - clocks
+     - 26 of 28 items pass; clock slew at tt over 150 ps at 3 of 7,656 pins, worst 818.51 ps at ``u_reg_reset_sync.stage_meta``
+     - 17 pins, 358.86 ps
+   * - electrical
+     - 233 slew pins at ss (worst ``ANTENNA_421/DIODE`` 1.257 ns), 4 capacitance pins at ss (worst ``u_window_a.u_macro/dout1[2]`` 64.95 fF), 19 slew and 3 capacitance pins at tt, 1 capacitance pin at ff
+     - 116 slew pins, 2 capacitance pins at ss
+   * - power
+     - 77.07 mW on the workload at tt
+     - 77.80 mW
+
+Project checks (``make project-checks``: FAIL): scan shift through all eight chains PASS, the four-state simulation PASS, HOLD BUFFERS PASS, the floorplan check PASS with placed utilization 60.0%, and ``POWER RATIO PASS: idle over sustained standard-cell power 13.2% typical, 14.7% slow, limit 15.0%`` (final-16: 15.8% and 17.4%).
+The clock report at ss fails four figures: clk_dac's insertion 3.979 ns against 3.5 (final-16: 3.634), ``u_bank1_lo.u_macro/clk1`` 0.234 ns past its -0.50 ns schedule, and the write ports of ``u_window_b`` and the template 0.227 and 0.274 ns early; skews pass (clk_dac 0.363, clk_adc 0.480, clk_pat 0.231, clk_reg 0.565 ns).
+Hand-off: every view written, TOP LOAD PASS, and the moved-pin case rejected.
+
+Against final-16 and final-15
+-----------------------------
+
+- idle power ratio: met (13.2% tt, 14.7% ss), the mend of the tree's free groups holding on the routed database.
+- placed utilization: met (60.0%).
+- clock slew at tt: 3 pins over, as final-15, but the worst is 818.51 ps at a reset synchronizer of clk_reg, worse than final-15's 207.5 ps; not traced.
+- setup: missed by 0.310 ns on a bank read path into the dwell count, worse than final-16; the global route's figure had been -0.061 ns after the antenna diodes. Not traced further.
+- routing, DRC, LVS, hold, hold buffers, scan, hand-off: met. Antenna nets 170 (final-16: 169), slew pins 233 (116), clk_dac insertion 3.979 ns (3.634) and the two early write ports are worse than final-16's.
+- IR: the sign-off item stopped on its source points; not traced.
 
 Open
 ----
 
-- The detailed route had not ended when this record was written; final-19 has no routed database yet, and nothing of it is signed off.
+- final-19 is not signed off: setup, IR (source points), antenna, clock slew, electrical and the clock report stay open, and the reset-order bounds were not read on this database.
 - The tree-step and global-route figures above are on placement and global-route parasitics, and the power figures use the activity files of final-16's workload run.

@@ -489,12 +489,12 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - not read
    * - final-19
      - 429a618 (8 threads to the global route, 14 after)
-     - global route: no overflow, 72 antenna nets after the repair, placed utilization 60.0%; detailed route 967 violations after 10 passes, not yet ended (``final-19.rst``)
-     - -0.061 (flow, global route)
-     - not read
-     - +0.146 (flow, global route)
+     - detailed route clean after 43 passes in 3 h 7 min; sign-off FAIL (ir source points), open: setup -0.310 ns at 2 endpoints, 170 antenna nets, 3 clock slew pins (818.51 ps), 233 slew pins; power ratio 13.2% tt, 14.7% ss; utilization 60.0% (``final-19.rst``)
+     - -0.310 (sign-off)
+     - -0.386
+     - +0.116 (sign-off)
      - 0
-     - not ended
+     - 0 (clean)
      - 530,434 um2 after the global route
 
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.

@@ -5,7 +5,7 @@ It plays a repair site as a serpentine list of dwells, one per 80 MHz clk_dac cy
 Every few milliseconds it rasters a 40x40 reference-mark window, correlates it against a 32x32 template over 9x9 lags, fits the subpixel peak and updates a position-and-rate drift predictor while the site goes on.
 It is one flat sky130hd block with four asynchronous clocks, eight OpenRAM SRAM macros and 50,029 synthesized cells, taken through OpenROAD-flow-scripts with the project's own floorplan, pin, power-grid, scan and placement hooks.
 
-![Layout of final-16, the repaired RTL routed to its end (cells and macros; made by `make images` from its 6_final.odb and scaled to 800 px)](runs/final16_layout.png)
+![Layout of final-19 routed to its end (cells and macros; made by `make images` from its 6_final.odb)](runs/final19_layout.png)
 
 ## Status
 
@@ -17,16 +17,16 @@ The block is **not signed off**: no routed database has had SIGNOFF PASS.
 Release 1.0 (tag `v1.0`) is release-3, `make signoff` on a clean clone of commit 42f7dd0 (`runs/release-3.rst`); its figures stay in that record.
 
 The routed figures below come from final-16 (`runs/final-16.rst`): `make grt` and `make final` at commit 32f6640, the reroute round of commit d3bafeb, the flow's finish, and `signoff run signoff/dpr.toml --record`, `make project-checks` and the three hand-off targets on that database.
-final-17 to final-19 trace the figures that final-16 lost against final-15 and mend their causes in the flow; none of them has yet given a routed database:
+final-17 to final-19 trace the figures that final-16 lost against final-15 and mend their causes in the flow. final-19 (`runs/final-19.rst`, commit 429a618, `make final`'s stages and the three post targets run by hand as in final-16) routed clean and was run through sign-off: SIGNOFF FAIL (the IR item stopped on its source points, which lie on no strap of this grid), with setup -0.310 ns at 2 endpoints, 170 antenna nets, 3 clock pins over 150 ps at tt (worst 818.51 ps) and 233 slew pins open; the power ratio (13.2% tt, 14.7% ss) and placed utilization (60.0%) are met, and the clock report fails clk_dac's insertion (3.979 ns) and three scheduled ports. The list below gives each cause and mend:
 
 - idle over sustained power: the foreign reset stages pulled to the die edge split the free registers into more groups, each with the tree builder's `clkbuf_16` running in idle, and took clk_dac to a second tap level. Lone free registers now take a `clkbuf_4` of their own, small free groups are driven by their root buffer alone, and a tap takes up to 14 roots (`runs/final-17.rst`). At final-19's tree step on placement parasitics the ratio is 13.1% at tt and 14.6% at ss (final-16 15.6% and 17.2%, final-15 13.3% and 14.9%, on the same footing).
 - clock slew at tt: 15 of final-16's 17 pins were on leaf nets that held such a pulled stage; at final-19's tree step no register clock pin is over 150 ps on placement parasitics (worst 139 ps).
 - setup: the dwell registers take data from either bank of a pair 700 um apart, and final-16's placer left them beside one bank. `flow/read_paths.tcl` moves them to the midpoint of the pins (`runs/final-17.rst`). The flow's repairs aim setup at 0.1 ns; on final-19's global route setup stood at +0.122 ns after the timing repair and at -0.061 ns after the antenna diodes, on the flow's parasitics.
 - placed utilization: more repeaters, hold cells and tree than final-15. The global route now first takes out the buffers that neither timing nor the design rules need (`flow/spare_buffers.tcl`), and the design repair puts back what a rule needs: 530,434 um2 of logic on final-19's global route, 60.0% (PASS; final-17 60.1%).
 - the global route: the gap between `u_bank1_hi` and the template, through which the register port's nets and the north banks' and the template's write ports reach the north channel, decides how far met2 may be derated. At 15% the reroutes after the repairs ran out of tracks there, at 5% (final-17) the detailed route converged slowly, and at 10% a reroute sent a bank address net round the template. The stage now runs the repairs in `flow/route_post.tcl`, routes the whole design again after them, repairs timing again and then the antennas, with met2 at 12% (`runs/final-18.rst`).
-- the detailed route: final-17's and final-18's stalled on a pocket at the east edge between the surface and window B, where the scan and DAC-y pins stand and the placer had packed the fit's divider logic beside the port registers (2,541 of final-18's 5,994 violations after five passes; final-16: 1). final-19 keeps a band 100 um wide along those pins free of logic (`flow/macros.tcl`); its detailed route converged as final-16's did (2,645 violations after five passes, none in the pocket; 967 after ten, against final-16's 886) and had not ended when this was written (`runs/final-19.rst`).
+- the detailed route: final-17's and final-18's stalled on a pocket at the east edge between the surface and window B, where the scan and DAC-y pins stand and the placer had packed the fit's divider logic beside the port registers (2,541 of final-18's 5,994 violations after five passes; final-16: 1). final-19 keeps a band 100 um wide along those pins free of logic (`flow/macros.tcl`); its detailed route converged as final-16's did (2,645 violations after five passes, none in the pocket) and ended clean after 43 passes.
 
-The table holds final-16's routed figures, the last routed database; the figures above are from final-17's to final-19's tree steps and global routes.
+The table holds final-16's routed figures; final-19's are in its record and above, and are worse than final-16's on setup, clock slew's worst pin, slew pins and clk_dac's insertion.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
@@ -92,7 +92,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 
 ## Known weaknesses
 
-- The fixes for final-16's setup miss, idle power, clock slew and utilization were judged at the tree step and the global route, on placement and global-route parasitics (`runs/final-17.rst` to `runs/final-19.rst`); no routed database carries them yet.
+- The fixes for final-16's setup miss, idle power, clock slew and utilization were judged at the tree step and the global route, on placement and global-route parasitics (`runs/final-17.rst` to `runs/final-19.rst`); on final-19's routed database the power ratio and utilization held, while setup (-0.310 ns), the worst clock slew pin (818.51 ps) and clk_dac's insertion (3.979 ns) came out worse than final-16's, and these have not been traced.
 - The gap between `u_bank1_hi` and the template holds the global route to met2 at 12%: at 15% the reroutes after the repairs overflow there and after a second route the reroute of the antenna diodes did not end (probe t4), and the router's region adjustment, which would derate the gap alone, gave met2 a capacity eighteen times too large on this database and is not used (`runs/final-18.rst`). The stage routes the whole design twice, and the second route costs setup that a second timing repair wins back (final-19: -0.461 ns after it, +0.122 ns after the repair).
 - The antenna diodes on the global route cost final-19 0.18 ns of setup on the flow's parasitics (-0.061 ns after them), and no repair can follow them in the stage (`runs/antenna.rst`).
 - The global route's area step calls `remove_buffers`, which stopped OpenROAD with signal 11 in the global router's callback on one placement (probe 19a, 60 um band) and not on three others.
