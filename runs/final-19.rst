@@ -2,7 +2,7 @@ final-19: the east pin band kept free of logic
 ==============================================
 
 final-19 lays out the RTL of commit 6767be1 with the flow of commit 429a618: final-18's global-route stage (``runs/final-18.rst``) and a soft blockage over the east end of the channel between the surface and window B, 100 um wide along the scan and DAC-y pins (``flow/macros.tcl``, ``DPR_EAST_PIN_BAND`` in ``flow/floorplan.mk``).
-Its synthesis result is final-17's (the same RTL and synthesis inputs); its stages from the floorplan to the global route ran at 8 threads with ``DPR_EAST_PIN_BAND=100`` on the command line, the value that commit 429a618 then made the default, and the detailed route and the stages after it at 14 threads, on the machine's cores 0 to 14 and 0 to 13.
+Its synthesis result is final-17's (the same RTL and synthesis inputs). Its stages from the floorplan to the global route ran at commit a83b8c3 with ``DPR_EAST_PIN_BAND=100`` on the command line, the value that commit 429a618 made the default (429a618 changes nothing else but a comment), at 8 threads on cores 7 to 14; the detailed route and the stages after it ran at 14 threads on cores 0 to 13.
 
 The pocket and the band
 -----------------------
