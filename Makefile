@@ -139,6 +139,31 @@ density:
 early:
 	signoff run signoff/dpr.toml --early $(PLACED)
 
+# The feed points of sign-off's IR item (signoff/dpr.power.toml) stand where
+# the met5 straps meet the die's left and right edges. The outline follows the
+# synthesized cell area (flow/floorplan.tcl), so the table is written from a
+# database of the current outline and checked against the placed database.
+POWER_SOURCES := $(BUILD)/checks/power_sources.toml
+.PHONY: power-sources power-sources-check power-sources-check-bad
+power-sources:
+	DB=$(PLACED) OUT=$(CURDIR)/signoff/dpr.power.toml $(OPENROAD) scripts/power_sources.tcl
+
+power-sources-check:
+	@mkdir -p $(dir $(POWER_SOURCES)); rm -f $(POWER_SOURCES)
+	DB=$(PLACED) OUT=$(POWER_SOURCES) $(OPENROAD) scripts/power_sources.tcl
+	scripts/power_sources_check.sh $(POWER_SOURCES) signoff/dpr.power.toml
+
+# The same comparison with a table of another outline, which must fail
+power-sources-check-bad:
+	@log=$(BUILD)/checks/power_sources_bad.log; \
+	if scripts/power_sources_check.sh $(POWER_SOURCES) tests/cases/power_sources_other_outline.toml > $$log 2>&1; then \
+	  cat $$log; echo "power-sources-check-bad: FAIL, a table of another outline passed"; exit 1; \
+	fi; \
+	if ! grep -q "^power-sources: FAIL, .* differs from the grid's points" $$log; then \
+	  cat $$log; echo "power-sources-check-bad: FAIL, the comparison failed for another reason"; exit 1; \
+	fi; \
+	echo "power-sources-check-bad: PASS, the table of another outline was rejected"
+
 # Layout picture and placement density map
 images:
 	DPR_ODB=$(PLACED) DPR_IMAGES=$(BUILD)/images QT_QPA_PLATFORM=offscreen \
@@ -261,6 +286,8 @@ ci:
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	$(MAKE) --no-print-directory early PLACED=$(RESULTS)/3_3_place_gp.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb || status=1; \
+	$(MAKE) --no-print-directory power-sources-check PLACED=$(RESULTS)/3_3_place_gp.odb || status=1; \
+	$(MAKE) --no-print-directory power-sources-check-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "ci: FAIL"; else echo "ci: PASS"; fi; \
 	exit $$status
 

@@ -88,7 +88,7 @@ Sign-off
      - setup -0.310 ns at ss in func mode, 2 of 19,938 endpoints (``u_bank0_hi.u_macro/dout1[10]`` to ``u_sequencer.dwell_count[10]``, 0.386 ns in all); hold +0.116 ns; every other item passes
      - setup -0.074 ns, 6 endpoints; hold +0.098 ns
    * - ir
-     - error: the power sources of ``signoff/dpr.power.toml`` at (1,954.88, 1,534.08) and (1,954.88, 1,547.68) um on met5 lie on no wire of VDD and VSS; not traced (the grid's stage gave another database than final-16's)
+     - error: the power sources of ``signoff/dpr.power.toml`` at (1,954.88, 1,534.08) and (1,954.88, 1,547.68) um on met5 lie on no wire of VDD and VSS: the table held the east strap ends of final-16's outline (die 1,955.68 um wide), and final-19's die is 1,953.38 um wide, since the outline follows the synthesized cell area of the current RTL
      - 0.18%
    * - antenna
      - 170 nets
@@ -115,7 +115,7 @@ Against final-16 and final-15
 - clock slew at tt: 3 pins over, as final-15, but the worst is 818.51 ps at a reset synchronizer of clk_reg, worse than final-15's 207.5 ps; not traced.
 - setup: missed by 0.310 ns on a bank read path into the dwell count, worse than final-16; the global route's figure had been -0.061 ns after the antenna diodes. Not traced further.
 - routing, DRC, LVS, hold, hold buffers, scan, hand-off: met. Antenna nets 170 (final-16: 169), slew pins 233 (116), clk_dac insertion 3.979 ns (3.634) and the two early write ports are worse than final-16's.
-- IR: the sign-off item stopped on its source points; not traced.
+- IR: the sign-off item stopped on its source points, which were final-16's outline's east strap ends (see the table above); the table is now written from the current outline, and ``make ci`` compares it with the placed grid (``make power-sources-check``).
 
 Open
 ----

@@ -4226,6 +4226,19 @@ module dpr_tb;
     wait_drained(100000, "site of the rst_adc_n sweep");
     note($sformatf("run reset_sweep: rst_adc_n over the capture's answer, 31 starts: %0d gave the scan's own fit, %0d no result ... ok",
                    own_fits, 31 - own_fits));
+
+    // rst_dac_n alone after the sweep's low peaks: the fit's results, the failure run among them, return to 0
+    note("run reset_sweep: rst_dac_n alone after a run of failed fits");
+    reg_read(A_FIT_RESULT, result);
+    if (result[11:8] == 4'd0 || result[4:0] != FIT_LOW_PEAK)
+      fail($sformatf("[Verification] FIT_RESULT 0x%08h before rst_dac_n: a low peak with a failure run of 1 or more expected",
+                     result));
+    align_to_reg(RST_DAC_MIN);
+    pulse_resets(1, 0, 0, 0, RST_DAC_MIN, 0.0, 0.0, 0.0, 0);
+    for (int address = 8'h41; address < 8'h47; address++)
+      reg_expect(8'(address), 32'h0, "Resets");
+    reg_expect_masked(A_COUNTS, 32'hFFFF_FF00, 32'h0, "Resets");
+    note($sformatf("run reset_sweep: rst_dac_n alone cleared FIT_RESULT 0x%08h and the other fit results ... ok", result));
   endtask
 
   // ---------------------------------------------------------------------------------------------

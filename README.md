@@ -11,13 +11,14 @@ It is one flat sky130hd block with four asynchronous clocks, eight OpenRAM SRAM 
 
 The RTL is at commit 6767be1: the RTL frozen at dc8db38 with six functional repairs (commit afe66e5: a pause wins against a due scan and holds the dwell, the dwell held back by a scan plays right after it, `COUNTS` counts every scan that reaches the DAC outputs, the capture's sample count survives a capture reset until it is read, a fit update lands together with that cycle's rate step, and one `REF_PITCH` serves both axes of a fit) and one more: the sequencer sends the capture no end for a scan whose wait a capture reset has dropped, so that the late answer is not taken as the next scan's.
 Each repair has a testbench case that fails on the RTL before it and passes after (commits 7b514fa to 30a2e42, `runs/final-16.rst`, and 96c720f, `runs/final-17.rst`).
+The bench's `reset_sweep` run ends with `rst_dac_n` alone after a run of failed fits and expects the fit's result registers, `FIT_RESULT.fail_run` among them, to read 0 (Interface, Resets); with the reset of the failure run at the register port taken out (`tests/cases/bad_fail_run_reset.patch`), `signoff run signoff/dpr.toml --only bench` on a patched copy failed that run alone (`FIT_RESULT` 0x00000f00 after the reset), and 18 of 18 bench items passed on the unpatched RTL.
 On commit bca0349 (RTL and testbench unchanged since) `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants` passes: 12 bench runs in 36.3 s of simulation beside two flow runs, coverage 100% of lines and 98.55% of branches, mutant bars met with the 3 survivors listed in `signoff/pending`.
 
 The block is **not signed off**: no routed database has had SIGNOFF PASS.
 Release 1.0 (tag `v1.0`) is release-3, `make signoff` on a clean clone of commit 42f7dd0 (`runs/release-3.rst`); its figures stay in that record.
 
 The routed figures below come from final-16 (`runs/final-16.rst`): `make grt` and `make final` at commit 32f6640, the reroute round of commit d3bafeb, the flow's finish, and `signoff run signoff/dpr.toml --record`, `make project-checks` and the three hand-off targets on that database.
-final-17 to final-19 trace the figures that final-16 lost against final-15 and mend their causes in the flow. final-19 (`runs/final-19.rst`, commit 429a618, `make final`'s stages and the three post targets run by hand as in final-16) routed clean and was run through sign-off: SIGNOFF FAIL (the IR item stopped on its source points, which lie on no strap of this grid), with setup -0.310 ns at 2 endpoints, 170 antenna nets, 3 clock pins over 150 ps at tt (worst 818.51 ps) and 233 slew pins open; the power ratio (13.2% tt, 14.7% ss) and placed utilization (60.0%) are met, and the clock report fails clk_dac's insertion (3.979 ns) and three scheduled ports. The list below gives each cause and mend:
+final-17 to final-19 trace the figures that final-16 lost against final-15 and mend their causes in the flow. final-19 (`runs/final-19.rst`, commit 429a618, `make final`'s stages and the three post targets run by hand as in final-16) routed clean and was run through sign-off: SIGNOFF FAIL (the IR item stopped on its source points: `signoff/dpr.power.toml` held the east strap ends of final-16's outline, 1,955.68 um wide, where final-19's is 1,953.38 um; the table now holds the current outline's points, and `make ci` compares it with the placed grid), with setup -0.310 ns at 2 endpoints, 170 antenna nets, 3 clock pins over 150 ps at tt (worst 818.51 ps) and 233 slew pins open; the power ratio (13.2% tt, 14.7% ss) and placed utilization (60.0%) are met, and the clock report fails clk_dac's insertion (3.979 ns) and three scheduled ports. The list below gives each cause and mend:
 
 - idle over sustained power: the foreign reset stages pulled to the die edge split the free registers into more groups, each with the tree builder's `clkbuf_16` running in idle, and took clk_dac to a second tap level. Lone free registers now take a `clkbuf_4` of their own, small free groups are driven by their root buffer alone, and a tap takes up to 14 roots (`runs/final-17.rst`). At final-19's tree step on placement parasitics the ratio is 13.1% at tt and 14.6% at ss (final-16 15.6% and 17.2%, final-15 13.3% and 14.9%, on the same footing).
 - clock slew at tt: 15 of final-16's 17 pins were on leaf nets that held such a pulled stage; at final-19's tree step no register clock pin is over 150 ps on placement parasitics (worst 139 ps).
@@ -62,7 +63,8 @@ The table holds final-16's routed figures; final-19's are in its record and abov
 The project needs the installed `signoff` command (the project's sign-off; only its SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the sky130A PDK in `$PDK_ROOT`.
 
 The test command is `make ci`.
-It runs the judgement cases of the repair rounds (`scripts/eco_judge_test.sh`), `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on that database and `scripts/check_floorplan.tcl`, and fails if any of them fails.
+It runs the judgement cases of the repair rounds (`scripts/eco_judge_test.sh`), `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on that database, `scripts/check_floorplan.tcl` and the power-source check, and fails if any of them fails.
+The power-source check (`make power-sources-check`) writes the feed points of sign-off's IR item from the placed database's grid with `scripts/power_sources.tcl` and compares them with `signoff/dpr.power.toml`: the outline follows the synthesized cell area (`flow/floorplan.tcl`), so a change of the RTL moves the east ends of the met5 straps, and `make power-sources` writes the table again. Its failing case (`make power-sources-check-bad`) compares the grid's points with a table of another outline (`tests/cases/power_sources_other_outline.toml`), which must fail.
 `.ci/run` calls it; a clean clone of commit 429a618 passed it (ci: PASS) in 67 min 55 s with HOME set to an empty folder on one core (`env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty folder> taskset -c 14 .ci/run`), beside a detailed route on the other fourteen (later commits change documents and records), and a clean clone of commit e2bbda4 in 66 min 39 s the same way.
 Run flows pinned to their cores from the start: OpenROAD links libgomp, whose default thread count is the number of cores that a process may use, and a run pinned in the middle of global placement gave a database with another hash (`runs/release-3.rst`). The Makefile therefore sets `OMP_NUM_THREADS` to the stage's thread count: 8 (`NUM_CORES`) up to the global route and 14 (`ROUTE_CORES`) for the detailed route and the stages after it, so `make signoff` runs on 14 cores (`taskset -c 0-13 make signoff`).
 
