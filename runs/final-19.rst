@@ -117,8 +117,21 @@ Against final-16 and final-15
 - routing, DRC, LVS, hold, hold buffers, scan, hand-off: met. Antenna nets 170 (final-16: 169), slew pins 233 (116), clk_dac insertion 3.979 ns (3.634) and the two early write ports are worse than final-16's.
 - IR: the sign-off item stopped on its source points, which were final-16's outline's east strap ends (see the table above); the table is now written from the current outline, and ``make ci`` compares it with the placed grid (``make power-sources-check``).
 
+Sign-off with the current outline's feed points
+-----------------------------------------------
+
+The flow ran again from a clean clone of commit 8e929f4 (``taskset -c 0-13 make final``, 00:14 to 04:52 UTC): commits b55b18e to 4b96b2a change no flow input, so its stages are final-19's.
+Every figure it printed matched final-19's: 1,020 diodes, setup -0.461, +0.122 and -0.061 ns and hold +0.146 ns on the global route, and the detailed route's violations pass for pass to 0 after pass 43, in 3 h 48 min (13,688 s) at 14 threads, one of whose cores ran ``make ci`` for its first 95 minutes.
+The checkout then moved to commit 4b96b2a, whose ``signoff/dpr.power.toml`` holds the east strap ends at x 1,952.58 um, and the name ECO (no net renamed), ``signoff run signoff/dpr.toml --record``, ``make project-checks`` and ``make handoff-views top-load top-load-bad`` ran on it side by side (04:52 to 05:46 UTC)::
+
+    SIGNOFF OPEN dpr (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+ir passed: a static drop of 0.18% (3.28 mV) on the worst rail, fed at the 112 VDD and 114 VSS points of the table, at 77.07 mW on the workload at tt with the macros' power an estimate; the die is 1,953.38 by 1,567.68 um (3,062,275 um2).
+Every other item gave final-19's figures: setup -0.310 ns at 2 endpoints, hold +0.116 ns, 170 antenna nets, 3 clock slew pins at tt (worst 818.51 ps), 233 slew and 4 capacitance pins at ss, DRC and LVS clean, 18 bench items, coverage and mutants passing.
+The project checks failed as final-19's did, on the clock report at ss alone (clk_dac's insertion 3.979 ns and the same three ports), with scan shift, the four-state simulation, the hold buffers, the power ratio (13.2% tt, 14.7% ss) and the floorplan check (60.0%) passing; the hand-off passed (TOP LOAD PASS, the moved pin rejected).
+
 Open
 ----
 
-- final-19 is not signed off: setup, IR (source points), antenna, clock slew, electrical and the clock report stay open, and the reset-order bounds were not read on this database.
+- final-19 is not signed off: setup, antenna, clock slew, electrical and the clock report stay open, and the reset-order bounds were not read on this database.
 - The tree-step and global-route figures above are on placement and global-route parasitics, and the power figures use the activity files of final-16's workload run.

@@ -489,7 +489,7 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - not read
    * - final-19
      - 429a618 (8 threads to the global route, 14 after)
-     - detailed route clean after 43 passes in 3 h 7 min; sign-off FAIL (ir source points), open: setup -0.310 ns at 2 endpoints, 170 antenna nets, 3 clock slew pins (818.51 ps), 233 slew pins; power ratio 13.2% tt, 14.7% ss; utilization 60.0% (``final-19.rst``)
+     - detailed route clean after 43 passes in 3 h 7 min; sign-off FAIL (ir source points), and SIGNOFF OPEN on the same stages rerun with the current outline's feed points (commit 4b96b2a, ir 0.18%), open: setup -0.310 ns at 2 endpoints, 170 antenna nets, 3 clock slew pins (818.51 ps), 233 slew pins; power ratio 13.2% tt, 14.7% ss; utilization 60.0% (``final-19.rst``)
      - -0.310 (sign-off)
      - -0.386
      - +0.116 (sign-off)
