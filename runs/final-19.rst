@@ -121,7 +121,7 @@ Sign-off with the current outline's feed points
 -----------------------------------------------
 
 The flow ran again from a clean clone of commit 8e929f4 (``taskset -c 0-13 make final``, 00:14 to 04:52 UTC): commits b55b18e to 4b96b2a change no flow input, so its stages are final-19's.
-Every figure it printed matched final-19's: 1,020 diodes, setup -0.461, +0.122 and -0.061 ns and hold +0.146 ns on the global route, and the detailed route's violations pass for pass to 0 after pass 43, in 3 h 48 min (13,688 s) at 14 threads, one of whose cores ran ``make ci`` for its first 95 minutes.
+Every figure it printed matched final-19's: 1,020 diodes, setup -0.461, +0.122 and -0.061 ns and hold +0.146 ns on the global route, and the detailed route's violations pass for pass to 0 after pass 43, in 3 h 48 min (13,688 s) at 14 threads, one of whose cores ran ``make ci`` (00:40 to 02:15 UTC) for its first 77 minutes.
 The checkout then moved to commit 4b96b2a, whose ``signoff/dpr.power.toml`` holds the east strap ends at x 1,952.58 um, and the name ECO (no net renamed), ``signoff run signoff/dpr.toml --record``, ``make project-checks`` and ``make handoff-views top-load top-load-bad`` ran on it side by side (04:52 to 05:46 UTC)::
 
     SIGNOFF OPEN dpr (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
