@@ -20,21 +20,22 @@ fail() { echo "eco: FAIL, $*"; exit 1; }
 # setup and hold at most 50 ps worse and neither below zero if it was not;
 # a full round (timing, then antenna) must leave the rule misses and faults
 # no more, and improve one of the four; a clock round, whose gains are in
-# the clock report, a reroute round, whose gain is a clean route, and an area
+# the clock report, a reroute round, whose gain is a clean route, a detour
+# round, whose gains are in the wire lengths and the clock slew, and an area
 # round, whose gain is the cell area, must keep setup and hold as above and
 # leave the rule misses and faults no more.
 # Figures that are not four numbers, or another kind, give 2.
 better() {
   awk -v kind="$1" -v best="$2" -v after="$3" 'BEGIN {
     number = "^-?[0-9]+([.][0-9]+)?$"
-    if (split(best, b, " ") != 4 || split(after, a, " ") != 4 || (kind != "clock" && kind != "reroute" && kind != "area" && kind != "timing" && kind != "antenna" && kind != "full")) exit 2
+    if (split(best, b, " ") != 4 || split(after, a, " ") != 4 || (kind != "clock" && kind != "reroute" && kind != "detour" && kind != "area" && kind != "timing" && kind != "antenna" && kind != "full")) exit 2
     for (i = 1; i <= 4; i++) if (b[i] !~ number || a[i] !~ number) exit 2
     setup_floor = (b[1] < 0 ? b[1] : 0)
     hold_floor = (b[2] < 0 ? b[2] : 0)
     met = a[1] >= setup_floor - 0.005 && a[2] >= hold_floor - 0.005 && a[3] <= b[3]
     setup_up = a[1] > b[1] + 0.005
     hold_up = b[2] < 0 && a[2] > b[2] + 0.005
-    if (kind == "clock" || kind == "reroute" || kind == "area") {
+    if (kind == "clock" || kind == "reroute" || kind == "detour" || kind == "area") {
       ok = met && a[4] <= b[4]
     } else if (kind == "timing") {
       ok = met && (setup_up || a[3] < b[3] || hold_up)
@@ -50,7 +51,7 @@ better() {
 
 # flow/eco.sh --judge KIND BEST AFTER: the judgement alone, for tests/cases/eco_judge.txt
 if [ "${1:-}" = --judge ]; then
-  [ $# -eq 4 ] || fail "usage: flow/eco.sh --judge clock|reroute|area|timing|antenna|full 'SETUP HOLD RULES ANTENNAS' 'SETUP HOLD RULES ANTENNAS'"
+  [ $# -eq 4 ] || fail "usage: flow/eco.sh --judge clock|reroute|detour|area|timing|antenna|full 'SETUP HOLD RULES ANTENNAS' 'SETUP HOLD RULES ANTENNAS'"
   better "$2" "$3" "$4"
   exit
 fi
@@ -69,7 +70,7 @@ setting() {
 # The rounds: a list of kinds, each one round
 rounds=$(setting DPR_ROUTED_ROUNDS)
 for kind in $rounds; do
-  case $kind in clock|reroute|area|timing|antenna|full) ;; *) fail "DPR_ROUTED_ROUNDS holds '$kind', not clock, reroute, area, timing, antenna or full" ;; esac
+  case $kind in clock|reroute|detour|area|timing|antenna|full) ;; *) fail "DPR_ROUTED_ROUNDS holds '$kind', not clock, reroute, detour, area, timing, antenna or full" ;; esac
 done
 # The nets that a reroute round routes again
 nets=$(setting DPR_ECO_NETS)
@@ -125,7 +126,7 @@ total=$(echo $rounds | wc -w)
 # Nets whose pins a detailed route could not reach
 unroute=""
 for kind in $rounds; do
-  if [ "$kind" != reroute ] && [ "$kind" != area ] && [ "$(echo "$best_figures" | cut -d' ' -f3,4)" = "0 0" ] && [ "$(echo "$best_figures" | awk '{ print ($1 >= 0 && $2 >= 0) }')" = 1 ]; then
+  if [ "$kind" != reroute ] && [ "$kind" != detour ] && [ "$kind" != area ] && [ "$(echo "$best_figures" | cut -d' ' -f3,4)" = "0 0" ] && [ "$(echo "$best_figures" | awk '{ print ($1 >= 0 && $2 >= 0) }')" = 1 ]; then
     echo "eco: nothing left to repair"
     break
   fi

@@ -67,13 +67,14 @@ proc eco_driver {inst} {
   return NULL
 }
 
-# The balancer's delay cells from a register up to the clock root, nearest
-# the register first
-proc eco_delay_chain {pin} {
+# The delay cells from a register or macro clock pin up to the clock root,
+# nearest the pin first: the balancer's (ctree_delay_*) by default, or the
+# schedule's (schedule_delay_*)
+proc eco_delay_chain {pin {pattern ctree_delay_*}} {
   set chain {}
   set inst [eco_driver [[sta::sta_to_db_pin $pin] getInst]]
   while {$inst ne "NULL"} {
-    if {[string match ctree_delay_* [$inst getName]]} {
+    if {[string match $pattern [$inst getName]]} {
       lappend chain $inst
     }
     set inst [eco_driver $inst]
@@ -127,8 +128,10 @@ proc eco_clock_repair {} {
     }
   }
 
-  # Schedule offsets: delay cells in front of a port that comes too early
+  # Schedule offsets: delay cells in front of a port that comes too early,
+  # and out of the schedule's chain in front of a port that comes too late
   set inserts {}
+  set late_ports [dict create]
   foreach entry $::dpr_schedule {
     lassign $entry group clock query offset
     set mids {}
@@ -142,29 +145,52 @@ proc eco_clock_repair {} {
       set error [expr {[eco_late $pin] / $eco_clock_late - $mean - $offset}]
       set cells [expr {$error < -$::eco_clock_offset ? max(1, int(round(-$error / $::eco_clock_port_step))) : 0}]
       puts [format "eco_clock: %-28s %s offset error %.3f ns, %d delay cells" [get_full_name $pin] $clock $error $cells]
-      if {$error > $::eco_clock_offset} {
-        puts "eco_clock: [get_full_name $pin] is late, which no delay cell mends"
-      }
       if {$cells > 0} {
         lappend inserts [list [get_full_name $pin] $cells]
+      }
+      # A late port loses the schedule's delay cells nearest it
+      if {$error > $::eco_clock_offset} {
+        set chain [eco_delay_chain $pin schedule_delay_*]
+        set cells [expr {min([llength $chain], max(1, int(round($error / $::eco_clock_port_step))))}]
+        puts [format "eco_clock: %-28s %s is late, %d of its %d schedule delay cells out" [get_full_name $pin] $clock $cells [llength $chain]]
+        if {$cells > 0} {
+          set key [lmap inst $chain {$inst getName}]
+          if {![dict exists $late_ports $key] || [dict get $late_ports $key] < $cells} {
+            dict set late_ports $key $cells
+          }
+        }
       }
     }
   }
 
-  # Insertion: delay cells out of the branches whose latest register is late
+  # Insertion: delay cells out of the branches whose latest register is late.
+  # A clock's target is the insertion limit less the margin, or the latest
+  # arrival of a register with no delay cell above it if that is later:
+  # below it a removal gains no insertion and only widens the skew. On
+  # final-19 a third of clk_dac's registers, on the clock gates' branches,
+  # arrive at up to 3.936 ns at ss with no delay cell above them, and the
+  # limit alone took 77 delay cells out.
   set removals [dict create]
   foreach clock [lmap c [all_clocks] {get_name $c}] {
+    set target $::eco_clock_insertion
+    set bare ""
     foreach pin [eco_clock_sinks $clock] {
       set late [eco_late $pin]
-      if {$late <= $::eco_clock_insertion} {
+      if {$late > $target && ![llength [eco_delay_chain $pin]]} {
+        set target $late
+        set bare [get_full_name $pin]
+      }
+    }
+    if {$bare ne ""} {
+      puts [format "eco_clock: %s insertion target %.3f ns, the arrival at %s, which has no delay cell above it" $clock $target $bare]
+    }
+    foreach pin [eco_clock_sinks $clock] {
+      set late [eco_late $pin]
+      if {$late <= $target} {
         continue
       }
       set chain [eco_delay_chain $pin]
-      set cells [expr {min([llength $chain], int(ceil(($late - $::eco_clock_insertion) / ($eco_clock_step * $eco_clock_late))))}]
-      if {$cells == 0} {
-        puts "eco_clock: [get_full_name $pin] $clock arrives at $late ns with no delay cell above it"
-        continue
-      }
+      set cells [expr {min([llength $chain], int(ceil(($late - $target) / ($eco_clock_step * $eco_clock_late))))}]
       set key [lmap inst $chain {$inst getName}]
       if {![dict exists $removals $key] || [dict get $removals $key] < $cells} {
         dict set removals $key $cells
@@ -208,6 +234,9 @@ proc eco_clock_repair {} {
   }
 
   # Edit: removals first, since they take nets away
+  foreach key [dict keys $late_ports] {
+    dict set removals $key [dict get $late_ports $key]
+  }
   dict for {key cells} $removals {
     foreach name [lrange $key 0 [expr {$cells - 1}]] {
       lappend reroute [eco_remove_buffer [[ord::get_db_block] findInst $name]]

@@ -13,6 +13,9 @@
 #   area     buffers that neither timing nor the design rules need taken
 #            out, up to DPR_ECO_AREA um2, and the nets they joined routed
 #            again
+#   detour   the nets whose global route went the long way round, with
+#            their pins clear of the macros, routed again inside their pins'
+#            bounding box
 #   reroute  the cells in DPR_ECO_CELLS moved to the nearest free sites
 #            DPR_ECO_SHIFT um to their right, with DPR_ECO_RESET_STAGES 1 the
 #            foreign reset stages given their buffers (flow/reset_stages.tcl),
@@ -294,14 +297,131 @@ proc eco_area { } {
   eco_route
 }
 
+# The detour part: nets whose route is more than twice their pins' half
+# perimeter and 150 um longer, with at most 16 pins and their bounding box
+# clear of the macros, lose their wires and guides and take guides over that
+# box on met1 to met4, with li1 at each cell pin. The global route sends such
+# nets round the channel between bank1_hi and the template: on final-19 the
+# clk_reg leaf net of u_reg_reset_sync.stage_meta ran 2,004 um for a half
+# perimeter of 601 um (818 ps of slew at tt), the read data of u_window_a's
+# dout1[2] 380 um for 26 um (64.9 fF against the pin's 27.6), and the net of
+# the eleven diodes ANTENNA_411 to 421 1,542 um for 486 um (1.257 ns of slew).
+# Nets over a macro are left alone: their way round is the macros' blockage.
+set ::eco_detour_ratio 2.0
+set ::eco_detour_excess 150
+set ::eco_detour_pins 16
+proc eco_detour { } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set gcell [expr {int([ord::microns_to_dbu 6.9])}]
+  set die [$block getDieArea]
+  set macros {}
+  set margin [expr {int([ord::microns_to_dbu 1])}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+        [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+    }
+  }
+  set chosen {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $xs] < 2 || [llength $xs] > $::eco_detour_pins} {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set perimeter [ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]]
+    # The route's length, read from its guides: a guide box is one gcell wide
+    set length 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set length [expr {$length + [ord::dbu_to_microns [expr {max([$box dx], [$box dy]) - $gcell}]]}]
+    }
+    if {$length <= $::eco_detour_ratio * $perimeter || $length - $perimeter <= $::eco_detour_excess} {
+      continue
+    }
+    set clear 1
+    foreach macro $macros {
+      lassign $macro mx0 my0 mx1 my1
+      if {$x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0} {
+        set clear 0
+      }
+    }
+    if {!$clear} {
+      continue
+    }
+    lappend chosen [list $net [list $x0 $y0 $x1 $y1]]
+    puts [format "eco: detour %s, route %.1f um, pins' half perimeter %.1f um, %d pins" \
+      [$net getName] $length $perimeter [llength $xs]]
+  }
+  if {![llength $chosen]} {
+    error "eco: no net goes the long way round"
+  }
+  set layers {}
+  foreach name {li1 met1 met2 met3 met4} {
+    lappend layers [$tech findLayer $name]
+  }
+  foreach entry $chosen {
+    lassign $entry net box
+    lassign $box x0 y0 x1 y1
+    odb::dbWire_destroy [$net getWire]
+    $net clearGuides
+    # On the global route's gcell grid, one gcell wider all round
+    set x0 [expr {max([$die xMin], ($x0 / $gcell - 1) * $gcell)}]
+    set y0 [expr {max([$die yMin], ($y0 / $gcell - 1) * $gcell)}]
+    set x1 [expr {min([$die xMax], ($x1 / $gcell + 2) * $gcell)}]
+    set y1 [expr {min([$die yMax], ($y1 / $gcell + 2) * $gcell)}]
+    foreach index {1 2 3 4} {
+      set layer [lindex $layers $index]
+      set via [lindex $layers [expr {min(4, $index + 1)}]]
+      odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    # li1 at each cell pin, where the router reaches it
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set guide [odb::dbGuide_create $net [lindex $layers 0] [lindex $layers 1] \
+        [odb::new_Rect [expr {$x / $gcell * $gcell}] [expr {$y / $gcell * $gcell}] \
+          [expr {min([$die xMax], ($x / $gcell + 1) * $gcell)}] [expr {min([$die yMax], ($y / $gcell + 1) * $gcell)}]] 0]
+      $guide setIsConnectedToTerm 1
+    }
+  }
+  puts "eco: wires and guides taken off [llength $chosen] nets, guides over their pins' box"
+  eco_route
+}
+
 set kind $::env(DPR_ECO_KIND)
 if { $kind eq "figures" } {
   eco_extract [file rootname $::env(DPR_ECO_IN)].spef
   eco_figures after
   exit
 }
-if { $kind ni {clock reroute timing antenna full area} } {
-  error "eco: DPR_ECO_KIND is $kind, not figures, clock, reroute, timing, antenna, full or area"
+if { $kind ni {clock reroute detour timing antenna full area} } {
+  error "eco: DPR_ECO_KIND is $kind, not figures, clock, reroute, detour, timing, antenna, full or area"
 }
 read_spef $::env(DPR_ECO_SPEF)
 eco_figures before
@@ -345,6 +465,9 @@ if { $kind eq "reroute" } {
   puts "eco: wires taken off [llength $reroute] nets to route them again"
   eco_inherit_guides
   eco_route
+}
+if { $kind eq "detour" } {
+  eco_detour
 }
 if { $kind in {timing full} } {
   eco_timing
