@@ -4,7 +4,10 @@
 # the fill, and not by the flow's stages, so that a change here leaves the
 # detailed route standing. Each entry is one round, in a session of its own:
 #   clock    the clock repairs of flow/eco_clock.tcl, then hold repair
-#   timing   the clock repairs, then the design, setup and hold repair
+#   timing   the detours of a detour round, the clock repairs, then the
+#            design, setup and hold repair
+#   detour   the nets that the global route sent the long way round, routed
+#            again inside their pins' box
 #   antenna  diodes on the antenna faults
 #   reroute  the nets of DPR_ECO_NETS, their wires taken off
 #   full     timing, then antenna
@@ -50,4 +53,4 @@ export DPR_ECO_CELLS ?=
 export DPR_ECO_SHIFT ?= 5
 export DPR_ECO_RESET_STAGES ?= 0
 export DPR_ECO_AREA ?= 2500
-export DPR_ROUTED_ROUNDS ?=
+export DPR_ROUTED_ROUNDS ?= timing timing antenna

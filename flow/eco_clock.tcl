@@ -72,7 +72,16 @@ proc eco_driver {inst} {
 # schedule's (schedule_delay_*)
 proc eco_delay_chain {pin {pattern ctree_delay_*}} {
   set chain {}
-  set inst [eco_driver [[sta::sta_to_db_pin $pin] getInst]]
+  # From the driver of the pin's own net: a macro has two clock pins
+  set inst NULL
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL"} {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set inst [$driver getInst]
+      }
+    }
+  }
   while {$inst ne "NULL"} {
     if {[string match $pattern [$inst getName]]} {
       lappend chain $inst
@@ -175,6 +184,11 @@ proc eco_clock_repair {} {
     set target $::eco_clock_insertion
     set bare ""
     foreach pin [eco_clock_sinks $clock] {
+      # Registers only: all_registers gives a macro's clock pins under each
+      # of its two clocks, and the schedule above times the macros
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+      }
       set late [eco_late $pin]
       if {$late > $target && ![llength [eco_delay_chain $pin]]} {
         set target $late
@@ -185,6 +199,9 @@ proc eco_clock_repair {} {
       puts [format "eco_clock: %s insertion target %.3f ns, the arrival at %s, which has no delay cell above it" $clock $target $bare]
     }
     foreach pin [eco_clock_sinks $clock] {
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+      }
       set late [eco_late $pin]
       if {$late <= $target} {
         continue

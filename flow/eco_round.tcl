@@ -6,8 +6,9 @@
 #   figures  extract only: the figures of DPR_ECO_IN, and its parasitics
 #   clock    the clock repairs (flow/eco_clock.tcl) and hold repair, and the
 #            detailed route of what changed
-#   timing   the clock repairs, then design, setup and hold repair, and the
-#            detailed route of what changed
+#   timing   the detours (as in a detour round), the clock repairs, then
+#            design, setup and hold repair, and the detailed route of what
+#            changed
 #   antenna  diodes on the antenna faults, and the detailed route
 #   full     timing, then antenna, in one session
 #   area     buffers that neither timing nor the design rules need taken
@@ -113,8 +114,78 @@ proc detailed_route { args } {
   exit 3
 }
 
-# The round's one detailed route, of what it changed
+# Guides over a net's pins' box, one gcell wider all round on the global
+# route's grid, on met1 to met4, and on li1 at each cell pin, where the
+# router reaches it; the net's own guides go
+proc eco_box_guides { net } {
+  set tech [ord::get_db_tech]
+  set die [[ord::get_db_block] getDieArea]
+  set gcell [expr {int([ord::microns_to_dbu 6.9])}]
+  set layers [lmap name {li1 met1 met2 met3 met4} {$tech findLayer $name}]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  $net clearGuides
+  set x0 [expr {max([$die xMin], ([tcl::mathfunc::min {*}$xs] / $gcell - 1) * $gcell)}]
+  set y0 [expr {max([$die yMin], ([tcl::mathfunc::min {*}$ys] / $gcell - 1) * $gcell)}]
+  set x1 [expr {min([$die xMax], ([tcl::mathfunc::max {*}$xs] / $gcell + 2) * $gcell)}]
+  set y1 [expr {min([$die yMax], ([tcl::mathfunc::max {*}$ys] / $gcell + 2) * $gcell)}]
+  foreach index {1 2 3 4} {
+    odb::dbGuide_create $net [lindex $layers $index] [lindex $layers [expr {min(4, $index + 1)}]] \
+      [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set guide [odb::dbGuide_create $net [lindex $layers 0] [lindex $layers 1] \
+      [odb::new_Rect [expr {$x / $gcell * $gcell}] [expr {$y / $gcell * $gcell}] \
+        [expr {min([$die xMax], ($x / $gcell + 1) * $gcell)}] [expr {min([$die yMax], ($y / $gcell + 1) * $gcell)}]] 0]
+    $guide setIsConnectedToTerm 1
+  }
+}
+
+# Signal nets of two pins or more that have no wire
+proc eco_unrouted { } {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# The round's detailed route, of what it changed
+# Nets that it leaves with no wire take guides over their pins' box and are
+# routed once more: final-19's first timing round with the detours routed
+# clean in ten passes and left a net unrouted.
 proc eco_route { } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
+    -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
+  set unrouted [eco_unrouted]
+  if {![llength $unrouted]} {
+    return
+  }
+  puts "eco: [llength $unrouted] nets left with no wire: [join $unrouted {, }]; routed again in their pins' box"
+  foreach name $unrouted {
+    eco_box_guides [[ord::get_db_block] findNet $name]
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
     -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
 }
@@ -200,10 +271,10 @@ proc eco_inherit_guides { } {
   puts "eco: guides copied to $total nets"
 }
 
-# The timing part of a round: clock repairs, then the design repairs, then
-# the new and resized cells legalized with every other cell held, the wires
-# taken off every net that a new, resized or moved cell touches, and those
-# nets routed again
+# The timing part of a round: the detours, the clock repairs, then the design
+# repairs, then the new and resized cells legalized with every other cell
+# held, the wires taken off every net that a new, resized or moved cell
+# touches, and those nets routed again
 # No global route: the incremental one of a session that read a routed
 # database starts from an empty grid, so that its guides for the changed
 # nets ignore the wires that stay. A net keeps its own guides, a new net
@@ -213,7 +284,9 @@ proc eco_inherit_guides { } {
 # guide box over each changed net's pins (runs/routed-eco.rst).
 proc eco_timing { {repairs 1} } {
   set before [cell_states]
+  set detoured [eco_detour_prepare]
   set reroute [eco_clock_repair]
+  lappend reroute {*}$detoured
   if { $repairs } {
     # No buffer under x4 in the design repair, allowed again for hold
     # repair: the session times the nets it changes without parasitics
@@ -307,14 +380,19 @@ proc eco_area { } {
 # dout1[2] 380 um for 26 um (64.9 fF against the pin's 27.6), and the net of
 # the eleven diodes ANTENNA_411 to 421 1,542 um for 486 um (1.257 ns of slew).
 # Nets over a macro are left alone: their way round is the macros' blockage.
+# A net so mended carries the property dpr_detour, and later rounds, which
+# cannot read its length from the box guides, leave it alone. Returns the
+# nets' names.
+# On its own (a detour round) it broke hold on final-19: the clk_reg leaf net
+# routed short clocks u_reg_reset_sync.stage_meta 0.5 ns earlier at ss, and its
+# next stage missed hold by 0.10 ns at ff, with no hold repair in the round;
+# the timing round therefore makes it first, before the clock repairs.
 set ::eco_detour_ratio 2.0
 set ::eco_detour_excess 150
 set ::eco_detour_pins 16
-proc eco_detour { } {
+proc eco_detour_prepare { } {
   set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
   set gcell [expr {int([ord::microns_to_dbu 6.9])}]
-  set die [$block getDieArea]
   set macros {}
   set margin [expr {int([ord::microns_to_dbu 1])}]
   foreach inst [$block getInsts] {
@@ -326,7 +404,7 @@ proc eco_detour { } {
   }
   set chosen {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [odb::dbIntProperty_find $net dpr_detour] ne "NULL"} {
       continue
     }
     set xs {}
@@ -376,41 +454,21 @@ proc eco_detour { } {
     puts [format "eco: detour %s, route %.1f um, pins' half perimeter %.1f um, %d pins" \
       [$net getName] $length $perimeter [llength $xs]]
   }
-  if {![llength $chosen]} {
-    error "eco: no net goes the long way round"
-  }
-  set layers {}
-  foreach name {li1 met1 met2 met3 met4} {
-    lappend layers [$tech findLayer $name]
-  }
   foreach entry $chosen {
-    lassign $entry net box
-    lassign $box x0 y0 x1 y1
+    set net [lindex $entry 0]
     odb::dbWire_destroy [$net getWire]
-    $net clearGuides
-    # On the global route's gcell grid, one gcell wider all round
-    set x0 [expr {max([$die xMin], ($x0 / $gcell - 1) * $gcell)}]
-    set y0 [expr {max([$die yMin], ($y0 / $gcell - 1) * $gcell)}]
-    set x1 [expr {min([$die xMax], ($x1 / $gcell + 2) * $gcell)}]
-    set y1 [expr {min([$die yMax], ($y1 / $gcell + 2) * $gcell)}]
-    foreach index {1 2 3 4} {
-      set layer [lindex $layers $index]
-      set via [lindex $layers [expr {min(4, $index + 1)}]]
-      odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
-    }
-    # li1 at each cell pin, where the router reaches it
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      set guide [odb::dbGuide_create $net [lindex $layers 0] [lindex $layers 1] \
-        [odb::new_Rect [expr {$x / $gcell * $gcell}] [expr {$y / $gcell * $gcell}] \
-          [expr {min([$die xMax], ($x / $gcell + 1) * $gcell)}] [expr {min([$die yMax], ($y / $gcell + 1) * $gcell)}]] 0]
-      $guide setIsConnectedToTerm 1
-    }
+    odb::dbIntProperty_create $net dpr_detour 1
+    eco_box_guides $net
   }
   puts "eco: wires and guides taken off [llength $chosen] nets, guides over their pins' box"
+  return [lmap entry $chosen {[lindex $entry 0] getName}]
+}
+
+# A detour round: the detours alone, and the detailed route
+proc eco_detour { } {
+  if {![llength [eco_detour_prepare]]} {
+    error "eco: no net goes the long way round"
+  }
   eco_route
 }
 
