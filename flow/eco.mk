@@ -21,8 +21,14 @@
 # setup and hold repair) routed clean in 13 passes and took setup from
 # -0.102 to +0.043 ns and the slew and capacitance misses from 188 to 55, but
 # hold to -0.061 ns, since its session repairs hold before the changed nets
-# have parasitics (fin16e, runs/routed-eco.rst). No timing round has been
-# kept, so make final runs none unless asked, for example
+# have parasitics (fin16e, runs/routed-eco.rst). On final-19's detailed
+# route the first timing round with the detours (commit 9fcc00a) routed clean
+# and took the slew and capacitance misses from 179 to 71, but setup only
+# from -0.298 to -0.275 ns, hold to -0.135 ns and the antenna nets from 170
+# to 176; it was carried for hold, and the second timing round stopped in its
+# detailed placement (DPL-0036 at u_correlator.slot_word[0][595])
+# (runs/routed-eco-19.rst). No timing round has been kept, so make final
+# runs none unless asked, for example
 #   make final DPR_ROUTED_ROUNDS="timing timing"
 # which lets the second round repair hold on the first's extraction.
 #
@@ -53,4 +59,4 @@ export DPR_ECO_CELLS ?=
 export DPR_ECO_SHIFT ?= 5
 export DPR_ECO_RESET_STAGES ?= 0
 export DPR_ECO_AREA ?= 2500
-export DPR_ROUTED_ROUNDS ?= timing timing antenna
+export DPR_ROUTED_ROUNDS ?=

@@ -174,7 +174,8 @@ proc eco_unrouted { } {
 # The round's detailed route, of what it changed
 # Nets that it leaves with no wire take guides over their pins' box and are
 # routed once more: final-19's first timing round with the detours routed
-# clean in ten passes and left a net unrouted.
+# clean in ten passes and left _18374_ and _18375_ with no wire, which the
+# second route, in their pins' box, joined clean in two passes.
 proc eco_route { } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
     -droute_end_iter $::env(DPR_ECO_ROUTE_END_ITERATION)
