@@ -112,8 +112,8 @@ Against final-16 and final-15
 
 - idle power ratio: met (13.2% tt, 14.7% ss), the mend of the tree's free groups holding on the routed database.
 - placed utilization: met (60.0%).
-- clock slew at tt: 3 pins over, as final-15, but the worst is 818.51 ps at a reset synchronizer of clk_reg, worse than final-15's 207.5 ps; not traced.
-- setup: missed by 0.310 ns on a bank read path into the dwell count, worse than final-16; the global route's figure had been -0.061 ns after the antenna diodes. Not traced further.
+- clock slew at tt: 3 pins over, as final-15, but the worst is 818.51 ps at a reset synchronizer of clk_reg, worse than final-15's 207.5 ps; traced in ``routed-eco-19.rst``.
+- setup: missed by 0.310 ns on a bank read path into the dwell count, worse than final-16; the global route's figure had been -0.061 ns after the antenna diodes; traced in ``routed-eco-19.rst``.
 - routing, DRC, LVS, hold, hold buffers, scan, hand-off: met. Antenna nets 170 (final-16: 169), slew pins 233 (116), clk_dac insertion 3.979 ns (3.634) and the two early write ports are worse than final-16's.
 - IR: the sign-off item stopped on its source points, which were final-16's outline's east strap ends (see the table above); the table is now written from the current outline, and ``make ci`` compares it with the placed grid (``make power-sources-check``).
 
@@ -133,5 +133,5 @@ The project checks failed as final-19's did, on the clock report at ss alone (cl
 Open
 ----
 
-- final-19 is not signed off: setup, antenna, clock slew, electrical and the clock report stay open, and the reset-order bounds were not read on this database.
+- final-19 is not signed off: setup, antenna, clock slew, electrical and the clock report stay open. Their causes, the reset-order bounds read on this database, and the repair rounds on it are in ``routed-eco-19.rst``.
 - The tree-step and global-route figures above are on placement and global-route parasitics, and the power figures use the activity files of final-16's workload run.
