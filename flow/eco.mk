@@ -59,4 +59,4 @@ export DPR_ECO_CELLS ?=
 export DPR_ECO_SHIFT ?= 5
 export DPR_ECO_RESET_STAGES ?= 0
 export DPR_ECO_AREA ?= 2500
-export DPR_ROUTED_ROUNDS ?=
+export DPR_ROUTED_ROUNDS ?= timing timing

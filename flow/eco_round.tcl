@@ -316,7 +316,43 @@ proc eco_timing { {repairs 1} } {
     }
   }
   set locked [lock_cells $kept]
-  detailed_placement
+  # With every kept cell held, final-19's second timing round could not
+  # legalize one resized flop (DPL-0036 at u_correlator.slot_word[0][595]);
+  # the kept cells within 10 um of a new or resized cell are then freed
+  if { [catch { detailed_placement } message] } {
+    unlock_cells $locked
+    set changed {}
+    set margin [expr { int([ord::microns_to_dbu 10]) }]
+    set held_names [dict create]
+    foreach inst $kept {
+      dict set held_names [$inst getName] 1
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { ![dict exists $held_names [$inst getName]] } {
+        set box [$inst getBBox]
+        lappend changed [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+          [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
+      }
+    }
+    set held {}
+    foreach inst $kept {
+      set box [$inst getBBox]
+      set near 0
+      foreach area $changed {
+        lassign $area x0 y0 x1 y1
+        if { [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0 } {
+          set near 1
+          break
+        }
+      }
+      if { !$near } {
+        lappend held $inst
+      }
+    }
+    puts "eco: detailed placement with every kept cell held failed ($message); again with [expr { [llength $kept] - [llength $held] }] kept cells within 10 um of [llength $changed] new or resized cells free"
+    set locked [lock_cells $held]
+    detailed_placement
+  }
   unlock_cells $locked
   lappend reroute {*}[changed_nets $before]
   set reroute [lsort -unique $reroute]
