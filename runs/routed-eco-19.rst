@@ -5,7 +5,7 @@ final-19 (``final-19.rst``) misses setup, and stands past final-15's figures on 
 This record traces each loss after the detailed route to its cause, and gives the repair rounds written for the causes and what they did on final-19's detailed route.
 Every run below starts from final-19's detailed route (``5_2_route_drt.odb`` of the rerun of commit 8e929f4), copied with its stage databases into a build folder of its own, at 14 threads on cores 0 to 13, OpenROAD 26Q2, on 2026-12-29.
 Figures marked "flow" are on the flow's extraction (``6_final.spef``, or the round's own ``eco_N.spef``) at the flow's slow and fast corners; the readings were made with scripts outside the flow (``report_checks``, ``report_net``, ``report_wire_length`` and the nets' guides, in sessions of their own).
-No round was kept, so final-19 is still the current routed database.
+The two timing rounds of ecoF, the second run by hand once its detailed placement had a fallback, make final-20, the current routed database (below).
 
 Where the losses come from
 --------------------------
@@ -81,18 +81,22 @@ The runs
    * - ecoF
      - timing, timing, antenna; 9fcc00a
      - first round: the 8 detours; the late port lost ``schedule_delay_schedule_bank_read_3_20``; 2 delay cells out for insertion (target 3.936 ns); a delay cell in front of each early write port; leaf buffers beside ``u_regs.reg_irq`` and one ``u_capture`` register; ``repair_design`` resized 28 cells and put in 7 buffers, setup repair resized 9 cells, hold repair put in 1 buffer; 145 nets routed again: two ``DRT-1231`` retries, 1,955 violations after the first pass and 0 after the tenth, two nets left with no wire (``_18374_``, ``_18375_``) joined in two more passes. Figures: **-0.275, -0.135, 71, 176**; carried for hold. Second round: stopped in its detailed placement (``DPL-0036``, ``u_correlator.slot_word[0][595]``), so ``make eco-rounds`` failed and left the detailed route standing
+   * - ecoF round 2, by hand
+     - timing, from ecoF's ``eco_1.odb``; 6063b60
+     - the session that ``flow/eco.sh`` runs for the second round (``DPR_ECO_UNROUTE`` ``net13320 net9397``, the first round's extraction), with the placement fallback: 9 more detours (nets of the first round whose guides were copied from the nets above them, up to 2,636 um of guide for ``eco_clock_leaf_1_clock13859``, 20 um of half perimeter); clock repairs with nothing left but the insertion target (3.938 ns); ``repair_design`` resized 5 cells and put in 1 buffer, setup repair resized 3, hold repair put in 1 buffer; the detailed placement failed with every kept cell held and legalized with the 431 kept cells within 10 um of the 10 new or resized ones free; 48 nets routed again: 623, 111, 92, 42, 42, 0. Figures: **+0.060, +0.092, 55, 173**, which ``flow/eco.sh`` keeps (the carried first round with it: setup better, hold met, fewer rule misses)
 
 Read on ecoF's first-round database (``eco_1.odb`` with its extraction, sessions of their own):
 
 - clock report at ss (``scripts/clock_report.tcl``): every scheduled port within its 0.2 ns tolerance (``u_bank1_lo.u_macro/clk1`` -0.016 ns, the write ports of ``u_window_b`` +0.016 and of the template -0.015), clk_dac's insertion 3.938 ns against 3.5 (FAIL, the only figure outside its limit), skews clk_dac 0.325, clk_adc 0.531, clk_pat 0.230 and clk_reg 0.375 ns, read-data hold windows 0.295 ns or more;
-- clock slew at tt: no register clock pin over 150 ps, where the same reading of final-19 gives ``stage_meta`` 0.845 ns, ``reg_irq`` 0.383 ns and ``u_capture.win_a_addr[8]`` 0.187 ns; 19 macro clock pins stand over 150 ps in this reading, as on final-19 (worst ``u_surface.u_macro/clk1`` 0.304 ns);
+- clock slew at tt, read with the flow's extraction: ``stage_meta``, ``reg_irq`` and ``u_capture.win_a_addr[8]``, at 0.845, 0.383 and 0.187 ns on final-19 in the same reading, are under 150 ps; 8 register pins stand at 150.7 to 152.2 ps, as on final-19 (sign-off, on its own extraction, counted 3 pins over on final-19 and none on final-20, ``final-20.rst``), and 19 macro clock pins over 150 ps, as on final-19 (worst ``u_surface.u_macro/clk1`` 0.304 ns);
 - hold at ff: ``u_reg_reset_sync.stage_q`` -0.14 ns and ``u_regs.u_paused_sync.sync_meta`` SCD -0.07 ns, the detour round's two misses: the round's hold repair still timed the leaf net on the parasitics read before its edits;
 - setup at ss: ``u_sequencer.dwell_count[11]`` -0.28 ns. The round's setup repair ended at +0.017 ns in its session, where the resized cells' nets had no parasitics (``EST-0027``, wire-load models).
 
 Open
 ----
 
-- No round was kept: the second timing round, which would repair hold on the first round's extraction, stops in the detailed placement of its edits (``DPL-0036``), where every cell that kept its master is locked.
-- Setup: a round's setup repair sees the nets it changes with wire-load models and stops short of the routed figure; the dwell count paths stay at -0.28 ns on the first round's extraction.
-- clk_dac's insertion: 3.938 ns after the round, bounded by the clock gates' branches (above); the tree step decides it.
-- Antenna nets: 176 after the first round, against final-19's 170; the antenna round after the timing rounds was not reached.
+- The second timing round, run by hand with the placement fallback, was kept and made final-20 (``final-20.rst``): setup, hold, clock slew and every scheduled port pass there. The chain ``make final`` runs (``flow/eco.sh`` with both rounds) has not been run in one piece.
+- Antenna nets: 173 after the rounds, against final-19's 170; no antenna round has run after them.
+- clk_dac's insertion: 3.939 ns, bounded by the clock gates' branches (above); the tree step decides it.
+- A round's setup repair sees the nets it changes with wire-load models: the first round saw +0.017 ns where its routed figure was -0.275 ns, and the second round, on the first's extraction, closed it.
+- The detour selection reads a net's length from its guides, so a net whose guides were copied from the net above it (a round's new nets) counts as a detour; 9 such nets went to their pins' box in the second round.

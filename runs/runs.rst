@@ -496,17 +496,17 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 0
      - 0 (clean)
      - 530,434 um2 after the global route
-   * - ecoF (rounds on final-19)
-     - 9fcc00a (14 threads)
-     - first timing round with the detours on final-19's detailed route: routed clean, every scheduled port within 0.2 ns, no register clock pin over 150 ps at tt, clk_dac insertion 3.938 ns, 71 slew and capacitance misses and 176 antenna nets on its extraction, but hold missed; the second round stopped in its detailed placement (DPL-0036), so no round was kept (``routed-eco-19.rst``)
-     - -0.275 (flow)
-     - not read
-     - -0.135 (flow)
-     - not run
-     - 0 (router)
-     - not read
+   * - final-20
+     - 6063b60 (rounds at 14 threads)
+     - final-19's detailed route with two timing rounds (the first at 9fcc00a through ``make eco-rounds``, the second by hand), each routed clean; SIGNOFF FAIL only on the pending rows of final-19's setup and clock-slew misses, which nothing fails under; slack and clocks pass with them removed; open: 173 antenna nets, 88 slew and 2 capacitance pins at ss; clk_dac insertion 3.939 ns; power ratio 13.1% tt, 14.6% ss; utilization 60.0% (``final-20.rst``, ``routed-eco-19.rst``)
+     - +0.065 (sign-off)
+     - 0
+     - +0.116 (sign-off)
+     - 0 (final-19's)
+     - 0 (clean)
+     - 533,191 um2 routed, 60.0%
 
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.
 Routed figures of final-1 are from ``signoff run`` on the routed database with extracted parasitics; its TNS is the sum over the 58 failing endpoints.
 The grt rows are global routes of the clocked database made to judge a floorplan change, with their tree-step slack; ``routability.rst`` gives each change.
-The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst``, ``release-1.rst``, ``release-3.rst``, ``final-6.rst``, ``antenna.rst`` (the antenna probes), ``final-9.rst`` (final-8 and final-9 routed), ``final-12.rst`` (final-10 to final-13 and their probes), ``final-14.rst`` (final-14 and pD, the first routed databases of the current flow) ``final-15.rst`` (final-15, the current flow routed to its end, and the probes beside it) ``routed-eco.rst`` (the repair rounds on final-15's detailed route) ``final-16.rst`` (the layout of the repaired RTL), ``final-17.rst`` (the stale capture end, and final-16's losses traced), ``final-18.rst`` (the global route's repairs and met2's derating), ``final-19.rst`` (the east pin band) and ``routed-eco-19.rst`` (final-19's losses after the detailed route traced, and the repair rounds on it).
+The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst``, ``release-1.rst``, ``release-3.rst``, ``final-6.rst``, ``antenna.rst`` (the antenna probes), ``final-9.rst`` (final-8 and final-9 routed), ``final-12.rst`` (final-10 to final-13 and their probes), ``final-14.rst`` (final-14 and pD, the first routed databases of the current flow) ``final-15.rst`` (final-15, the current flow routed to its end, and the probes beside it) ``routed-eco.rst`` (the repair rounds on final-15's detailed route) ``final-16.rst`` (the layout of the repaired RTL), ``final-17.rst`` (the stale capture end, and final-16's losses traced), ``final-18.rst`` (the global route's repairs and met2's derating), ``final-19.rst`` (the east pin band), ``routed-eco-19.rst`` (final-19's losses after the detailed route traced, and the repair rounds on it) and ``final-20.rst`` (final-19 with two timing rounds).

@@ -5,7 +5,7 @@ It plays a repair site as a serpentine list of dwells, one per 80 MHz clk_dac cy
 Every few milliseconds it rasters a 40x40 reference-mark window, correlates it against a 32x32 template over 9x9 lags, fits the subpixel peak and updates a position-and-rate drift predictor while the site goes on.
 It is one flat sky130hd block with four asynchronous clocks, eight OpenRAM SRAM macros and 50,029 synthesized cells, taken through OpenROAD-flow-scripts with the project's own floorplan, pin, power-grid, scan and placement hooks.
 
-![Layout of final-19 routed to its end (cells and macros; made by `make images` from its 6_final.odb)](runs/final19_layout.png)
+![Layout of final-20, final-19 with its two timing rounds (cells and macros; made by `make images` from its 6_final.odb)](runs/final20_layout.png)
 
 ## Status
 
@@ -17,7 +17,7 @@ On commit b55b18e (RTL and testbench unchanged since) `signoff run signoff/dpr.t
 The block is **not signed off**: no routed database has had SIGNOFF PASS.
 Release 1.0 (tag `v1.0`) is release-3, `make signoff` on a clean clone of commit 42f7dd0 (`runs/release-3.rst`); its figures stay in that record.
 
-The routed figures below come from final-19 (`runs/final-19.rst`): its stages rerun from a clean clone of commit 8e929f4 (`make final`), then, at commit 4b96b2a, the name ECO, `signoff run signoff/dpr.toml --record`, `make project-checks` and the three hand-off targets on that database; the reset-order bounds were read on it later (`runs/routed-eco-19.rst`).
+The routed figures below come from final-20 (`runs/final-20.rst`): final-19's detailed route (the rerun of commit 8e929f4) with the two timing rounds that `make final` now runs on the routed database, the first through `make eco-rounds` at commit 9fcc00a and the second by hand at commit 6063b60, then the flow's finish, the name ECO, `signoff run signoff/dpr.toml --record`, `make project-checks` and the three hand-off targets on commit 6063b60's files. Its sign-off was SIGNOFF FAIL only because the pending rows of final-19's setup and clock-slew misses no longer had anything under them; with those rows removed, slack and clocks pass (`--only`, same database), and antenna (173 nets) and electrical (88 slew and 2 capacitance pins at ss) stay open.
 final-17 to final-19 trace the figures that final-16 lost against final-15 and mend their causes in the flow. final-19 (`runs/final-19.rst`, commit 429a618, `make final`'s stages and the three post targets run by hand as in final-16) routed clean and was run through sign-off: SIGNOFF FAIL, since the IR item stopped on its source points (`signoff/dpr.power.toml` held the east strap ends of final-16's outline, 1,955.68 um wide, where final-19's is 1,953.38 um). With the current outline's points (commit 4b96b2a, and `make ci` compares the table with the placed grid), the same stages run again gave the same database figures and SIGNOFF OPEN: ir passes at 0.18% (3.28 mV), with setup -0.310 ns at 2 endpoints, 170 antenna nets, 3 clock pins over 150 ps at tt (worst 818.51 ps) and 233 slew pins open; the power ratio (13.2% tt, 14.7% ss) and placed utilization (60.0%) are met, and the clock report fails clk_dac's insertion (3.979 ns) and three scheduled ports. The list below gives each cause and mend:
 
 - idle over sustained power: the foreign reset stages pulled to the die edge split the free registers into more groups, each with the tree builder's `clkbuf_16` running in idle, and took clk_dac to a second tap level. Lone free registers now take a `clkbuf_4` of their own, small free groups are driven by their root buffer alone, and a tap takes up to 14 roots (`runs/final-17.rst`). At final-19's tree step on placement parasitics the ratio is 13.1% at tt and 14.6% at ss (final-16 15.6% and 17.2%, final-15 13.3% and 14.9%, on the same footing).
@@ -27,36 +27,36 @@ final-17 to final-19 trace the figures that final-16 lost against final-15 and m
 - the global route: the gap between `u_bank1_hi` and the template, through which the register port's nets and the north banks' and the template's write ports reach the north channel, decides how far met2 may be derated. At 15% the reroutes after the repairs ran out of tracks there, at 5% (final-17) the detailed route converged slowly, and at 10% a reroute sent a bank address net round the template. The stage now runs the repairs in `flow/route_post.tcl`, routes the whole design again after them, repairs timing again and then the antennas, with met2 at 12% (`runs/final-18.rst`).
 - the detailed route: final-17's and final-18's stalled on a pocket at the east edge between the surface and window B, where the scan and DAC-y pins stand and the placer had packed the fit's divider logic beside the port registers (2,541 of final-18's 5,994 violations after five passes; final-16: 1). final-19 keeps a band 100 um wide along those pins free of logic (`flow/macros.tcl`); its detailed route converged as final-16's did (2,645 violations after five passes, none in the pocket) and ended clean after 43 passes.
 
-final-19's losses after the detailed route are traced in `runs/routed-eco-19.rst`: the setup miss to the routed wires' capacitance on a path of weak gates; the worst clock slew pin, the worst slew pin and the worst capacitance pin to nets that the global route sent the long way round; clk_dac's insertion to the clock gates' branches, whose registers arrive at up to 3.936 ns with no delay cell above them; the late bank read port to the schedule's delay cells. The repair rounds on the routed database now route such detours again in their pins' box, take a late port's schedule delay cells out and trim the insertion only down to the latest bare branch (commits a83a1b0, 9fcc00a). On final-19's detailed route the first timing round with these mends routed clean and put every scheduled port within 0.2 ns, no register clock pin over 150 ps at tt, clk_dac's insertion at 3.938 ns and the slew and capacitance misses from 179 to 71 on its extraction, but setup stood at -0.275 ns, hold at -0.135 ns and the antenna nets at 176 (170 before); the second round, which repairs hold on the first's extraction, stopped in its detailed placement (`DPL-0036`). No round was kept, so `make final` runs none, and final-19 stays the current routed database, with the figures in the table.
+final-19's losses after the detailed route are traced in `runs/routed-eco-19.rst`: the setup miss to the routed wires' capacitance on a path of weak gates; the worst clock slew pin, the worst slew pin and the worst capacitance pin to nets that the global route sent the long way round; clk_dac's insertion to the clock gates' branches, whose registers arrive at up to 3.936 ns with no delay cell above them; the late bank read port to the schedule's delay cells. The repair rounds on the routed database now route such detours again in their pins' box, take a late port's schedule delay cells out, trim the insertion only down to the latest bare branch, route again a net that a round leaves without wire, and legalize with the cells near the changed ones free when a fully held placement fails (commits a83a1b0 to 6063b60). Two timing rounds on final-19's detailed route made final-20: setup +0.065 ns at ss (final-19 -0.310, final-15 +0.035), no clock pin over 150 ps at tt (final-19 3, worst 818.51 ps), every scheduled port within 0.2 ns, 88 slew and 2 capacitance pins at ss (final-19 233 and 4, final-15 224 and 3), with hold (+0.116 ns), the power ratio (13.1% tt, 14.6% ss), placed utilization (60.0%), IR drop (0.18%) and hold buffers (0.74%) as good as final-19's; the antenna nets rose from 170 to 173, and clk_dac's insertion is 3.939 ns (final-19 3.979, final-15 3.664).
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| global route on met1 to met4 | no overflow | 0 | final-19 | met |
-| routing, DRC, LVS | clean | 0 routing violations after 43 passes, DRC clean with fill in the GDS, LVS clean | final-19 | met |
-| setup, ss 1.60 V 100 C, 5% OCV, both modes | met | func -0.310 ns (`u_bank0_hi` read data to `u_sequencer.dwell_count[10]`, 2 of 19,938 endpoints); every other mode and corner passes | final-19 | open |
-| hold, ss, tt and ff | met | +0.116 ns, both modes | final-19 | met |
-| reset port ahead of the toggles it clears | constrained and met | pins to foreign reset stages 0.40 ns at most at ss; toggles to their first stages 2.08 ns at least at ff (flow extraction, `runs/routed-eco-19.rst`) | final-19 | met |
-| insertion delay at ss | at most 3.5 ns | clk_dac 3.979 ns (`scripts/clock_report.tcl`, latest derated arrival), clk_adc 2.918, clk_pat 2.243, clk_reg 3.113 ns | final-19 | open |
-| skew among unscheduled flops at ss | at most 0.6 ns | clk_dac 0.363, clk_adc 0.480, clk_pat 0.231, clk_reg 0.565 ns | final-19 | met |
-| scheduled arrivals at ss | within 0.2 ns | `u_bank1_lo.u_macro/clk1` 0.234 ns late, the write ports of `u_window_b` and the template 0.227 and 0.274 ns early; every other port within 0.132 ns | final-19 | open |
-| R1 read-data hold window | positive | 0.295 ns or more at ss (`u_surface` `dout1`), 0.752 ns or more at ff | final-19 | met |
-| clock slew at tt | at most 150 ps (sign-off) | 3 of 7,656 clock pins over, worst 818.51 ps (final-15: 3, worst 207.5 ps) | final-19 | open |
-| hold buffers | under 8% of cell area | 0.74% | final-19 | met |
-| slew and capacitance | no misses | 233 pins over the slew limit at ss (worst `ANTENNA_421/DIODE` 1.257 ns), 4 SRAM read-data pins over capacitance at ss (worst `u_window_a` `dout1[2]` 64.95 fF), 19 slew and 3 capacitance pins at tt, 1 capacitance pin at ff | final-19 | open |
-| buffer at each port | every port | every port (sign-off's port-buffer item) | final-19 | met |
-| antenna | none | 170 nets (72 after the global route's repair) | final-19 | open |
-| clock domain crossings | pass | pass | final-19 | met |
-| idle over sustained standard-cell power | at most 15% | 13.2% at tt, 14.7% at ss | final-19 | met |
-| static IR drop per rail | at most 3% | 0.18% (3.28 mV) worst rail, macros' power an estimate | final-19 | met |
-| die area | at most 3,080,000 um2 | 3,062,275 um2 (sign-off's figure) | final-19 | met |
-| starting standard-cell utilization | 45% | 45.2% | final-19 | met |
-| placed utilization | at most 60% (`scripts/check_floorplan.tcl`) | 60.0% | final-19 | met |
+| global route on met1 to met4 | no overflow | 0 | final-19 (final-20's global route) | met |
+| routing, DRC, LVS | clean | 0 routing violations (43 passes, and each round's route), DRC clean with fill in the GDS, LVS clean | final-20 | met |
+| setup, ss 1.60 V 100 C, 5% OCV, both modes | met | func +0.065 ns (`u_bank0_hi` read data to `u_sequencer.dwell_count[8]`); every mode and corner passes | final-20 | met |
+| hold, ss, tt and ff | met | +0.116 ns, both modes | final-20 | met |
+| reset port ahead of the toggles it clears | constrained and met | pins to foreign reset stages 0.40 ns at most at ss; toggles to their first stages 2.08 ns at least at ff (flow extraction) | final-20 | met |
+| insertion delay at ss | at most 3.5 ns | clk_dac 3.939 ns (`scripts/clock_report.tcl`, latest derated arrival), clk_adc 2.973, clk_pat 2.244, clk_reg 2.880 ns | final-20 | open |
+| skew among unscheduled flops at ss | at most 0.6 ns | clk_dac 0.325, clk_adc 0.531, clk_pat 0.230, clk_reg 0.375 ns | final-20 | met |
+| scheduled arrivals at ss | within 0.2 ns | every read and write port within 0.132 ns | final-20 | met |
+| R1 read-data hold window | positive | 0.295 ns or more at ss (`u_surface` `dout1`), 0.732 ns or more at ff | final-20 | met |
+| clock slew at tt | at most 150 ps (sign-off) | 0 of 7,656 clock pins over, worst 147.55 ps (final-19: 3, worst 818.51 ps; final-15: 3, worst 207.5 ps) | final-20 | met |
+| hold buffers | under 8% of cell area | 0.74% | final-20 | met |
+| slew and capacitance | no misses | 88 pins over the slew limit at ss (worst `u_surface.u_macro/din0[7]` 1.015 ns), 2 SRAM read-data pins over capacitance at ss (worst `u_bank0_lo` `dout1[6]` 30.06 fF), 1 capacitance pin at tt | final-20 | open |
+| buffer at each port | every port | every port (sign-off's port-buffer item) | final-20 | met |
+| antenna | none | 173 nets (final-19: 170, 72 after the global route's repair) | final-20 | open |
+| clock domain crossings | pass | pass | final-20 | met |
+| idle over sustained standard-cell power | at most 15% | 13.1% at tt, 14.6% at ss | final-20 | met |
+| static IR drop per rail | at most 3% | 0.18% (3.28 mV) worst rail, macros' power an estimate | final-20 | met |
+| die area | at most 3,080,000 um2 | 3,062,275 um2 (sign-off's figure) | final-20 | met |
+| starting standard-cell utilization | 45% | 45.2% | final-20 | met |
+| placed utilization | at most 60% (`scripts/check_floorplan.tcl`) | 60.0% | final-20 | met |
 | surface cycles x lanes | at most 95,999 | 6,961 x 12 = 83,532 | bench | met |
 | correction time at 12 lanes | at most 110 us | 89.8 us | bench | met |
 | cells | about 37,000 planned | 50,029 synthesized at commit 6767be1 (see the plan's Size section) | synthesis | over the plan |
-| scan shift, four-state simulation | pass | SCAN SHIFT PASS, XSIM PASS | final-19 | met |
-| port registers within 100 um of their pins | pass | every port register within 100 um (sign-off) | final-19 | met |
-| top-level load test on the hand-off views | pass | TOP LOAD PASS at ss and ff in both modes, and the moved-pin case fails as it must; every view written (HANDOFF PASS) | final-19 | met |
+| scan shift, four-state simulation | pass | SCAN SHIFT PASS, XSIM PASS | final-20 | met |
+| port registers within 100 um of their pins | pass | every port register within 100 um (sign-off) | final-20 | met |
+| top-level load test on the hand-off views | pass | TOP LOAD PASS at ss and ff in both modes, and the moved-pin case fails as it must; every view written (HANDOFF PASS) | final-20 | met |
 
 ## Using it
 
@@ -65,13 +65,13 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 The test command is `make ci`.
 It runs the judgement cases of the repair rounds (`scripts/eco_judge_test.sh`), `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on that database, `scripts/check_floorplan.tcl` and the power-source check, and fails if any of them fails.
 The power-source check (`make power-sources-check`) writes the feed points of sign-off's IR item from the placed database's grid with `scripts/power_sources.tcl` and compares them with `signoff/dpr.power.toml`: the outline follows the synthesized cell area (`flow/floorplan.tcl`), so a change of the RTL moves the east ends of the met5 straps, and `make power-sources` writes the table again. Its failing case (`make power-sources-check-bad`) compares the grid's points with a table of another outline (`tests/cases/power_sources_other_outline.toml`), which must fail.
-`.ci/run` calls it; a clean clone of commit b55b18e passed it (ci: PASS) in 94 min 36 s with HOME set to an empty folder on one core (`env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty folder> taskset -c 13 .ci/run`), which it shared with the tree, global-route and detailed-route stages of a flow run on cores 0 to 13 (the detailed route at 14 threads for the last 77 minutes) (later commits change documents and records); commit 429a618 took 67 min 55 s the same way on a core of its own.
+`.ci/run` calls it; a clean clone of commit b63a03f passed it (ci: PASS) in 45 min 23 s with HOME set to an empty folder on cores 0 to 7 (`env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty folder> taskset -c 0-7 .ci/run`), which it shared with a repair round at 14 threads on cores 0 to 14 and the sign-off of final-20 (commit 6063b60 adds the placement fallback to `flow/eco_round.tcl` and the rounds to `flow/eco.mk`, which `make ci` does not run, and later commits change documents and records); commit a83a1b0 passed it in 86 min 27 s on core 14 alone, beside repair rounds on cores 0 to 13.
 Run flows pinned to their cores from the start: OpenROAD links libgomp, whose default thread count is the number of cores that a process may use, and a run pinned in the middle of global placement gave a database with another hash (`runs/release-3.rst`). The Makefile therefore sets `OMP_NUM_THREADS` to the stage's thread count: 8 (`NUM_CORES`) up to the global route and 14 (`ROUTE_CORES`) for the detailed route and the stages after it, so `make signoff` runs on 14 cores (`taskset -c 0-13 make signoff`).
 
-`make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage, `flow/route_post.tcl`, takes out the buffers that neither timing nor the design rules need, runs the design and timing repairs, routes the whole design again, repairs timing again and then the antenna faults with layer jumpers and one round of diodes; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb` and runs no repair by default, `DPR_ECO_ROUNDS` and `DPR_ANTENNA_ROUNDS` in `flow/route.mk`; `make final` then runs the repair rounds on the routed database that `DPR_ROUTED_ROUNDS` in `flow/eco.mk` lists, none by default, before the fill and the GDS), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
+`make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage, `flow/route_post.tcl`, takes out the buffers that neither timing nor the design rules need, runs the design and timing repairs, routes the whole design again, repairs timing again and then the antenna faults with layer jumpers and one round of diodes; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb` and runs no repair by default, `DPR_ECO_ROUNDS` and `DPR_ANTENNA_ROUNDS` in `flow/route.mk`; `make final` then runs the repair rounds on the routed database that `DPR_ROUTED_ROUNDS` in `flow/eco.mk` lists, two timing rounds by default, before the fill and the GDS), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
 `make handoff` writes the hand-off views into `build/handoff/` (GDS, LEF, netlist with and without power pins, SPEF and, per mode and corner, Liberty and a stand-alone SDC) and runs the top-level load test on them, including its failing case.
 `make report` gathers the exit-criterion figures of a routed database.
-`make eco-rounds` runs the repair rounds on the routed database alone (`flow/eco.sh`, `flow/eco_round.tcl`, `flow/eco_clock.tcl`): each round reads the best database so far and the parasitics that the session before it extracted, makes the clock repairs, the design, setup and hold repair or the antenna diodes, routes what changed in one detailed route per session (a stop on `DRT-1231` ends the session, and the round runs again with the named nets' wires off), and is kept only if its detailed route ends with no violation and setup, hold, the slew and capacitance misses and the antenna faults come out better; a round that misses on hold alone is carried into the next round and judged with it (`DPR_ROUTED_ROUNDS=clock make eco-rounds` runs one clock round); a reroute round moves the cells of `DPR_ECO_CELLS` and routes their nets and those of `DPR_ECO_NETS` again, to mend a detailed route's last violations, and with `DPR_ECO_RESET_STAGES` 1 puts the foreign reset stages' buffers in (final-16's, at commit d3bafeb, `flow/eco.mk`); an area round takes out up to `DPR_ECO_AREA` um2 of buffers that neither timing nor the design rules need, chosen as the global route's area step chooses them (`flow/spare_buffers.tcl`), and routes their nets again (`make eco-rounds DPR_ROUTED_ROUNDS=area`; it has not run on a detailed route). A detour round takes the wires and guides off the nets whose route is more than twice their pins' half perimeter and 150 um longer (up to 16 pins, their box clear of the macros), gives them guides over their pins' box and routes them again; a timing round makes the detours first, and a net that a round's detailed route leaves with no wire is routed again in its pins' box in the same session. No clock, timing, detour or antenna round has yet been kept (`runs/routed-eco.rst` on final-15's database, at commits c860703 to 6b05af5; `runs/routed-eco-19.rst` on final-19's, at commits a83a1b0 and 9fcc00a).
+`make eco-rounds` runs the repair rounds on the routed database alone (`flow/eco.sh`, `flow/eco_round.tcl`, `flow/eco_clock.tcl`): each round reads the best database so far and the parasitics that the session before it extracted, makes the clock repairs, the design, setup and hold repair or the antenna diodes, routes what changed in one detailed route per session (a stop on `DRT-1231` ends the session, and the round runs again with the named nets' wires off), and is kept only if its detailed route ends with no violation and setup, hold, the slew and capacitance misses and the antenna faults come out better; a round that misses on hold alone is carried into the next round and judged with it (`DPR_ROUTED_ROUNDS=clock make eco-rounds` runs one clock round); a reroute round moves the cells of `DPR_ECO_CELLS` and routes their nets and those of `DPR_ECO_NETS` again, to mend a detailed route's last violations, and with `DPR_ECO_RESET_STAGES` 1 puts the foreign reset stages' buffers in (final-16's, at commit d3bafeb, `flow/eco.mk`); an area round takes out up to `DPR_ECO_AREA` um2 of buffers that neither timing nor the design rules need, chosen as the global route's area step chooses them (`flow/spare_buffers.tcl`), and routes their nets again (`make eco-rounds DPR_ROUTED_ROUNDS=area`; it has not run on a detailed route). A detour round takes the wires and guides off the nets whose route is more than twice their pins' half perimeter and 150 um longer (up to 16 pins, their box clear of the macros), gives them guides over their pins' box and routes them again; a timing round makes the detours first, and a net that a round's detailed route leaves with no wire is routed again in its pins' box in the same session. On final-19's detailed route two timing rounds were kept and made final-20 (`runs/routed-eco-19.rst`, commits a83a1b0 to 6063b60); no clock, detour or antenna round has been kept (`runs/routed-eco.rst` on final-15's database, at commits c860703 to 6b05af5).
 Other targets: `make synth`, `make place`, `make cts`, `make grt` (global route only), `make route`, `make timing STAGE=3_place`, `make density`, `make images` and `make check-floorplan`.
 Flow settings sit in one file per stage (`flow/floorplan.mk`, `place.mk`, `cts.mk`, `route.mk`), and a stage is run again when the hash of its hook scripts or settings changes.
 Results go to `build/`.
@@ -95,7 +95,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 ## Known weaknesses
 
 - The fixes for final-16's setup miss, idle power, clock slew and utilization were judged at the tree step and the global route, on placement and global-route parasitics (`runs/final-17.rst` to `runs/final-19.rst`); on final-19's routed database the power ratio and utilization held, while setup (-0.310 ns), the worst clock slew pin (818.51 ps) and clk_dac's insertion (3.979 ns) came out worse than final-16's. Their causes are traced in `runs/routed-eco-19.rst`; the global route's estimate of wire capacitance, which its timing repair aims at, runs some 25% under the routed figure on the missing path, and the flow's global-route stage has not been changed for it.
-- The repair rounds on final-19's detailed route: the second timing round stops in the detailed placement of its edits (`DPL-0036` at `u_correlator.slot_word[0][595]`), where every cell that kept its master is locked; a round's setup repair times the nets it changes with wire-load models (`EST-0027`) and saw +0.017 ns where the routed round gave -0.275 ns; and a net rerouted out of a detour changes its registers' clock, which the round's own hold repair does not see (`u_reg_reset_sync.stage_q` -0.14 ns at ff after the first round) (`runs/routed-eco-19.rst`).
+- The repair rounds: a round's setup repair times the nets it changes with wire-load models (`EST-0027`), so the first of final-20's rounds saw +0.017 ns where its routed figure was -0.275 ns and the second, on the first's extraction, closed it; a net rerouted out of a detour moves its registers' clock, which the same round's hold repair does not see (`u_reg_reset_sync.stage_q` -0.14 ns at ff after the first round, mended by the second); the detour selection reads a net's length from its guides, which for a round's new nets are copied from the net above; the rounds' rerouted nets took the antenna nets from 170 to 173, and no antenna round has run after them; and `make final`'s chain of the two rounds through `flow/eco.sh` has not been run in one piece (the second ran by hand with the settings it gives) (`runs/routed-eco-19.rst`).
 - The gap between `u_bank1_hi` and the template holds the global route to met2 at 12%: at 15% the reroutes after the repairs overflow there and after a second route the reroute of the antenna diodes did not end (probe t4), and the router's region adjustment, which would derate the gap alone, gave met2 a capacity eighteen times too large on this database and is not used (`runs/final-18.rst`). The stage routes the whole design twice, and the second route costs setup that a second timing repair wins back (final-19: -0.461 ns after it, +0.122 ns after the repair).
 - The antenna diodes on the global route cost final-19 0.18 ns of setup on the flow's parasitics (-0.061 ns after them), and no repair can follow them in the stage (`runs/antenna.rst`).
 - The global route's area step calls `remove_buffers`, which stopped OpenROAD with signal 11 in the global router's callback on one placement (probe 19a, 60 um band) and not on three others.
@@ -104,9 +104,9 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 - `make handoff` depends on `make final`, whose stage check reruns every stage whose hook scripts changed: final-16's hand-off was run through `make handoff-views top-load top-load-bad`.
 - The global route depends on the placement: the first placement of the repaired RTL left it 81 over along window B's top edge, with 766 cells in the east half of the gap between window B and the template, and keeping logic out of the whole gap routed it with no overflow (`runs/final-16.rst`). The detailed route of final-16 kept one met1 short for its last 24 passes; rerouting the two nets alone left it, and moving the nand2 under it by 5 um mended it. That reroute round names final-16's own nets and cell, so `flow/eco.mk` runs no round by default.
 - The testbench's case for the capture's stale end catches the fault only while the next scan starts before the stale answer arrives, about 11 cycles after the tail, which its short dwells ensure; with long dwells it would pass on the faulty RTL. The case for a pause against a due scan catches the fault only when a fit ends in the first cycle of a dwell, about two fits in three (fit 2 of 5 with seed 1). The case for `REF_PITCH` checks that no fit mixes two pitches and that both are seen across a sweep of the `APPLY`, not the 75-cycle figure of Interface, Fit, which follows from the RTL (the copy in the first of the three scaling cycles) and is not measured. With the bench's clock phases the old RTL's false sample_bad showed only for `rst_adc_n` 5 to 7 cycles after the tail. The bench's reference monitor still accepts a scan right after a tail, which the repaired rule no longer allows; no case reaches it.
-- No timing, clock or antenna round on the routed database has yet been kept, so the slew and capacitance misses (224 pins at ss on final-15), the antenna faults and the clock figures that the tree step sets stay as the detailed route leaves them. The rounds of `make eco-rounds` run one detailed route per session: earlier rounds routed again in the same session after each `DRT-1231` stop, and the router then counted faults of the stopped tries, so that pE6's 87 reported violations are not in the database it wrote (the router's own check of it, in a session of its own, finds only the 3 li1 notches that final-15's detailed route has too); with one route per session the clock round routes clean in six passes (`runs/routed-eco.rst`). But a round's session times the nets it changes without parasitics (`EST-0027`): the clock round's hold repair found one of its two hold misses (hold -0.050 ns after extraction, so `flow/eco.sh` now carries such a round into the next), and the timing round's design repair put a clkbuf_1 (fin16b) or, with that barred, a clkbuf_2 (fin16c) repeater into a 1,500 um address net, which took setup to -4.30 and -1.20 ns, while it took the rule misses from 188 to 59 on the flow's extraction. With every buffer under x4 barred from that repair and the leaf buffers fed from the net above (fin16e, one timing round, commit 6b05af5), the round routed clean in 13 passes and took setup from -0.102 to +0.043 ns and the rule misses from 188 to 55, but hold to -0.061 ns, so it was not kept; a second timing round, which would repair hold on the first's extraction, has not been run, and `flow/eco.mk` lists no round by default. On fin16c's clock round, clk_dac's insertion came to 3.443 ns and both window write ports inside their tolerance, but the leaf buffers beside far registers put clk_adc's and clk_reg's skew at 0.683 and 0.636 ns against 0.6.
+- final-20's two timing rounds are the first rounds kept (above). Before them no timing, clock or antenna round on the routed database had been kept, so the slew and capacitance misses (224 pins at ss on final-15), the antenna faults and the clock figures that the tree step sets stay as the detailed route leaves them. The rounds of `make eco-rounds` run one detailed route per session: earlier rounds routed again in the same session after each `DRT-1231` stop, and the router then counted faults of the stopped tries, so that pE6's 87 reported violations are not in the database it wrote (the router's own check of it, in a session of its own, finds only the 3 li1 notches that final-15's detailed route has too); with one route per session the clock round routes clean in six passes (`runs/routed-eco.rst`). But a round's session times the nets it changes without parasitics (`EST-0027`): the clock round's hold repair found one of its two hold misses (hold -0.050 ns after extraction, so `flow/eco.sh` now carries such a round into the next), and the timing round's design repair put a clkbuf_1 (fin16b) or, with that barred, a clkbuf_2 (fin16c) repeater into a 1,500 um address net, which took setup to -4.30 and -1.20 ns, while it took the rule misses from 188 to 59 on the flow's extraction. With every buffer under x4 barred from that repair and the leaf buffers fed from the net above (fin16e, one timing round, commit 6b05af5), the round routed clean in 13 passes and took setup from -0.102 to +0.043 ns and the rule misses from 188 to 55, but hold to -0.061 ns, so it was not kept; a second timing round, which would repair hold on the first's extraction, has not been run, and `flow/eco.mk` lists no round by default. On fin16c's clock round, clk_dac's insertion came to 3.443 ns and both window write ports inside their tolerance, but the leaf buffers beside far registers put clk_adc's and clk_reg's skew at 0.683 and 0.636 ns against 0.6.
 - The antenna repair on the global route leaves faults that detailed routing makes again: 79 nets after the global route's repair came out as 174 after detailed routing on pD and final-15 (83 and 206 on final-9). The diodes also load their nets (657 slew misses at ss against final-8's 483), and no design repair can follow them in the stage: `repair_design` stops with `EST-0104` on global-route parasitics, and after a repair on placement parasitics the detailed placement crashed in the global router's callback (`runs/antenna.rst`). Of pD's 174 antenna nets, 108 were never over the rule on the global route, 164 fail on met3 side area and 65 stand more than twice over, so no margin on the global route's repair reaches them; three rounds of diodes there (probe pA1) leave 22 nets instead of 79 but more than triple the slew misses on global-route parasitics (`runs/final-15.rst`).
-- clk_dac's insertion is over its limit on the current flow (3.664 ns at ss on final-15, 3.654 ns on pD, against 3.471 ns on final-8 and 3.519 ns on final-9), whose tree has more branches and repeaters; every read port stands within its tolerance on final-15 (`runs/final-15.rst`). The clock round on the routed database, which takes 11 of the balancer's delay cells out of the late branches, brought it to 3.443 ns on fin16c, in a round not kept (`runs/routed-eco.rst`). On final-19 it is 3.979 ns, and 2,327 registers on the clock gates' branches arrive after 3.664 ns with no delay cell above them (latest 3.936 ns), under taps of up to 14 loads (0.93 ns a stage) and three `clkbuf_16` levels below each gate, so that taking delay cells out gains no more than 0.04 ns there (3.938 ns after ecoF's first round, `runs/routed-eco-19.rst`).
+- clk_dac's insertion is over its limit on the current flow (3.664 ns at ss on final-15, 3.654 ns on pD, against 3.471 ns on final-8 and 3.519 ns on final-9), whose tree has more branches and repeaters; every read port stands within its tolerance on final-15 (`runs/final-15.rst`). The clock round on the routed database, which takes 11 of the balancer's delay cells out of the late branches, brought it to 3.443 ns on fin16c, in a round not kept (`runs/routed-eco.rst`). On final-19 it is 3.979 ns, and 2,327 registers on the clock gates' branches arrive after 3.664 ns with no delay cell above them (latest 3.936 ns), under taps of up to 14 loads (0.93 ns a stage) and three `clkbuf_16` levels below each gate, so that taking delay cells out gains no more than 0.04 ns there (3.939 ns on final-20, `runs/routed-eco-19.rst`).
 - clk_dac's latest arrivals are on branches that the balancer (`flow/clock_balance.tcl`) padded with delay cells, under the one tap whose routed net is slow (`ctree_clk_dac_tap1_5`, 12 loads, 0.18 ns of routed wire delay against 0.02 ns estimated): the balancer aims each branch's mean at the target, so a padded branch's latest register ends past it. Six tree-step changes (a hub buffer, a second tap level, shared pin buffers, smaller taps, leaf buffers at their registers, a take-back of delay cells on the means) each left clk_dac's latest arrival as late or later (`runs/final-15.rst`).
 - 74 to 79 clock pins exceeded sign-off's 150 ps clock slew at tt on final-8 and final-9, on the builder's leaf nets under sparse register groups of clk_adc and clk_reg and under one clk_dac gate clone. The current flow cuts the smaller clocks' branches down to 200 um and 2 registers, and 3 pins are left on final-15 (worst 207.5 ps at `u_regs.u_shadow_reset_sync.sync_meta`).
 - On final-9, before commit a450e25 put a buffer at each chain end, `scan_in[7]`, `scan_out[0]` and `scan_out[6]` met a flop with no buffer between, and at ff the top-level load test missed hold by 0.019 ns at `scan_out[0]` on final-8's views. On pD, with the buffers, sign-off's port-buffer item passes and the load test passes at ff with `scan_out` hold at +0.043 ns.
