@@ -3,7 +3,7 @@ final-20: final-19's detailed route with two timing rounds
 
 final-20 is final-19's detailed route (``final-19.rst``, the rerun of commit 8e929f4) with the two timing rounds that commit 6063b60's ``make final`` runs on it (``DPR_ROUTED_ROUNDS`` ``timing timing`` in ``flow/eco.mk``), then the flow's finish.
 The rounds ran as ``routed-eco-19.rst`` gives them (ecoF): the first through ``make eco-rounds`` at commit 9fcc00a, the second by hand from its database, with the settings that ``flow/eco.sh`` gives a second round, at commit 6063b60, whose placement fallback the second round needed; commit 6063b60 changes nothing that the first round runs.
-Both at 14 threads on cores 0 to 14, on 2026-12-29; the second round's database became ``5_2_route.odb``, and the finish stages ran as ORFS's ``do-5_3_fillcell`` to ``do-gds`` targets at 14 threads, since the build folder was a copy whose file dates would have sent ``make final`` back to synthesis.
+Both at 14 threads, the first on cores 0 to 13 and the second on cores 0 to 14, on 2026-12-29; the second round's database became ``5_2_route.odb``, and the finish stages ran as ORFS's ``do-5_3_fillcell`` to ``do-gds`` targets at 14 threads, since the build folder was a copy whose file dates would have sent ``make final`` back to synthesis.
 The name ECO renamed no net.
 ``signoff run signoff/dpr.toml --record`` (cores 0 to 9), ``make project-checks`` (10 to 12), ``make handoff-views top-load top-load-bad`` and ``make images`` (13 and 14) ran side by side on commit 6063b60's files, from 18:20 UTC.
 

@@ -3,7 +3,7 @@ Repairs on final-19's routed database: the losses after the detailed route trace
 
 final-19 (``final-19.rst``) misses setup, and stands past final-15's figures on clock slew, clk_dac's insertion, two scheduled ports and the slew and capacitance pins.
 This record traces each loss after the detailed route to its cause, and gives the repair rounds written for the causes and what they did on final-19's detailed route.
-Every run below starts from final-19's detailed route (``5_2_route_drt.odb`` of the rerun of commit 8e929f4), copied with its stage databases into a build folder of its own, at 14 threads on cores 0 to 13, OpenROAD 26Q2, on 2026-12-29.
+Every run below starts from final-19's detailed route (``5_2_route_drt.odb`` of the rerun of commit 8e929f4), copied with its stage databases into a build folder of its own, at 14 threads on cores 0 to 13 (the second round of ecoF on cores 0 to 14), OpenROAD 26Q2, on 2026-12-29.
 Figures marked "flow" are on the flow's extraction (``6_final.spef``, or the round's own ``eco_N.spef``) at the flow's slow and fast corners; the readings were made with scripts outside the flow (``report_checks``, ``report_net``, ``report_wire_length`` and the nets' guides, in sessions of their own).
 The two timing rounds of ecoF, the second run by hand once its detailed placement had a fallback, make final-20, the current routed database (below).
 
