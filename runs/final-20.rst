@@ -26,7 +26,10 @@ Sign-off
 slack and clocks failed only on the pending list: each says "nothing fails under the pending row ... remove the row", for ``dpr:slack`` and ``dpr:clocks``, which final-19's misses had needed.
 Every slack item passes: setup at ss in the functional mode +0.065 ns (``u_bank0_hi.u_macro/dout1[8]`` to ``u_sequencer.dwell_count[8]``), hold +0.116 ns at ff, both modes and every corner.
 Every clock item passes: clock slew at tt 147.55 ps at worst (``u_fit.upd_valid``), 0 of 7,656 pins over 150 ps.
-With the two rows removed (commit of this record), ``signoff run signoff/dpr.toml --only slack,clocks --out`` into a folder of its own on the same database gave slack 48 of 48 and clocks 28 of 28 items passed (SIGNOFF PARTIAL, 2 passed); the whole run has not been repeated with the new list.
+With the two rows removed (commit of this record), ``signoff run signoff/dpr.toml --only slack,clocks --out`` into a folder of its own on the same database gave slack 48 of 48 and clocks 28 of 28 items passed (SIGNOFF PARTIAL, 2 passed), and the whole ``signoff run signoff/dpr.toml`` with the new list, into a folder of its own (19:14 to 19:57 UTC, cores 0 to 13), gave::
+
+    SIGNOFF OPEN dpr (not signed off): 28 passed; open: antenna, electrical; not applicable: frozen, rebuilt, levels, faults
+
 Open:
 
 - antenna: 173 nets (final-19: 170);
@@ -103,5 +106,5 @@ Open
 ----
 
 - final-20 is not signed off: the antenna nets (173, three more than final-19's) and the slew and capacitance pins (88 and 2 at ss) stay open, and the clock report fails clk_dac's insertion (3.939 ns, past final-15's 3.664 ns), which the clock gates' branches decide (``routed-eco-19.rst``).
-- No antenna round has run after the timing rounds, and the whole sign-off has not been run again with the pending list that drops ``dpr:slack`` and ``dpr:clocks``.
+- No antenna round has run after the timing rounds.
 - ``make final`` from a clean checkout runs the two timing rounds through ``flow/eco.sh``; that whole chain has not been run in one piece: the first round ran so at commit 9fcc00a and the second by hand at commit 6063b60.

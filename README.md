@@ -17,7 +17,7 @@ On commit b55b18e (RTL and testbench unchanged since) `signoff run signoff/dpr.t
 The block is **not signed off**: no routed database has had SIGNOFF PASS.
 Release 1.0 (tag `v1.0`) is release-3, `make signoff` on a clean clone of commit 42f7dd0 (`runs/release-3.rst`); its figures stay in that record.
 
-The routed figures below come from final-20 (`runs/final-20.rst`): final-19's detailed route (the rerun of commit 8e929f4) with the two timing rounds that `make final` now runs on the routed database, the first through `make eco-rounds` at commit 9fcc00a and the second by hand at commit 6063b60, then the flow's finish, the name ECO, `signoff run signoff/dpr.toml --record`, `make project-checks` and the three hand-off targets on commit 6063b60's files. Its sign-off was SIGNOFF FAIL only because the pending rows of final-19's setup and clock-slew misses no longer had anything under them; with those rows removed, slack and clocks pass (`--only`, same database), and antenna (173 nets) and electrical (88 slew and 2 capacitance pins at ss) stay open.
+The routed figures below come from final-20 (`runs/final-20.rst`): final-19's detailed route (the rerun of commit 8e929f4) with the two timing rounds that `make final` now runs on the routed database, the first through `make eco-rounds` at commit 9fcc00a and the second by hand at commit 6063b60, then the flow's finish, the name ECO, `signoff run signoff/dpr.toml --record`, `make project-checks` and the three hand-off targets on commit 6063b60's files. Its sign-off was SIGNOFF FAIL only because the pending rows of final-19's setup and clock-slew misses no longer had anything under them; with those rows removed, the whole sign-off on the same database gives SIGNOFF OPEN: 28 passed, antenna (173 nets) and electrical (88 slew and 2 capacitance pins at ss) open.
 final-17 to final-19 trace the figures that final-16 lost against final-15 and mend their causes in the flow. final-19 (`runs/final-19.rst`, commit 429a618, `make final`'s stages and the three post targets run by hand as in final-16) routed clean and was run through sign-off: SIGNOFF FAIL, since the IR item stopped on its source points (`signoff/dpr.power.toml` held the east strap ends of final-16's outline, 1,955.68 um wide, where final-19's is 1,953.38 um). With the current outline's points (commit 4b96b2a, and `make ci` compares the table with the placed grid), the same stages run again gave the same database figures and SIGNOFF OPEN: ir passes at 0.18% (3.28 mV), with setup -0.310 ns at 2 endpoints, 170 antenna nets, 3 clock pins over 150 ps at tt (worst 818.51 ps) and 233 slew pins open; the power ratio (13.2% tt, 14.7% ss) and placed utilization (60.0%) are met, and the clock report fails clk_dac's insertion (3.979 ns) and three scheduled ports. The list below gives each cause and mend:
 
 - idle over sustained power: the foreign reset stages pulled to the die edge split the free registers into more groups, each with the tree builder's `clkbuf_16` running in idle, and took clk_dac to a second tap level. Lone free registers now take a `clkbuf_4` of their own, small free groups are driven by their root buffer alone, and a tap takes up to 14 roots (`runs/final-17.rst`). At final-19's tree step on placement parasitics the ratio is 13.1% at tt and 14.6% at ss (final-16 15.6% and 17.2%, final-15 13.3% and 14.9%, on the same footing).
