@@ -51,16 +51,26 @@ proc eco_late {pin} {
   return $late
 }
 
+# The cell that drives a net, or NULL
+proc eco_net_driver {net} {
+  if {$net ne "NULL"} {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        return [$driver getInst]
+      }
+    }
+  }
+  return NULL
+}
+
 # The cell that drives an instance's clock or data input, through one net
 proc eco_driver {inst} {
   foreach name {A CLK} {
     set iterm [$inst findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach driver [[$iterm getNet] getITerms] {
-      if {[$driver isOutputSignal]} {
-        return [$driver getInst]
+    if {$iterm ne "NULL"} {
+      set driver [eco_net_driver [$iterm getNet]]
+      if {$driver ne "NULL"} {
+        return $driver
       }
     }
   }
@@ -73,15 +83,7 @@ proc eco_driver {inst} {
 proc eco_delay_chain {pin {pattern ctree_delay_*}} {
   set chain {}
   # From the driver of the pin's own net: a macro has two clock pins
-  set inst NULL
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net ne "NULL"} {
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        set inst [$driver getInst]
-      }
-    }
-  }
+  set inst [eco_net_driver [[sta::sta_to_db_pin $pin] getNet]]
   while {$inst ne "NULL"} {
     if {[string match $pattern [$inst getName]]} {
       lappend chain $inst
@@ -183,12 +185,15 @@ proc eco_clock_repair {} {
   foreach clock [lmap c [all_clocks] {get_name $c}] {
     set target $::eco_clock_insertion
     set bare ""
+    # Registers only: all_registers gives a macro's clock pins under each of
+    # its two clocks, and the schedule above times the macros
+    set registers {}
     foreach pin [eco_clock_sinks $clock] {
-      # Registers only: all_registers gives a macro's clock pins under each
-      # of its two clocks, and the schedule above times the macros
-      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-        continue
+      if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend registers $pin
       }
+    }
+    foreach pin $registers {
       set late [eco_late $pin]
       if {$late > $target && ![llength [eco_delay_chain $pin]]} {
         set target $late
@@ -198,10 +203,7 @@ proc eco_clock_repair {} {
     if {$bare ne ""} {
       puts [format "eco_clock: %s insertion target %.3f ns, the arrival at %s, which has no delay cell above it" $clock $target $bare]
     }
-    foreach pin [eco_clock_sinks $clock] {
-      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-        continue
-      }
+    foreach pin $registers {
       set late [eco_late $pin]
       if {$late <= $target} {
         continue

@@ -114,14 +114,9 @@ proc detailed_route { args } {
   exit 3
 }
 
-# Guides over a net's pins' box, one gcell wider all round on the global
-# route's grid, on met1 to met4, and on li1 at each cell pin, where the
-# router reaches it; the net's own guides go
-proc eco_box_guides { net } {
-  set tech [ord::get_db_tech]
-  set die [[ord::get_db_block] getDieArea]
-  set gcell [expr {int([ord::microns_to_dbu 6.9])}]
-  set layers [lmap name {li1 met1 met2 met3 met4} {$tech findLayer $name}]
+# The x and y lists of a net's pins: each cell pin's mean point and each
+# port pin's centre, in database units
+proc eco_pin_points { net } {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
@@ -138,6 +133,18 @@ proc eco_box_guides { net } {
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
   }
+  return [list $xs $ys]
+}
+
+# Guides over a net's pins' box, one gcell wider all round on the global
+# route's grid, on met1 to met4, and on li1 at each cell pin, where the
+# router reaches it; the net's own guides go
+proc eco_box_guides { net } {
+  set tech [ord::get_db_tech]
+  set die [[ord::get_db_block] getDieArea]
+  set gcell [expr {int([ord::microns_to_dbu 6.9])}]
+  set layers [lmap name {li1 met1 met2 met3 met4} {$tech findLayer $name}]
+  lassign [eco_pin_points $net] xs ys
   $net clearGuides
   set x0 [expr {max([$die xMin], ([tcl::mathfunc::min {*}$xs] / $gcell - 1) * $gcell)}]
   set y0 [expr {max([$die yMin], ([tcl::mathfunc::min {*}$ys] / $gcell - 1) * $gcell)}]
@@ -444,22 +451,7 @@ proc eco_detour_prepare { } {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [odb::dbIntProperty_find $net dpr_detour] ne "NULL"} {
       continue
     }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {$found} {
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        set box [$bpin getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-    }
+    lassign [eco_pin_points $net] xs ys
     if {[llength $xs] < 2 || [llength $xs] > $::eco_detour_pins} {
       continue
     }
@@ -487,18 +479,17 @@ proc eco_detour_prepare { } {
     if {!$clear} {
       continue
     }
-    lappend chosen [list $net [list $x0 $y0 $x1 $y1]]
+    lappend chosen $net
     puts [format "eco: detour %s, route %.1f um, pins' half perimeter %.1f um, %d pins" \
       [$net getName] $length $perimeter [llength $xs]]
   }
-  foreach entry $chosen {
-    set net [lindex $entry 0]
+  foreach net $chosen {
     odb::dbWire_destroy [$net getWire]
     odb::dbIntProperty_create $net dpr_detour 1
     eco_box_guides $net
   }
   puts "eco: wires and guides taken off [llength $chosen] nets, guides over their pins' box"
-  return [lmap entry $chosen {[lindex $entry 0] getName}]
+  return [lmap net $chosen {$net getName}]
 }
 
 # A detour round: the detours alone, and the detailed route
