@@ -17,7 +17,7 @@ On commit b55b18e (RTL and testbench unchanged since) `signoff run signoff/dpr.t
 The block is **not signed off**: no routed database has had SIGNOFF PASS.
 Release 1.0 (tag `v1.0`) is release-3, `make signoff` on a clean clone of commit 42f7dd0 (`runs/release-3.rst`); its figures stay in that record.
 
-The routed figures below come from final-20 (`runs/final-20.rst`): final-19's detailed route (the rerun of commit 8e929f4) with the two timing rounds that `make final` now runs on the routed database, the first through `make eco-rounds` at commit 9fcc00a and the second by hand at commit 6063b60, then the flow's finish, the name ECO, `signoff run signoff/dpr.toml --record`, `make project-checks` and the three hand-off targets on commit 6063b60's files. Its sign-off was SIGNOFF FAIL only because the pending rows of final-19's setup and clock-slew misses no longer had anything under them; with those rows removed, the whole sign-off on the same database gives SIGNOFF OPEN: 28 passed, antenna (173 nets) and electrical (88 slew and 2 capacitance pins at ss) open.
+The routed figures below come from final-20 (`runs/final-20.rst`): final-19's detailed route (the rerun of commit 8e929f4) with the two timing rounds that `make final` now runs on the routed database, the first through `make eco-rounds` at commit 9fcc00a and the second by hand at commit 6063b60, then the flow's finish, the name ECO, `signoff run signoff/dpr.toml --record`, `make project-checks` and the three hand-off targets on commit 6063b60's files (commit cbbdf03 then shares two procedures of the rounds' scripts without a change of behaviour, checked offline and not rerun in a round). Its sign-off was SIGNOFF FAIL only because the pending rows of final-19's setup and clock-slew misses no longer had anything under them; with those rows removed, the whole sign-off on the same database gives SIGNOFF OPEN: 28 passed, antenna (173 nets) and electrical (88 slew and 2 capacitance pins at ss) open.
 final-17 to final-19 trace the figures that final-16 lost against final-15 and mend their causes in the flow. final-19 (`runs/final-19.rst`, commit 429a618, `make final`'s stages and the three post targets run by hand as in final-16) routed clean and was run through sign-off: SIGNOFF FAIL, since the IR item stopped on its source points (`signoff/dpr.power.toml` held the east strap ends of final-16's outline, 1,955.68 um wide, where final-19's is 1,953.38 um). With the current outline's points (commit 4b96b2a, and `make ci` compares the table with the placed grid), the same stages run again gave the same database figures and SIGNOFF OPEN: ir passes at 0.18% (3.28 mV), with setup -0.310 ns at 2 endpoints, 170 antenna nets, 3 clock pins over 150 ps at tt (worst 818.51 ps) and 233 slew pins open; the power ratio (13.2% tt, 14.7% ss) and placed utilization (60.0%) are met, and the clock report fails clk_dac's insertion (3.979 ns) and three scheduled ports. The list below gives each cause and mend:
 
 - idle over sustained power: the foreign reset stages pulled to the die edge split the free registers into more groups, each with the tree builder's `clkbuf_16` running in idle, and took clk_dac to a second tap level. Lone free registers now take a `clkbuf_4` of their own, small free groups are driven by their root buffer alone, and a tap takes up to 14 roots (`runs/final-17.rst`). At final-19's tree step on placement parasitics the ratio is 13.1% at tt and 14.6% at ss (final-16 15.6% and 17.2%, final-15 13.3% and 14.9%, on the same footing).
@@ -65,7 +65,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 The test command is `make ci`.
 It runs the judgement cases of the repair rounds (`scripts/eco_judge_test.sh`), `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on that database, `scripts/check_floorplan.tcl` and the power-source check, and fails if any of them fails.
 The power-source check (`make power-sources-check`) writes the feed points of sign-off's IR item from the placed database's grid with `scripts/power_sources.tcl` and compares them with `signoff/dpr.power.toml`: the outline follows the synthesized cell area (`flow/floorplan.tcl`), so a change of the RTL moves the east ends of the met5 straps, and `make power-sources` writes the table again. Its failing case (`make power-sources-check-bad`) compares the grid's points with a table of another outline (`tests/cases/power_sources_other_outline.toml`), which must fail.
-`.ci/run` calls it; a clean clone of commit b63a03f passed it (ci: PASS) in 45 min 23 s with HOME set to an empty folder on cores 0 to 7 (`env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty folder> taskset -c 0-7 .ci/run`), which it shared with a repair round at 14 threads on cores 0 to 14 and the sign-off of final-20 (commit 6063b60 adds the placement fallback to `flow/eco_round.tcl` and the rounds to `flow/eco.mk`, which `make ci` does not run, and later commits change documents and records); commit a83a1b0 passed it in 86 min 27 s on core 14 alone, beside repair rounds on cores 0 to 13.
+`.ci/run` calls it; a clean clone of commit b63a03f passed it (ci: PASS) in 45 min 23 s with HOME set to an empty folder on cores 0 to 7 (`env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty folder> taskset -c 0-7 .ci/run`), which it shared with a repair round at 14 threads on cores 0 to 14 and the sign-off of final-20 (commit 6063b60 adds the placement fallback to `flow/eco_round.tcl` and the rounds to `flow/eco.mk`, which `make ci` does not run, commit cbbdf03 shares two procedures of the repair rounds without a change of behaviour, and later commits change documents and records); commit a83a1b0 passed it in 86 min 27 s on core 14 alone, beside repair rounds on cores 0 to 13.
 Run flows pinned to their cores from the start: OpenROAD links libgomp, whose default thread count is the number of cores that a process may use, and a run pinned in the middle of global placement gave a database with another hash (`runs/release-3.rst`). The Makefile therefore sets `OMP_NUM_THREADS` to the stage's thread count: 8 (`NUM_CORES`) up to the global route and 14 (`ROUTE_CORES`) for the detailed route and the stages after it, so `make signoff` runs on 14 cores (`taskset -c 0-13 make signoff`).
 
 `make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage, `flow/route_post.tcl`, takes out the buffers that neither timing nor the design rules need, runs the design and timing repairs, routes the whole design again, repairs timing again and then the antenna faults with layer jumpers and one round of diodes; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb` and runs no repair by default, `DPR_ECO_ROUNDS` and `DPR_ANTENNA_ROUNDS` in `flow/route.mk`; `make final` then runs the repair rounds on the routed database that `DPR_ROUTED_ROUNDS` in `flow/eco.mk` lists, two timing rounds by default, before the fill and the GDS), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
