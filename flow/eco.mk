@@ -3,7 +3,9 @@
 # Read by flow/eco.sh, which make final runs between the detailed route and
 # the fill, and not by the flow's stages, so that a change here leaves the
 # detailed route standing. Each entry is one round, in a session of its own:
-#   clock    the clock repairs of flow/eco_clock.tcl, then hold repair
+#   clock    the clock repairs of flow/eco_clock.tcl with the drive split,
+#            then hold repair (none after a split, whose round repairs
+#            antennas instead if its route left more faults)
 #   timing   the detours of a detour round, the clock repairs, then the
 #            design, setup and hold repair
 #   detour   the nets that the global route sent the long way round, routed

@@ -1,9 +1,12 @@
 # Clock repairs on the routed database
 
 # Sourced by flow/eco_round.tcl. The tree step sets the tree from placement
-# estimates; on final-15's routed database three kinds of clock figure stood
-# outside their limits, and each is mended here at its cause:
-# - clk_dac's insertion (3.664 ns at ss against 3.5): the balancer's delay
+# estimates; on final-15's and final-20's routed databases these kinds of
+# clock figure stood outside their limits, and each is mended here at its
+# cause:
+# - clk_dac's insertion on final-20 (3.939 ns at ss against 3.5): its trunk
+#   and tap buffers each drive a long net alone (the drive split below).
+# - clk_dac's insertion on final-15 (3.664 ns at ss): the balancer's delay
 #   cells on branches under one slow tap net put their registers late; a
 #   branch whose latest register is past the target loses delay cells.
 # - the clk_adc write ports of both windows (0.30 and 0.35 ns early against a
@@ -21,6 +24,7 @@
 
 set ::eco_clock_cell sky130_fd_sc_hd__clkbuf_2
 set ::eco_clock_leaf_cell sky130_fd_sc_hd__clkbuf_4
+set ::eco_clock_split_cell sky130_fd_sc_hd__clkbuf_16
 # The SDC's late derating (constraints/environment.sdc)
 set ::eco_clock_late 1.05
 # A clkbuf_2 delay cell at ss, as the balancer measured it on final-14's tree:
@@ -126,11 +130,109 @@ proc eco_clock_sinks {clock} {
   return $sinks
 }
 
-# Mend the three kinds; return the names of the nets whose wires must go
-proc eco_clock_repair {} {
+# Drive split: a trunk or tap buffer of the tree step (ctree_<clock>_trunk*,
+# ctree_<clock>_tap*) of a clock whose latest register is past the insertion
+# target, with an output slew at ss above this, shares its loads with a second
+# clkbuf_16 beside it, fed from its own input net. On final-20 clk_dac's trunk
+# buffer and four of its five taps each drove 0.35 to 0.44 pF, 0.30 to 0.40 pF
+# of it wire to loads up to 1,000 um apart, with output slews of 0.54 to
+# 0.68 ns at ss; the trunk stage took 0.70 ns and the tap stage 0.85 to
+# 0.93 ns, and the clock gates' branches under the taps, three clkbuf_16
+# levels each, put their registers at up to 3.94 ns.
+set ::eco_clock_split_slew 0.45
+proc eco_clock_split {} {
+  set block [ord::get_db_block]
+  set reroute {}
+  set index 0
+  foreach clock [lmap c [all_clocks] {get_name $c}] {
+    set latest 0
+    foreach pin [eco_clock_sinks $clock] {
+      set latest [expr {max($latest, [eco_late $pin])}]
+    }
+    if {$latest <= $::eco_clock_insertion} {
+      continue
+    }
+    # Trunk first: a tap's second buffer is fed from the tap's input net as
+    # the trunk's split leaves it
+    set drivers {}
+    foreach level {trunk tap} {
+      foreach inst [$block getInsts] {
+        if {[string match ctree_${clock}_${level}* [$inst getName]]} {
+          lappend drivers $inst
+        }
+      }
+    }
+    foreach driver $drivers {
+      set name [$driver getName]
+      set slew [get_property [get_pins $name/X] slew_max_rise]
+      if {![string is double -strict $slew]} {
+        error "eco_clock: no slew at $name/X"
+      }
+      if {$slew <= $::eco_clock_split_slew} {
+        continue
+      }
+      set net [[$driver findITerm X] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          if {!$found} {
+            error "eco_clock: no location of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          }
+          lappend loads [list $iterm $x $y]
+        }
+      }
+      if {[llength $loads] < 2} {
+        continue
+      }
+      # Two halves at the median of the loads' wider extent; the second
+      # buffer takes the upper half
+      set xs [lmap load $loads {lindex $load 1}]
+      set ys [lmap load $loads {lindex $load 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set sorted [lsort -integer -index $axis $loads]
+      set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+      set pins [lmap load $moved {get_pins "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}]
+      set parent [[$driver findITerm A] getNet]
+      set box [$driver getBBox]
+      set location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+      set split eco_clock_split_$index
+      insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $::eco_clock_split_cell \
+        -location $location -buffer_name $split -net_name ${split}_clock
+      # insert_buffer appends a number to the names it is given
+      set buffer [eco_net_driver [[lindex $moved 0 0] getNet]]
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $parent
+      set split_net [[$buffer findITerm X] getNet]
+      eco_copy_guides $net $split_net
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $split_net setNonDefaultRule [$net getNonDefaultRule]
+      }
+      puts [format "eco_clock: %s beside %s (output slew %.3f ns at ss) drives %d of its %d loads, from %s" \
+        [$buffer getName] $name $slew [llength $moved] [llength $loads] [$parent getName]]
+      lappend reroute [$net getName] [$split_net getName] [$parent getName]
+      incr index
+    }
+  }
+  return $reroute
+}
+
+# Mend the four kinds, the drive split only if split is 1 (a clock round);
+# return the names of the nets whose wires must go. ::eco_clock_split_done
+# tells whether a drive was split.
+set ::eco_clock_split_done 0
+proc eco_clock_repair {{split 0}} {
   global eco_clock_late eco_clock_step
   sta::find_timing
-  set reroute {}
+  set reroute [expr {$split ? [eco_clock_split] : {}}]
+  # Arrivals read before a split are stale: the offsets and the insertion
+  # wait for the next round, which reads the split routed
+  set ::eco_clock_split_done [expr {[llength $reroute] > 0}]
+  set arrivals [expr {!$::eco_clock_split_done}]
+  if {!$arrivals} {
+    puts "eco_clock: drives split; the schedule offsets and the insertion are left to the next round"
+  }
   source $::env(DPR_FLOW_DIR)/schedule.tcl
   set scheduled {}
   foreach entry $::dpr_schedule {
@@ -143,7 +245,7 @@ proc eco_clock_repair {} {
   # and out of the schedule's chain in front of a port that comes too late
   set inserts {}
   set late_ports [dict create]
-  foreach entry $::dpr_schedule {
+  foreach entry [expr {$arrivals ? $::dpr_schedule : {}}] {
     lassign $entry group clock query offset
     set mids {}
     foreach pin [eco_clock_sinks $clock] {
@@ -182,7 +284,7 @@ proc eco_clock_repair {} {
   # arrive at up to 3.936 ns at ss with no delay cell above them, and the
   # limit alone took 77 delay cells out.
   set removals [dict create]
-  foreach clock [lmap c [all_clocks] {get_name $c}] {
+  foreach clock [expr {$arrivals ? [lmap c [all_clocks] {get_name $c}] : {}}] {
     set target $::eco_clock_insertion
     set bare ""
     # Registers only: all_registers gives a macro's clock pins under each of

@@ -4,8 +4,10 @@
 # route) through the flow's environment. Reads DPR_ECO_IN and makes one round
 # of kind DPR_ECO_KIND:
 #   figures  extract only: the figures of DPR_ECO_IN, and its parasitics
-#   clock    the clock repairs (flow/eco_clock.tcl) and hold repair, and the
-#            detailed route of what changed
+#   clock    the clock repairs (flow/eco_clock.tcl) with the drive split and
+#            hold repair, and the detailed route of what changed; after a
+#            split, no hold repair, and antenna repair if the route left
+#            more faults than the round began with
 #   timing   the detours (as in a detour round), the clock repairs, then
 #            design, setup and hold repair, and the detailed route of what
 #            changed
@@ -202,6 +204,9 @@ proc eco_route { } {
 proc eco_figures { label } {
   set rules [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
   set antennas [check_antennas]
+  if { $label eq "before" } {
+    set ::eco_antennas_before $antennas
+  }
   puts [format "eco: %s setup %.3f hold %.3f rules %d antennas %d" \
     $label [worst_slack -max] [worst_slack -min] $rules $antennas]
 }
@@ -293,7 +298,7 @@ proc eco_inherit_guides { } {
 proc eco_timing { {repairs 1} } {
   set before [cell_states]
   set detoured [eco_detour_prepare]
-  set reroute [eco_clock_repair]
+  set reroute [eco_clock_repair [expr {!$repairs}]]
   lappend reroute {*}$detoured
   if { $repairs } {
     # No buffer under x4 in the design repair, allowed again for hold
@@ -313,8 +318,16 @@ proc eco_timing { {repairs 1} } {
   }
   # Hold repair in every round: a leaf buffer puts its registers later, and
   # on final-15 the capture synchronizers' scan inputs then missed hold by
-  # up to 0.087 ns at ff on the flow's extraction (pE4's clock round)
-  repair_timing -hold -hold_margin 0.05 -repair_tns 100
+  # up to 0.087 ns at ff on the flow's extraction (pE4's clock round).
+  # Not after a drive split: the session times the split nets' new halves
+  # with no wire and the old halves with their whole wire, so that it sees
+  # skew between the halves that the route does not make; the next round
+  # repairs hold on their extraction.
+  if { $::eco_clock_split_done } {
+    puts "eco: no hold repair after the drive split"
+  } else {
+    repair_timing -hold -hold_margin 0.05 -repair_tns 100
+  }
   set kept {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { [dict exists $before [$inst getName]]
@@ -367,6 +380,12 @@ proc eco_timing { {repairs 1} } {
   puts "eco: wires taken off [llength $reroute] nets"
   eco_inherit_guides
   eco_route
+  # The split nets' new halves take no diodes in the route; faults above
+  # the round's first count are repaired in the same round
+  if { $::eco_clock_split_done && [check_antennas] > $::eco_antennas_before } {
+    puts "eco: more antenna faults after the drive split than before; antenna repair"
+    eco_antenna
+  }
 }
 
 # The antenna part: diodes at free sites, every other cell held
