@@ -4,8 +4,7 @@
 # the fill, and not by the flow's stages, so that a change here leaves the
 # detailed route standing. Each entry is one round, in a session of its own:
 #   clock    the clock repairs of flow/eco_clock.tcl with the drive split,
-#            then hold repair (none after a split, whose round repairs
-#            antennas instead if its route left more faults)
+#            then hold repair (none after a split)
 #   timing   the detours of a detour round, the clock repairs, then the
 #            design, setup and hold repair
 #   detour   the nets that the global route sent the long way round, routed

@@ -5,9 +5,8 @@
 # of kind DPR_ECO_KIND:
 #   figures  extract only: the figures of DPR_ECO_IN, and its parasitics
 #   clock    the clock repairs (flow/eco_clock.tcl) with the drive split and
-#            hold repair, and the detailed route of what changed; after a
-#            split, no hold repair, and antenna repair if the route left
-#            more faults than the round began with
+#            hold repair (none after a split), and the detailed route of what
+#            changed
 #   timing   the detours (as in a detour round), the clock repairs, then
 #            design, setup and hold repair, and the detailed route of what
 #            changed
@@ -204,9 +203,6 @@ proc eco_route { } {
 proc eco_figures { label } {
   set rules [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
   set antennas [check_antennas]
-  if { $label eq "before" } {
-    set ::eco_antennas_before $antennas
-  }
   puts [format "eco: %s setup %.3f hold %.3f rules %d antennas %d" \
     $label [worst_slack -max] [worst_slack -min] $rules $antennas]
 }
@@ -380,12 +376,6 @@ proc eco_timing { {repairs 1} } {
   puts "eco: wires taken off [llength $reroute] nets"
   eco_inherit_guides
   eco_route
-  # The split nets' new halves take no diodes in the route; faults above
-  # the round's first count are repaired in the same round
-  if { $::eco_clock_split_done && [check_antennas] > $::eco_antennas_before } {
-    puts "eco: more antenna faults after the drive split than before; antenna repair"
-    eco_antenna
-  }
 }
 
 # The antenna part: diodes at free sites, every other cell held
