@@ -276,6 +276,56 @@ proc eco_clock_repair {{split 0}} {
     }
   }
 
+  # Trunk halves: a trunk buffer and the drive split's second buffer beside
+  # it, fed from the same net, drive halves of unequal wire. After final-20's
+  # split the east half (six loads within 450 um) put its registers at 2.80
+  # to 3.02 ns at ss and the west half (five loads up to 950 um away) at 3.14
+  # to 3.57 ns, a skew of 0.81 ns against 0.6. The earlier half gets delay
+  # cells in front of its buffer, one a port step of its registers' mean lead.
+  set balances {}
+  foreach clock [expr {$arrivals ? [lmap c [all_clocks] {get_name $c}] : {}}] {
+    foreach trunk [[ord::get_db_block] getInsts] {
+      if {![string match ctree_${clock}_trunk* [$trunk getName]]} {
+        continue
+      }
+      set pair [list $trunk]
+      foreach iterm [[[$trunk findITerm A] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match eco_clock_split_* [[$iterm getInst] getName]]} {
+          lappend pair [$iterm getInst]
+        }
+      }
+      if {[llength $pair] != 2} {
+        continue
+      }
+      set names [lmap inst $pair {$inst getName}]
+      set lates [dict create]
+      foreach pin [eco_clock_sinks $clock] {
+        if {[get_full_name $pin] in $scheduled || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+          continue
+        }
+        set inst [eco_net_driver [[sta::sta_to_db_pin $pin] getNet]]
+        while {$inst ne "NULL" && [$inst getName] ni $names} {
+          set inst [eco_driver $inst]
+        }
+        if {$inst ne "NULL"} {
+          dict lappend lates [$inst getName] [eco_late $pin]
+        }
+      }
+      if {[dict size $lates] != 2} {
+        continue
+      }
+      set means [lmap name $names {expr {[tcl::mathop::+ {*}[dict get $lates $name]] / [llength [dict get $lates $name]] / $eco_clock_late}}]
+      set lead [expr {abs([lindex $means 0] - [lindex $means 1])}]
+      set early [lindex $names [expr {[lindex $means 0] < [lindex $means 1] ? 0 : 1}]]
+      set cells [expr {int(round($lead / $::eco_clock_port_step))}]
+      puts [format "eco_clock: %s halves, mean mid arrivals %.3f (%s) and %.3f ns (%s); %s leads by %.3f ns, %d delay cells" \
+        $clock [lindex $means 0] [lindex $names 0] [lindex $means 1] [lindex $names 1] $early $lead $cells]
+      if {$lead > $::eco_clock_offset && $cells > 0} {
+        lappend balances [list $early $cells]
+      }
+    }
+  }
+
   # Insertion: delay cells out of the branches whose latest register is late.
   # A clock's target is the insertion limit less the margin, or the latest
   # arrival of a register with no delay cell above it if that is later:
@@ -376,6 +426,20 @@ proc eco_clock_repair {{split 0}} {
       insert_buffer -net [get_nets -of_objects [get_pins $pin_name]] -load_pins [get_pins $pin_name] \
         -buffer_cell $::eco_clock_cell -location $location -buffer_name $name -net_name ${name}_clock
       puts "eco_clock: $name in front of $pin_name"
+      incr index
+    }
+  }
+  set index 0
+  foreach entry $balances {
+    lassign $entry name cells
+    set pin [get_pins $name/A]
+    lappend reroute [get_name [get_nets -of_objects $pin]]
+    lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+    for {set cell 0} {$cell < $cells} {incr cell} {
+      set delay eco_clock_balance_$index
+      insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $::eco_clock_cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $delay -net_name ${delay}_clock
+      puts "eco_clock: $delay in front of $name"
       incr index
     }
   }
