@@ -134,7 +134,8 @@ for kind in $rounds; do
   out=$results/eco_$round.odb
   log=eco_$round
   echo "eco: round $round ($kind) from $(basename "$input"), log $log"
-  # A detailed route that stops on pins it cannot reach (DRT-1231) names
+  # A detailed route that stops on pins it cannot reach (DRT-1231) or on a
+  # broken net (DRT-0206) names
   # their nets in the round's .access file; the round then runs again in a
   # new session with those nets' wires off, and later rounds take them off
   # too, since they read a database routed from the same detailed route
@@ -145,10 +146,10 @@ for kind in $rounds; do
     code=$?
     [ $code -ne 0 ] && [ -s "${out%.odb}.access" ] || break
     new=$(grep -vxF -f <(echo "$unroute" | tr ' ' '\n' | grep .) "${out%.odb}.access" | tr '\n' ' ')
-    [ -n "${new// /}" ] || { echo "eco: round $round try $try stopped on DRT-1231 at nets already taken off"; break; }
+    [ -n "${new// /}" ] || { echo "eco: round $round try $try stopped on DRT-1231 or DRT-0206 at nets already taken off"; break; }
     unroute="$unroute $new"
     cp "$results/$log.out" "$results/${log}_try$try.out"
-    echo "eco: round $round try $try stopped on DRT-1231, again with the wires off$unroute"
+    echo "eco: round $round try $try stopped on DRT-1231 or DRT-0206, again with the wires off$unroute"
   done
   after=$(figures "$results/$log.out" after)
   if [ $code -ne 0 ] || [ -z "$after" ] || [ ! -s "$out" ] || [ ! -s "${out%.odb}.spef" ]; then
@@ -177,6 +178,17 @@ for kind in $rounds; do
     better $judge "$best_figures" "$(echo "$after" | awk -v best="$best_figures" '{ split(best, b, " "); print $1, b[2], $3, $4 }')"; then
     echo "eco: round $round misses on hold alone, carried into the next round, which must repair it"
     carried=$kind
+    input=$out
+    continue
+  fi
+  # A round that split a clock's drives repairs no timing in its session
+  # (flow/eco_clock.tcl): on final-20 its route alone took setup from +0.060
+  # to -0.417 ns, which the next round's clock repairs on the split's
+  # extraction and its timing repair are there to mend. It is carried into
+  # the next round, once, which is judged as a clock round against the best.
+  if [ $verdict -eq 1 ] && [ -z "$carried" ] && [ $round -lt $total ] && grep -q "^eco_clock: drives split" "$results/$log.out"; then
+    echo "eco: round $round split clock drives, carried into the next round, which must repair its timing"
+    carried=clock
     input=$out
     continue
   fi

@@ -91,10 +91,19 @@ proc detailed_route { args } {
     set ::eco_route_violations [lindex $counts end]
     return
   }
-  if { ![string match *DRT-1231* $message] } {
+  if { ![string match *DRT-1231* $message] && ![string match *DRT-0206* $message] } {
     error $message
   }
   set nets {}
+  # A route that ends in a broken net (DRT-0206) is taken again the same
+  # way: the second timing round after final-20's drive split stopped so on
+  # _18541_, a net the round had not touched
+  foreach { all net } [regexp -all -inline {checkConnectivity break, net (\S+)} [exec cat $log]] {
+    if { $net ni $nets } {
+      lappend nets $net
+    }
+    puts "eco: the detailed route stopped on a broken net (DRT-0206), net $net"
+  }
   foreach { all pin } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]] {
     set iterm [[ord::get_db_block] findITerm $pin]
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
@@ -107,7 +116,7 @@ proc detailed_route { args } {
     puts "eco: the detailed route stopped at $pin (DRT-1231), net $net"
   }
   if { ![llength $nets] } {
-    error "eco: the detailed route stopped on DRT-1231, and the log names no pin"
+    error "eco: the detailed route stopped on DRT-1231 or DRT-0206, and the log names no pin or net"
   }
   set file [open [file rootname $::env(DPR_ECO_OUT)].access w]
   puts $file [join $nets \n]
