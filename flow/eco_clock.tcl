@@ -83,14 +83,18 @@ proc eco_driver {inst} {
 
 # The delay cells from a register or macro clock pin up to the clock root,
 # nearest the pin first: the balancer's (ctree_delay_*) by default, or the
-# schedule's (schedule_delay_*)
-proc eco_delay_chain {pin {pattern ctree_delay_*}} {
+# schedule's and the rounds' in front of a port (schedule_delay_*,
+# eco_clock_delay_*), by a list of name patterns
+proc eco_delay_chain {pin {patterns ctree_delay_*}} {
   set chain {}
   # From the driver of the pin's own net: a macro has two clock pins
   set inst [eco_net_driver [[sta::sta_to_db_pin $pin] getNet]]
   while {$inst ne "NULL"} {
-    if {[string match $pattern [$inst getName]]} {
-      lappend chain $inst
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend chain $inst
+        break
+      }
     }
     set inst [eco_driver $inst]
   }
@@ -263,7 +267,10 @@ proc eco_clock_repair {{split 0}} {
       }
       # A late port loses the schedule's delay cells nearest it
       if {$error > $::eco_clock_offset} {
-        set chain [eco_delay_chain $pin schedule_delay_*]
+        # The rounds' own delay cells in front of a port count as the
+        # schedule's: after final-20's drive split one clkbuf_2 put the
+        # surface write port from 0.270 ns early to 0.314 ns late
+        set chain [eco_delay_chain $pin {schedule_delay_* eco_clock_delay_*}]
         set cells [expr {min([llength $chain], max(1, int(round($error / $::eco_clock_port_step))))}]
         puts [format "eco_clock: %-28s %s is late, %d of its %d schedule delay cells out" [get_full_name $pin] $clock $cells [llength $chain]]
         if {$cells > 0} {
