@@ -28,10 +28,12 @@
 # from -0.298 to -0.275 ns, hold to -0.135 ns and the antenna nets from 170
 # to 176; it was carried for hold, and the second timing round stopped in its
 # detailed placement (DPL-0036 at u_correlator.slot_word[0][595])
-# (runs/routed-eco-19.rst). No timing round has been kept, so make final
-# runs none unless asked, for example
-#   make final DPR_ROUTED_ROUNDS="timing timing"
-# which lets the second round repair hold on the first's extraction.
+# (runs/routed-eco-19.rst); with the placement fallback, the second timing
+# round by hand made final-20, and make final runs the two timing rounds.
+# Rerun through flow/eco.sh in one piece (commit 2460207), they gave a
+# database identical to final-20's. A clock round after them splits
+# clk_dac's trunk and tap drives (runs/routed-eco-20.rst); it is not listed,
+# since the timing rounds after it left setup missed.
 #
 # A reroute round takes the wires off the nets of DPR_ECO_NETS and of the
 # cells of DPR_ECO_CELLS, which it first moves to the nearest free site

@@ -505,8 +505,17 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 0 (final-19's)
      - 0 (clean)
      - 533,191 um2 routed, 60.0%
+   * - s4 (probe)
+     - 7496e2b (rounds at 14 threads)
+     - final-20's routed database with a clock round that splits clk_dac's trunk and four taps, then two timing rounds (the first at 81182ab); each routed clean; clk_dac insertion 3.545 ns, skew 0.510 ns, every scheduled port within 0.132 ns, 170 antenna nets, 73 rule misses (flow); not taken to sign-off (``routed-eco-20.rst``)
+     - -0.739 (flow)
+     - not read
+     - +0.053 (flow)
+     - not read
+     - not run (detailed route 0 violations)
+     - not read
 
 The overflow of place-16 comes from a global route of its placed database on met1 to met4, made to judge routability and not part of the flow.
 Routed figures of final-1 are from ``signoff run`` on the routed database with extracted parasitics; its TNS is the sum over the 58 failing endpoints.
 The grt rows are global routes of the clocked database made to judge a floorplan change, with their tree-step slack; ``routability.rst`` gives each change.
-The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst``, ``release-1.rst``, ``release-3.rst``, ``final-6.rst``, ``antenna.rst`` (the antenna probes), ``final-9.rst`` (final-8 and final-9 routed), ``final-12.rst`` (final-10 to final-13 and their probes), ``final-14.rst`` (final-14 and pD, the first routed databases of the current flow) ``final-15.rst`` (final-15, the current flow routed to its end, and the probes beside it) ``routed-eco.rst`` (the repair rounds on final-15's detailed route) ``final-16.rst`` (the layout of the repaired RTL), ``final-17.rst`` (the stale capture end, and final-16's losses traced), ``final-18.rst`` (the global route's repairs and met2's derating), ``final-19.rst`` (the east pin band), ``routed-eco-19.rst`` (final-19's losses after the detailed route traced, and the repair rounds on it) and ``final-20.rst`` (final-19 with two timing rounds).
+The records of the deciding runs are in ``place-16.rst``, ``place-12.rst``, ``floorplan-ring.rst`` (the floorplan probes, one row here), ``final-1.rst``, ``routability.rst``, ``final-2.rst``, ``final-3.rst``, ``clock-tree.rst`` (the tree probes, no rows here), ``final-4.rst``, ``final-5.rst``, ``release-1.rst``, ``release-3.rst``, ``final-6.rst``, ``antenna.rst`` (the antenna probes), ``final-9.rst`` (final-8 and final-9 routed), ``final-12.rst`` (final-10 to final-13 and their probes), ``final-14.rst`` (final-14 and pD, the first routed databases of the current flow) ``final-15.rst`` (final-15, the current flow routed to its end, and the probes beside it) ``routed-eco.rst`` (the repair rounds on final-15's detailed route) ``final-16.rst`` (the layout of the repaired RTL), ``final-17.rst`` (the stale capture end, and final-16's losses traced), ``final-18.rst`` (the global route's repairs and met2's derating), ``final-19.rst`` (the east pin band), ``routed-eco-19.rst`` (final-19's losses after the detailed route traced, and the repair rounds on it) ``final-20.rst`` (final-19 with two timing rounds) and ``routed-eco-20.rst`` (the drive split on final-20's routed database, and final-20's rounds rerun in one piece).

@@ -17,7 +17,7 @@ On commit b55b18e (RTL and testbench unchanged since) `signoff run signoff/dpr.t
 The block is **not signed off**: no routed database has had SIGNOFF PASS.
 Release 1.0 (tag `v1.0`) is release-3, `make signoff` on a clean clone of commit 42f7dd0 (`runs/release-3.rst`); its figures stay in that record.
 
-The routed figures below come from final-20 (`runs/final-20.rst`): final-19's detailed route (the rerun of commit 8e929f4) with the two timing rounds that `make final` now runs on the routed database, the first through `make eco-rounds` at commit 9fcc00a and the second by hand at commit 6063b60, then the flow's finish, the name ECO, `signoff run signoff/dpr.toml --record`, `make project-checks` and the three hand-off targets on commit 6063b60's files (commit cbbdf03 then shares two procedures of the rounds' scripts without a change of behaviour, checked offline and not rerun in a round). Its sign-off was SIGNOFF FAIL only because the pending rows of final-19's setup and clock-slew misses no longer had anything under them; with those rows removed, the whole sign-off on the same database gives SIGNOFF OPEN: 28 passed, antenna (173 nets) and electrical (88 slew and 2 capacitance pins at ss) open.
+The routed figures below come from final-20 (`runs/final-20.rst`): final-19's detailed route (the rerun of commit 8e929f4) with the two timing rounds that `make final` now runs on the routed database, the first through `make eco-rounds` at commit 9fcc00a and the second by hand at commit 6063b60, then the flow's finish, the name ECO, `signoff run signoff/dpr.toml --record`, `make project-checks` and the three hand-off targets on commit 6063b60's files (commit cbbdf03 then shares two procedures of the rounds' scripts without a change of behaviour, checked offline and not rerun in a round; commits 2460207 to 7496e2b add the drive split and the trunk balance to the clock repairs, which only a clock round sets off and `make final` does not run, and the same two rounds rerun through `flow/eco.sh` at commit 2460207 gave a routed database identical to final-20's, `runs/routed-eco-20.rst`). Its sign-off was SIGNOFF FAIL only because the pending rows of final-19's setup and clock-slew misses no longer had anything under them; with those rows removed, the whole sign-off on the same database gives SIGNOFF OPEN: 28 passed, antenna (173 nets) and electrical (88 slew and 2 capacitance pins at ss) open.
 final-17 to final-19 trace the figures that final-16 lost against final-15 and mend their causes in the flow. final-19 (`runs/final-19.rst`, commit 429a618, `make final`'s stages and the three post targets run by hand as in final-16) routed clean and was run through sign-off: SIGNOFF FAIL, since the IR item stopped on its source points (`signoff/dpr.power.toml` held the east strap ends of final-16's outline, 1,955.68 um wide, where final-19's is 1,953.38 um). With the current outline's points (commit 4b96b2a, and `make ci` compares the table with the placed grid), the same stages run again gave the same database figures and SIGNOFF OPEN: ir passes at 0.18% (3.28 mV), with setup -0.310 ns at 2 endpoints, 170 antenna nets, 3 clock pins over 150 ps at tt (worst 818.51 ps) and 233 slew pins open; the power ratio (13.2% tt, 14.7% ss) and placed utilization (60.0%) are met, and the clock report fails clk_dac's insertion (3.979 ns) and three scheduled ports. The list below gives each cause and mend:
 
 - idle over sustained power: the foreign reset stages pulled to the die edge split the free registers into more groups, each with the tree builder's `clkbuf_16` running in idle, and took clk_dac to a second tap level. Lone free registers now take a `clkbuf_4` of their own, small free groups are driven by their root buffer alone, and a tap takes up to 14 roots (`runs/final-17.rst`). At final-19's tree step on placement parasitics the ratio is 13.1% at tt and 14.6% at ss (final-16 15.6% and 17.2%, final-15 13.3% and 14.9%, on the same footing).
@@ -71,7 +71,7 @@ Run flows pinned to their cores from the start: OpenROAD links libgomp, whose de
 `make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage, `flow/route_post.tcl`, takes out the buffers that neither timing nor the design rules need, runs the design and timing repairs, routes the whole design again, repairs timing again and then the antenna faults with layer jumpers and one round of diodes; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb` and runs no repair by default, `DPR_ECO_ROUNDS` and `DPR_ANTENNA_ROUNDS` in `flow/route.mk`; `make final` then runs the repair rounds on the routed database that `DPR_ROUTED_ROUNDS` in `flow/eco.mk` lists, two timing rounds by default, before the fill and the GDS), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
 `make handoff` writes the hand-off views into `build/handoff/` (GDS, LEF, netlist with and without power pins, SPEF and, per mode and corner, Liberty and a stand-alone SDC) and runs the top-level load test on them, including its failing case.
 `make report` gathers the exit-criterion figures of a routed database.
-`make eco-rounds` runs the repair rounds on the routed database alone (`flow/eco.sh`, `flow/eco_round.tcl`, `flow/eco_clock.tcl`): each round reads the best database so far and the parasitics that the session before it extracted, makes the clock repairs, the design, setup and hold repair or the antenna diodes, routes what changed in one detailed route per session (a stop on `DRT-1231` ends the session, and the round runs again with the named nets' wires off), and is kept only if its detailed route ends with no violation and setup, hold, the slew and capacitance misses and the antenna faults come out better; a round that misses on hold alone is carried into the next round and judged with it (`DPR_ROUTED_ROUNDS=clock make eco-rounds` runs one clock round); a reroute round moves the cells of `DPR_ECO_CELLS` and routes their nets and those of `DPR_ECO_NETS` again, to mend a detailed route's last violations, and with `DPR_ECO_RESET_STAGES` 1 puts the foreign reset stages' buffers in (final-16's, at commit d3bafeb, `flow/eco.mk`); an area round takes out up to `DPR_ECO_AREA` um2 of buffers that neither timing nor the design rules need, chosen as the global route's area step chooses them (`flow/spare_buffers.tcl`), and routes their nets again (`make eco-rounds DPR_ROUTED_ROUNDS=area`; it has not run on a detailed route). A detour round takes the wires and guides off the nets whose route is more than twice their pins' half perimeter and 150 um longer (up to 16 pins, their box clear of the macros), gives them guides over their pins' box and routes them again; a timing round makes the detours first, and a net that a round's detailed route leaves with no wire is routed again in its pins' box in the same session. On final-19's detailed route two timing rounds were kept and made final-20 (`runs/routed-eco-19.rst`, commits a83a1b0 to 6063b60); no clock, detour or antenna round has been kept (`runs/routed-eco.rst` on final-15's database, at commits c860703 to 6b05af5).
+`make eco-rounds` runs the repair rounds on the routed database alone (`flow/eco.sh`, `flow/eco_round.tcl`, `flow/eco_clock.tcl`): each round reads the best database so far and the parasitics that the session before it extracted, makes the clock repairs, the design, setup and hold repair or the antenna diodes, routes what changed in one detailed route per session (a stop on `DRT-1231` ends the session, and the round runs again with the named nets' wires off), and is kept only if its detailed route ends with no violation and setup, hold, the slew and capacitance misses and the antenna faults come out better; a round that misses on hold alone is carried into the next round and judged with it (`DPR_ROUTED_ROUNDS=clock make eco-rounds` runs one clock round); a reroute round moves the cells of `DPR_ECO_CELLS` and routes their nets and those of `DPR_ECO_NETS` again, to mend a detailed route's last violations, and with `DPR_ECO_RESET_STAGES` 1 puts the foreign reset stages' buffers in (final-16's, at commit d3bafeb, `flow/eco.mk`); an area round takes out up to `DPR_ECO_AREA` um2 of buffers that neither timing nor the design rules need, chosen as the global route's area step chooses them (`flow/spare_buffers.tcl`), and routes their nets again (`make eco-rounds DPR_ROUTED_ROUNDS=area`; it has not run on a detailed route). A detour round takes the wires and guides off the nets whose route is more than twice their pins' half perimeter and 150 um longer (up to 16 pins, their box clear of the macros), gives them guides over their pins' box and routes them again; a timing round makes the detours first, and a net that a round's detailed route leaves with no wire is routed again in its pins' box in the same session. A clock round splits the drive of a trunk or tap buffer whose output slew at ss is above 0.45 ns, for a clock past its insertion target, with a second `clkbuf_16` beside it, and repairs no timing in that session; the next round's clock repairs give the earlier half of a split trunk delay cells, and `flow/eco.sh` carries the split round into it (`runs/routed-eco-20.rst`). On final-19's detailed route two timing rounds were kept and made final-20 (`runs/routed-eco-19.rst`, commits a83a1b0 to 6063b60); no clock, detour or antenna round has been kept (`runs/routed-eco.rst` on final-15's database, at commits c860703 to 6b05af5).
 Other targets: `make synth`, `make place`, `make cts`, `make grt` (global route only), `make route`, `make timing STAGE=3_place`, `make density`, `make images` and `make check-floorplan`.
 Flow settings sit in one file per stage (`flow/floorplan.mk`, `place.mk`, `cts.mk`, `route.mk`), and a stage is run again when the hash of its hook scripts or settings changes.
 Results go to `build/`.
@@ -95,7 +95,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 ## Known weaknesses
 
 - The fixes for final-16's setup miss, idle power, clock slew and utilization were judged at the tree step and the global route, on placement and global-route parasitics (`runs/final-17.rst` to `runs/final-19.rst`); on final-19's routed database the power ratio and utilization held, while setup (-0.310 ns), the worst clock slew pin (818.51 ps) and clk_dac's insertion (3.979 ns) came out worse than final-16's. Their causes are traced in `runs/routed-eco-19.rst`; the global route's estimate of wire capacitance, which its timing repair aims at, runs some 25% under the routed figure on the missing path, and the flow's global-route stage has not been changed for it.
-- The repair rounds: a round's setup repair times the nets it changes with wire-load models (`EST-0027`), so the first of final-20's rounds saw +0.017 ns where its routed figure was -0.275 ns and the second, on the first's extraction, closed it; a net rerouted out of a detour moves its registers' clock, which the same round's hold repair does not see (`u_reg_reset_sync.stage_q` -0.14 ns at ff after the first round, mended by the second); the detour selection reads a net's length from its guides, which for a round's new nets are copied from the net above; the rounds' rerouted nets took the antenna nets from 170 to 173, and no antenna round has run after them; and `make final`'s chain of the two rounds through `flow/eco.sh` has not been run in one piece (the second ran by hand with the settings it gives) (`runs/routed-eco-19.rst`).
+- The repair rounds: a round's setup repair times the nets it changes with wire-load models (`EST-0027`), so the first of final-20's rounds saw +0.017 ns where its routed figure was -0.275 ns and the second, on the first's extraction, closed it; a net rerouted out of a detour moves its registers' clock, which the same round's hold repair does not see (`u_reg_reset_sync.stage_q` -0.14 ns at ff after the first round, mended by the second); the detour selection reads a net's length from its guides, which for a round's new nets are copied from the net above; the rounds' rerouted nets took the antenna nets from 170 to 173, and no antenna round has run after them; and `make final`'s finish after the rounds has not been run in one piece from a clean checkout: the two rounds through `flow/eco.sh` alone, rerun at commit 2460207 on final-19's detailed route, gave a `5_2_route.odb` identical to final-20's (`runs/routed-eco-19.rst`, `runs/routed-eco-20.rst`).
 - The gap between `u_bank1_hi` and the template holds the global route to met2 at 12%: at 15% the reroutes after the repairs overflow there and after a second route the reroute of the antenna diodes did not end (probe t4), and the router's region adjustment, which would derate the gap alone, gave met2 a capacity eighteen times too large on this database and is not used (`runs/final-18.rst`). The stage routes the whole design twice, and the second route costs setup that a second timing repair wins back (final-19: -0.461 ns after it, +0.122 ns after the repair).
 - The antenna diodes on the global route cost final-19 0.18 ns of setup on the flow's parasitics (-0.061 ns after them), and no repair can follow them in the stage (`runs/antenna.rst`).
 - The global route's area step calls `remove_buffers`, which stopped OpenROAD with signal 11 in the global router's callback on one placement (probe 19a, 60 um band) and not on three others.
@@ -106,7 +106,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 - The testbench's case for the capture's stale end catches the fault only while the next scan starts before the stale answer arrives, about 11 cycles after the tail, which its short dwells ensure; with long dwells it would pass on the faulty RTL. The case for a pause against a due scan catches the fault only when a fit ends in the first cycle of a dwell, about two fits in three (fit 2 of 5 with seed 1). The case for `REF_PITCH` checks that no fit mixes two pitches and that both are seen across a sweep of the `APPLY`, not the 75-cycle figure of Interface, Fit, which follows from the RTL (the copy in the first of the three scaling cycles) and is not measured. With the bench's clock phases the old RTL's false sample_bad showed only for `rst_adc_n` 5 to 7 cycles after the tail. The bench's reference monitor still accepts a scan right after a tail, which the repaired rule no longer allows; no case reaches it.
 - final-20's two timing rounds are the first rounds kept (above). Before them no timing, clock or antenna round on the routed database had been kept, so the slew and capacitance misses (224 pins at ss on final-15), the antenna faults and the clock figures that the tree step sets stay as the detailed route leaves them. The rounds of `make eco-rounds` run one detailed route per session: earlier rounds routed again in the same session after each `DRT-1231` stop, and the router then counted faults of the stopped tries, so that pE6's 87 reported violations are not in the database it wrote (the router's own check of it, in a session of its own, finds only the 3 li1 notches that final-15's detailed route has too); with one route per session the clock round routes clean in six passes (`runs/routed-eco.rst`). But a round's session times the nets it changes without parasitics (`EST-0027`): the clock round's hold repair found one of its two hold misses (hold -0.050 ns after extraction, so `flow/eco.sh` now carries such a round into the next), and the timing round's design repair put a clkbuf_1 (fin16b) or, with that barred, a clkbuf_2 (fin16c) repeater into a 1,500 um address net, which took setup to -4.30 and -1.20 ns, while it took the rule misses from 188 to 59 on the flow's extraction. With every buffer under x4 barred from that repair and the leaf buffers fed from the net above (fin16e, one timing round, commit 6b05af5), the round routed clean in 13 passes and took setup from -0.102 to +0.043 ns and the rule misses from 188 to 55, but hold to -0.061 ns, so it was not kept; a second timing round, which would repair hold on the first's extraction, has not been run, and `flow/eco.mk` lists no round by default. On fin16c's clock round, clk_dac's insertion came to 3.443 ns and both window write ports inside their tolerance, but the leaf buffers beside far registers put clk_adc's and clk_reg's skew at 0.683 and 0.636 ns against 0.6.
 - The antenna repair on the global route leaves faults that detailed routing makes again: 79 nets after the global route's repair came out as 174 after detailed routing on pD and final-15 (83 and 206 on final-9). The diodes also load their nets (657 slew misses at ss against final-8's 483), and no design repair can follow them in the stage: `repair_design` stops with `EST-0104` on global-route parasitics, and after a repair on placement parasitics the detailed placement crashed in the global router's callback (`runs/antenna.rst`). Of pD's 174 antenna nets, 108 were never over the rule on the global route, 164 fail on met3 side area and 65 stand more than twice over, so no margin on the global route's repair reaches them; three rounds of diodes there (probe pA1) leave 22 nets instead of 79 but more than triple the slew misses on global-route parasitics (`runs/final-15.rst`).
-- clk_dac's insertion is over its limit on the current flow (3.664 ns at ss on final-15, 3.654 ns on pD, against 3.471 ns on final-8 and 3.519 ns on final-9), whose tree has more branches and repeaters; every read port stands within its tolerance on final-15 (`runs/final-15.rst`). The clock round on the routed database, which takes 11 of the balancer's delay cells out of the late branches, brought it to 3.443 ns on fin16c, in a round not kept (`runs/routed-eco.rst`). On final-19 it is 3.979 ns, and 2,327 registers on the clock gates' branches arrive after 3.664 ns with no delay cell above them (latest 3.936 ns), under taps of up to 14 loads (0.93 ns a stage) and three `clkbuf_16` levels below each gate, so that taking delay cells out gains no more than 0.04 ns there (3.939 ns on final-20, `runs/routed-eco-19.rst`).
+- clk_dac's insertion is over its limit on the current flow (3.664 ns at ss on final-15, 3.654 ns on pD, against 3.471 ns on final-8 and 3.519 ns on final-9), whose tree has more branches and repeaters; every read port stands within its tolerance on final-15 (`runs/final-15.rst`). The clock round on the routed database, which takes 11 of the balancer's delay cells out of the late branches, brought it to 3.443 ns on fin16c, in a round not kept (`runs/routed-eco.rst`). On final-19 it is 3.979 ns, and 2,327 registers on the clock gates' branches arrive after 3.664 ns with no delay cell above them (latest 3.936 ns), under taps of up to 14 loads (0.93 ns a stage) and three `clkbuf_16` levels below each gate, so that taking delay cells out gains no more than 0.04 ns there (3.939 ns on final-20, `runs/routed-eco-19.rst`). The cause on final-20 is the trunk buffer and four of the five taps, each a `clkbuf_16` alone on 0.35 to 0.44 pF (output slews 0.54 to 0.68 ns at ss). A clock round that splits those drives, with a second `clkbuf_16` beside each taking half its loads (commit 2460207 on), and two timing rounds after it took clk_dac's insertion on final-20's routed database to 3.545 ns with the skew at 0.510 ns and the antenna nets at 170, but left setup at -0.739 ns on the flow's extraction (final-19's half-cycle read through an `o21ai_0`); no such round was taken to sign-off, and `make final` runs none (`runs/routed-eco-20.rst`).
 - clk_dac's latest arrivals are on branches that the balancer (`flow/clock_balance.tcl`) padded with delay cells, under the one tap whose routed net is slow (`ctree_clk_dac_tap1_5`, 12 loads, 0.18 ns of routed wire delay against 0.02 ns estimated): the balancer aims each branch's mean at the target, so a padded branch's latest register ends past it. Six tree-step changes (a hub buffer, a second tap level, shared pin buffers, smaller taps, leaf buffers at their registers, a take-back of delay cells on the means) each left clk_dac's latest arrival as late or later (`runs/final-15.rst`).
 - 74 to 79 clock pins exceeded sign-off's 150 ps clock slew at tt on final-8 and final-9, on the builder's leaf nets under sparse register groups of clk_adc and clk_reg and under one clk_dac gate clone. The current flow cuts the smaller clocks' branches down to 200 um and 2 registers, and 3 pins are left on final-15 (worst 207.5 ps at `u_regs.u_shadow_reset_sync.sync_meta`).
 - On final-9, before commit a450e25 put a buffer at each chain end, `scan_in[7]`, `scan_out[0]` and `scan_out[6]` met a flop with no buffer between, and at ff the top-level load test missed hold by 0.019 ns at `scan_out[0]` on final-8's views. On pD, with the buffers, sign-off's port-buffer item passes and the load test passes at ff with `scan_out` hold at +0.043 ns.
