@@ -52,8 +52,14 @@ final-20 gives +0.060, +0.092, 55, 173 (flow); clock report: clk_dac insertion 3
      - timing from s3; 7496e2b, 14 threads
      - the port delay cell and two schedule delay cells out; routed clean in 3 passes: **-0.739**, +0.053, 73, 170. Clock report: insertion **3.545 ns**, skew 0.510 ns, every scheduled port within 0.132 ns (surface write -0.086 ns). The worst path is final-19's half-cycle read, ``u_bank1_hi.u_macro/dout1[2]`` to ``u_sequencer.dwell_count[2]``: an ``o21ai_0`` with 20 fF of routed load takes 0.993 ns (1.13 ns slew)
 
-No round here was taken on to the finish and sign-off; final-20 stays the current routed database.
-The split takes clk_dac's insertion from 3.939 to 3.545 ns with the skew at 0.510 ns and the antenna nets at 170, but the rounds after it leave setup missed, and the schedule's delay cells in front of the read ports step by more than a port's tolerance.
+   * - s5
+     - timing from s4; ee0f591, 5 threads on cores 10 to 14
+     - no clock edit (the insertion target is the bare branch's 3.545 ns); routed clean: -0.027, +0.053, 54, 170. Clock report: insertion 3.545 ns, skew 0.510 ns, every scheduled port within 0.132 ns; only clk_dac's insertion fails
+
+No round here was taken on to the finish and sign-off, for want of time before the session's end; final-20 stays the current routed database.
+The split and three timing rounds after it take clk_dac's insertion from 3.939 to 3.545 ns (final-15 3.664), keep the skew (0.510 ns) and every scheduled port inside their limits, and the antenna nets at 170 (final-19's count), with the rule misses at 54 (final-20 55) and hold at +0.053 ns; setup stands at -0.027 ns on the flow's extraction (final-20 +0.060).
+The schedule's delay cells in front of the read ports step by more than a port's tolerance, so that the timing rounds after the split took the ports from late to early and back (s3, s4).
+s5's database (``eco_s5.odb`` with its ``eco_s5.spef``) is the next step's start: a further timing round for setup, then the finish and sign-off.
 
 The chain that made final-20, once more
 ---------------------------------------

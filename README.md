@@ -106,7 +106,7 @@ The reference model's self-test is `python3 model/test_model.py`, and `python3 m
 - The testbench's case for the capture's stale end catches the fault only while the next scan starts before the stale answer arrives, about 11 cycles after the tail, which its short dwells ensure; with long dwells it would pass on the faulty RTL. The case for a pause against a due scan catches the fault only when a fit ends in the first cycle of a dwell, about two fits in three (fit 2 of 5 with seed 1). The case for `REF_PITCH` checks that no fit mixes two pitches and that both are seen across a sweep of the `APPLY`, not the 75-cycle figure of Interface, Fit, which follows from the RTL (the copy in the first of the three scaling cycles) and is not measured. With the bench's clock phases the old RTL's false sample_bad showed only for `rst_adc_n` 5 to 7 cycles after the tail. The bench's reference monitor still accepts a scan right after a tail, which the repaired rule no longer allows; no case reaches it.
 - final-20's two timing rounds are the first rounds kept (above). Before them no timing, clock or antenna round on the routed database had been kept, so the slew and capacitance misses (224 pins at ss on final-15), the antenna faults and the clock figures that the tree step sets stay as the detailed route leaves them. The rounds of `make eco-rounds` run one detailed route per session: earlier rounds routed again in the same session after each `DRT-1231` stop, and the router then counted faults of the stopped tries, so that pE6's 87 reported violations are not in the database it wrote (the router's own check of it, in a session of its own, finds only the 3 li1 notches that final-15's detailed route has too); with one route per session the clock round routes clean in six passes (`runs/routed-eco.rst`). But a round's session times the nets it changes without parasitics (`EST-0027`): the clock round's hold repair found one of its two hold misses (hold -0.050 ns after extraction, so `flow/eco.sh` now carries such a round into the next), and the timing round's design repair put a clkbuf_1 (fin16b) or, with that barred, a clkbuf_2 (fin16c) repeater into a 1,500 um address net, which took setup to -4.30 and -1.20 ns, while it took the rule misses from 188 to 59 on the flow's extraction. With every buffer under x4 barred from that repair and the leaf buffers fed from the net above (fin16e, one timing round, commit 6b05af5), the round routed clean in 13 passes and took setup from -0.102 to +0.043 ns and the rule misses from 188 to 55, but hold to -0.061 ns, so it was not kept; no second timing round ran on final-15's database. On fin16c's clock round, clk_dac's insertion came to 3.443 ns and both window write ports inside their tolerance, but the leaf buffers beside far registers put clk_adc's and clk_reg's skew at 0.683 and 0.636 ns against 0.6.
 - The antenna repair on the global route leaves faults that detailed routing makes again: 79 nets after the global route's repair came out as 174 after detailed routing on pD and final-15 (83 and 206 on final-9). The diodes also load their nets (657 slew misses at ss against final-8's 483), and no design repair can follow them in the stage: `repair_design` stops with `EST-0104` on global-route parasitics, and after a repair on placement parasitics the detailed placement crashed in the global router's callback (`runs/antenna.rst`). Of pD's 174 antenna nets, 108 were never over the rule on the global route, 164 fail on met3 side area and 65 stand more than twice over, so no margin on the global route's repair reaches them; three rounds of diodes there (probe pA1) leave 22 nets instead of 79 but more than triple the slew misses on global-route parasitics (`runs/final-15.rst`).
-- clk_dac's insertion is over its limit on the current flow (3.664 ns at ss on final-15, 3.654 ns on pD, against 3.471 ns on final-8 and 3.519 ns on final-9), whose tree has more branches and repeaters; every read port stands within its tolerance on final-15 (`runs/final-15.rst`). The clock round on the routed database, which takes 11 of the balancer's delay cells out of the late branches, brought it to 3.443 ns on fin16c, in a round not kept (`runs/routed-eco.rst`). On final-19 it is 3.979 ns, and 2,327 registers on the clock gates' branches arrive after 3.664 ns with no delay cell above them (latest 3.936 ns), under taps of up to 14 loads (0.93 ns a stage) and three `clkbuf_16` levels below each gate, so that taking delay cells out gains no more than 0.04 ns there (3.939 ns on final-20, `runs/routed-eco-19.rst`). The cause on final-20 is the trunk buffer and four of the five taps, each a `clkbuf_16` alone on 0.35 to 0.44 pF (output slews 0.54 to 0.68 ns at ss). A clock round that splits those drives, with a second `clkbuf_16` beside each taking half its loads (commit 2460207 on), and two timing rounds after it took clk_dac's insertion on final-20's routed database to 3.545 ns with the skew at 0.510 ns and the antenna nets at 170, but left setup at -0.739 ns on the flow's extraction (final-19's half-cycle read through an `o21ai_0`); no such round was taken to sign-off, and `make final` runs none (`runs/routed-eco-20.rst`).
+- clk_dac's insertion is over its limit on the current flow (3.664 ns at ss on final-15, 3.654 ns on pD, against 3.471 ns on final-8 and 3.519 ns on final-9), whose tree has more branches and repeaters; every read port stands within its tolerance on final-15 (`runs/final-15.rst`). The clock round on the routed database, which takes 11 of the balancer's delay cells out of the late branches, brought it to 3.443 ns on fin16c, in a round not kept (`runs/routed-eco.rst`). On final-19 it is 3.979 ns, and 2,327 registers on the clock gates' branches arrive after 3.664 ns with no delay cell above them (latest 3.936 ns), under taps of up to 14 loads (0.93 ns a stage) and three `clkbuf_16` levels below each gate, so that taking delay cells out gains no more than 0.04 ns there (3.939 ns on final-20, `runs/routed-eco-19.rst`). The cause on final-20 is the trunk buffer and four of the five taps, each a `clkbuf_16` alone on 0.35 to 0.44 pF (output slews 0.54 to 0.68 ns at ss). A clock round that splits those drives, with a second `clkbuf_16` beside each taking half its loads (commit 2460207 on), and three timing rounds after it took clk_dac's insertion on final-20's routed database to 3.545 ns with the skew at 0.510 ns, every scheduled port within 0.132 ns and the antenna nets at 170, but left setup at -0.027 ns on the flow's extraction (after -0.739 ns in the round before); no such round was taken to sign-off, and `make final` runs none (`runs/routed-eco-20.rst`).
 - clk_dac's latest arrivals are on branches that the balancer (`flow/clock_balance.tcl`) padded with delay cells, under the one tap whose routed net is slow (`ctree_clk_dac_tap1_5`, 12 loads, 0.18 ns of routed wire delay against 0.02 ns estimated): the balancer aims each branch's mean at the target, so a padded branch's latest register ends past it. Six tree-step changes (a hub buffer, a second tap level, shared pin buffers, smaller taps, leaf buffers at their registers, a take-back of delay cells on the means) each left clk_dac's latest arrival as late or later (`runs/final-15.rst`).
 - 74 to 79 clock pins exceeded sign-off's 150 ps clock slew at tt on final-8 and final-9, on the builder's leaf nets under sparse register groups of clk_adc and clk_reg and under one clk_dac gate clone. The current flow cuts the smaller clocks' branches down to 200 um and 2 registers, and 3 pins are left on final-15 (worst 207.5 ps at `u_regs.u_shadow_reset_sync.sync_meta`).
 - On final-9, before commit a450e25 put a buffer at each chain end, `scan_in[7]`, `scan_out[0]` and `scan_out[6]` met a flop with no buffer between, and at ff the top-level load test missed hold by 0.019 ns at `scan_out[0]` on final-8's views. On pD, with the buffers, sign-off's port-buffer item passes and the load test passes at ff with `scan_out` hold at +0.043 ns.
