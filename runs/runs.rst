@@ -506,7 +506,7 @@ WNS and TNS are the worst over the four clocks in func mode; clk_dac is the one 
      - 0 (clean)
      - 533,191 um2 routed, 60.0%
    * - s5 (probe)
-     - ee0f591 (rounds at 14, 12 and 5 threads)
+     - ee0f591 (rounds at 14 threads, the last at 5)
      - final-20's routed database with a clock round that splits clk_dac's trunk and four taps, then three timing rounds (at 81182ab, 7496e2b and ee0f591); each routed clean; clk_dac insertion 3.545 ns, skew 0.510 ns, every scheduled port within 0.132 ns, 170 antenna nets, 54 rule misses (flow); not taken to sign-off (``routed-eco-20.rst``)
      - -0.027 (flow)
      - not read
