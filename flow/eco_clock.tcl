@@ -101,6 +101,19 @@ proc eco_delay_chain {pin {patterns ctree_delay_*}} {
   return $chain
 }
 
+# A chain of delay cells in front of a pin, named PREFIX_INDEX on from
+# index, at location (um); return the next index
+proc eco_delay_cells {pin_name cells location prefix index} {
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    set name ${prefix}_$index
+    insert_buffer -net [get_nets -of_objects [get_pins $pin_name]] -load_pins [get_pins $pin_name] \
+      -buffer_cell $::eco_clock_cell -location $location -buffer_name $name -net_name ${name}_clock
+    puts "eco_clock: $name in front of $pin_name"
+    incr index
+  }
+  return $index
+}
+
 # Take a buffer out, its loads and guides onto its input net; return that
 # net's name
 proc eco_remove_buffer {inst} {
@@ -307,7 +320,8 @@ proc eco_clock_repair {{split 0}} {
       set names [lmap inst $pair {$inst getName}]
       set lates [dict create]
       foreach pin [eco_clock_sinks $clock] {
-        if {[get_full_name $pin] in $scheduled || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        # Macros out: every scheduled pin is a macro's
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
           continue
         }
         set inst [eco_net_driver [[sta::sta_to_db_pin $pin] getNet]]
@@ -428,27 +442,15 @@ proc eco_clock_repair {{split 0}} {
     set box [$iterm getBBox]
     set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    for {set cell 0} {$cell < $cells} {incr cell} {
-      set name eco_clock_delay_$index
-      insert_buffer -net [get_nets -of_objects [get_pins $pin_name]] -load_pins [get_pins $pin_name] \
-        -buffer_cell $::eco_clock_cell -location $location -buffer_name $name -net_name ${name}_clock
-      puts "eco_clock: $name in front of $pin_name"
-      incr index
-    }
+    set index [eco_delay_cells $pin_name $cells $location eco_clock_delay $index]
   }
   set index 0
   foreach entry $balances {
     lassign $entry name cells
-    set pin [get_pins $name/A]
-    lappend reroute [get_name [get_nets -of_objects $pin]]
+    lappend reroute [get_name [get_nets -of_objects [get_pins $name/A]]]
     lassign [[[ord::get_db_block] findInst $name] getLocation] x y
-    for {set cell 0} {$cell < $cells} {incr cell} {
-      set delay eco_clock_balance_$index
-      insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $::eco_clock_cell \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $delay -net_name ${delay}_clock
-      puts "eco_clock: $delay in front of $name"
-      incr index
-    }
+    set index [eco_delay_cells $name/A $cells [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      eco_clock_balance $index]
   }
   set index 0
   foreach entry $leaves {
