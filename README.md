@@ -65,7 +65,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 The test command is `make ci`.
 It runs the judgement cases of the repair rounds (`scripts/eco_judge_test.sh`), `signoff run signoff/dpr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the scan chains stitched, `signoff run --early` on that database, `scripts/check_floorplan.tcl` and the power-source check, and fails if any of them fails.
 The power-source check (`make power-sources-check`) writes the feed points of sign-off's IR item from the placed database's grid with `scripts/power_sources.tcl` and compares them with `signoff/dpr.power.toml`: the outline follows the synthesized cell area (`flow/floorplan.tcl`), so a change of the RTL moves the east ends of the met5 straps, and `make power-sources` writes the table again. Its failing case (`make power-sources-check-bad`) compares the grid's points with a table of another outline (`tests/cases/power_sources_other_outline.toml`), which must fail.
-`.ci/run` calls it; a clean clone of commit 7496e2b passed it (ci: PASS) in 31 min with HOME set to an empty folder on cores 0 to 9 (`env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty folder> taskset -c 0-9 .ci/run`), beside a repair round on cores 10 to 14; later commits change documents and records only.
+`.ci/run` calls it; a clean clone of commit 7496e2b passed it (ci: PASS) in 31 min with HOME set to an empty folder on cores 0 to 9 (`env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty folder> taskset -c 0-9 .ci/run`), beside a repair round on cores 10 to 14; later commits change documents and records, and commit 25de29f shares one procedure of `flow/eco_clock.tcl`, which `make ci` does not run, without a change of behaviour (checked offline on the split round's database; no round has run on that text).
 Run flows pinned to their cores from the start: OpenROAD links libgomp, whose default thread count is the number of cores that a process may use, and a run pinned in the middle of global placement gave a database with another hash (`runs/release-3.rst`). The Makefile therefore sets `OMP_NUM_THREADS` to the stage's thread count: 8 (`NUM_CORES`) up to the global route and 14 (`ROUTE_CORES`) for the detailed route and the stages after it, so `make signoff` runs on 14 cores (`taskset -c 0-13 make signoff`).
 
 `make signoff` runs the flow from a clean checkout to GDS (`make final`; the global-route stage, `flow/route_post.tcl`, takes out the buffers that neither timing nor the design rules need, runs the design and timing repairs, routes the whole design again, repairs timing again and then the antenna faults with layer jumpers and one round of diodes; the detailed-route stage ends with `flow/eco.tcl`, which keeps the detailed route as `5_2_route_drt.odb` and runs no repair by default, `DPR_ECO_ROUNDS` and `DPR_ANTENNA_ROUNDS` in `flow/route.mk`; `make final` then runs the repair rounds on the routed database that `DPR_ROUTED_ROUNDS` in `flow/eco.mk` lists, two timing rounds by default, before the fill and the GDS), renames nets that share an instance's name (`make eco-names`; the detailed route stops after 50 passes and each repair's detailed route after 12, `flow/route.mk`), runs `signoff run signoff/dpr.toml`, the project's own checks (`make project-checks`: scan shift through every chain, the four-state Icarus simulation, the clock report at ss and ff, the hold-buffer area, the idle over sustained power ratio and the floorplan check) and `make handoff`.
